@@ -1,0 +1,456 @@
+Latur-LME specification
+=======================
+
+Latur-LME is the local motion estimator of a video stabilizer. It receives
+16x16 luma blocks with their 64x64 search windows on an AXI4-Stream input,
+finds one motion vector and one confidence per block by full search,
+reduces the block vectors to a vertex mesh by median filtering, smooths the
+mesh with a Jacobi solver and streams the vertex motion to the warp engine.
+It is one flat level named ``lme`` on ASAP7 without SLVT cells, clocked at
+1.15 GHz (869 ps) at SS, 0.63 V, 100 C.
+
+This document is the plan of record with its numeric formats, floorplan and
+clocking. Ports, registers and the outcome of every conflict at a port or
+memory are specified in the interface specification (``doc/interface.rst``).
+
+Data flow
+---------
+
+=================  ===================  =====================================================
+Unit               Module               Function
+=================  ===================  =====================================================
+Pixel input        ``lme_pix_in``       AXI4-Stream slave, packet rules, memory writes, jobs
+Window memory      ``lme_window_mem``   8 x ``fakeregfile_128x64``, two 64x64 windows
+Block memory       ``lme_block_mem``    2 x ``fakeregfile_64x64``, two 16x16 blocks
+Search control     ``lme_search_ctrl``  offset, pass and row counters, read addresses, credits
+Matching array     ``lme_match_array``  ``COLUMNS`` x ``lme_sad_column``, block-row copies
+Candidate column   ``lme_sad_column``   operand select, 16 absolute differences, adder tree
+Best tracker       ``lme_best``         minimum and runner-up, ranking, confidence
+Vector buffer      ``lme_vec_buf``      2 x ``fakeram_256x64``, ring of eight block rows
+Median             ``lme_median``       4x4 gather, component medians, vertex weight
+Blend divider      ``lme_recip``        serial divider for the blend factor
+Data-term memory   ``lme_term_mem``     1 x ``fakeram_256x128``, medians and blend factors
+Solver             ``lme_solver``       Jacobi iterations, one vertex update per cycle
+State memory       ``lme_state_mem``    6 x ``fakeram_256x64``, two grids of three row banks
+Vertex output      ``lme_vtx_out``      skid FIFO and AXI4-Stream master
+Registers          ``lme_apb_regs``     APB slave, configuration in the ``pclk`` domain
+Core registers     ``lme_core_regs``    interrupt status, counters and status in ``clk``
+Crossings          ``lme_cdc_handshake``, ``lme_sync``, ``lme_reset_sync``
+Clock gate         ``lme_clock_gate``   wrapper of ``ICGx1_ASAP7_75t_R`` with test enable
+SRAM wrappers      ``lme_rf_128x64``, ``lme_rf_64x64``, ``lme_ram_256x64``, ``lme_ram_256x128``
+=================  ===================  =====================================================
+
+Shared types are in the package ``lme_pkg``. The matching array has
+``COLUMNS`` candidate columns, a parameter of the top with the values 24, 16
+or 12. ``PASSES`` is 48 / ``COLUMNS``.
+
+Throughput
+----------
+
+A block is searched over 48 vertical offsets ``dy``. For each offset the
+array makes ``PASSES`` passes of 16 cycles, one block row per cycle, so a
+block takes 48 x ``PASSES`` x 16 cycles: 1,536 at 24 columns, 2,304 at 16 and
+3,072 at 12. The window and block memories are double buffered and the
+minimum search runs behind the array, so blocks follow each other without
+idle cycles while the input keeps up. A 272-beat packet takes 272 cycles, far
+less than a block's search.
+
+A 1920x1080 frame has 120 x 68 = 8,160 blocks, so the frame rate at 1.15 GHz
+is 1.15e9 / (8,160 x 1,536) = 91.8 frames/s at 24 columns, 61.2 at 16 and
+45.9 at 12. The median, divider and solver work of a frame overlaps the
+matching of the next one. The sustained-workload run of the testbench prints
+``FIGURE block_cycles N``, where N is the mean number of cycles between
+consecutive block results with the input never stalled. The goal is N at most
+48 x ``PASSES`` x 16 for the built ``COLUMNS``.
+
+Pixel input
+-----------
+
+A block arrives as one packet of 272 beats of 128 bits: the 64 window rows,
+four beats each, and then the 16 block rows, one beat each. Beat ``b`` below
+256 holds window row ``b / 4``, pixels ``16 (b mod 4)`` to ``16 (b mod 4) +
+15``. Beat ``256 + r`` holds block row ``r``. Pixel ``n`` of a beat is in
+bits ``8n + 7`` to ``8n``. ``tlast`` marks the last beat of a packet and
+``tuser`` the first beat of a frame. Packets arrive in raster order of the
+blocks.
+
+A frame is open from its ``tuser`` beat until it has produced
+``block_cols x block_rows`` jobs. Every frame yields exactly that many block
+results. The rules are:
+
+#. Between frames (after a core reset, or after a frame's last packet) beats
+   without ``tuser`` are accepted and dropped. A ``tuser`` beat opens a frame
+   if ``enable`` is set, and the frame record is captured from the core's
+   configuration copy at that beat. With ``enable`` clear, ``tready`` stays low
+   between frames.
+#. A packet whose ``tlast`` comes on beat 271 is good and yields a search job.
+#. A packet whose ``tlast`` comes earlier is short. It yields a placeholder
+   job and one error event. The next beat starts the next packet.
+#. A packet with no ``tlast`` on beat 271 is long. One error event is raised
+   on its 273rd beat, its beats are dropped up to and including ``tlast``, and
+   it then yields a placeholder job. The next beat starts the next packet.
+#. A ``tuser`` beat while a frame is open closes that frame. One error event
+   is raised, and the partial packet, if any, and every block still missing
+   become placeholder jobs. The ``tuser`` beat itself then opens the next
+   frame under rule 1 (if ``enable`` is clear it is dropped).
+
+A placeholder result has vector (0, 0) and confidence 0. Each error event
+increments ``ERROR_COUNT`` and sets ``IRQ_STATUS.ERROR``. While the input
+emits a closing frame's placeholder jobs, ``tready`` is low.
+
+The frame record holds the configuration fields of ``frame_config_t`` and a
+parity bit that toggles at each frame opened since reset (the first frame has
+parity 0). The record travels with every job and result, so the matcher, the
+median, the solver and the vertex output each use the record of their own
+frame. A register write therefore takes effect at the next frame start and
+never changes a frame in flight.
+
+Matching
+--------
+
+Memory layout
+~~~~~~~~~~~~~
+
+Window macro ``m`` (0 to 7) holds pixels ``8m`` to ``8m + 7`` of every window
+row, pixel ``8m + n`` in bits ``8n + 7`` to ``8n``, at address
+``{buffer, row[5:0]}``. Block macro ``m`` (0 to 1) holds pixels ``8m`` to
+``8m + 7`` of every block row at address ``{0, buffer, row[3:0]}``. The
+pixel input writes one beat a cycle: window beat ``b`` goes to macros
+``2 (b mod 4)`` and ``2 (b mod 4) + 1``. The search reads one buffer while the
+pixel input writes the other.
+
+Search order
+~~~~~~~~~~~~
+
+For ``dy`` from 0 to 47, for pass ``p`` from 0 to ``PASSES - 1``, for block
+row ``r`` from 0 to 15, the search control reads window row ``dy + r`` (all
+eight macros at one address, a 512-bit row) and block row ``r``. In pass
+``p`` column ``c`` evaluates the candidate ``dx = PASSES * c + p``, so it only
+reads window pixels ``PASSES * c`` to ``PASSES * c + PASSES + 14``.
+
+The candidate SAD is
+
+    SAD(dx, dy) = sum over r, k in 0..15 of | B[r][k] - W[dy + r][dx + k] |
+
+with B the block and W the window. It fits 16 bits (at most 65,280).
+
+Column pipeline
+~~~~~~~~~~~~~~~
+
+Every path of the matcher is a single-cycle path.
+
+#. Address registers drive the macros.
+#. The macro read data passes the ``PASSES``-input operand select and at most
+   six gates of select and buffering into the column's 16 operand registers.
+   The block row is registered in one copy per group of about six columns.
+#. Sixteen absolute differences are registered.
+#. The adder tree spans two stages (16 to 4, 4 to 1) and gives a 12-bit row
+   SAD.
+#. Row SADs accumulate over 16 rows into the 16-bit candidate SAD, which is
+   held for the best tracker.
+
+Ranking and confidence
+~~~~~~~~~~~~~~~~~~~~~~
+
+Candidates are ranked by the key (SAD, ``|dx - 24| + |dy - 24|``, ``dy``,
+``dx``), smallest first. The key is a total order that does not depend on
+``COLUMNS`` or on the search order. The best candidate is the first in this
+order, and the runner-up SAD is the SAD of the second, which equals the best
+SAD where two candidates tie. The block result is the vector
+(``dx - 24``, ``dy - 24``), each in -24 to 23, and the confidence
+
+    confidence = min(255, (runner-up SAD - best SAD) >> conf_shift)
+
+The best tracker reduces the ``COLUMNS`` held keys of a pass in a pipelined
+tree that finishes within the 16 cycles of the next pass and merges them into
+the running best and runner-up.
+
+Mesh and median
+---------------
+
+The mesh has ``vertex_cols = ceil(width / 48) + 1`` by
+``vertex_rows = ceil(height / 48) + 1`` vertices (41 x 24 at 1920x1080,
+3 x 2 at 64x48). The frame has ``block_cols = width / 16`` by
+``block_rows = ceil(height / 16)`` blocks. Vertex (i, j) lies at pixel
+(48i, 48j) and takes the 16 block vectors of block columns ``3i - 2`` to
+``3i + 1`` and block rows ``3j - 2`` to ``3j + 1``, each index clamped to
+the frame's blocks, repeated blocks included.
+
+For each component the 16 values are sorted, and the median is the sum of
+the eighth and ninth smallest, which is their mean in half pixels (a signed
+7-bit value, -48 to 46). The vertex weight ``w`` is the sum of the 16
+confidences shifted right by 4 (0 to 255).
+
+The vector buffer holds eight block rows, two vectors of 20 bits to a 64-bit
+word (bits 19:0 for the even block column, bits 51:32 for the odd one, the
+vector packed as in ``block_vector_t``). Vertex row j can start once block row
+``min(3j + 1, block_rows - 1)`` is complete. Results are written before they
+would overwrite a block row that a pending vertex row still needs only if the
+search is stalled first: the search control starts a block only while it
+holds a credit (four in all), and the vector buffer returns a credit as it
+writes a result. The single-port macros give writes priority over the
+median's reads.
+
+Blend factor and data terms
+---------------------------
+
+The update of the plan's formula
+
+    v'(i) = (w(i) m(i) + lambda * sum of v(n)) / (w(i) + lambda n(i))
+
+over the ``n(i)`` neighbours is computed in the equal form
+
+    v'(i) = a(i) + b(i) (m(i) - a(i)),   a(i) = (sum of v(n)) / n(i),
+    b(i) = w(i) / (w(i) + lambda n(i))
+
+so that a vertex of weight 0 takes exactly the mean of its neighbours and a
+mesh of equal states stays unchanged. ``n(i)`` is 2, 3 or 4. The blend
+factor is an unsigned 18-bit fraction with 17 fraction bits:
+
+    b = 0                                           if w = 0
+    b = floor(w * 2^17 / (w + lambda * n))         otherwise
+
+so ``b`` lies in 0 to 2^17 (2^17 only with lambda 0). The divider in
+``lme_recip`` computes it serially. The data-term entry of a vertex is 32
+bits: bits 6:0 the median x, 13:7 the median y, 31:14 the blend factor. Four
+entries share a 128-bit word, packed in raster order across row ends (vertex
+``v = j * vertex_cols + i`` in word ``v >> 2``, bits ``32 (v mod 4) + 31`` to
+``32 (v mod 4)``), 246 words at 41x24. The macro has no write mask, so the
+median assembles a whole word before writing it. The last word of a frame
+has zeros in its unused entries.
+
+The error of the factor is below 2^-17, so a vertex moves at most
+6,144 x 2^-17, less than 0.05 of a state unit, from the exact update in one
+iteration.
+
+Solver
+------
+
+The state of a vertex is two signed 16-bit components in units of 1/256
+pixel. The median stage writes each vertex's median times 128 as its initial
+state into grid A. Iteration ``k`` (0 to ``iterations - 1``) reads grid
+``k mod 2`` (A is 0) and writes the other grid, except the last iteration,
+whose results go only to the vertex output. For each component:
+
+=====  ============================================================
+Step   Operation
+=====  ============================================================
+sum    sum of the neighbours' states, signed 18 bits
+a      n = 4: ``(sum + 2) >>> 2``; n = 2: ``(sum + 1) >>> 1``;
+       n = 3: ``(sum * 21846 + 32768) >>> 16``
+d      ``128 * median - a``, signed 18 bits
+t      ``(b * d + 65536) >>> 17``
+new    ``a + t``
+=====  ============================================================
+
+``>>>`` is an arithmetic shift right (rounding toward minus infinity after
+the added half). The n = 3 mean is exact for equal neighbours below 16,384
+in magnitude. The new state lies between ``a`` and the scaled median, so it
+cannot overflow.
+
+Each grid has three banks (row mod 3), one ``fakeram_256x64`` each. Vertex
+(i, j) is at address ``(j / 3) * 21 + (i >> 1)`` of bank ``j mod 3``, bits
+31:0 for even ``i`` and 63:32 for odd ``i``, with x in the low half of the
+32 bits. The solver visits the vertices of an iteration in raster order, one
+a cycle, keeps a window of words of rows ``j - 1``, ``j`` and ``j + 1`` in
+registers so that each bank is read at most once every second cycle, and
+writes vertex pairs as whole words. The loop from a state read to its write
+back takes at most 10 cycles. An iteration starts reading only after every
+write of the previous one has completed, so a write and a read of one bank
+never share a cycle and a state is never read before it is written. A
+back-pressured output stalls the solver. The next frame's median starts only
+after the solver has finished its last iteration's reads of the data-term
+memory and both grids.
+
+Vertex output
+-------------
+
+The last iteration's results stream out in raster order, one vertex a beat,
+``tuser`` on vertex (0, 0) and ``tlast`` on the last vertex.
+
+=======  ==========================================
+Bits     Field
+=======  ==========================================
+15:0     x motion, signed, 1/256 pixel
+31:16    y motion, signed, 1/256 pixel
+38:32    median x, signed, half pixels
+45:39    median y, signed, half pixels
+51:46    vertex column i
+56:52    vertex row j
+62:57    iterations - 1 of the frame
+63       frame parity
+=======  ==========================================
+
+When the last vertex of a frame is accepted, ``FRAME_COUNT`` increments and
+``IRQ_STATUS.FRAME_DONE`` is set.
+
+Clocks, resets and crossings
+----------------------------
+
+=======  ======  ================================  =============
+Clock    Port    Mode ``func``                     Mode ``shift``
+=======  ======  ================================  =============
+clk      clk     0.869 ns                          10 ns
+pclk     pclk    10 ns, asynchronous to ``clk``    10 ns
+=======  ======  ================================  =============
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each pin
+clears a two-stage synchronizer with asynchronous reset in its own domain.
+The synchronizer output passes two more flops without reset, and the last of
+them gives the domain's synchronous reset and gates its handshake output
+(``s_axis_pix_tready`` and ``m_axis_vtx_tvalid`` in ``clk``, ``apb_pready``
+in ``pclk``). Port outputs therefore change only after a clock edge. From the
+third rising edge after the pin falls no beat or access completes, and the
+domain leaves reset on the fourth rising edge after the pin rises. Only the
+four flops of each reset synchronizer and those of the two-stage
+synchronizers have asynchronous resets, and they stay out of the scan chains.
+Every other register has a synchronous reset, because the kit's scan flops
+have none.
+
+Every register bank with an enable is clocked through ``lme_clock_gate``,
+whose enable includes the domain's synchronous reset, so every gated bank is
+clocked during reset. ``scan_en`` drives every gate's test enable.
+
+A core reset alone clears the whole datapath, the core's configuration copy
+and the interrupt state, holds ``s_axis_pix_tready`` and
+``m_axis_vtx_tvalid`` low, and leaves the APB registers as they are. An APB
+access that needs the core domain during a core reset completes at once with
+``apb_pslverr``. An APB reset alone restores the register defaults and holds
+``apb_pready`` low. The core finishes the frames in flight with their own
+records.
+
+The configuration crosses to the core through a request and acknowledge
+handshake that runs continuously: the APB side holds a snapshot of the
+configuration stable while it requests, and starts the next request when the
+acknowledge has returned to 0. A round takes about five ``pclk`` cycles. The
+core's copy is valid from the first snapshot after a core reset, and
+``s_axis_pix_tready`` stays low until then. After an APB reset the defaults
+reach the core in the same way. Fields written in separate APB writes may
+reach the core in different snapshots, so a frame that opens between two
+writes uses the first field with the old value of the second. Accesses to the
+core registers use a second handshake carrying address, write data and the
+read response. The core's reset state reaches ``pclk`` through a two-stage
+synchronizer.
+
+Timing budgets
+--------------
+
+Sign-off is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV
+derates on cells and nets, early and late, and 10% on the macros, which have
+only a typical view. Setup uncertainty is 25 ps on ``clk`` and 300 ps on
+``pclk``, hold uncertainty 10 ps. Port budgets count from the mean clock
+arrival at the registers. Every input is driven by ``BUFx4_ASAP7_75t_R`` and
+every output drives 10 fF.
+
+====================  ======  ===========  ============
+Ports                 Mode    Input delay  Output delay
+====================  ======  ===========  ============
+``s_axis_pix_*``      func    350 ps       390 ps
+``m_axis_vtx_*``      func    390 ps       430 ps
+``apb_*``             func    4.5 ns       4.5 ns
+``irq``               func                 430 ps
+every port            shift   4.5 ns       4.5 ns
+====================  ======  ===========  ============
+
+Window read path
+~~~~~~~~~~~~~~~~
+
+The window read path starts at the macro clock and ends at a column's
+operand register. Of the 869 ps period, the macro access takes 218 ps, 240 ps
+with the 10% derate, uncertainty 25 ps and the register's setup about 25 ps.
+That leaves about 580 ps for wire, the operand select and at most six gates
+of buffering. The macros are clocked about 50 ps ahead of the registers that
+read them, which adds that time to the read path and covers most of their
+50 ps input hold.
+
+Solver loop
+~~~~~~~~~~~
+
+The loop from a state read to its write back is at most 10 cycles: macro
+read, neighbour window, sum, the n = 3 multiply in two stages, difference,
+the blend multiply in two stages, rounding and add, and the write register.
+
+Floorplan
+---------
+
+The die is a rectangle twice as wide as it is tall, sized for 66%
+utilization (cells, taps and macros over the core). The macro area is fixed:
+
+===================  =====  ===============  =========
+Macro                Count  Size (um)        Area (um2)
+===================  =====  ===============  =========
+fakeregfile_128x64   8      8.36 x 33.6      2,247
+fakeregfile_64x64    2      8.36 x 28.0      468
+fakeram_256x64       8      16.72 x 42.0     5,618
+fakeram_256x128      1      16.72 x 84.0     1,404
+Total                19                      9,738
+===================  =====  ===============  =========
+
+With the plan's first estimate of 15,000 um2 of cells the core is
+(15,000 + 9,738) / 0.66 = 37,480 um2, about 274 x 137 um. The outline is
+computed from the trial synthesis area by the floorplan script and fixed at
+RTL freeze. The floorplan follows the data from west to east:
+
+- The pixel input sits at the west edge by its pins.
+- The two block macros and then the eight window macros form one row along
+  the south edge in pixel order, mirrored in pairs so that two macros share
+  each pin channel.
+- The matching columns stand above the window row in the same order, so that
+  column c is above the macros that hold its pixels. The block-row copies run
+  along the row, and the best tracker sits at its east end.
+- The vector buffer macros, the median and the divider sit in the middle.
+- The solver's seven macros form two rows east of the middle, grid A and the
+  data-term memory along the south edge and grid B along the north edge, with
+  the solver between them and the vertex output at the east edge.
+- The registers and crossings sit under the APB pins at the north edge.
+
+Power, clock tree and test
+--------------------------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid runs from the
+M1 rails through straps on M5 to M7 to a mesh on M8 and M9, with M5 straps
+over every macro to reach its M4 pins. Static IR drop is at most 3% on each
+rail, with the macros at 2.0 mW per 128x64, 1.2 mW per 64x64, 1.5 mW per
+256x64 and 2.5 mW per 256x128. The technology is built at run time from the
+installed ASAP7 kit with every SLVT library, LEF and GDS left out. RVT and LVT
+are both used.
+
+The ``clk`` tree starts at the south pin, with clock gates as its branch
+points and the macros clocked ahead of the registers that read them. The
+``pclk`` tree serves the register block alone. Full scan uses 12 chains
+balanced to within one flop and stitched by placement. Flops are swapped to
+the kit's scan flops after the floorplan. The chain that holds the ``pclk``
+registers changes clock domain once, through a lockup latch. ``scan_en``
+drives the clock gates' test enables and gets its own buffer tree. The scan
+ports stand in the RTL with ``scan_out`` tied low until stitching.
+
+Unit interfaces
+---------------
+
+All signals are in the ``clk`` domain unless stated, active high, and use the
+types of ``lme_pkg``. ``core_reset`` is the synchronous core reset and
+``test_enable`` is ``scan_en``.
+
+=========================  =====================  ===================================================
+Signal                     From, to               Meaning
+=========================  =====================  ===================================================
+``window_write``           pix_in, window_mem     write a beat; ``window_buffer``, ``window_row[5:0]``,
+                                                  ``window_beat[1:0]``, ``window_data[127:0]``
+``block_write``            pix_in, block_mem      write a block row; ``block_buffer``,
+                                                  ``block_row[3:0]``, ``block_data[127:0]``
+``job_valid``, ``job``     pix_in, search_ctrl    ``search_job_t``, taken when ``job_ready``
+``job_ready``              search_ctrl, pix_in    the search control takes the job this cycle
+``buffer_release``         search_ctrl, pix_in    pulse, with ``release_buffer``: the last read of a
+                                                  searched buffer has been issued
+``result_valid``,          best, vec_buf          ``block_result_t``, one result a pulse, in job
+``result``                                        order; never refused
+``credit_return``          vec_buf, search_ctrl   pulse: a result has left the vector buffer's queue
+``error_event``            pix_in, core_regs      pulse: one error event
+``frame_done``             vtx_out, core_regs     pulse: the last vertex of a frame was accepted
+``config_valid``,          core_regs, pix_in      the core's configuration copy
+``core_config``,
+``core_enable``
+=========================  =====================  ===================================================
+
+The search control takes a job only while it holds a credit. A placeholder
+job consumes a credit and produces its result behind any earlier result.
