@@ -9,6 +9,7 @@ module lme_reset_sync (
   logic stage2;
   logic hold1;
   logic hold2;
+  logic port_hold;
 
   // asynchronous assertion into the synchronizer only
   always_ff @(posedge clk or negedge reset_pin_n) begin
@@ -23,12 +24,15 @@ module lme_reset_sync (
 
   // two more stages without reset, so that the domain and its port
   // handshakes leave and enter reset on a clock edge
+  // port_hold copies hold2 so that the port gating has a short net of its
+  // own, away from the reset fan-out
   always_ff @(posedge clk) begin
     hold1 <= stage2;
     hold2 <= hold1;
+    port_hold <= hold1;
   end
 
   assign sync_reset = ~hold2;
-  assign port_enable = hold2;
+  assign port_enable = port_hold;
 
 endmodule
