@@ -22,7 +22,7 @@ module lme_sad_column #(
   logic [15:0][7:0]  operand;
   logic [15:0][7:0]  difference;
   logic [3:0][9:0]   partial_sum;
-  logic [11:0]       row_sum;
+  logic [1:0][10:0]  row_pair;
   logic              row_first;
   logic              row_last;
   logic [15:0]       accumulator;
@@ -115,7 +115,9 @@ module lme_sad_column #(
     end
   end
 
-  // adder tree, 4 to 1
+  // adder tree, 4 to 2
+  // the last level of the tree is folded into the accumulator, whose
+  // three-input add is shorter than a 4-to-1 sum after a register.
   // the row flags are registered here so that the accumulator sees a local copy
   lme_clock_gate u_row_gate (
     .clk         (clk),
@@ -126,18 +128,19 @@ module lme_sad_column #(
 
   always_ff @(posedge row_clk) begin
     if (core_reset) begin
-      row_sum <= '0;
+      row_pair <= '0;
       row_first <= 1'b0;
       row_last <= 1'b0;
     end else begin
-      row_sum <= 12'(partial_sum[0]) + 12'(partial_sum[1]) + 12'(partial_sum[2]) + 12'(partial_sum[3]);
+      row_pair[0] <= 11'(partial_sum[0]) + 11'(partial_sum[1]);
+      row_pair[1] <= 11'(partial_sum[2]) + 11'(partial_sum[3]);
       row_first <= first_row;
       row_last <= last_row;
     end
   end
 
   // row accumulator
-  assign accumulator_next = (row_first ? 16'd0 : accumulator) + 16'(row_sum);
+  assign accumulator_next = (row_first ? 16'd0 : accumulator) + 16'(row_pair[0]) + 16'(row_pair[1]);
 
   lme_clock_gate u_accumulate_gate (
     .clk         (clk),

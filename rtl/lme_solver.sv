@@ -110,12 +110,13 @@ module lme_solver (
   logic               sum_four;
   logic               sum_clk;
   logic               third_valid;
-  logic signed [17:0] third_sum_x;
-  logic signed [17:0] third_sum_y;
+  logic signed [18:0] third_offset_x;
+  logic signed [18:0] third_offset_y;
+  logic signed [15:0] third_other_x;
+  logic signed [15:0] third_other_y;
   logic signed [24:0] third_x;
   logic signed [24:0] third_y;
   logic               third_three;
-  logic               third_four;
   logic               third_clk;
   logic [9:0]         term_vertex;
   logic [1:0]         term_slot;
@@ -134,11 +135,20 @@ module lme_solver (
   logic [13:0]        delta_medians;
   logic               delta_clk;
   logic               product_valid;
-  logic signed [20:0] product_x [3];
-  logic signed [20:0] product_y [3];
+  logic signed [17:0] product_x [6];
+  logic signed [17:0] product_y [6];
   logic signed [15:0] product_mean_x;
   logic signed [15:0] product_mean_y;
   logic [13:0]        product_medians;
+  logic               partial_valid;
+  logic signed [23:0] partial_low_x;
+  logic signed [23:0] partial_low_y;
+  logic signed [23:0] partial_high_x;
+  logic signed [23:0] partial_high_y;
+  logic signed [15:0] partial_mean_x;
+  logic signed [15:0] partial_mean_y;
+  logic [13:0]        partial_medians;
+  logic               partial_clk;
   logic               product_clk;
   logic               state_valid;
   logic signed [15:0] update_x;
@@ -153,7 +163,6 @@ module lme_solver (
   logic               pair_write;
   logic [31:0]        held_state;
   logic               held_clk;
-  logic               write_clk;
 
   function automatic logic [1:0] bank_before(logic [1:0] bank);
     return bank == 2'd0 ? 2'd2 : bank - 2'd1;
@@ -220,7 +229,7 @@ module lme_solver (
   assign advance = phase == RUN && !stall;
 
   assign busy = token1.valid || token2.valid || token3.valid || sum_valid || third_valid
-             || mean_valid || delta_valid || product_valid || state_valid || write_enable != 3'd0;
+             || mean_valid || delta_valid || product_valid || partial_valid || state_valid;
   assign iteration_start = (phase == IDLE && terms_ready) || (phase == DRAIN && !busy && !last_iteration);
   assign solver_busy = phase != IDLE;
   assign read_grid = iteration[0];
@@ -410,32 +419,37 @@ module lme_solver (
 
   always_ff @(posedge third_clk) begin
     if (core_reset) begin
-      third_sum_x <= '0;
-      third_sum_y <= '0;
+      third_offset_x <= '0;
+      third_offset_y <= '0;
+      third_other_x <= '0;
+      third_other_y <= '0;
       third_x <= '0;
       third_y <= '0;
       third_three <= 1'b0;
-      third_four <= 1'b0;
     end else begin
-      third_sum_x <= sum_x;
-      third_sum_y <= sum_y;
+      third_offset_x <= 19'(sum_x) + 19'sd32768;
+      third_offset_y <= 19'(sum_y) + 19'sd32768;
+      third_other_x <= other_mean(sum_x, sum_four);
+      third_other_y <= other_mean(sum_y, sum_four);
       third_x <= 25'(sum_x) + (25'(sum_x) <<< 2) + (25'(sum_x) <<< 4) + (25'(sum_x) <<< 6);
       third_y <= 25'(sum_y) + (25'(sum_y) <<< 2) + (25'(sum_y) <<< 4) + (25'(sum_y) <<< 6);
       third_three <= sum_three;
-      third_four <= sum_four;
     end
   end
 
-  function automatic logic signed [15:0] mean(logic signed [17:0] sum, logic signed [24:0] third,
-                                               logic three, logic four);
-    logic signed [33:0] scaled;
+  // the means of two and four neighbours and the offset of the three-way
+  // mean are formed a stage early, so the mean stage adds three terms only
+  function automatic logic signed [15:0] other_mean(logic signed [17:0] sum, logic four);
     logic signed [18:0] rounded;
-    scaled = 34'(third) + (34'(third) <<< 8) + 34'(sum) + 34'sd32768;
-    if (three) begin
-      return scaled[31:16];
-    end
     rounded = 19'(sum) + (four ? 19'sd2 : 19'sd1);
     return four ? rounded[17:2] : rounded[16:1];
+  endfunction
+
+  function automatic logic signed [15:0] mean(logic signed [18:0] offset, logic signed [24:0] third,
+                                               logic signed [15:0] other, logic three);
+    logic signed [33:0] scaled;
+    scaled = 34'(third) + (34'(third) <<< 8) + 34'(offset);
+    return three ? scaled[31:16] : other;
   endfunction
 
   lme_clock_gate u_mean_gate (
@@ -450,8 +464,8 @@ module lme_solver (
       mean_x <= '0;
       mean_y <= '0;
     end else begin
-      mean_x <= mean(third_sum_x, third_x, third_three, third_four);
-      mean_y <= mean(third_sum_y, third_y, third_three, third_four);
+      mean_x <= mean(third_offset_x, third_x, third_other_x, third_three);
+      mean_y <= mean(third_offset_y, third_y, third_other_y, third_three);
     end
   end
 
@@ -505,7 +519,8 @@ module lme_solver (
     end
   end
 
-  // blend multiply, 6-bit slices of b
+  // blend multiply, 3-bit slices of b
+  // six narrow products fit the stage where three 6-bit ones did not
   lme_clock_gate u_product_gate (
     .clk         (clk),
     .enable      (delta_valid || core_reset),
@@ -515,7 +530,7 @@ module lme_solver (
 
   always_ff @(posedge product_clk) begin
     if (core_reset) begin
-      for (int part = 0; part < 3; part++) begin
+      for (int part = 0; part < 6; part++) begin
         product_x[part] <= '0;
         product_y[part] <= '0;
       end
@@ -523,9 +538,9 @@ module lme_solver (
       product_mean_y <= '0;
       product_medians <= '0;
     end else begin
-      for (int part = 0; part < 3; part++) begin
-        product_x[part] <= 21'($signed({1'b0, delta_blend[6 * part +: 6]}) * delta_x);
-        product_y[part] <= 21'($signed({1'b0, delta_blend[6 * part +: 6]}) * delta_y);
+      for (int part = 0; part < 6; part++) begin
+        product_x[part] <= 18'($signed({1'b0, delta_blend[3 * part +: 3]}) * delta_x);
+        product_y[part] <= 18'($signed({1'b0, delta_blend[3 * part +: 3]}) * delta_y);
       end
       product_mean_x <= delta_mean_x;
       product_mean_y <= delta_mean_y;
@@ -533,17 +548,50 @@ module lme_solver (
     end
   end
 
+  // the six products are summed in two halves of nine bits of b each
+  function automatic logic signed [23:0] half_product(logic signed [17:0] low, logic signed [17:0] middle,
+                                                     logic signed [17:0] high);
+    return 24'(low) + (24'(middle) <<< 3) + (24'(high) <<< 6);
+  endfunction
+
+  lme_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (product_valid || core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    if (core_reset) begin
+      partial_low_x <= '0;
+      partial_low_y <= '0;
+      partial_high_x <= '0;
+      partial_high_y <= '0;
+      partial_mean_x <= '0;
+      partial_mean_y <= '0;
+      partial_medians <= '0;
+    end else begin
+      partial_low_x <= half_product(product_x[0], product_x[1], product_x[2]);
+      partial_low_y <= half_product(product_y[0], product_y[1], product_y[2]);
+      partial_high_x <= half_product(product_x[3], product_x[4], product_x[5]);
+      partial_high_y <= half_product(product_y[3], product_y[4], product_y[5]);
+      partial_mean_x <= product_mean_x;
+      partial_mean_y <= product_mean_y;
+      partial_medians <= product_medians;
+    end
+  end
+
   // new = a + ((b * d + 2^16) >>> 17), with a folded in above bit 16
-  function automatic logic signed [15:0] blended(logic signed [20:0] product [3], logic signed [15:0] average);
+  function automatic logic signed [15:0] blended(logic signed [23:0] low, logic signed [23:0] high,
+                                                 logic signed [15:0] average);
     logic signed [32:0] total;
-    total = 33'(product[0]) + (33'(product[1]) <<< 6) + (33'(product[2]) <<< 12)
-          + (33'(average) <<< 17) + 33'sd65536;
+    total = 33'(low) + (33'(high) <<< 9) + (33'(average) <<< 17) + 33'sd65536;
     return total[32:17];
   endfunction
 
   lme_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (product_valid || core_reset),
+    .enable      (partial_valid || core_reset),
     .test_enable (test_enable),
     .gated_clk   (state_clk)
   );
@@ -554,9 +602,9 @@ module lme_solver (
       update_y <= '0;
       state_medians <= '0;
     end else begin
-      update_x <= blended(product_x, product_mean_x);
-      update_y <= blended(product_y, product_mean_y);
-      state_medians <= product_medians;
+      update_x <= blended(partial_low_x, partial_high_x, partial_mean_x);
+      update_y <= blended(partial_low_y, partial_high_y, partial_mean_y);
+      state_medians <= partial_medians;
     end
   end
 
@@ -574,6 +622,7 @@ module lme_solver (
       mean_valid <= 1'b0;
       delta_valid <= 1'b0;
       product_valid <= 1'b0;
+      partial_valid <= 1'b0;
       state_valid <= 1'b0;
     end else begin
       sum_valid <= token3.valid;
@@ -581,7 +630,8 @@ module lme_solver (
       mean_valid <= third_valid;
       delta_valid <= mean_valid;
       product_valid <= delta_valid;
-      state_valid <= product_valid;
+      partial_valid <= product_valid;
+      state_valid <= partial_valid;
     end
   end
 
@@ -595,7 +645,6 @@ module lme_solver (
       write_column <= '0;
       write_bank <= '0;
       write_group <= '0;
-      write_enable <= '0;
     end else begin
       if (iteration_start) begin
         write_column <= '0;
@@ -610,9 +659,14 @@ module lme_solver (
           write_group <= write_group + 3'd1;
         end
       end
-      for (int bank = 0; bank < 3; bank++) begin
-        write_enable[bank] <= pair_write && write_bank == 2'(bank);
-      end
+    end
+  end
+
+  // the pair goes to the bank straight from the state registers, which
+  // keeps the loop within ten cycles with the extra product stage
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++) begin
+      write_enable[bank] = pair_write && write_bank == 2'(bank);
     end
   end
 
@@ -631,21 +685,7 @@ module lme_solver (
     end
   end
 
-  lme_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (pair_write || core_reset),
-    .test_enable (test_enable),
-    .gated_clk   (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    if (core_reset) begin
-      write_address <= '0;
-      write_data <= '0;
-    end else begin
-      write_address <= grid_address(write_group, write_column[5:1]);
-      write_data <= write_column[0] ? {vertex_y, vertex_x, held_state} : {32'd0, vertex_y, vertex_x};
-    end
-  end
+  assign write_address = grid_address(write_group, write_column[5:1]);
+  assign write_data = write_column[0] ? {vertex_y, vertex_x, held_state} : {32'd0, vertex_y, vertex_x};
 
 endmodule

@@ -34,7 +34,8 @@ module lme_vtx_out (
   beat_t      incoming;
   beat_t      fifo [DEPTH];
   logic [3:0] fifo_write;
-  logic [3:0] fifo_read;
+  logic [DEPTH-1:0] read_select;
+  beat_t      head;
   logic [4:0] fifo_count;
   logic [4:0] count_kept;
   logic [4:0] count_popped;
@@ -95,18 +96,29 @@ module lme_vtx_out (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       fifo_write <= '0;
-      fifo_read <= '0;
+      read_select <= DEPTH'(1);
       fifo_count <= '0;
       out_valid <= 1'b0;
       vertex_taken <= 1'b0;
       frame_done <= 1'b0;
     end else begin
       fifo_write <= fifo_write + 4'(vertex_valid);
-      fifo_read <= fifo_read + 4'(load);
+      if (load) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
       fifo_count <= load ? count_popped : count_kept;
       out_valid <= load || (out_valid && !m_axis_vtx_tready);
       vertex_taken <= load;
       frame_done <= out_valid && m_axis_vtx_tready && out_beat.last;
+    end
+  end
+
+  // head of the FIFO by a one-hot select, so that no pointer decode stands
+  // in front of the output register
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head = head | ({$bits(beat_t){read_select[entry]}} & fifo[entry]);
     end
   end
 
@@ -122,7 +134,7 @@ module lme_vtx_out (
     if (core_reset) begin
       out_beat <= '0;
     end else begin
-      out_beat <= fifo[fifo_read];
+      out_beat <= head;
     end
   end
 
