@@ -1,0 +1,66 @@
+export DESIGN_NAME = lme
+export DESIGN_NICKNAME = lme
+export PLATFORM = asap7
+
+flow_dir := $(abspath $(dir $(DESIGN_CONFIG)))
+project_dir := $(abspath $(flow_dir)/..)
+BUILD_DIR ?= $(project_dir)/build
+export LME_BUILD = $(abspath $(BUILD_DIR))/lme
+export PLATFORM_DIR = $(abspath $(BUILD_DIR))/platform/asap7
+export WORK_HOME = $(LME_BUILD)/flow
+export FLOW_DIR = $(flow_dir)
+
+# inputs
+export SYNTH_NETLIST_FILES = $(LME_BUILD)/synth.v
+export SDC_FILE = $(project_dir)/constraints/func.sdc
+export FUNC_SDC = $(SDC_FILE)
+
+# technology
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+memories = fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach memory,$(memories),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(memories),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 has no scan twin, so it joins the platform's list
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# floorplan
+export CORE_UTILIZATION_TARGET = 66
+export PRE_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(flow_dir)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
+export MACRO_CHANNEL = 8.0
+export MACRO_HALO = 2.0
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export PDN_TCL = $(flow_dir)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.70
+export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_release.tcl
+export POST_DETAIL_PLACE_TCL = $(flow_dir)/write_placed.tcl
+export SCAN_CHAINS = 12
+export SCAN_CHAINS_FILE = $(LME_BUILD)/scan_chains.txt
+export SCAN_INVERSIONS_FILE = $(LME_BUILD)/scan_inversions.txt
+export PLACED_DEF = $(LME_BUILD)/placed.def
+
+# repair and clock tree
+export HOLD_SLACK_MARGIN = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# final
+export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_report.tcl
+export GDS_ALLOW_EMPTY = fake.*

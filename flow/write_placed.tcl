@@ -1,0 +1,1 @@
+write_def $::env(PLACED_DEF)
