@@ -1,0 +1,12 @@
+SYNTHESIS = gatesyn tools/synth.tcl $(PLATFORM_DIR) $(LME) constraints/func.sdc $(RTL) > $(LME)/synth.log 2>&1 \
+	|| { tail -20 $(LME)/synth.log; exit 1; }
+
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	BUILD_DIR=$(abspath $(BUILD_DIR)) \
+	OPENROAD_EXE=/usr/local/bin/laypnr \
+	NUM_CORES=8 \
+	-o $(RESULTS)/1_2_yosys.v \
+	-o $(RESULTS)/1_2_yosys.sdc
+
+LAYOUT_SCRIPT = laypnr -exit -no_init
