@@ -30,17 +30,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.869, "target_ns": 0.869},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.869,
+      "target_ns": 0.869
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lme_tb",
+    "files": [
+      "model/lme_model_pkg.sv",
+      "tb/lme_tb_pkg.sv",
+      "tb/lme_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=traffic +seed=2",
+      "+test=sizes +seed=3",
+      "+test=iterations +seed=4",
+      "+test=frames +seed=5",
+      "+test=errors +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=apb_reset +seed=8",
+      "+test=ties +seed=9",
+      "+test=extremes +seed=10",
+      "+test=registers +seed=11"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/lme_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": 1536},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": 1536
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

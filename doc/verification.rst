@@ -1,0 +1,186 @@
+Latur-LME verification
+======================
+
+The top-level testbench ``lme_tb`` drives the level ``lme`` at its ports only,
+with ``COLUMNS`` at its default, and checks every vertex beat, every register
+read and the interrupt against the reference model. Both were written from the
+specification and the interface specification, not from the RTL.
+
+Reference model
+---------------
+
+The model is the package ``lme_model_pkg``. It is bit-exact with the
+specification in these parts:
+
+- register writes with the clamping of ``WIDTH``, ``HEIGHT`` and
+  ``ITERATIONS``, and the frame record with its geometry and parity
+- the full search over 48 x 48 candidates, ranked by (SAD, displacement,
+  ``dy``, ``dx``), with the runner-up SAD and the confidence
+- frame assembly from the accepted beats under packet rules 1 to 5, with
+  placeholder jobs and error events
+- the clamped 4x4 gather, the medians (eighth plus ninth smallest), the weight,
+  the neighbour count, the blend factor and the data-term entry
+- the solver steps with their exact rounding, and the vertex beat format
+
+The model checks itself on hand-worked cases at the start of every run, among
+them a uniform 41x24 mesh that stays uniform over 64 iterations with weight 0,
+a blend factor of 2^17 for lambda 0, one update step worked by hand, the packing
+of a data-term entry and of a vertex beat, a tie between two copies, and the
+packet rules on short, long and cut packets. A failure there fails the run.
+
+Testbench
+---------
+
+``clk`` takes its period from ``+period_ns`` (0.869 ns by default) and
+``pclk`` runs at 10 ns with a phase of 3.217 ns, so the two drift against each
+other. Outputs are sampled at the falling edge of their clock, where they are
+settled, and inputs change just after the rising edge.
+
+The pixel driver is an AXI4-Stream master with optional random gaps, and it
+presents a ``tuser`` beat only 400 ns after the last configuration write, so
+that the core copy used by a frame is known. The vertex sink takes beats with
+a given probability or holds ``tready`` low on request. One process drives
+the APB bus, and the runs queue their accesses to it. Stimulus comes from a
+seeded xorshift generator, so a run repeats exactly in every simulator.
+
+A block of the stimulus is cut from a random 64x64 window at a planted offset
+and has small noise added, so the searched vectors are known. Other blocks are
+flat, or sit in windows that repeat along a row, a column or a diagonal, or
+hold two equal copies of the block at the same displacement, so that many
+candidates tie. A run ends with ``BENCH PASS`` when every check passed. The
+first failure prints ``BENCH FAIL`` with the cycle, the expected and the
+received values, and raises ``$error``. A watchdog fails the run when no beat,
+vertex or APB access has completed for 40,000 ``clk`` cycles. ``+verbose``
+prints every access, frame event and vertex.
+
+Checks
+------
+
+===============================  ================================================================
+Check                            Rule
+===============================  ================================================================
+Vertex beat                      All 64 bits, ``tuser`` and ``tlast`` equal the model's next beat
+Vertex handshake                 A beat offered and not taken stays unchanged until it is taken
+Spurious vertex                  No beat is offered while the model expects none
+Enable                           No pixel beat is taken between frames with ``CTRL.ENABLE`` clear
+Core reset                       ``s_axis_pix_tready`` and ``m_axis_vtx_tvalid`` are 0 at every
+                                 rising edge from the third after ``rst_n`` falls to the fourth
+                                 after it rises
+APB reset                        ``apb_pready`` is 0 over the same edges of ``pclk`` around
+                                 ``presetn``
+Unknown outputs                  No core handshake output or ``irq`` is unknown after reset
+APB timing                       Registers 0x000 to 0x01C complete without wait states, and no
+                                 access ends with ``apb_pslverr`` outside a core reset
+Registers                        Every read equals the model's value
+Interrupt                        ``irq`` is high exactly when a bit of ``IRQ_STATUS`` and its
+                                 enable are both set, checked at quiet points
+Idle                             ``STATUS`` reads 0x1 after a run has drained
+===============================  ================================================================
+
+Runs
+----
+
+Each run is named by its plusargs. The sign-off command adds ``+period_ns``
+last.
+
+===========================  ======  =============================================================  ==============
+Run                          Frames  Content                                                        Covers
+===========================  ======  =============================================================  ==============
+``test=workload +seed=1``    2       Two 96x96 frames back to back, input never stalled, output     DR-8
+                                     never held, prints ``FIGURE block_cycles``
+``test=traffic +seed=2``     4       Frames of random size, lambda, iterations and shift, 30%       ordinary use
+                                     input gaps, 55% output acceptance and one long output stall
+``test=sizes +seed=3``       3       64x48, 80x56 (written as 90x56) and 1920x1080 (written as      geometry
+                                     2000x1100) made of one-beat packets with good blocks at the
+                                     corners and in a 3x3 patch
+``test=iterations +seed=4``  4       One iteration on the first frame after reset, 64 iterations,   DR-6, R2-1
+                                     and two uniform frames with 64 iterations, one of them with
+                                     weight 0, lambda 3 and states at 20 pixels
+``test=frames +seed=5``      4       Frames back to back with different size, lambda, iterations    DR-3
+                                     and shift, each written while the previous frame streams
+``test=errors +seed=6``      8       Short packets (100 and 271 beats), long packets (273 and 300   DR-4, R2-3
+                                     beats), a one-beat first packet, a missing last packet, a
+                                     long packet cut by ``tuser``, a ``tuser`` in mid-packet and
+                                     beats between frames, each followed by a good frame, with
+                                     ``ERROR_COUNT``, ``IRQ_STATUS.ERROR`` and ``irq``
+``test=core_reset +seed=7``  5       Core reset in mid-frame with APB accesses during it, the next  DR-2, DR-5,
+                                     frame offered from the first cycle after release, a 16-cycle   R2-2, R2-4
+                                     core reset with ``m_axis_vtx_tready`` held low while a core
+                                     register read is in flight, and parity 0 after each reset
+``test=apb_reset +seed=8``   2       APB reset in mid-frame after register writes with a read held  DR-2, DR-5,
+                                     through it, a write in the first ``pclk`` cycle after a        R2-2, R2-4
+                                     second APB reset, register defaults, the frame in flight
+                                     finishing with its own record, and the next frame held until
+                                     ``ENABLE`` is set again
+``test=ties +seed=9``        2       An 80x48 frame of flat blocks and a 96x48 frame of planted     DR-7
+                                     ties, with confidence shift 0
+``test=extremes +seed=10``   7       Weight 255 and 0, medians -48 and +46 in one mesh, lambda 0,   DR-1, R2-1
+                                     1 and 255, and a frame that puts an n = 3 neighbour sum on
+                                     +16,384 and -16,384, where the mean rounds on an exact half
+``test=registers +seed=11``  2       Reset values, read and write, clamping, ``ID``, read-only and  register map
+                                     unmapped addresses, address bits 1:0, ``STATUS`` with a frame
+                                     open, ``IRQ_STATUS`` write-one-to-clear under every
+                                     ``IRQ_ENABLE`` setting, beats between frames, and ``ENABLE``
+                                     clear holding a frame
+===========================  ======  =============================================================  ==============
+
+Throughput figure
+-----------------
+
+Only vertex beats are visible at the ports, so the block rate is measured at
+the input. In the workload run ``tvalid`` stays high and every packet is
+queued before the run starts, so the input stalls only when the core holds
+``tready`` low. Once both window buffers are full, a packet's last beat is
+accepted only when the search releases a buffer, so the interval between the
+last beats of consecutive packets equals the interval between block results.
+The run takes the mean interval from packet 4 to the last packet, across the
+frame boundary, rounded up, and prints it as ``FIGURE block_cycles N``. The
+goal is N at most 48 x ``PASSES`` x 16.
+
+Results
+-------
+
+The RTL was built with 24 columns. Every run passes in Verilator 5.046 and in
+the four-state simulator, where every run also passes with seeds 21, 22 and 23
+and from a random start state. Times are wall-clock seconds in Verilator on a
+shared machine.
+
+===========================  ========  =======  ==================================
+Run                          Cycles    Seconds  Result
+===========================  ========  =======  ==================================
+``test=workload +seed=1``    113,091   3.1      pass, ``FIGURE block_cycles 1536``
+``test=traffic +seed=2``     114,781   3.0      pass
+``test=sizes +seed=3``       126,769   2.7      pass
+``test=iterations +seed=4``  96,815    2.5      pass
+``test=frames +seed=5``      107,459   2.6      pass
+``test=errors +seed=6``      118,953   3.1      pass
+``test=core_reset +seed=7``  84,367    2.2      pass
+``test=apb_reset +seed=8``   71,643    2.3      pass
+``test=ties +seed=9``        52,470    1.0      pass
+``test=extremes +seed=10``   143,321   2.9      pass
+``test=registers +seed=11``  27,873    0.5      pass
+===========================  ========  =======  ==================================
+
+All runs together took 26 s. With line coverage in Verilator the runs reach
+1,036 of the 1,046 coverage points of the RTL.
+
+Limits
+------
+
+- ``COLUMNS`` is not overridden, so ties are checked at the default of 24
+  columns only.
+- Internal formats (data-term words, grid words, vector buffer words) are
+  checked only through the vertex beats. An error that never reaches an
+  output is not found.
+- Apart from the full-size frame of one-beat packets, frames are at most
+  112x96, so a full-size mesh is checked with few nonzero medians only.
+- ``ERROR_COUNT`` saturation and ``FRAME_COUNT`` wrapping are not reached.
+- A W1C write of ``IRQ_STATUS`` in the same cycle as a new event, and a frame
+  that opens between two field writes, are not produced, because the bench
+  avoids races whose outcome it cannot predict.
+- A ``tuser`` on what would be the 273rd beat of a long packet is not sent.
+- Registers and ``irq`` are checked only when the core is quiet, so the order
+  of an event and a read that race is not checked, and ``STATUS`` bits 2 and
+  3 are only seen at 0.
+- A core register access must complete within 300 ``pclk`` cycles. Its
+  latency is not checked further.
