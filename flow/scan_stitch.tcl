@@ -155,7 +155,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             $latch setPlacementStatus PLACED
             [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
             [$latch findITerm D] connect $previous
-            set previous [odb::dbNet_create $block "scan_lockup_$chain"]
+            set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
             [$latch findITerm Q] connect $previous
             puts $chain_list "$chain\t$position\tlatch\t$clock\t[$latch getName]"
             incr position
@@ -244,7 +244,7 @@ while {[llength $readers] > 24} {
     foreach cluster [clusters $readers 24] {
         set name "scan_en_tree_${level}_$index"
         set inst [odb::dbInst_create $block $buffer $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "${name}_net"]
         set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 0 }]] / [llength $cluster]}]
         set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster]}]
         $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
