@@ -79,3 +79,16 @@ set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to $register_sy
 set_false_path -hold -from [get_clocks pclk] -to $core_synchronizers
 # the same, from the core to the register block
 set_false_path -hold -from [get_clocks clk] -to $register_synchronizers
+
+# handshake payloads are captured only after their request or acknowledge has
+# passed a synchronizer, and while shifting the capture flops load from their
+# scan inputs, so these paths keep a bound and no hold check
+set core_payload [get_pins -of_objects [get_cells {u_config_crossing.destination_request* u_access_crossing.destination_request*}] -filter "name == D"]
+set register_payload [get_pins -of_objects [get_cells {u_apb_regs.apb_prdata*}] -filter "name == D"]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks pclk] -to $core_payload
+# the same, from the core's response into the read data register
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to $register_payload
+# no common edge on the core payload
+set_false_path -hold -from [get_clocks pclk] -to $core_payload
+# no common edge on the read data
+set_false_path -hold -from [get_clocks clk] -to $register_payload

@@ -91,8 +91,8 @@ Registers
 The APB slave decodes ``apb_paddr[11:2]``. Registers at 0x000 to 0x01C live
 in the ``pclk`` domain. An access to them completes in its first access cycle
 (no wait states). Registers at 0x020 to 0x030 live in the ``clk`` domain, and
-an access to them completes when the core has answered, after about 12
-``pclk`` cycles. Other addresses read 0 and ignore writes, without error.
+an access to them completes when the core has answered, with three or four
+wait states. Other addresses read 0 and ignore writes, without error.
 Reserved bits read 0.
 
 =======  ===============  ======  =========  ====================================================
@@ -114,9 +114,10 @@ Offset   Name             Access  Reset      Fields
                                              busy
 =======  ===============  ======  =========  ====================================================
 
-A write to ``WIDTH`` stores the value clamped to 64 to 1920 and rounded down
-to a multiple of 16. A write to ``HEIGHT`` stores it clamped to 48 to 1080, and
-one to ``ITERATIONS`` clamped to 1 to 64. Reads return the stored value.
+A write to ``WIDTH`` stores the whole 32-bit write value clamped to 64 to 1920
+and rounded down to a multiple of 16, so 0x1000 stores 1920. A write to
+``HEIGHT`` stores it clamped to 48 to 1080, and one to ``ITERATIONS`` clamped
+to 1 to 64. Reads return the stored value.
 ``irq`` is the registered OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``. The core
 registers are cleared by a core reset only.
 
@@ -127,14 +128,16 @@ Where requests meet
 Case                                                Outcome
 ==================================================  ==========================================================
 Configuration write against a frame start           The frame uses the core copy at its ``tuser`` beat. A
-                                                    write reaches the copy about five ``pclk`` cycles later,
+                                                    write reaches the copy about six ``pclk`` cycles later,
                                                     so a frame opened before then uses the old value.
 Two fields written in separate writes               Each reaches the core in its own snapshot. A frame opened
                                                     between them sees the first change only.
 ``IRQ_STATUS`` clear against a new event            In the same ``clk`` cycle the event wins and the bit
                                                     stays set.
 Core register access during a core reset            Completes at once with ``apb_pslverr`` high and
-                                                    ``apb_prdata`` 0. A write is lost.
+                                                    ``apb_prdata`` 0. A write is lost. This holds for two to
+                                                    three ``pclk`` cycles after the core has left reset,
+                                                    while its state passes the synchronizer.
 Core register access when a core reset starts       Completes either with its result or with
 during it                                           ``apb_pslverr``. The order is free.
 Any APB access during an APB reset                  ``apb_pready`` stays low, so it completes after the reset

@@ -322,7 +322,7 @@ records.
 The configuration crosses to the core through a request and acknowledge
 handshake that runs continuously: the APB side holds a snapshot of the
 configuration stable while it requests, and starts the next request when the
-acknowledge has returned to 0. A round takes about five ``pclk`` cycles. The
+acknowledge has returned to 0. A round takes about six ``pclk`` cycles. The
 core's copy is valid from the first snapshot after a core reset, and
 ``s_axis_pix_tready`` stays low until then. After an APB reset the defaults
 reach the core in the same way. Fields written in separate APB writes may
@@ -366,9 +366,11 @@ read them, which adds that time to the read path and covers most of their
 Solver loop
 ~~~~~~~~~~~
 
-The loop from a state read to its write back is at most 10 cycles: macro
-read, neighbour window, sum, the n = 3 multiply in two stages, difference,
-the blend multiply in two stages, rounding and add, and the write register.
+The loop from a state read to its write back is at most 10 cycles: address
+register and macro read, neighbour window, sum, the n = 3 multiply in two
+stages, difference, the blend products in 3-bit slices of ``b``, their sum
+in two halves, and rounding and add. The state registers drive the bank's
+write port directly, without a register of their own.
 
 Floorplan
 ---------
