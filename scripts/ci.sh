@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD_DIR=${BUILD_DIR:-build}
+CI_SIGNOFF_ONLY=${CI_SIGNOFF_ONLY:-lock,design,bench}
+logs=$BUILD_DIR/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+
+duration() {
+    printf '%dm%02ds' $(($1 / 60)) $(($1 % 60))
+}
+
+# one counted test: a name, then the command, with its output in the log
+run_test() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    local verdict=FAIL
+    if "$@" >"$logs/$name.log" 2>&1; then
+        verdict=PASS
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+    printf '%-4s  %-16s %8s  %s\n' "$verdict" "$name" "$(duration $((SECONDS - start)))" "$logs/$name.log"
+}
+
+# a sign-off run passes only with exit 0 and no failing verdict on its last line
+signoff_step() {
+    local output status
+    output=$(signoff run signoff/lme.toml -j 4 "$@" 2>&1)
+    status=$?
+    printf '%s\n' "$output"
+    [ "$status" -eq 0 ] || return 1
+    ! printf '%s\n' "$output" | awk 'NF { line = $0 } END { print line }' | grep -Eq '^SIGNOFF (FAIL|ERROR)'
+}
+
+flow_step() {
+    make route BUILD_DIR="$BUILD_DIR" &&
+        python3 scripts/flow_gate.py "$BUILD_DIR/lme/flow/logs/asap7/lme/base"
+}
+
+run_test signoff signoff_step --only "$CI_SIGNOFF_ONLY" --out "$BUILD_DIR/signoff/lme"
+run_test flow flow_step
+run_test signoff-early signoff_step --early "$BUILD_DIR/lme/placed.def" --out "$BUILD_DIR/signoff/lme.early"
+run_test check-floorplan make check-floorplan BUILD_DIR="$BUILD_DIR"
+run_test equiv make equiv BUILD_DIR="$BUILD_DIR"
+
+echo "total $(duration $SECONDS)"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
