@@ -38,7 +38,8 @@ set_thread_count 8
 read_rtl -top lme $sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# the stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out/stages
 
 file mkdir $out
 write_netlist $out/synth.v
