@@ -31,11 +31,11 @@ DR-6  With one iteration after reset, vertex (1, 1) reads    major     The media
 DR-7  A flat block ties all 2,304 SADs, so the corner        major     Candidates are ranked by SAD, displacement, ``dy`` and       ``test=ties``
       vector (-24, -24) wins, and ties depend on                       ``dx``, a total order.
       ``COLUMNS``.
-DR-8  At 16 columns a correct design misses a fixed goal     minor     The goal is 48 x ``PASSES`` x 16 for the built ``COLUMNS``,  ``test=workload``, trial
-      of 1,536 cycles, and the sizing rule compared a                  and the count compared with 80,000 is the placed one.        placement record
+DR-8  At 16 columns a correct design misses a fixed goal     minor     The goal is 48 x ``PASSES`` x 16 for the built ``COLUMNS``,  ``test=workload``, the
+      of 1,536 cycles, and the sizing rule compared a                  and the count compared with 80,000 is the placed one.        trial netlist record
       synthesized count with a final one.
-DR-9  At 16 columns two columns span four window macros      minor     The plan says so, and those columns are centred over their   trial placement's window
-      (about 45 um of select wiring).                                  span.                                                        read paths
+DR-9  At 16 columns two columns span four window macros      minor     The plan says so, and those columns are centred over their   not built: 24 columns,
+      (about 45 um of select wiring).                                  span.                                                        three macros a column
 ====  =====================================================  ========  ===========================================================  ==========================
 
 Second review

@@ -390,8 +390,12 @@ Total                19                      9,738
 
 With the plan's first estimate of 15,000 um2 of cells the core is
 (15,000 + 9,738) / 0.66 = 37,480 um2, about 274 x 137 um. The outline is
-computed from the trial synthesis area by the floorplan script and fixed at
-RTL freeze. The floorplan follows the data from west to east:
+computed from the synthesized cell area by the floorplan script: about
+8,500 um2 of cells, an allowance for the scan flops, which are about 25%
+larger than the flops they replace, and the taps give a die of
+246.78 x 123.39 um (core 244.62 x 121.23 um) for 66% at the floorplan. The
+vector buffer then no longer fits between the matcher and the solver at
+mid-height, so it sits at the north edge beside grid B. The floorplan follows the data from west to east:
 
 - The pixel input sits at the west edge by its pins.
 - The two block macros and then the eight window macros form one row along
@@ -413,7 +417,13 @@ Signals use M1 to M7, and M8 and M9 carry only power. The grid runs from the
 M1 rails through straps on M5 to M7 to a mesh on M8 and M9, with M5 straps
 over every macro to reach its M4 pins. Static IR drop is at most 3% on each
 rail, with the macros at 2.0 mW per 128x64, 1.2 mW per 64x64, 1.5 mW per
-256x64 and 2.5 mW per 256x128. The technology is built at run time from the
+256x64 and 2.5 mW per 256x128. The block's M9 straps run north to south,
+21.6 um apart for each rail. Sign-off feeds each rail at points where a
+parent grid's straps would cross them, on every second strap of the rail
+(43.2 um apart) at 31 um and 92 um from the south edge, and not over the
+whole length of every strap, which would hide the drop in the block's own
+mesh. The drop of the parent grid comes on top and is the parent's share of
+the limit. The technology is built at run time from the
 installed ASAP7 kit with every SLVT library, LEF and GDS left out. RVT and LVT
 are both used.
 

@@ -105,7 +105,8 @@ proc order {flops upward} {
 }
 
 # each chain runs north on the west half of its strip and back south on the east half, so both its ends lie
-# near the scan pins. The mixed chain runs north only and ends in the pclk flops.
+# near the scan pins. The mixed chain starts with the pclk flops and comes back south through its strip, so
+# that it ends on a clk flop: a pclk flop that drove scan_out directly would be a crossing in function.
 set core_ranked [lsort -real -index 0 $core_flops]
 set members {}
 set start 0
@@ -117,7 +118,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set strip [lrange $core_ranked $start [expr {$start + $count - 1}]]
     incr start $count
     if {$chain == $mixed} {
-        lappend members [concat [order $strip 1] [order $register_flops 0]]
+        lappend members [concat [order $register_flops 1] [order $strip 0]]
         continue
     }
     set half [expr {[llength $strip] / 2}]

@@ -75,3 +75,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan"
+
+# feed points where a parent grid's straps would cross the block's M9 straps,
+# each rail every 43.2 um across and 61 um up
+[power]
+sources.VDD = [["M9", 8.28, 31.0], ["M9", 8.28, 92.0], ["M9", 51.48, 31.0], ["M9", 51.48, 92.0], ["M9", 94.68, 31.0], ["M9", 94.68, 92.0], ["M9", 137.88, 31.0], ["M9", 137.88, 92.0], ["M9", 181.08, 31.0], ["M9", 181.08, 92.0], ["M9", 224.28, 31.0], ["M9", 224.28, 92.0]]
+sources.VSS = [["M9", 26.68, 31.0], ["M9", 26.68, 92.0], ["M9", 69.88, 31.0], ["M9", 69.88, 92.0], ["M9", 113.08, 31.0], ["M9", 113.08, 92.0], ["M9", 156.28, 31.0], ["M9", 156.28, 92.0], ["M9", 199.48, 31.0], ["M9", 199.48, 92.0], ["M9", 242.68, 31.0], ["M9", 242.68, 92.0]]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the scan chain that holds the pclk registers passes into the clk registers"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte offset within a word is ignored"
