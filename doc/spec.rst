@@ -359,9 +359,11 @@ The window read path starts at the macro clock and ends at a column's
 operand register. Of the 869 ps period, the macro access takes 218 ps, 240 ps
 with the 10% derate, uncertainty 25 ps and the register's setup about 25 ps.
 That leaves about 580 ps for wire, the operand select and at most six gates
-of buffering. The macros are clocked about 50 ps ahead of the registers that
-read them, which adds that time to the read path and covers most of their
-50 ps input hold.
+of buffering. The plan allowed the macros to be clocked about 50 ps ahead of
+the registers that read them. The built tree does not do this: the macros'
+clock arrives within 18 ps of the mean of their readers (the clock report
+of the routed design), the read path meets timing without the advance, and
+the macros' 50 ps input hold is met by hold buffers.
 
 Solver loop
 ~~~~~~~~~~~
@@ -428,7 +430,8 @@ installed ASAP7 kit with every SLVT library, LEF and GDS left out. RVT and LVT
 are both used.
 
 The ``clk`` tree starts at the south pin, with clock gates as its branch
-points and the macros clocked ahead of the registers that read them. The
+points. The macros hang on the same tree as their readers (see Window read
+path). The
 ``pclk`` tree serves the register block alone. Full scan uses 12 chains
 balanced to within one flop and stitched by placement. Flops are swapped to
 the kit's scan flops after the floorplan. The chain that holds the ``pclk``

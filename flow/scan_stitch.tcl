@@ -141,6 +141,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
         $input connect $previous
     }
+
+    # every scan input gets a buffer of its own, since the port buffering
+    # before stitching saw these ports unconnected. global placement then
+    # moves it next to the pin.
+    set core [$block getCoreArea]
+    set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+    $port_buffer setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [$core yMin]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$port_buffer findITerm Y] connect $previous
+    $port_buffer setDoNotTouch 1
     set position 0
     set latches 0
     set clock ""
