@@ -95,24 +95,24 @@ an access to them completes when the core has answered, with three or four
 wait states. Other addresses read 0 and ignore writes, without error.
 Reserved bits read 0.
 
-=======  ===============  ======  =========  ====================================================
-Offset   Name             Access  Reset      Fields
-=======  ===============  ======  =========  ====================================================
-0x000    ``CTRL``         RW      0x0        bit 0 ``ENABLE``: open frames at ``tuser``
-0x004    ``WIDTH``        RW      1920       bits 10:0, frame width in pixels
-0x008    ``HEIGHT``       RW      1080       bits 10:0, frame height in pixels
-0x00C    ``LAMBDA``       RW      8          bits 7:0, smoothing weight lambda
-0x010    ``ITERATIONS``   RW      32         bits 6:0, solver iterations
-0x014    ``CONF_SHIFT``   RW      4          bits 3:0, confidence shift
-0x01C    ``ID``           RO      0x4C4D4501 block identifier
-0x020    ``IRQ_STATUS``   RW1C    0x0        bit 0 ``ERROR``, bit 1 ``FRAME_DONE``
-0x024    ``IRQ_ENABLE``   RW      0x0        bits 1:0, enables of the status bits
-0x028    ``ERROR_COUNT``  RO      0x0        bits 15:0, error events, saturating
-0x02C    ``FRAME_COUNT``  RO      0x0        bits 15:0, meshes sent, wrapping
-0x030    ``STATUS``       RO      0x0        bit 0 configuration valid in the core, bit 1 frame
-                                             open at the input, bit 2 search busy, bit 3 solver
-                                             busy
-=======  ===============  ======  =========  ====================================================
+=======  ===============  ======  ==========  ====================================================
+Offset   Name             Access  Reset       Fields
+=======  ===============  ======  ==========  ====================================================
+0x000    ``CTRL``         RW      0x0         bit 0 ``ENABLE``: open frames at ``tuser``
+0x004    ``WIDTH``        RW      1920        bits 10:0, frame width in pixels
+0x008    ``HEIGHT``       RW      1080        bits 10:0, frame height in pixels
+0x00C    ``LAMBDA``       RW      8           bits 7:0, smoothing weight lambda
+0x010    ``ITERATIONS``   RW      32          bits 6:0, solver iterations
+0x014    ``CONF_SHIFT``   RW      4           bits 3:0, confidence shift
+0x01C    ``ID``           RO      0x4C4D4501  block identifier
+0x020    ``IRQ_STATUS``   RW1C    0x0         bit 0 ``ERROR``, bit 1 ``FRAME_DONE``
+0x024    ``IRQ_ENABLE``   RW      0x0         bits 1:0, enables of the status bits
+0x028    ``ERROR_COUNT``  RO      0x0         bits 15:0, error events, saturating
+0x02C    ``FRAME_COUNT``  RO      0x0         bits 15:0, meshes sent, wrapping
+0x030    ``STATUS``       RO      0x0         bit 0 configuration valid in the core, bit 1 frame
+                                              open at the input, bit 2 search busy, bit 3 solver
+                                              busy
+=======  ===============  ======  ==========  ====================================================
 
 A write to ``WIDTH`` stores the whole 32-bit write value clamped to 64 to 1920
 and rounded down to a multiple of 16, so 0x1000 stores 1920. A write to
@@ -129,7 +129,10 @@ Case                                                Outcome
 ==================================================  ==========================================================
 Configuration write against a frame start           The frame uses the core copy at its ``tuser`` beat. A
                                                     write reaches the copy about six ``pclk`` cycles later,
-                                                    so a frame opened before then uses the old value.
+                                                    so a frame opened before then uses the old value. A
+                                                    ``tuser`` beat that closes an open frame takes the copy
+                                                    when it is accepted, although its frame opens only after
+                                                    the closed frame's placeholder jobs.
 Two fields written in separate writes               Each reaches the core in its own snapshot. A frame opened
                                                     between them sees the first change only.
 ``IRQ_STATUS`` clear against a new event            In the same ``clk`` cycle the event wins and the bit
@@ -137,7 +140,9 @@ Two fields written in separate writes               Each reaches the core in its
 Core register access during a core reset            Completes at once with ``apb_pslverr`` high and
                                                     ``apb_prdata`` 0. A write is lost. This holds for two to
                                                     three ``pclk`` cycles after the core has left reset,
-                                                    while its state passes the synchronizer.
+                                                    while its state passes the synchronizer. An access whose
+                                                    setup phase starts on the first rising ``pclk`` edge
+                                                    after ``rst_n`` rises always ends this way.
 Core register access when a core reset starts       Completes either with its result or with
 during it                                           ``apb_pslverr``. The order is free.
 Any APB access during an APB reset                  ``apb_pready`` stays low, so it completes after the reset
@@ -149,7 +154,9 @@ Core reset alone                                    Datapath, core registers and
                                                     cleared. ``tready`` and ``tvalid`` are low from the third
                                                     ``clk`` edge after ``rst_n`` falls. After reset,
                                                     ``tready`` rises only once a configuration snapshot has
-                                                    arrived. Beats offered in the first cycle after reset wait.
+                                                    arrived. With ``CTRL.ENABLE`` set it rises within 12
+                                                    ``pclk`` cycles after ``rst_n`` rises. Beats offered in
+                                                    the first cycle after reset wait.
 Vector buffer write against median read             The write wins. The read is issued in a later cycle.
 Median's initial state write against solver reads   Never in one cycle. The median of a frame starts only after
                                                     the solver has finished reading the previous frame's

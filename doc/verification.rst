@@ -71,6 +71,12 @@ APB reset                        ``apb_pready`` is 0 over the same edges of ``pc
 Unknown outputs                  No core handshake output or ``irq`` is unknown after reset
 APB timing                       Registers 0x000 to 0x01C complete without wait states, and no
                                  access ends with ``apb_pslverr`` outside a core reset
+Access after a core reset        A core register access whose setup phase starts on the first
+                                 ``pclk`` edge after ``rst_n`` rises ends without wait states,
+                                 with ``apb_pslverr`` high and ``apb_prdata`` 0
+Configuration after a core       With ``CTRL.ENABLE`` set, ``s_axis_pix_tready`` rises within
+reset                            the time that the interface specification gives after ``rst_n``
+                                 rises, and ``STATUS`` then reads 0x1
 Registers                        Every read equals the model's value
 Interrupt                        ``irq`` is high exactly when a bit of ``IRQ_STATUS`` and its
                                  enable are both set, checked at quiet points
@@ -90,23 +96,32 @@ Run                          Frames  Content                                    
                                      never held, prints ``FIGURE block_cycles``
 ``test=traffic +seed=2``     4       Frames of random size, lambda, iterations and shift, 30%       ordinary use
                                      input gaps, 55% output acceptance and one long output stall
-``test=sizes +seed=3``       3       64x48, 80x56 (written as 90x56) and 1920x1080 (written as      geometry
-                                     2000x1100) made of one-beat packets with good blocks at the
-                                     corners and in a 3x3 patch
+``test=sizes +seed=3``       3       64x48, 80x56 (written as 90x56) and 1920x1080 (written as      geometry,
+                                     2000x1100) made of one-beat packets with good blocks at the    back-pressure
+                                     corners and in a 3x3 patch. In the last iteration of the
+                                     full-size mesh ``m_axis_vtx_tready`` is held low for 600
+                                     cycles from the first vertex and again after 40 vertices
 ``test=iterations +seed=4``  4       One iteration on the first frame after reset, 64 iterations,   DR-6, R2-1
                                      and two uniform frames with 64 iterations, one of them with
                                      weight 0, lambda 3 and states at 20 pixels
 ``test=frames +seed=5``      4       Frames back to back with different size, lambda, iterations    DR-3
                                      and shift, each written while the previous frame streams
-``test=errors +seed=6``      8       Short packets (100 and 271 beats), long packets (273 and 300   DR-4, R2-3
-                                     beats), a one-beat first packet, a missing last packet, a
+``test=errors +seed=6``      10      Short packets (100 and 271 beats), long packets (273 and 300   DR-3, DR-4,
+                                     beats), a one-beat first packet, a missing last packet, a      R2-3
                                      long packet cut by ``tuser``, a ``tuser`` in mid-packet and
                                      beats between frames, each followed by a good frame, with
-                                     ``ERROR_COUNT``, ``IRQ_STATUS.ERROR`` and ``irq``
+                                     ``ERROR_COUNT``, ``IRQ_STATUS.ERROR`` and ``irq``. Then a
+                                     1920x320 frame is closed after three packets by the
+                                     ``tuser`` of a 64x48 frame, and ``ITERATIONS`` is written
+                                     while the 2,397 placeholders are emitted. The 64x48 frame
+                                     must run the iterations in force at its ``tuser`` beat
 ``test=core_reset +seed=7``  5       Core reset in mid-frame with APB accesses during it, the next  DR-2, DR-5,
                                      frame offered from the first cycle after release, a 16-cycle   R2-2, R2-4
                                      core reset with ``m_axis_vtx_tready`` held low while a core
-                                     register read is in flight, and parity 0 after each reset
+                                     register read is in flight, 40 core resets of 10 to 30
+                                     cycles that start at swept points of the snapshot round,
+                                     each with an ``IRQ_STATUS`` read from the first ``pclk``
+                                     edge after release, and parity 0 after each reset
 ``test=apb_reset +seed=8``   2       APB reset in mid-frame after register writes with a read held  DR-2, DR-5,
                                      through it, a write in the first ``pclk`` cycle after a        R2-2, R2-4
                                      second APB reset, register defaults, the frame in flight
@@ -148,21 +163,54 @@ shared machine.
 ===========================  ========  =======  ==================================
 Run                          Cycles    Seconds  Result
 ===========================  ========  =======  ==================================
-``test=workload +seed=1``    113,091   3.1      pass, ``FIGURE block_cycles 1536``
-``test=traffic +seed=2``     114,781   3.0      pass
-``test=sizes +seed=3``       126,769   2.7      pass
+``test=workload +seed=1``    113,091   2.8      pass, ``FIGURE block_cycles 1536``
+``test=traffic +seed=2``     101,689   2.4      pass
+``test=sizes +seed=3``       127,965   2.4      pass
 ``test=iterations +seed=4``  96,815    2.5      pass
 ``test=frames +seed=5``      107,459   2.6      pass
-``test=errors +seed=6``      118,953   3.1      pass
-``test=core_reset +seed=7``  84,367    2.2      pass
-``test=apb_reset +seed=8``   71,643    2.3      pass
-``test=ties +seed=9``        52,470    1.0      pass
-``test=extremes +seed=10``   143,321   2.9      pass
-``test=registers +seed=11``  27,873    0.5      pass
+``test=errors +seed=6``      155,746   3.5      pass
+``test=core_reset +seed=7``  91,493    2.4      pass
+``test=apb_reset +seed=8``   71,643    2.2      pass
+``test=ties +seed=9``        52,470    1.2      pass
+``test=extremes +seed=10``   143,321   3.8      pass
+``test=registers +seed=11``  27,873    0.7      pass
 ===========================  ========  =======  ==================================
 
-All runs together took 26 s. With line coverage in Verilator the runs reach
-1,036 of the 1,046 coverage points of the RTL.
+All runs together took about 27 s (the median of three passes, each run taken
+alone). With line coverage in Verilator the runs reach 1,036 of the 1,046
+coverage points of the RTL.
+
+Mutation check
+--------------
+
+The sign-off mutation check puts one fault at a time into the RTL and counts
+it as caught when a run fails or hangs. Four faults of its draw of 30 passed
+every run of the earlier bench, and the runs were extended for them. Each
+fault was then put by hand into a copy of the RTL, where the run below fails
+with its own seed and with seeds 21, 22 and 23. The earlier bench passes on
+every copy.
+
+==============================================  ===========================  ================================================
+Fault                                           Run                          First failure
+==============================================  ===========================  ================================================
+The solver never takes an output credit in its  ``test=sizes +seed=3``       The held output FIFO overflows, and vertex (1, 1)
+last iteration (``last_iteration`` read as 0                                 of the full-size mesh arrives as (12, 14)
+in the credit count of ``lme_solver``)
+The first stage of the synchronizer that        ``test=core_reset +seed=7``  The ``IRQ_STATUS`` read from the first ``pclk``
+brings the core's reset state to ``pclk`` is                                 edge after release ends after three wait states
+stuck at 1                                                                   without ``apb_pslverr``
+The configuration request is not withdrawn      ``test=core_reset +seed=7``  ``s_axis_pix_tready`` is still low 12 ``pclk``
+when a core reset starts (``source_abort`` of                                cycles after the fifth short reset
+the configuration crossing stuck at 0)
+The pixel input drops its replay flag during    ``test=errors +seed=6``      The 64x48 frame runs 9 iterations instead of 2
+the closing, so the frame opened by an early
+``tuser`` takes the configuration at the end
+of the closing
+==============================================  ===========================  ================================================
+
+A fifth fault, a window memory read enable held high during a core reset,
+changes only the pins of an idle macro and is not tested. The sign-off
+mutation check itself has not been repeated with the extended runs.
 
 Limits
 ------
@@ -172,8 +220,9 @@ Limits
 - Internal formats (data-term words, grid words, vector buffer words) are
   checked only through the vertex beats. An error that never reaches an
   output is not found.
-- Apart from the full-size frame of one-beat packets, frames are at most
-  112x96, so a full-size mesh is checked with few nonzero medians only.
+- Apart from the full-size frame of one-beat packets and the 1920x320 frame
+  closed after three packets, frames are at most 112x96, so a wide mesh is
+  checked with few nonzero medians only.
 - ``ERROR_COUNT`` saturation and ``FRAME_COUNT`` wrapping are not reached.
 - A W1C write of ``IRQ_STATUS`` in the same cycle as a new event, and a frame
   that opens between two field writes, are not produced, because the bench
