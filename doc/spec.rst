@@ -419,13 +419,15 @@ Signals use M1 to M7, and M8 and M9 carry only power. The grid runs from the
 M1 rails through straps on M5 to M7 to a mesh on M8 and M9, with M5 straps
 over every macro to reach its M4 pins. Static IR drop is at most 3% on each
 rail, with the macros at 2.0 mW per 128x64, 1.2 mW per 64x64, 1.5 mW per
-256x64 and 2.5 mW per 256x128. The block's M9 straps run north to south,
-21.6 um apart for each rail. Sign-off feeds each rail at points where a
-parent grid's straps would cross them, on every second strap of the rail
-(43.2 um apart) at 31 um and 92 um from the south edge, and not over the
-whole length of every strap, which would hide the drop in the block's own
-mesh. The drop of the parent grid comes on top and is the parent's share of
-the limit. The technology is built at run time from the
+256x64 and 2.5 mW per 256x128. M8 and M9 carry no signal, so their straps are
+2.0 um wide (the layers' maximum) at a 6.0 um pitch for the two rails, at
+the wide-metal spacing of 1.0 um. The M9 straps run north to south. Sign-off
+feeds each rail under the bumps that a parent would place over the block:
+16 um bumps of each rail every 42 um across and 61 um up (rows at 31 um and
+92 um from the south edge), each feeding the rail's M9 straps under it at
+three points 6 um apart. Feeding the whole length of every strap would hide
+the drop in the block's own mesh. The drop of the parent's bumps and grid
+comes on top and is the parent's share of the limit. The technology is built at run time from the
 installed ASAP7 kit with every SLVT library, LEF and GDS left out. RVT and LVT
 are both used.
 
