@@ -113,3 +113,8 @@ $(VIEWS)/lme.gds: $(LME)/final.gds
 $(VIEWS)/lme.sdc $(VIEWS)/lme_shift.sdc $(VIEWS)/lme.v $(VIEWS)/lme.gds:
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+# the whole sign-off: layout, hand-off views, the project's own checks, then the command
+.PHONY: signoff
+signoff: final views check-floorplan check-xprop check-scan check-vt check-clocks equiv
+	signoff run signoff/lme.toml

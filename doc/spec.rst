@@ -421,7 +421,8 @@ over every macro to reach its M4 pins. Static IR drop is at most 3% on each
 rail, with the macros at 2.0 mW per 128x64, 1.2 mW per 64x64, 1.5 mW per
 256x64 and 2.5 mW per 256x128. M8 and M9 carry no signal, so their straps are
 2.0 um wide (the layers' maximum) at a 6.0 um pitch for the two rails, at
-the wide-metal spacing of 1.0 um. The M9 straps run north to south. Sign-off
+the wide-metal spacing of 1.0 um. The straps below them are 0.216 um on M5
+and 0.544 um on M6, both at a 5.4 um pitch, and 0.544 um on M7 at 10.8 um. The M9 straps run north to south. Sign-off
 feeds each rail under the bumps that a parent would place over the block:
 16 um bumps of each rail every 42 um across and 61 um up (rows at 31 um and
 92 um from the south edge), each feeding the rail's M9 straps under it at

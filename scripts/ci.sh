@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD_DIR=${BUILD_DIR:-build}
-CI_SIGNOFF_ONLY=${CI_SIGNOFF_ONLY:-lock,design,bench}
+CI_SIGNOFF_ONLY=${CI_SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}
 logs=$BUILD_DIR/ci
 mkdir -p "$logs"
 passed=0

@@ -11,7 +11,7 @@ foreach memory {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram_256x
 read_def $::env(DEF_FILE)
 
 # cells and signal wires, without the power mesh that hides them
-save_image -resolution 0.25 \
+save_image -resolution 0.4 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} \
