@@ -1,22 +1,35 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design, in order. Slacks are at
-SS with the functional constraints, in ps. A placement row is timed with
-ideal clocks and parasitics estimated from placement, a routed row by the
-flow's final report. Records of the runs that decided something are beside
-this table.
+Each row is one run of the flow on the full design, in order. A placement
+row is timed with ideal clocks and parasitics estimated from placement, a
+routed row by the sign-off command or, where it says so, by the flow's final
+report. Records of the runs that decided something are beside this table,
+and ``signoff.csv`` holds the figures that sign-off compares.
 
-=====  ========================  ==========  ======  =======  ======  ========  ===  =========  =========================
-Run    Stage reached             Commit      WNS     TNS      Hold    Overflow  DRC  Cells      Area (um2, cells+macros)
-=====  ========================  ==========  ======  =======  ======  ========  ===  =========  =========================
-1      synthesis                 b9fda0a     -17     n/a      n/a     n/a       n/a  56,063     18,048
-2      routed, GDS               b9fda0a     +21.5   0        +9.4    0         0    60,503     see record
-3      placement                 c9911da     -65     -154     n/a     n/a       n/a  see below
-=====  ========================  ==========  ======  =======  ======  ========  ===  =========  =========================
+=====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
+Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  DRC  Cells   Cell area
+=====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
+1      synthesis                    b9fda0a  -17 e    n/a     n/a     n/a       n/a  56,063  8,310
+2      routed, GDS (flow report)    b9fda0a  +21.5    0       +9.4    0         0    60,503  n/a
+3      placement                    c9911da  -65      -154    n/a     n/a       n/a  67,172  n/a
+4      routed, sign-off 1           c9911da  +38.5    0       -105 s  0         0    68,507  10,710
+5      routed, sign-off 2           3d0dec8  +38.5    0       +10.6   0         0    68,507  10,710
+6      routed, sign-off 3           d0e5b88  +29.9    0       +11.3   0         0    n/a     10,713
+7      routed, sign-off 4           d4cfdad  +17.7    0       +8.2    0         0    n/a     10,654
+8      routed, sign-off 5           50654e3  RUN8_WNS 0       RUN8_H  0         0    RUN8_C  RUN8_A
+=====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
+
+WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
+FF over both modes; ``e`` marks the synthesis estimate and ``s`` a shift-mode
+figure. Cells are synthesized (run 1), placed without taps and fill (runs 2
+and 3) or placed as sign-off counts them. Cell area excludes the 9,738 um2
+of macros. Overflow is that of global routing. Each routed run reached GDS.
 
 Records
 -------
 
 - ``trial_netlist.rst``: runs 1 to 3, the first synthesis, the first full
   layout and the placed critical paths.
+- ``signoff_runs.rst``: runs 4 to 8, the whole sign-off runs, their misses
+  and the fixes that followed, with the IR-drop study.

@@ -43,6 +43,9 @@ flow_step() {
         python3 scripts/flow_gate.py "$BUILD_DIR/lme/flow/logs/asap7/lme/base"
 }
 
+# the sign-off configuration names a macro abstract from the technology copy
+make platform BUILD_DIR=build >"$logs/platform.log" 2>&1 || { echo "platform set-up failed, see $logs/platform.log"; exit 1; }
+
 run_test signoff signoff_step --only "$CI_SIGNOFF_ONLY" --out "$BUILD_DIR/signoff/lme"
 run_test flow flow_step
 run_test signoff-early signoff_step --early "$BUILD_DIR/lme/placed.def" --out "$BUILD_DIR/signoff/lme.early"
