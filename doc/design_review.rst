@@ -10,33 +10,33 @@ that covers it. Bench runs are named by their plusargs (see
 First review
 ------------
 
-====  =====================================================  ========  ===========================================================  ==========================
-ID    Failing case                                           Severity  Fix                                                          Covered by
-====  =====================================================  ========  ===========================================================  ==========================
-DR-1  Weight 255 times median -48 needs 15 bits per          critical  The entry stores the factors (medians and the blend factor),  ``test=extremes``
-      product, so two products and a reciprocal do not fit             packed across row ends in 246 words and written as whole
-      the 32-bit vertex slot.                                          words.
-DR-2  A gated bank with enable 0 gets no edge during a       critical  Every clock gate's enable includes the domain's               ``test=core_reset``,
-      16-cycle reset, so ``m_axis_vtx_tvalid`` stays high              synchronous reset.                                           ``test=apb_reset``,
-      and stale vertices leave after it.                                                                                            four-state simulation
-DR-3  A 1280x720 frame followed by a 1920x1080 one waits     critical  A frame record captured at ``tuser`` travels with the        ``test=frames``
-      for a block row that never comes, because one                    frame, and each stage uses the record of its own frame.
-      configuration serves two frames in flight.
-DR-4  A bad packet in block row 66 of a 1080p frame leaves   critical  Every frame yields exactly its number of results, with       ``test=errors``
-      8,159 results, and the frame never ends.                         placeholders for bad packets and missing blocks.
-DR-5  ``rst_n`` falls just after an edge and the DMA         major     The handshake outputs are gated by the synchronous reset,    ``test=core_reset``,
-      counts a beat that reset then loses.                             so no beat completes from the third edge after assertion.    ``test=apb_reset``
-DR-6  With one iteration after reset, vertex (1, 1) reads    major     The median writes each vertex's median as its initial        ``test=iterations``
-      never-written grid words.                                        state into grid A.
-DR-7  A flat block ties all 2,304 SADs, so the corner        major     Candidates are ranked by SAD, displacement, ``dy`` and       ``test=ties``
-      vector (-24, -24) wins, and ties depend on                       ``dx``, a total order.
-      ``COLUMNS``.
-DR-8  At 16 columns a correct design misses a fixed goal     minor     The goal is 48 x ``PASSES`` x 16 for the built ``COLUMNS``,  ``test=workload``, the
-      of 1,536 cycles, and the sizing rule compared a                  and the count compared with 80,000 is the placed one.        trial netlist record
-      synthesized count with a final one.
-DR-9  At 16 columns two columns span four window macros      minor     The plan says so, and those columns are centred over their   not built: 24 columns,
-      (about 45 um of select wiring).                                  span.                                                        three macros a column
-====  =====================================================  ========  ===========================================================  ==========================
+=====  ====================================================  ========  ==============================================================  ============================
+ID     Failing case                                          Severity  Fix                                                             Covered by
+=====  ====================================================  ========  ==============================================================  ============================
+DR-1   Weight 255 times median -48 needs 15 bits per         critical  The entry stores the factors (medians and the blend factor),    ``test=extremes``
+       product, so two products and a reciprocal do not fit            packed across row ends in 246 words and written as whole
+       the 32-bit vertex slot.                                         words.
+DR-2   A gated bank with enable 0 gets no edge during a      critical  Every clock gate's enable includes the domain's synchronous     ``test=core_reset``,
+       16-cycle reset, so ``m_axis_vtx_tvalid`` stays high             reset.                                                          ``test=apb_reset``,
+       and stale vertices leave after it.                                                                                              four-state simulation
+DR-3   A 1280x720 frame followed by a 1920x1080 one waits    critical  A frame record captured at ``tuser`` travels with the frame,    ``test=frames``
+       for a block row that never comes, because one                   and each stage uses the record of its own frame.
+       configuration serves two frames in flight.
+DR-4   A bad packet in block row 66 of a 1080p frame leaves  critical  Every frame yields exactly its number of results, with          ``test=errors``
+       8,159 results, and the frame never ends.                        placeholders for bad packets and missing blocks.
+DR-5   ``rst_n`` falls just after an edge and the DMA        major     The handshake outputs are gated by the synchronous reset, so    ``test=core_reset``,
+       counts a beat that reset then loses.                            no beat completes from the third edge after assertion.          ``test=apb_reset``
+DR-6   With one iteration after reset, vertex (1, 1) reads   major     The median writes each vertex's median as its initial state     ``test=iterations``
+       never-written grid words.                                       into grid A.
+DR-7   A flat block ties all 2,304 SADs, so the corner       major     Candidates are ranked by SAD, displacement, ``dy`` and ``dx``,  ``test=ties``
+       vector (-24, -24) wins, and ties depend on                      a total order.
+       ``COLUMNS``.
+DR-8   At 16 columns a correct design misses a fixed goal    minor     The goal is 48 x ``PASSES`` x 16 for the built ``COLUMNS``,     ``test=workload``, the trial
+       of 1,536 cycles, and the sizing rule compared a                 and the count compared with 80,000 is the placed one.           netlist record
+       synthesized count with a final one.
+DR-9   At 16 columns two columns span four window macros     minor     The plan says so, and those columns are centred over their      not built: 24 columns, three
+       (about 45 um of select wiring).                                 span.                                                           macros a column
+=====  ====================================================  ========  ==============================================================  ============================
 
 Second review
 -------------
@@ -44,23 +44,23 @@ Second review
 The second review found four more cases. Each was accepted and fixed in the
 specification before the RTL.
 
-=====  =====================================================  ========  ===========================================================  ==========================
-ID     Failing case                                           Severity  Fix                                                          Covered by
-=====  =====================================================  ========  ===========================================================  ==========================
-R2-1   With weight 0, lambda 3 and every state at 20          major     The update is computed as ``a + b (m - a)`` with the blend   ``test=iterations``,
-       pixels, a 10-bit reciprocal of 1/12 grows the state              factor ``b = w / (w + lambda n)`` in 18 bits and an exact    ``test=extremes``
-       by 0.8% per iteration, to about 33 pixels after 64.              mean of the neighbours, so equal states stay equal.
-R2-2   After a core reset alone the core's configuration     major     The configuration crosses continuously, and the pixel input   ``test=core_reset``,
-       copy is cleared and nothing resends it, so the first             holds ``tready`` low after a core reset until a snapshot      ``test=apb_reset``
-       frame after reset has the wrong size.                            has arrived. An APB reset sends its defaults the same way.
-R2-3   Dropping until ``tuser`` after any error discards     major     Dropping until ``tuser`` happens only between frames. A       ``test=errors``
-       the 8,059 good blocks after one bad packet and can               wrong-length packet yields a placeholder and the next
-       discard the next frame too.                                      packet follows. A ``tuser`` in an open frame closes it and
-                                                                        opens the next.
-R2-4   The reset synchronizer's output falls with the pin    major     Each reset synchronizer has two more flops without reset.    ``test=core_reset``,
-       and pulls ``tready``, ``tvalid`` and ``pready`` low              Their output is the domain's synchronous reset and gates     ``test=apb_reset``
-       inside a running neighbour's setup window.                       the handshakes, so port outputs change only after an edge.
-=====  =====================================================  ========  ===========================================================  ==========================
+=====  ====================================================  ========  ==============================================================  ============================
+ID     Failing case                                          Severity  Fix                                                             Covered by
+=====  ====================================================  ========  ==============================================================  ============================
+R2-1   With weight 0, lambda 3 and every state at 20         major     The update is computed as ``a + b (m - a)`` with the blend      ``test=iterations``,
+       pixels, a 10-bit reciprocal of 1/12 grows the state             factor ``b = w / (w + lambda n)`` in 18 bits and an exact mean  ``test=extremes``
+       by 0.8% per iteration, to about 33 pixels after 64.             of the neighbours, so equal states stay equal.
+R2-2   After a core reset alone the core's configuration     major     The configuration crosses continuously, and the pixel input     ``test=core_reset``,
+       copy is cleared and nothing resends it, so the first            holds ``tready`` low after a core reset until a snapshot has    ``test=apb_reset``
+       frame after reset has the wrong size.                           arrived. An APB reset sends its defaults the same way.
+R2-3   Dropping until ``tuser`` after any error discards     major     Dropping until ``tuser`` happens only between frames. A         ``test=errors``
+       the 8,059 good blocks after one bad packet and can              wrong-length packet yields a placeholder and the next packet
+       discard the next frame too.                                     follows. A ``tuser`` in an open frame closes it and opens the
+                                                                       next.
+R2-4   The reset synchronizer's output falls with the pin    major     Each reset synchronizer has two more flops without reset.       ``test=core_reset``,
+       and pulls ``tready``, ``tvalid`` and ``pready`` low             Their output is the domain's synchronous reset and gates the    ``test=apb_reset``
+       inside a running neighbour's setup window.                      handshakes, so port outputs change only after an edge.
+=====  ====================================================  ========  ==============================================================  ============================
 
 R2-4 changes the outcome of DR-5: a beat can still complete on the first and
 second edges after ``rst_n`` falls, and the specification and the bench now

@@ -16,29 +16,32 @@ memory are specified in the interface specification (``doc/interface.rst``).
 Data flow
 ---------
 
-=================  ===================  =====================================================
-Unit               Module               Function
-=================  ===================  =====================================================
-Pixel input        ``lme_pix_in``       AXI4-Stream slave, packet rules, memory writes, jobs
-Window memory      ``lme_window_mem``   8 x ``fakeregfile_128x64``, two 64x64 windows
-Block memory       ``lme_block_mem``    2 x ``fakeregfile_64x64``, two 16x16 blocks
-Search control     ``lme_search_ctrl``  offset, pass and row counters, read addresses, credits
-Matching array     ``lme_match_array``  ``COLUMNS`` x ``lme_sad_column``, block-row copies
-Candidate column   ``lme_sad_column``   operand select, 16 absolute differences, adder tree
-Best tracker       ``lme_best``         minimum and runner-up, ranking, confidence
-Vector buffer      ``lme_vec_buf``      2 x ``fakeram_256x64``, ring of eight block rows
-Median             ``lme_median``       4x4 gather, component medians, vertex weight
-Blend divider      ``lme_recip``        serial divider for the blend factor
-Data-term memory   ``lme_term_mem``     1 x ``fakeram_256x128``, medians and blend factors
-Solver             ``lme_solver``       Jacobi iterations, one vertex update per cycle
-State memory       ``lme_state_mem``    6 x ``fakeram_256x64``, two grids of three row banks
-Vertex output      ``lme_vtx_out``      skid FIFO and AXI4-Stream master
-Registers          ``lme_apb_regs``     APB slave, configuration in the ``pclk`` domain
-Core registers     ``lme_core_regs``    interrupt status, counters and status in ``clk``
-Crossings          ``lme_cdc_handshake``, ``lme_sync``, ``lme_reset_sync``
-Clock gate         ``lme_clock_gate``   wrapper of ``ICGx1_ASAP7_75t_R`` with test enable
-SRAM wrappers      ``lme_rf_128x64``, ``lme_rf_64x64``, ``lme_ram_256x64``, ``lme_ram_256x128``
-=================  ===================  =====================================================
+==================  =====================  ============================================================
+Unit                Module                 Function
+==================  =====================  ============================================================
+Pixel input         ``lme_pix_in``         AXI4-Stream slave, packet rules, memory writes, jobs
+Window memory       ``lme_window_mem``     8 x ``fakeregfile_128x64``, two 64x64 windows
+Block memory        ``lme_block_mem``      2 x ``fakeregfile_64x64``, two 16x16 blocks
+Search control      ``lme_search_ctrl``    offset, pass and row counters, read addresses, credits
+Matching array      ``lme_match_array``    ``COLUMNS`` x ``lme_sad_column``, block-row copies
+Candidate column    ``lme_sad_column``     operand select, 16 absolute differences, adder tree
+Best tracker        ``lme_best``           minimum and runner-up, ranking, confidence
+Vector buffer       ``lme_vec_buf``        2 x ``fakeram_256x64``, ring of eight block rows
+Median              ``lme_median``         4x4 gather, component medians, vertex weight
+Blend divider       ``lme_recip``          serial divider for the blend factor
+Data-term memory    ``lme_term_mem``       1 x ``fakeram_256x128``, medians and blend factors
+Solver              ``lme_solver``         Jacobi iterations, one vertex update per cycle
+State memory        ``lme_state_mem``      6 x ``fakeram_256x64``, two grids of three row banks
+Vertex output       ``lme_vtx_out``        skid FIFO and AXI4-Stream master
+Registers           ``lme_apb_regs``       APB slave, configuration in the ``pclk`` domain
+Core registers      ``lme_core_regs``      interrupt status, counters and status in ``clk``
+Crossing            ``lme_cdc_handshake``  request and acknowledge crossing with a payload
+Synchronizer        ``lme_sync``           two-stage synchronizer of single bits
+Reset synchronizer  ``lme_reset_sync``     two stages with asynchronous reset, two without
+Clock gate          ``lme_clock_gate``     wrapper of ``ICGx1_ASAP7_75t_R`` with test enable
+SRAM wrappers       ``lme_rf_128x64``      and ``lme_rf_64x64``, ``lme_ram_256x64``,
+                                           ``lme_ram_256x128``
+==================  =====================  ============================================================
 
 Shared types are in the package ``lme_pkg``. The matching array has
 ``COLUMNS`` candidate columns, a parameter of the top with the values 24, 16
@@ -361,7 +364,7 @@ with the 10% derate, uncertainty 25 ps and the register's setup about 25 ps.
 That leaves about 580 ps for wire, the operand select and at most six gates
 of buffering. The plan allowed the macros to be clocked about 50 ps ahead of
 the registers that read them. The built tree does not do this: the macros'
-clock arrives within 18 ps of the mean of their readers (the clock report
+clock arrives within 19 ps of the mean of their readers (the clock report
 of the routed design), the read path meets timing without the advance, and
 the macros' 50 ps input hold is met by hold buffers.
 

@@ -158,7 +158,7 @@ Results
 The RTL was built with 24 columns. Every run passes in Verilator 5.046 and in
 the four-state simulator, where every run also passes with seeds 21, 22 and 23
 and from a random start state. Times are wall-clock seconds in Verilator on a
-shared machine.
+machine with other work running.
 
 ===========================  ========  =======  ==================================
 Run                          Cycles    Seconds  Result

@@ -17,7 +17,8 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
 5      routed, sign-off 2           3d0dec8  +38.5    0       +10.6   0         0    68,507  10,710
 6      routed, sign-off 3           d0e5b88  +29.9    0       +11.3   0         0    n/a     10,713
 7      routed, sign-off 4           d4cfdad  +17.7    0       +8.2    0         0    n/a     10,654
-8      routed, sign-off 5           50654e3  RUN8_WNS 0       RUN8_H  0         0    RUN8_C  RUN8_A
+8      routed, sign-off 5           50654e3  +32.4    0       +6.0    0         0    67,957  10,681
+9      routed, sign-off 6, PASS     70281ae  +31.2    0       +12.8   0         0    67,976  10,676
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -31,5 +32,7 @@ Records
 
 - ``trial_netlist.rst``: runs 1 to 3, the first synthesis, the first full
   layout and the placed critical paths.
-- ``signoff_runs.rst``: runs 4 to 8, the whole sign-off runs, their misses
+- ``signoff_runs.rst``: runs 4 to 9, the whole sign-off runs, their misses
   and the fixes that followed, with the IR-drop study.
+- ``signoff_run6_excerpt.txt``: the verdict lines and selected items of the
+  passing run.

@@ -1,15 +1,15 @@
 name,figure,value
 lme,bench_block_cycles,1536
-lme,cell_area_um2,10680.8
+lme,cell_area_um2,10675.8
 lme,core_area_um2,29655.3
 lme,die_area_um2,30450.2
 lme,excepted_endpoints,348
 lme,exceptions,22
-lme,hold_slack_ns,0.005989
+lme,hold_slack_ns,0.012756
 lme,max_delays_ns,5.869
 lme,period_ns,0.869
-lme,power_mw,171.047
-lme,setup_slack_ns,0.032388
+lme,power_mw,171.338
+lme,setup_slack_ns,0.031208
 lme,synth_cells,56918
 lme,timed_endpoints,59304
-lme,wire_length_um,426586
+lme,wire_length_um,430929

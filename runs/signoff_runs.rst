@@ -118,4 +118,27 @@ lines and branches         99.7%       99.7%, 99.5%
 Run 6 (layout of 70281ae)
 -------------------------
 
-RUN6_TEXT
+The port buffers held and the drop fell further with the doubled M5 and M6
+straps. Every check passed::
+
+    SIGNOFF PASS lme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==========  ==========
+Figure                      Run 5       Run 6
+==========================  ==========  ==========
+IR drop VDD                 2.59%       2.08%
+IR drop VSS                 2.56%       2.17%
+setup slack, func SS        +32.4 ps    +31.2 ps
+hold slack, FF              +6.0 ps     +12.8 ps
+port buffers missing        2           0
+placed cells                67,957      67,976
+==========================  ==========  ==========
+
+The run was made with ``--record``, so ``runs/signoff.csv`` holds its
+figures and ``record`` was not compared in it. The worst setup path at SS
+runs from ``scan_in[9]`` to a scan input in function mode, at +31.2 ps,
+and the worst hold path lies inside a matching column, at +12.8 ps at FF.
+The project's own checks passed on the same layout: floorplan and scan
+targets, the scan shift through all 12 chains, the Vt mix (no SLVT among
+135,457 instances), the clock report (clk skew 34 ps, macros within 19 ps
+of their readers) and the hand-off views in three corners.
