@@ -425,13 +425,21 @@ rail, with the macros at 2.0 mW per 128x64, 1.2 mW per 64x64, 1.5 mW per
 256x64 and 2.5 mW per 256x128. M8 and M9 carry no signal, so their straps are
 2.0 um wide (the layers' maximum) at a 6.0 um pitch for the two rails, at
 the wide-metal spacing of 1.0 um. The straps below them are 0.216 um on M5
-and 0.544 um on M6, both at a 5.4 um pitch, and 0.544 um on M7 at 10.8 um. The M9 straps run north to south. Sign-off
+and 0.544 um on M6, both at a 5.4 um pitch, and 0.544 um on M7 at 10.8 um.
+The M9 straps run north to south. Sign-off
 feeds each rail under the bumps that a parent would place over the block:
 16 um bumps of each rail every 42 um across and 61 um up (rows at 31 um and
 92 um from the south edge), each feeding the rail's M9 straps under it at
 three points 6 um apart. Feeding the whole length of every strap would hide
 the drop in the block's own mesh. The drop of the parent's bumps and grid
-comes on top and is the parent's share of the limit. The technology is built at run time from the
+comes on top and is the parent's share of the limit.
+
+The sign-off drop analysis adds each macro's power from the list above to the
+power that its Liberty view already gives, so it draws more macro current than
+this specification states (8.5 mW instead of 2.0 mW per 128x64 in sign-off
+run 6). The measured drop is therefore conservative.
+
+The technology is built at run time from the
 installed ASAP7 kit with every SLVT library, LEF and GDS left out. RVT and LVT
 are both used.
 
