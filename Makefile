@@ -64,8 +64,11 @@ ci:
 VIEWS := $(LME)/views
 VIEWS_WORK := $(LME)/views_work
 VIEWS_DB ?= $(RESULTS)/6_final.odb
-VIEW_CORNERS := ss ff tt
+VIEW_CORNERS := ss tt ff
 VIEW_THREADS ?= 4
+# a model's port slack may differ from flat timing by this many ps. That is half the hold uncertainty of either
+# clock, so a model error takes at most half of the top's hold margin at the block's ports.
+VIEW_MAX_ERROR ?= 5
 
 # library lists and technology files as the flow sets them
 flow_variable = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -75,23 +78,29 @@ view_libraries_ss = $(call flow_variable,SLOW_LIB_FILES)
 view_libraries_ff = $(call flow_variable,FAST_LIB_FILES)
 view_libraries_tt = $(call flow_variable,TC_NLDM_LIB_FILES ADDITIONAL_LIBS)
 
+VIEW_FILES := $(VIEWS)/lme.gds $(VIEWS)/lme.v $(VIEWS)/lme_physical.v $(VIEWS)/lme_func.sdc $(VIEWS)/lme_shift.sdc \
+	$(VIEWS)/lme.lef $(VIEW_CORNERS:%=$(VIEWS)/lme_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/lme_%.spef)
+
 .PHONY: views
 
-views: $(VIEWS)/lme.lef $(VIEW_CORNERS:%=$(VIEWS)/lme_%.lib) $(VIEWS)/lme.sdc $(VIEWS)/lme_shift.sdc \
-	$(VIEWS)/lme.v $(VIEWS)/lme.gds
-	VIEWS_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)" CHECK_DIR=$(VIEWS_WORK) \
-	TECH_LEF=$(call flow_variable,TECH_LEF) \
+views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEWS_WORK)/flat_%.txt) $(VIEWS_WORK)/top.sdc
+	rm -f $(VIEWS)/README.rst
+	VIEWS_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)" CHECK_DIR=$(VIEWS_WORK) MAX_ERROR=$(VIEW_MAX_ERROR) \
+	TECH_LEF=$(call flow_variable,TECH_LEF) DEF_FILE=$(LME)/final.def TOP_SDC=$(VIEWS_WORK)/top.sdc \
 	$(LAYOUT_SCRIPT) scripts/views_check.tcl >$(VIEWS_WORK)/check.log 2>&1; \
 	status=$$?; grep -e 'views: ' -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/check.log; \
 	test $$status -eq 0 && grep -q '^views: PASS' $(VIEWS_WORK)/check.log \
 	&& ! grep -q -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/check.log
+	python3 scripts/views_readme.py $(VIEWS) $(VIEWS_WORK)/check.log $(call flow_variable,RCX_RULES) >$(VIEWS)/README.rst
 
-$(VIEWS)/lme.spef $(VIEWS)/lme.lef &: $(VIEWS_DB) scripts/views.tcl
+# parasitics, abstract and the netlist with physical cells, from one session
+$(VIEW_CORNERS:%=$(VIEWS)/lme_%.spef) $(VIEWS)/lme.lef $(VIEWS)/lme_physical.v &: $(VIEWS_DB) scripts/views.tcl
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
-	VIEW=layout VIEWS_DIR=$(VIEWS) ODB_FILE=$(VIEWS_DB) NUM_CORES=$(VIEW_THREADS) \
-	RCX_RULES=$(call flow_variable,RCX_RULES) \
+	VIEW=layout VIEWS_DIR=$(VIEWS) ODB_FILE=$(VIEWS_DB) NUM_CORES=$(VIEW_THREADS) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	RCX_RULES=$(call flow_variable,RCX_RULES) SET_RC_TCL=$(call flow_variable,SET_RC_TCL) \
 	$(LAYOUT_SCRIPT) scripts/views.tcl >$(VIEWS_WORK)/layout.log 2>&1 \
 	|| { tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
+	grep '^views: ' $(VIEWS_WORK)/layout.log
 
 # write_timing_model can count the clock port's driving cell into every arc,
 # so the models are written without set_driving_cell
@@ -99,22 +108,52 @@ $(VIEWS_WORK)/model.sdc: constraints/func.sdc
 	mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< >$@
 
-$(VIEWS)/lme_%.lib: $(VIEWS)/lme.spef $(VIEWS_WORK)/model.sdc scripts/views.tcl
+$(VIEWS)/lme_%.lib: $(VIEWS)/lme_%.spef $(VIEWS_WORK)/model.sdc scripts/views.tcl
 	VIEW=$* VIEWS_DIR=$(VIEWS) ODB_FILE=$(VIEWS_DB) NUM_CORES=$(VIEW_THREADS) \
 	MODEL_SDC=$(VIEWS_WORK)/model.sdc LIB_FILES="$(view_libraries_$*)" \
 	$(LAYOUT_SCRIPT) scripts/views.tcl >$(VIEWS_WORK)/$*.log 2>&1 \
 	|| { tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
 	grep '^views: ' $(VIEWS_WORK)/$*.log
 
-$(VIEWS)/lme.sdc: constraints/func.sdc
+# the check takes the port delays from the clock ports, since a model has no registers to take a mean arrival
+# from. A model's arcs refer to its clock pin and hold the clock latency inside, so the bounds on the resets and
+# crossings are checked with the latency counted.
+$(VIEWS_WORK)/flat.sdc: $(VIEWS_WORK)/model.sdc
+	sed -e 's/{\*}$$core/-clock clk/' -e 's/{\*}$$apb/-clock pclk/' -e 's/ -ignore_clock_latency//' $< >$@
+	! grep -n '{\*}\$$' $@
+
+# what a top holds of the block's constraints
+$(VIEWS_WORK)/top.sdc: $(VIEWS_WORK)/flat.sdc
+	grep -e '^create_clock' -e '^set_clock_uncertainty' -e '^set_case_analysis' -e '^set_load' \
+	-e '^set_timing_derate' -e '^set [a-z_]* \[get_ports' -e '^set_input_delay' -e '^set_output_delay' \
+	-e '^set_max_delay' -e '^set_false_path' $< >$@
+
+$(VIEWS_WORK)/flat_%.txt: $(VIEWS)/lme.v $(VIEWS)/lme_%.spef $(VIEWS_WORK)/flat.sdc scripts/views_check.tcl
+	FLAT_CORNER=$* VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEWS_WORK) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	LEF_FILES="$(call flow_variable,TECH_LEF SC_LEF ADDITIONAL_LEFS)" LIB_FILES="$(view_libraries_$*)" \
+	FLAT_SDC=$(VIEWS_WORK)/flat.sdc \
+	$(LAYOUT_SCRIPT) scripts/views_check.tcl >$(VIEWS_WORK)/flat_$*.log 2>&1 \
+	|| { tail -20 $(VIEWS_WORK)/flat_$*.log; exit 1; }
+	grep -e '^views: ' -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/flat_$*.log
+	! grep -q -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/flat_$*.log
+
+$(VIEWS)/lme_func.sdc: constraints/func.sdc
 $(VIEWS)/lme_shift.sdc: constraints/shift.sdc
 $(VIEWS)/lme.v: $(LME)/final.v
 $(VIEWS)/lme.gds: $(LME)/final.gds
-$(VIEWS)/lme.sdc $(VIEWS)/lme_shift.sdc $(VIEWS)/lme.v $(VIEWS)/lme.gds:
+$(VIEWS)/lme_func.sdc $(VIEWS)/lme_shift.sdc $(VIEWS)/lme.v $(VIEWS)/lme.gds:
 	mkdir -p $(VIEWS)
 	cp $< $@
 
 # the whole sign-off: layout, hand-off views, the project's own checks, then the command
 .PHONY: signoff
-signoff: final views check-floorplan check-xprop check-scan check-vt check-clocks equiv
+signoff: final views check-floorplan check-xprop check-scan check-vt check-gds-vt check-clocks equiv
 	signoff run signoff/lme.toml
+
+# the README's picture, drawn from the routed layout and committed
+.PHONY: picture
+picture: $(LME)/final.def scripts/floorplan_picture.py
+	mkdir -p doc/images
+	klayout -zz -r scripts/floorplan_picture.py -rd def=$(LME)/final.def \
+	-rd lefs="$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach memory,fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(memory).lef)" \
+	-rd image=doc/images/floorplan.png

@@ -2,10 +2,12 @@ include tools/checks_tools.mk
 
 CHECKS := $(BUILD_DIR)/checks
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
-VT_DEF ?= $(RESULTS)/6_final.def
+VT_DB ?= $(RESULTS)/6_final.odb
+VT_GDS ?= $(LME)/final.gds
+PYTHON_EXE ?= python3
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 
-.PHONY: check-xprop check-scan check-vt check-clocks
+.PHONY: check-xprop check-scan check-vt check-gds-vt check-clocks
 
 check-xprop:
 	SIMULATOR="$(SIMULATOR)" sh scripts/xprop_reset.sh $(CHECKS)/xprop
@@ -17,10 +19,16 @@ check-scan:
 # the layout tool prints much, so only the report lines are shown
 check-vt:
 	mkdir -p $(CHECKS)
-	DEF_FILE=$(VT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(LAYOUT_SCRIPT) scripts/vt_mix.tcl >$(CHECKS)/vt.log 2>&1; \
+	ODB_FILE=$(VT_DB) $(LAYOUT_SCRIPT) scripts/vt_mix.tcl >$(CHECKS)/vt.log 2>&1; \
 	status=$$?; grep 'vt: ' $(CHECKS)/vt.log; \
 	test $$status -eq 0 && grep -q '^vt: PASS' $(CHECKS)/vt.log
+
+# the merged GDS, read with KLayout's own reader
+check-gds-vt:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/gds_vt.py $(VT_GDS) >$(CHECKS)/gds_vt.log 2>&1; \
+	status=$$?; cat $(CHECKS)/gds_vt.log; \
+	test $$status -eq 0 && grep -q '^gds: PASS' $(CHECKS)/gds_vt.log
 
 check-clocks:
 	mkdir -p $(CHECKS)

@@ -1,55 +1,178 @@
 set views $::env(VIEWS_DIR)
+set work $::env(CHECK_DIR)
 set corners $::env(VIEW_CORNERS)
-set problems 0
 
+# worst slack of the paths from each input and to each output, "none" where no path is timed
+proc port_slacks {scenes} {
+    set clocks {}
+    foreach clock [all_clocks] {
+        lappend clocks {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+    }
+    set slacks {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {$name in $clocks || $direction ni {input output}} {
+            continue
+        }
+        set side [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach delay {max min} {
+            set worst none
+            foreach end [find_timing_paths $side $port -path_delay $delay {*}$scenes -group_path_count 1] {
+                set slack [get_property $end slack]
+                if {$worst eq "none" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            dict set slacks "$name $delay" $worst
+        }
+    }
+    return $slacks
+}
+
+# flat timing of the netlist and parasitics at one corner
+if {[info exists ::env(FLAT_CORNER)]} {
+    set corner $::env(FLAT_CORNER)
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+    foreach library $::env(LIB_FILES) {
+        read_liberty $library
+    }
+    read_verilog $views/lme.v
+    link_design lme
+    read_spef $views/lme_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(FLAT_SDC)
+    set_propagated_clock [all_clocks]
+    set file [open $work/flat_$corner.txt w]
+    puts $file [port_slacks {}]
+    close $file
+    puts "views: flat timing at $corner written"
+    exit
+}
+
+set problems 0
 proc problem {message} {
     global problems
     puts "views: $message"
     incr problems
 }
 
-# ports of the netlist
-set declarations {}
-set ports {}
-set netlist [open $views/lme.v]
-while {[gets $netlist line] >= 0} {
-    if {[regexp {^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+);} $line -> direction msb lsb name]} {
-        lappend declarations [string trim $line] $name
-        if {$msb eq ""} {
-            dict set ports $name $direction
-        } else {
-            for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
-                dict set ports "$name\[$bit\]" $direction
+# ports of a netlist: direction of each bit, range of each bus, declaration of each port
+proc netlist_ports {path} {
+    set ports {}
+    set buses {}
+    set declarations {}
+    set netlist [open $path]
+    while {[gets $netlist line] >= 0} {
+        if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+);} $line -> direction msb lsb name]} {
+            dict set declarations $name [string trim $line]
+            if {$msb eq ""} {
+                dict set ports $name $direction
+            } else {
+                dict set buses $name [list $msb $lsb]
+                for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+                    dict set ports "$name\[$bit\]" $direction
+                }
             }
+        } elseif {[regexp {^\s*(wire|endmodule)\M} $line]} {
+            break
         }
-    } elseif {[regexp {^\s*(wire|endmodule)\M} $line]} {
+    }
+    close $netlist
+    return [list $ports $buses $declarations]
+}
+
+# each view's bits against the netlist's
+proc compare_ports {view ports reference} {
+    foreach {name direction} $reference {
+        if {![dict exists $ports $name]} {
+            problem "$view has no pin $name"
+        } elseif {[dict get $ports $name] ne $direction} {
+            problem "$view gives $name as [dict get $ports $name], lme.v as $direction"
+        }
+    }
+    foreach name [dict keys $ports] {
+        if {![dict exists $reference $name]} {
+            problem "$view has a pin $name that lme.v lacks"
+        }
+    }
+}
+
+proc compare_buses {view buses reference} {
+    foreach {name range} $reference {
+        if {![dict exists $buses $name]} {
+            problem "$view has no bus $name"
+        } elseif {[dict get $buses $name] ne $range} {
+            problem "$view gives $name as \[[join [dict get $buses $name] :]\], lme.v as \[[join $range :]\]"
+        }
+    }
+}
+
+# netlists
+lassign [netlist_ports $views/lme.v] ports buses declarations
+if {![dict size $ports]} {
+    problem "lme.v declares no ports"
+}
+lassign [netlist_ports $views/lme_physical.v] physical_ports physical_buses
+foreach supply {VDD VSS} {
+    if {[dict exists $physical_ports $supply] && [dict get $physical_ports $supply] eq "inout"} {
+        dict unset physical_ports $supply
+    } else {
+        problem "lme_physical.v has no supply port $supply"
+    }
+}
+compare_ports lme_physical.v $physical_ports $ports
+compare_buses lme_physical.v $physical_buses $buses
+puts "views: [dict size $ports] port bits and [dict size $buses] buses in lme.v"
+
+# outline of the layout
+set def [open $::env(DEF_FILE)]
+set die ""
+while {[gets $def line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+        continue
+    }
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+        set die [list [expr {double($x1 - $x0) / $def_units}] [expr {double($y1 - $y0) / $def_units}]]
         break
     }
 }
-close $netlist
-puts "views: [dict size $ports] port bits in lme.v"
-
-# views of every corner, read as a top would
-define_corners {*}$corners
-foreach corner $corners {
-    read_liberty -corner $corner $views/lme_$corner.lib
+close $def
+if {$die eq ""} {
+    problem "no DIEAREA in $::env(DEF_FILE)"
+    set die {0 0}
 }
+
+# abstract
 read_lef $::env(TECH_LEF)
 read_lef $views/lme.lef
-
-# abstract pins
 set master [[ord::get_db] findMaster lme]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [$master getWidth]
 set height [$master getHeight]
-foreach {name direction} $ports {
-    set mterm [$master findMTerm $name]
-    if {$mterm eq "NULL"} {
-        problem "lme.lef has no pin $name"
+set size [list [expr {double($width) / $micron}] [expr {double($height) / $micron}]]
+foreach lef_side $size def_side $die {
+    if {abs($lef_side - $def_side) > 0.5 / $micron} {
+        problem "lme.lef is [join $size { x }] um, the die [join $die { x }] um"
+        break
+    }
+}
+set lef_ports {}
+foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    set use [$mterm getSigType]
+    if {$use in {POWER GROUND}} {
+        set layers [lsort -unique [lmap box [concat {*}[lmap mpin [$mterm getMPins] {$mpin getGeometry}]] {
+            [$box getTechLayer] getName
+        }]]
+        if {$layers ne {M8 M9}} {
+            problem "lme.lef gives $name on [join $layers { and }], not on the straps of M8 and M9"
+        }
         continue
     }
-    if {[$mterm getIoType] ne [string toupper $direction]} {
-        problem "lme.lef gives $name as [$mterm getIoType], the netlist as $direction"
-    }
+    dict set lef_ports $name [string tolower [$mterm getIoType]]
     foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
             if {[$box xMin] > 0 && [$box yMin] > 0 && [$box xMax] < $width && [$box yMax] < $height} {
@@ -58,116 +181,139 @@ foreach {name direction} $ports {
         }
     }
 }
-foreach mterm [$master getMTerms] {
-    set name [$mterm getName]
-    if {![dict exists $ports $name] && $name ni {VDD VSS}} {
-        problem "lme.lef has a pin $name that the netlist lacks"
-    }
-}
 foreach {name use} {VDD POWER VSS GROUND} {
     set mterm [$master findMTerm $name]
     if {$mterm eq "NULL" || [$mterm getSigType] ne $use} {
         problem "lme.lef has no $use pin $name"
     }
 }
+compare_ports lme.lef $lef_ports $ports
 
-# obstructions over the whole outline, up to the highest layer in use
+# obstructions over the outline on M1 to M7 and nowhere else
 set covered {}
-set top_level 0
 foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    set top_level [expr {max($top_level, [$layer getRoutingLevel])}]
-    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
-        lappend covered [$layer getName]
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} {
+        problem "lme.lef has an obstruction on $layer"
+    } elseif {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
+        lappend covered $layer
     }
 }
-foreach layer [[[ord::get_db] getTech] getLayers] {
-    set level [$layer getRoutingLevel]
-    if {$level > 0 && $level <= $top_level && [$layer getName] ni $covered} {
-        problem "lme.lef leaves [$layer getName] open"
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    if {$layer ni $covered} {
+        problem "lme.lef leaves $layer open"
     }
 }
-set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
-puts [format "views: lme.lef %.2f x %.2f um, %d pins" \
-    [expr {double($width) / $micron}] [expr {double($height) / $micron}] [llength [$master getMTerms]]]
+puts [format "views: lme.lef %.3f x %.3f um, die %.3f x %.3f um, %d pins" {*}$size {*}$die [llength [$master getMTerms]]]
 
-# liberty pins and arcs
+# parasitics: the ports of each corner's file
 foreach corner $corners {
-    set cell [get_lib_cells lme_$corner/lme]
+    set spef [open $views/lme_$corner.spef]
+    set section ""
+    set names {}
+    set spef_ports {}
+    while {[gets $spef line] >= 0} {
+        if {[regexp {^\*(NAME_MAP|PORTS|D_NET)} $line -> section]} {
+            if {$section eq "D_NET"} {
+                break
+            }
+            continue
+        }
+        if {$section eq "NAME_MAP" && [regexp {^(\*\d+)\s+(\S+)} $line -> key name]} {
+            dict set names $key $name
+        } elseif {$section eq "PORTS" && [regexp {^(\S+)\s+([IOB])} $line -> name direction]} {
+            if {[dict exists $names $name]} {
+                set name [dict get $names $name]
+            }
+            dict set spef_ports [string map {\\ {}} $name] [dict get {I input O output B inout} $direction]
+        }
+    }
+    close $spef
+    compare_ports lme_$corner.spef $spef_ports $ports
+}
+
+# models, read as a top reads them
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $views/lme_$corner.lib
+    set library [open $views/lme_$corner.lib]
+    set text [read $library]
+    close $library
+    set types {}
+    foreach {- name from to} [regexp -all -inline {type\s*\("?(\w+)"?\)\s*\{[^\}]*?bit_from\s*:\s*(\d+);\s*bit_to\s*:\s*(\d+);} $text] {
+        dict set types $name [list $from $to]
+    }
+    set library_buses {}
+    foreach {- name type} [regexp -all -inline {bus\s*\("?(\w+)"?\)\s*\{\s*bus_type\s*:\s*"?(\w+)"?\s*;} $text] {
+        if {[dict exists $types $type]} {
+            dict set library_buses $name [dict get $types $type]
+        } else {
+            problem "lme_$corner.lib has no type $type for bus $name"
+        }
+    }
+    compare_buses lme_$corner.lib $library_buses $buses
     set library_ports {}
     foreach pin [get_lib_pins lme_$corner/lme/*] {
         dict set library_ports [get_name $pin] [get_property $pin direction]
     }
-    foreach {name direction} $ports {
-        if {![dict exists $library_ports $name]} {
-            problem "lme_$corner.lib has no pin $name"
-        } elseif {[dict get $library_ports $name] ne $direction} {
-            problem "lme_$corner.lib gives $name as [dict get $library_ports $name], the netlist as $direction"
-        }
-    }
-    foreach name [dict keys $library_ports] {
-        if {![dict exists $ports $name]} {
-            problem "lme_$corner.lib has a pin $name that the netlist lacks"
-        }
-    }
-
-    set arcs {}
-    foreach arc_set [$cell timing_arc_sets] {
-        dict lappend arcs [[$arc_set to] name] "[[$arc_set from] name] [$arc_set role]"
-    }
-    set stream 0
-    foreach {name direction} $ports {
-        if {![string match s_axis_pix_* $name] && ![string match m_axis_vtx_* $name]} {
-            continue
-        }
-        incr stream
-        set found [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
-        set needed [expr {$direction eq "input" ? {{clk setup} {clk hold}} : {{clk Reg Clk to Q}}}]
-        foreach arc $needed {
-            if {$arc ni $found} {
-                problem "lme_$corner.lib has no $arc arc at $name"
-            }
-        }
-    }
-    puts "views: lme_$corner.lib [dict size $library_ports] pins, [llength [$cell timing_arc_sets]] arc sets, $stream stream ports checked"
+    compare_ports lme_$corner.lib $library_ports $ports
+    puts "views: lme_$corner.lib [dict size $library_ports] pins, [dict size $library_buses] buses"
 }
 
-# a top that holds the block, to compare the corners
-set wrapper $::env(CHECK_DIR)/views_top.v
+set wrapper $work/views_top.v
 set file [open $wrapper w]
-puts $file "module views_top ([join [dict values $declarations] {, }]);"
-foreach {declaration name} $declarations {
+puts $file "module views_top ([join [dict keys $declarations] {, }]);"
+dict for {name declaration} $declarations {
     puts $file "  $declaration"
 }
-puts $file "  lme u_lme ([join [lmap name [dict values $declarations] {string cat .$name ($name)}] {, }]);"
+puts $file "  lme u_lme ([join [lmap name [dict keys $declarations] {string cat .$name ($name)}] {, }]);"
 puts $file "endmodule"
 close $file
 read_verilog $wrapper
 link_design views_top
-
-create_clock -name clk -period 869 [get_ports clk]
-create_clock -name pclk -period 10000 [get_ports pclk]
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-set_load 10 [all_outputs]
 
-# clock to output must grow from the fast corner to the slow one
-set probe {m_axis_vtx_tdata[0]}
-set faster ""
-foreach corner {ff tt ss} {
-    if {$corner ni $corners} {
-        continue
+# the models against flat timing, port by port
+set bound $::env(MAX_ERROR)
+foreach corner $corners {
+    set file [open $work/flat_$corner.txt]
+    set flat [read $file]
+    close $file
+    set model [port_slacks [list -scenes $corner]]
+    set worst 0.0
+    set worst_arc ""
+    set arcs 0
+    set untimed 0
+    dict for {arc reference} $flat {
+        if {![dict exists $model $arc]} {
+            problem "$corner: no port [lindex $arc 0] in the model"
+            continue
+        }
+        set value [dict get $model $arc]
+        if {$reference eq "none" && $value eq "none"} {
+            incr untimed
+            continue
+        }
+        if {$reference eq "none" || $value eq "none"} {
+            problem "$corner: $arc is timed [expr {$value eq "none" ? "flat only" : "in the model only"}]"
+            continue
+        }
+        incr arcs
+        set error [expr {$value - $reference}]
+        if {abs($error) > abs($worst)} {
+            set worst $error
+            set worst_arc $arc
+        }
     }
-    with_output_to_variable text [list report_arrival -scene $corner -digits 2 [get_ports $probe]]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        problem "no arrival at $probe in corner $corner"
-        continue
+    if {!$arcs} {
+        problem "$corner: no port arc compared"
     }
-    puts "views: $corner clock to $probe $early to $late ps"
-    if {$faster ne "" && $late <= $faster_late} {
-        problem "$probe is no later at $corner than at $faster"
+    puts [format "views: %s model against flat timing, %d port arcs (%d untimed in both), worst error %+.2f ps at %s" \
+        $corner $arcs $untimed $worst $worst_arc]
+    if {abs($worst) > $bound} {
+        problem "$corner: model differs from flat timing by [format %.2f $worst] ps, more than $bound ps"
     }
-    set faster $corner
-    set faster_late $late
 }
 
 if {$problems} {

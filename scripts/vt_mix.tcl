@@ -3,58 +3,125 @@ proc fail {message} {
     exit 1
 }
 
-set platform $::env(PLATFORM_DIR)
-set lefs [list $platform/lef/asap7_tech_1x_201209.lef {*}[lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef]]]
-foreach memory {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram_256x128} {
-    lappend lefs $platform/lef/$memory.lef
+set database $::env(ODB_FILE)
+if {![file isfile $database]} {
+    fail "no file $database"
 }
-if {[info exists ::env(EXTRA_LEFS)]} {
-    lappend lefs {*}$::env(EXTRA_LEFS)
+if {[catch {read_db $database} message]} {
+    fail "cannot read $database: $message"
 }
-set def $::env(DEF_FILE)
-if {![file isfile $def]} {
-    fail "no file $def"
-}
-if {[catch {
-    foreach lef $lefs {
-        read_lef $lef
-    }
-    read_def $def
-} message]} {
-    fail "cannot read $def: $message"
-}
-
 set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    fail "$database holds no design"
+}
 set micron [$block getDbUnitsPerMicron]
-
-# instances and area by flavour
 set flavours {RVT LVT SLVT SRAM macro other}
+
+# flavour and group of each instance
+# a group is the unit named by the first part of the instance name, or one of the flow's own kinds of cell
+set unnamed {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    set leaf [lindex [split $name /] end]
+    if {[$master isBlock]} {
+        set flavour macro
+    } elseif {[regexp {_ASAP7_75t_(R|L|SL|SRAM)$} [$master getName] -> suffix]} {
+        set flavour [dict get {R RVT L LVT SL SLVT SRAM SRAM} $suffix]
+    } else {
+        set flavour other
+    }
+    dict set flavour_of $inst $flavour
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        set group "fill and tap"
+    } elseif {[regexp {^(clkbuf|clkload|clkinv)_} $leaf]} {
+        set group "clock tree"
+    } elseif {[regexp {^(hold|rebuffer|input|output|remap|load_slew|split|wire|max_length|fanout|port_buffer_)\d+$} $leaf]} {
+        set group repair
+    } elseif {[regexp {^scan_(en_tree|in_buffer|lockup)_} $leaf]} {
+        set group scan
+    } elseif {[regexp {^(u_\w+)[./]} $name -> unit] || [regexp {^(u_\w+)$} $name -> unit]} {
+        set group $unit
+    } elseif {[regexp {^_\d+_$} $name]} {
+        lappend unnamed $inst
+        continue
+    } else {
+        set group other
+    }
+    dict set group_of $inst $group
+}
+
+# synthesis leaves no unit in the names of the gates, so a gate goes to the unit of the nearest register or
+# macro that it feeds, searched backwards level by level through the logic and the flow's buffers
+set front {}
+dict for {inst group} $group_of {
+    if {[string match u_* $group]} {
+        dict set unit_of $inst $group
+        lappend front $inst
+    }
+}
+set open [llength $unnamed]
+while {[llength $front] && $open} {
+    set next {}
+    foreach inst $front {
+        set unit [dict get $unit_of $inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set source [$driver getInst]
+                if {[dict exists $unit_of $source]} {
+                    continue
+                }
+                dict set unit_of $source $unit
+                lappend next $source
+                if {![dict exists $group_of $source]} {
+                    dict set group_of $source $unit
+                    incr open -1
+                }
+            }
+        }
+    }
+    set front $next
+}
+set traced [expr {[llength $unnamed] - $open}]
+foreach inst $unnamed {
+    if {![dict exists $group_of $inst]} {
+        dict set group_of $inst "other logic"
+    }
+}
+
+# instances and area by flavour and group
+set total_area 0.0
+set groups {}
 foreach flavour $flavours {
     set count($flavour) 0
     set area($flavour) 0.0
 }
 set slvt {}
-set total_area 0.0
-foreach inst [$block getInsts] {
+dict for {inst group} $group_of {
     set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock]} {
-        set flavour macro
-    } elseif {[regexp {_ASAP7_75t_(R|L|SL|SRAM)$} $name -> suffix]} {
-        set flavour [dict get {R RVT L LVT SL SLVT SRAM SRAM} $suffix]
-    } else {
-        set flavour other
-    }
+    set flavour [dict get $flavour_of $inst]
     set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
     incr count($flavour)
     set area($flavour) [expr {$area($flavour) + $cell_area}]
     set total_area [expr {$total_area + $cell_area}]
+    dict lappend groups $group [list $flavour $cell_area]
     if {$flavour eq "SLVT"} {
-        lappend slvt "[$inst getName] ($name)"
+        lappend slvt "[$inst getName] ([$master getName])"
     }
 }
 
-set instances [llength [$block getInsts]]
+set instances [dict size $group_of]
+puts "vt: $database"
 puts [format "vt: %-8s %10s %12s %7s" flavour instances "area um2" share]
 foreach flavour $flavours {
     set share [expr {$total_area > 0 ? 100.0 * $area($flavour) / $total_area : 0.0}]
@@ -62,14 +129,34 @@ foreach flavour $flavours {
 }
 puts [format "vt: %-8s %10d %12.1f" total $instances $total_area]
 
+puts [format "vt: %-18s %8s %10s %8s %10s %6s %8s %10s %10s" group RVT "RVT um2" LVT "LVT um2" SLVT "SLVT um2" \
+    "macro um2" "total um2"]
+foreach group [lsort [dict keys $groups]] {
+    foreach flavour $flavours {
+        set group_count($flavour) 0
+        set group_area($flavour) 0.0
+    }
+    set sum 0.0
+    foreach cell [dict get $groups $group] {
+        lassign $cell flavour cell_area
+        incr group_count($flavour)
+        set group_area($flavour) [expr {$group_area($flavour) + $cell_area}]
+        set sum [expr {$sum + $cell_area}]
+    }
+    puts [format "vt: %-18s %8d %10.1f %8d %10.1f %6d %8.1f %10.1f %10.1f" $group \
+        $group_count(RVT) $group_area(RVT) $group_count(LVT) $group_area(LVT) $group_count(SLVT) $group_area(SLVT) \
+        $group_area(macro) $sum]
+}
+puts "vt: $traced of [llength $unnamed] unnamed gates traced to a unit, $open left as other logic"
+
 # verdict
 if {$instances == 0} {
-    fail "$def holds no instance"
+    fail "$database holds no instance"
 }
 foreach entry [lrange $slvt 0 9] {
     puts "vt: SLVT instance $entry"
 }
 if {[llength $slvt]} {
-    fail "[llength $slvt] SLVT instances in $def"
+    fail "[llength $slvt] SLVT instances in $database"
 }
-puts "vt: PASS, no SLVT instance among $instances in $def"
+puts "vt: PASS, no SLVT instance among $instances in $database"

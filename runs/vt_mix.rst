@@ -1,0 +1,112 @@
+Vt mix of the signed-off layout
+===============================
+
+The Vt mix was read from the signed-off layout of sign-off run 6 (commit
+70281ae): the routed database ``6_final.odb`` of that build by ``make
+check-vt``, and the merged ``final.gds`` that the sign-off read by ``make
+check-gds-vt``. The layout holds no SLVT cell, and both checks passed.
+
+Method
+------
+
+``check-vt`` takes the flavour of each instance from its cell's name
+(``_R``, ``_L``, ``_SL``, ``_SRAM``) and its area from the cell's outline.
+Each instance is counted in one group:
+
+==================  =========================================================
+Group               Instances
+==================  =========================================================
+``u_*``             named after the unit in the first part of the name
+clock tree          ``clkbuf_*``, ``clkload_*`` and ``clkinv_*``
+repair              hold, rebuffer, port, split and slew buffers of the flow
+scan                the scan enable tree, scan input buffers and lockups
+fill and tap        filler, decap and tap cells
+other logic         gates that feed no register or macro of a unit
+==================  =========================================================
+
+Synthesis flattens the design, so its gates (``_NNNNNN_``) carry no unit.
+Each of them is counted in the unit of the nearest register or macro that it
+feeds, found by a search backwards from the units' cells through logic and
+buffers. In this layout 42,088 of the 42,187 such gates were reached, and 99
+remain as other logic.
+
+``check-gds-vt`` reads the GDS with KLayout, lists every cell whose name ends
+in a flavour suffix, and counts their placements under the top cell. It
+fails on any SLVT cell in the file, placed or not, on a GDS without standard
+cells, and on a file that it can't read.
+
+Results
+-------
+
+The three readings agree:
+
+=====================  ========  ========  ====  =======
+Reading                RVT       LVT       SLVT  Macros
+=====================  ========  ========  ====  =======
+``final.def``          117,738   17,700    0     19
+``6_final.odb``        117,738   17,700    0     19
+``final.gds``          117,738   17,700    0     n/a
+=====================  ========  ========  ====  =======
+
+The DEF line is the former form of ``check-vt``, which read the DEF with the
+platform's LEF files. Of ``check-vt``'s output on the database::
+
+    vt: flavour   instances     area um2   share
+    vt: RVT          117738      14897.1   55.9%
+    vt: LVT           17700       2011.4    7.5%
+    vt: SLVT              0          0.0    0.0%
+    vt: macro            19       9737.7   36.5%
+    vt: total        135457      26646.2
+    vt: group                   RVT    RVT um2      LVT    LVT um2   SLVT SLVT um2  macro um2  total um2
+    vt: clock tree              983      186.2        0        0.0      0      0.0        0.0      186.2
+    vt: fill and tap          60522     5700.1     6940      532.7      0      0.0        0.0     6232.7
+    vt: repair                 8472      679.2      669       57.0      0      0.0        0.0      736.2
+    vt: scan                    762       70.6        0        0.0      0      0.0        0.0       70.6
+    vt: u_best                 3854      697.9     1138      128.5      0      0.0        0.0      826.4
+    vt: u_match_array         31793     5495.5     6705     1001.3      0      0.0        0.0     6496.8
+    vt: u_median               1193      223.7      610       70.9      0      0.0        0.0      294.6
+    vt: u_solver               4454      785.5     1366      169.8      0      0.0        0.0      955.3
+    vt: u_vtx_out              1855      490.5      120       34.0      0      0.0        0.0      524.5
+    vt: u_window_mem            626       28.1        5        0.3      0      0.0     2247.2     2275.7
+    vt: PASS, no SLVT instance among 135457 in .../6_final.odb
+
+and of ``check-gds-vt``'s::
+
+    gds: RVT     92 cells,  117738 placements
+    gds: LVT     80 cells,   17700 placements
+    gds: SLVT     0 cells,       0 placements
+    gds: PASS, no SLVT cell in .../final.gds (top lme)
+
+LVT makes up 7.5% of all cell area, the macros' 36.5% included. Most of it
+is in the matcher (1,001 of its 6,497 um2), the solver and the best-match
+search (``u_best``). The clock tree is all RVT, and 669 of the 9,141 repair
+buffers are LVT.
+
+Failing inputs
+--------------
+
+Each check was run once on bad copies made outside the repository, and its
+make target exited with an error each time. A copy of the database with one
+``INVx1_ASAP7_75t_R`` swapped for the kit's ``INVx1_ASAP7_75t_SL``, and a
+database that did not exist, gave::
+
+    vt: SLVT instance _064196_ (INVx1_ASAP7_75t_SL)
+    vt: FAIL, 1 SLVT instances in .../one_slvt.odb
+    vt: FAIL, no file .../missing.odb
+
+A copy of ``final.gds`` with the kit's ``INVx1_ASAP7_75t_SL`` placed once in
+the top cell, a GDS with an empty top cell and a text file named ``.gds``
+gave::
+
+    gds: SLVT     1 cells,       1 placements
+    gds: FAIL, 1 SLVT cells in .../one_slvt.gds: INVx1_ASAP7_75t_SL
+    gds: FAIL, .../no_cells.gds holds no standard cell
+    gds: FAIL, cannot read .../garbage.gds: Stream has unknown format: .../garbage.gds in Layout.read
+
+Not checked
+-----------
+
+The unit of a synthesis gate is inferred from connectivity, so a gate that
+feeds two units is counted in whichever the search reaches first. The GDS
+check reads cell names only: it does not look at the implant layers under
+each cell.
