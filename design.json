@@ -58,6 +58,7 @@
     "files": [
       "model/lme_model_pkg.sv",
       "tb/lme_tb_pkg.sv",
+      "tb/lme_memory_checks.sv",
       "tb/lme_tb.sv"
     ],
     "inc": [],

@@ -130,6 +130,8 @@ row ``r`` from 0 to 15, the search control reads window row ``dy + r`` (all
 eight macros at one address, a 512-bit row) and block row ``r``. In pass
 ``p`` column ``c`` evaluates the candidate ``dx = PASSES * c + p``, so it only
 reads window pixels ``PASSES * c`` to ``PASSES * c + PASSES + 14``.
+The window and block macros are read only in these cycles, all ten in the
+same cycle, so no macro of the matcher is read while the search is idle.
 
 The candidate SAD is
 
@@ -376,6 +378,11 @@ register and macro read, neighbour window, sum, the n = 3 multiply in two
 stages, difference, the blend products in 3-bit slices of ``b``, their sum
 in two halves, and rounding and add. The state registers drive the bank's
 write port directly, without a register of their own.
+
+The loop is counted from the last read of a state that a pair's two updates
+use, which is the read of the word beside the pair at its even vertex, to the
+write of the pair. The pair's own word is read two cycles earlier, so counted
+from that read the write comes 12 cycles later.
 
 Floorplan
 ---------

@@ -41,7 +41,12 @@ presents a ``tuser`` beat only 400 ns after the last configuration write, so
 that the core copy used by a frame is known. The vertex sink takes beats with
 a given probability or holds ``tready`` low on request. One process drives
 the APB bus, and the runs queue their accesses to it. Stimulus comes from a
-seeded xorshift generator, so a run repeats exactly in every simulator.
+seeded xorshift generator, so a run repeats exactly in one simulator. The
+runs ``traffic`` and ``sizes`` take a different course in Verilator and in
+the four-state simulator (30 and 36 vertices in ``traffic``), though both
+pass. Their random settings are drawn one by one, so the order in which a
+simulator evaluates arguments is not the cause, and the cause has not been
+found.
 
 A block of the stimulus is cut from a random 64x64 window at a planted offset
 and has small noise added, so the searched vectors are known. Other blocks are
@@ -52,6 +57,29 @@ first failure prints ``BENCH FAIL`` with the cycle, the expected and the
 received values, and raises ``$error``. A watchdog fails the run when no beat,
 vertex or APB access has completed for 40,000 ``clk`` cycles. ``+verbose``
 prints every access, frame event and vertex.
+
+Memory probes
+~~~~~~~~~~~~~
+
+Two checks watch the memory macros at their pins, through probe modules of
+``tb/lme_memory_checks.sv`` that are bound by module name into
+``fakeregfile_128x64``, ``fakeregfile_64x64`` and ``fakeram_256x64``. The
+macros are instances in the RTL, in the netlists and in the mutated designs
+of the sign-off command, so the probes work in every form without a reference
+into the design. A ``fakeram_256x64`` probe finds its grid and bank, or the
+vector buffer, in its own instance path. A run fails when it does not find
+eight window, two block, six grid and two vector buffer macros, or when it
+sees no search read and no state write-back at all.
+
+The probes sample the pins at each rising edge of the macro clock and are
+judged at the next falling edge of ``clk``. They start on the fifth rising
+edge after ``rst_n`` first rises, once the reset has reached every register.
+
+The grid layout comes from the specification. The order of the solver's reads
+within a row was taken from the RTL: word ``p + 1`` of row ``j`` and word
+``p`` of rows ``j - 1`` and ``j + 1`` are read at vertex ``2p``, so every word
+is read first for the row above it, then for its own row and last for the row
+below it (in row 0 first for its own row).
 
 Checks
 ------
@@ -81,7 +109,26 @@ Registers                        Every read equals the model's value
 Interrupt                        ``irq`` is high exactly when a bit of ``IRQ_STATUS`` and its
                                  enable are both set, checked at quiet points
 Idle                             ``STATUS`` reads 0x1 after a run has drained
+Search reads                     In every cycle in which a window or block macro is read, all
+                                 eight window macros are read at one address and both block
+                                 macros at one address, from the same buffer, and the window
+                                 row exceeds the block row by 0 to 47
+Solver loop                      Every pair written back to a state grid is written at most 10
+                                 cycles after the last read of a state word that its two updates
+                                 use (its own word, the words on both sides and the words above
+                                 and below). ``+solver_loop_limit=N`` can lower the limit. Every
+                                 run prints the largest value as ``FIGURE solver_loop_cycles``
 ===============================  ================================================================
+
+A write to grid A that follows a read of the vector buffer is an initial
+state from the median and is not counted as a write-back. The median reads
+the vector buffer only while the grids are free, so no such read falls
+between a state read and its write-back. With ``+solver_loop_limit=9`` the
+workload run fails at the first write-back of its first frame:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 56585 (49228515): solver loop: grid B bank 0 word 0 written 10 cycles after the last state read it needs (limit 9)
 
 Runs
 ----
@@ -157,28 +204,33 @@ Results
 
 The RTL was built with 24 columns. Every run passes in Verilator 5.046 and in
 the four-state simulator, where every run also passes with seeds 21, 22 and 23
-and from a random start state. Times are wall-clock seconds in Verilator on a
-machine with other work running.
+and from a random start state. With the memory probes, every run also passes
+on the routed netlist of the last sign-off run in Verilator, from a random
+start. Times are wall-clock seconds in Verilator on a machine with other work
+running.
 
 ===========================  ========  =======  ==================================
 Run                          Cycles    Seconds  Result
 ===========================  ========  =======  ==================================
-``test=workload +seed=1``    113,091   2.8      pass, ``FIGURE block_cycles 1536``
-``test=traffic +seed=2``     101,689   2.4      pass
-``test=sizes +seed=3``       127,965   2.4      pass
-``test=iterations +seed=4``  96,815    2.5      pass
-``test=frames +seed=5``      107,459   2.6      pass
-``test=errors +seed=6``      155,746   3.5      pass
-``test=core_reset +seed=7``  91,493    2.4      pass
-``test=apb_reset +seed=8``   71,643    2.2      pass
+``test=workload +seed=1``    113,091   3.2      pass, ``FIGURE block_cycles 1536``
+``test=traffic +seed=2``     101,689   2.9      pass
+``test=sizes +seed=3``       127,965   3.0      pass
+``test=iterations +seed=4``  96,815    2.4      pass
+``test=frames +seed=5``      107,459   2.7      pass
+``test=errors +seed=6``      155,746   4.2      pass
+``test=core_reset +seed=7``  91,493    2.6      pass
+``test=apb_reset +seed=8``   71,643    1.7      pass
 ``test=ties +seed=9``        52,470    1.2      pass
-``test=extremes +seed=10``   143,321   3.8      pass
-``test=registers +seed=11``  27,873    0.7      pass
+``test=extremes +seed=10``   143,321   2.9      pass
+``test=registers +seed=11``  27,873    0.5      pass
 ===========================  ========  =======  ==================================
 
 All runs together took about 27 s (the median of three passes, each run taken
-alone). With line coverage in Verilator the runs reach 1,036 of the 1,046
-coverage points of the RTL.
+alone), as before the memory probes were added. Every run prints
+``FIGURE solver_loop_cycles 10``. The pair's own word is read 12 cycles before
+its write, two cycles ahead of the side reads that complete its neighbours.
+With line coverage in Verilator the runs reach 1,036 of the 1,046 coverage
+points of the RTL.
 
 Mutation check
 --------------
@@ -208,9 +260,24 @@ the closing, so the frame opened by an early
 of the closing
 ==============================================  ===========================  ================================================
 
-A fifth fault, a window memory read enable held high during a core reset,
-changes only the pins of an idle macro and is not tested. The sign-off
-mutation check itself has not been repeated with the extended runs.
+The sign-off check repeated with the extended runs caught these four and 25
+more faults of the 30. The one survivor holds the read enable of the window
+memory at 1 in ``read_enable & ~core_reset`` of ``lme_window_mem``, so all
+eight window macros are read in every cycle outside a core reset. No output
+changes, because the matching array only uses window data in search cycles.
+The search read check answers it. In the mutated design of that sign-off run,
+built with the present bench and run with the fault switched on, and in a
+copy of the RTL with the fault put in by hand, every run fails at cycle 103,
+the first cycle that the probes judge:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 103 (89610): search read: 8 of 8 window macros and 0 of 2 block macros read in one cycle
+
+With the fault switched off, every run passes on the mutated design. A
+sign-off run of the bench, coverage and mutation checks alone, with the
+present bench, then caught all 30 faults of the draw and all 20 in control
+logic, the survivor in the run ``test=registers +seed=11``.
 
 Limits
 ------
@@ -219,7 +286,12 @@ Limits
   columns only.
 - Internal formats (data-term words, grid words, vector buffer words) are
   checked only through the vertex beats. An error that never reaches an
-  output is not found.
+  output is not found, apart from the memory accesses that the search read
+  and solver loop checks cover.
+- The last iteration of a frame writes no state, so its updates are not
+  covered by the solver loop check.
+- The vector buffer, the data-term memory and the macros' write pins are not
+  checked against a schedule.
 - Apart from the full-size frame of one-beat packets and the 1920x320 frame
   closed after three packets, frames are at most 112x96, so a wide mesh is
   checked with few nonzero medians only.
