@@ -78,8 +78,9 @@ view_libraries_ss = $(call flow_variable,SLOW_LIB_FILES)
 view_libraries_ff = $(call flow_variable,FAST_LIB_FILES)
 view_libraries_tt = $(call flow_variable,TC_NLDM_LIB_FILES ADDITIONAL_LIBS)
 
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS)/lme_%.spef)
 VIEW_FILES := $(VIEWS)/lme.gds $(VIEWS)/lme.v $(VIEWS)/lme_physical.v $(VIEWS)/lme_func.sdc $(VIEWS)/lme_shift.sdc \
-	$(VIEWS)/lme.lef $(VIEW_CORNERS:%=$(VIEWS)/lme_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/lme_%.spef)
+	$(VIEWS)/lme.lef $(VIEW_CORNERS:%=$(VIEWS)/lme_%.lib) $(VIEW_SPEFS)
 
 .PHONY: views
 
@@ -93,11 +94,23 @@ views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEWS_WORK)/flat_%.txt) $(VIEWS_WORK)/to
 	&& ! grep -q -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/check.log
 	python3 scripts/views_readme.py $(VIEWS) $(VIEWS_WORK)/check.log $(call flow_variable,RCX_RULES) >$(VIEWS)/README.rst
 
-# parasitics, abstract and the netlist with physical cells, from one session
-$(VIEW_CORNERS:%=$(VIEWS)/lme_%.spef) $(VIEWS)/lme.lef $(VIEWS)/lme_physical.v &: $(VIEWS_DB) scripts/views.tcl
+# the layout tool's own extraction gives more capacitance than the sign-off's, so OpenROAD extracts the
+# parasitics from the routed DEF with the rules and via resistances that the sign-off uses. The files of a
+# failed session are removed, so that the next make does not take them as done.
+$(VIEW_SPEFS) &: $(LME)/final.def scripts/views.tcl
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
-	VIEW=layout VIEWS_DIR=$(VIEWS) ODB_FILE=$(VIEWS_DB) NUM_CORES=$(VIEW_THREADS) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	VIEW=parasitics VIEWS_DIR=$(VIEWS) DEF_FILE=$(LME)/final.def NUM_CORES=$(VIEW_THREADS) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	LEF_FILES="$(call flow_variable,TECH_LEF SC_LEF ADDITIONAL_LEFS)" LIB_FILE=$(firstword $(view_libraries_tt)) \
 	RCX_RULES=$(call flow_variable,RCX_RULES) SET_RC_TCL=$(call flow_variable,SET_RC_TCL) \
+	openroad -no_splash -no_init -exit scripts/views.tcl >$(VIEWS_WORK)/parasitics.log 2>&1 \
+	|| { tail -20 $(VIEWS_WORK)/parasitics.log; rm -f $(VIEW_SPEFS); exit 1; }
+	grep -e '^views: ' -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/parasitics.log
+	if grep -q -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/parasitics.log; then rm -f $(VIEW_SPEFS); exit 1; fi
+
+# abstract and the netlist with physical cells
+$(VIEWS)/lme.lef $(VIEWS)/lme_physical.v &: $(VIEWS_DB) scripts/views.tcl
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	VIEW=layout VIEWS_DIR=$(VIEWS) ODB_FILE=$(VIEWS_DB) NUM_CORES=$(VIEW_THREADS) \
 	$(LAYOUT_SCRIPT) scripts/views.tcl >$(VIEWS_WORK)/layout.log 2>&1 \
 	|| { tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
 	grep '^views: ' $(VIEWS_WORK)/layout.log
@@ -133,9 +146,9 @@ $(VIEWS_WORK)/flat_%.txt: $(VIEWS)/lme.v $(VIEWS)/lme_%.spef $(VIEWS_WORK)/flat.
 	LEF_FILES="$(call flow_variable,TECH_LEF SC_LEF ADDITIONAL_LEFS)" LIB_FILES="$(view_libraries_$*)" \
 	FLAT_SDC=$(VIEWS_WORK)/flat.sdc \
 	$(LAYOUT_SCRIPT) scripts/views_check.tcl >$(VIEWS_WORK)/flat_$*.log 2>&1 \
-	|| { tail -20 $(VIEWS_WORK)/flat_$*.log; exit 1; }
+	|| { tail -20 $(VIEWS_WORK)/flat_$*.log; rm -f $@; exit 1; }
 	grep -e '^views: ' -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/flat_$*.log
-	! grep -q -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/flat_$*.log
+	if grep -q -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/flat_$*.log; then rm -f $@; exit 1; fi
 
 $(VIEWS)/lme_func.sdc: constraints/func.sdc
 $(VIEWS)/lme_shift.sdc: constraints/shift.sdc

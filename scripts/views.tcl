@@ -2,11 +2,13 @@ set views $::env(VIEWS_DIR)
 set view $::env(VIEW)
 set_thread_count $::env(NUM_CORES)
 
-if {$view eq "layout"} {
-    read_db $::env(ODB_FILE)
-    set block [ord::get_db_block]
+# parasitics from the routed DEF
+if {$view eq "parasitics"} {
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+    read_def $::env(DEF_FILE)
 
-    # parasitics
     # the rules hold one model for every corner, so each corner's file is written from the same extraction
     set rules [open $::env(RCX_RULES)]
     set models [regexp -all -line {^DensityModel\s} [read $rules]]
@@ -15,13 +17,21 @@ if {$view eq "layout"} {
         error "$::env(RCX_RULES) holds $models extraction models, so the corner files would need one each"
     }
 
-    # the platform's via resistances, which the technology LEF lacks
+    # setRC.tcl gives the via resistances, which the technology LEF lacks. Its values are in the
+    # library's units, so one library is read first.
+    read_liberty $::env(LIB_FILE)
     source $::env(SET_RC_TCL)
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     foreach corner $::env(VIEW_CORNERS) {
         write_spef $views/lme_$corner.spef
     }
     puts "views: one extraction model, written for $::env(VIEW_CORNERS)"
+    exit
+}
+
+if {$view eq "layout"} {
+    read_db $::env(ODB_FILE)
+    set block [ord::get_db_block]
 
     # netlist with fill, tap and decap cells and their supplies
     write_verilog -include_pwr_gnd $views/lme_physical.v

@@ -52,7 +52,7 @@ print(f"""Views of lme
 
 These are the views of the routed block ``lme`` for a top that places it as a
 hard macro. The outline is {size[0]} x {size[1]} um. Every view is written from
-the same routed database, and ``make views`` checks them against each other
+the same routed layout, and ``make views`` checks them against each other
 before this file is written.
 
 .. table::
@@ -108,10 +108,11 @@ them tighter.
 Parasitics
 ----------
 
-The kit's extraction rules hold {rule_text}, with no variant for a corner. The
-three SPEF files are therefore written from one extraction and are equal.
-They are kept under the corners' names so that a top can read one for each
-corner.
+The parasitics are extracted from the routed DEF by OpenRCX, with the kit's
+extraction rules and the platform's via resistances, as the sign-off extracts
+them. The rules hold {rule_text}, with no variant for a corner. The three SPEF
+files are therefore written from one extraction and are equal. They are kept
+under the corners' names so that a top can read one for each corner.
 
 Constraints
 -----------
