@@ -57,6 +57,7 @@ signoff-early: place
 
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/risk.mk
 
 ci:
 	BUILD_DIR=$(BUILD_DIR) bash scripts/ci.sh
@@ -158,10 +159,14 @@ $(VIEWS)/lme_func.sdc $(VIEWS)/lme_shift.sdc $(VIEWS)/lme.v $(VIEWS)/lme.gds:
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# the whole sign-off: layout, hand-off views, the project's own checks, then the command
+# the whole sign-off: layout, hand-off views, the project's own checks, the command, then the
+# known-risk report from the parasitics that the command extracted
 .PHONY: signoff
-signoff: final views check-floorplan check-xprop check-scan check-vt check-gds-vt check-clocks equiv
-	signoff run signoff/lme.toml
+SIGNOFF_FLAGS ?=
+
+signoff: final views check-floorplan check-xprop check-scan check-vt check-gds-vt check-clocks check-window-depth equiv
+	signoff run signoff/lme.toml $(SIGNOFF_FLAGS)
+	$(MAKE) -j2 risk-report
 
 # the README's picture, drawn from the routed layout and committed
 .PHONY: picture
