@@ -1,0 +1,319 @@
+Latur-LME integration
+=====================
+
+Latur-LME is delivered as the hard block ``lme``, 246.78 x 123.39 um on ASAP7
+without SLVT cells, with 19 memory macros inside it. It has a core clock
+``clk`` at 1.15 GHz and an asynchronous APB clock ``pclk`` at 100 MHz. Its
+signals stay below M8, and it takes its supplies from an M8 and M9 mesh whose
+M9 straps are its supply pins. It was signed off by sign-off run 6 on the
+routed layout of commit 70281ae, and every figure below is from that run
+unless another source is named.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/lme/views`` from the
+routed layout that ``make final`` leaves. It then checks the netlist's ports,
+the abstract and the three timing models against each other and fails on any
+warning or error. ``make signoff`` builds them as part of the whole sign-off.
+``VIEWS_DB`` selects another routed database and ``VIEW_THREADS`` the thread
+count (4).
+
+==================================================  ==================================================
+File                                                Content
+==================================================  ==================================================
+``lme.gds``                                         merged layout with the standard cells, fill and
+                                                    tap cells, the memory cells empty
+``lme.v``                                           routed netlist without physical-only cells
+``lme_physical.v``                                  routed netlist with taps, decaps and fill, for LVS
+``lme_func.sdc``                                    constraints of mode ``func``
+``lme_shift.sdc``                                   constraints of mode ``shift``
+``lme.lef``                                         abstract: outline, pins, obstructions on M1 to M7,
+                                                    M8 and M9 straps as the supply pins
+``lme_ss.lib``, ``lme_tt.lib``, ``lme_ff.lib``      timing models of mode ``func``
+``lme_ss.spef``, ``lme_tt.spef``, ``lme_ff.spef``   parasitics of the routed layout, as the sign-off
+                                                    extraction gives them
+==================================================  ==================================================
+
+=======  ==============  ====================================  ==================
+Corner   Cell libraries  Memory models                         Sign-off use
+=======  ==============  ====================================  ==================
+SS       0.63 V, 100 C   typical (0.7 V, 25 C), 10% derate     setup
+TT       0.70 V, 25 C    typical, 10% derate                   power and IR drop
+FF       0.77 V, 0 C     typical, 10% derate                   hold
+=======  ==============  ====================================  ==================
+
+Sign-off run 6 timed both modes at all three corners. The cell libraries are
+the kit's RVT and LVT libraries. The kit has a single extraction rule set, so
+the parasitics do not change with the corner. The parent's own drivers apply
+at the pins, because the timing models are written with the functional
+constraints but without ``set_driving_cell``. The 5% derate of the block is
+inside the models' setup and hold values but not in their clock-to-output
+delays, and no clock uncertainty is in them, so the parent applies its own
+derate and uncertainty. Shift timing at the parent needs the netlist, the
+parasitics and ``lme_shift.sdc``.
+
+Outline and pins
+----------------
+
+The die is 246.78 x 123.39 um (30,450 um2) and the core 244.62 x 121.23 um,
+1.08 um (four rows) inside every edge. Every signal pin stands on the die
+edge, 0.024 um wide and 0.2 um deep, on M4 on the west and east edges and on
+M5 on the north and south edges. Within a group the pins follow the dictionary
+order of their names, with bus bits rising from south to north or from west to
+east. The positions below are pin centres from the routed DEF of the run-6
+layout, and ``lme.lef`` holds every pin exactly.
+
+===================  ==========================================  ======  =====  =====  ========================  ============
+Interface            Ports                                       Pins    Edge   Layer  Centres along edge (um)   Pitch (um)
+===================  ==========================================  ======  =====  =====  ========================  ============
+Pixel stream         ``s_axis_pix_*``                            132     west   M4     y 24.972 to 98.412        0.528, 0.576
+Vertex stream        ``m_axis_vtx_*``                            68      east   M4     y 25.212 to 98.172        1.056, 1.104
+APB and interrupt    ``apb_*``, ``irq``, ``pclk``, ``presetn``   84      north  M5     x 20.940 to 81.996        0.720, 0.768
+Core clock and test  ``clk``, ``rst_n``, ``scan_en``,            27      south  M5     x 139.932 to 149.244      0.336, 0.384
+                     ``scan_in[11:0]``, ``scan_out[11:0]``
+Supplies             ``VDD``, ``VSS``                            40, 41  over   M9     see Power                 6.0 per rail
+===================  ==========================================  ======  =====  =====  ========================  ============
+
+``clk`` is the westmost pin of the south group (x 139.932), and ``pclk`` is at
+x 81.276 on the north edge.
+
+Signals are routed on M2 to M7 (``MAX_ROUTING_LAYER`` is M7), the clock on M4
+and above, and M8 and M9 carry only the power mesh. Sign-off run 6 found no
+net above M7 and no supply net above M9. The abstract obstructs M1 to M7 over
+the whole outline and gives the M8 and M9 straps as the pins of ``VDD`` and
+``VSS``. The parent routes no signal across the block and reaches
+its pins from outside the outline. The block asks for no halo outside its
+outline, and none was analysed. Inside it, standard cells keep to the core and
+stay 2.0 um from the memories.
+
+Power
+-----
+
+M9 straps run north to south and M8 straps east to west. On both layers
+``flow/pdn.tcl`` sets a width of 2.0 um, a pitch of 6.0 um per rail, 1.0 um
+between a VDD and a VSS strap and an offset of 2.0 um, and the rails alternate
+3.0 um apart, starting with VSS at the west and south. The positions are those
+of the routed DEF:
+
+=====  ============  ===================================  ===================================  ====================
+Layer  Direction     VDD strap centres (um)               VSS strap centres (um)               Extent (um)
+=====  ============  ===================================  ===================================  ====================
+M9     north-south   x = 6.08 + 6k, 40 straps to 240.08   x = 3.08 + 6k, 41 straps to 243.08   y 1.071 to 122.319
+M8     east-west     y = 6.08 + 6k, 20 straps to 120.08   y = 3.08 + 6k, 20 straps to 117.08   x 3.608 to 241.752
+=====  ============  ===================================  ===================================  ====================
+
+Each M9 strap is a pin of its rail over its whole length, and the parent
+connects to them from above. Below the mesh the grid has straps on M7 (0.544
+um at 10.8 um), M6 (0.544 um at 5.4 um) and M5 (0.216 um at 5.4 um) down to
+the M1 and M2 rails, and M5 straps over every memory reach its M4 supply bars.
+
+The drop analysis feeds each rail at the points listed in
+``signoff/lme.toml``, which lie on its M9 straps under 16 um bumps that a
+parent would place over the block. Each bump feeds every strap of its rail
+beneath it at three points 6 um apart:
+
+=====  ===============================================  ===============  ======
+Rail   Bump centres, x (um)                             Points, y (um)   Points
+=====  ===============================================  ===============  ======
+VDD    6.08, 48.08, 90.08, 132.08, 174.08, 216.08       25, 31, 37 and   102
+                                                        86, 92, 98
+VSS    27.08, 69.08, 111.08, 153.08, 195.08, 237.08     25, 31, 37 and   108
+                                                        86, 92, 98
+=====  ===============================================  ===============  ======
+
+The westmost VDD bump lies over two straps only. With this feed the block's
+own static drop in sign-off run 6 was:
+
+=====  ================  =====  ===================================  ===================
+Rail   Drop              Limit  Worst point                          Left to the parent
+=====  ================  =====  ===================================  ===================
+VDD    2.08% (14.6 mV)   3%     ``u_block_mem.u_bank1.u_macro``      0.92%, about 6.4 mV
+                                at (30.1, 16.08)
+VSS    2.17% (15.2 mV)   3%     the same                             0.83%, about 5.8 mV
+=====  ================  =====  ===================================  ===================
+
+The percentages are of 0.7 V, with the power of the TT workload run (171 mW,
+127 mW of it in the memories). The parent's bumps and grid must keep their own
+drop to the feed points within the share left to them. A parent that feeds the
+block elsewhere, or more sparsely, must repeat the analysis with its own feed.
+The analysis adds each memory's specified power to its Liberty power, so the
+window and block memories draw about four times their specified power and the
+figures are conservative.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``pclk`` are asynchronous in function, and the parent needs no
+relation between them. Every crossing lands on a two-stage synchronizer or on
+data that a handshake holds, and is bounded to one core period. In shift both
+clocks come from the tester at 10 ns, in phase.
+
+=======  =====  ==============  ==============  ==========================  ===============
+Clock    Pin    ``func``        ``shift``       Mean arrival, SS, TT, FF    Port registers
+=======  =====  ==============  ==============  ==========================  ===============
+clk      south  869 ps          10 ns           324.5, 229.6, 176.2 ps      239
+pclk     north  10 ns           10 ns           236.3, 167.8, 129.0 ps      80
+=======  =====  ==============  ==============  ==========================  ===============
+
+The arrivals are the means over the registers at the ports, which are the
+reference of the port budgets. Port skew in sign-off run 6 was 12.3 ps on
+``clk`` (limit 43.45 ps) and 5.9 ps on ``pclk`` at SS. The ``clk`` tree starts
+at its pin, branches at 215 clock gates and serves the memories too, and its
+skew was 34 ps in the clock report of the same layout. The ``pclk`` tree
+serves the register block only.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+asserted low and can be asserted and released at any time, because each pin
+only clears a two-stage synchronizer of its own domain. Two further stages
+without reset give the domain's synchronous reset and gate its handshake
+outputs. Every reset effect therefore comes on a clock edge, and each domain's
+clock must run while its reset is asserted:
+
+========================  ========================================  ========================================
+Event                     Core (``rst_n``, ``clk``)                 APB (``presetn``, ``pclk``)
+========================  ========================================  ========================================
+Last edge of a transfer   second rising edge after the pin falls    second rising edge after the pin falls
+Handshake held low        ``s_axis_pix_tready`` and                 ``apb_pready``, from the third rising
+                          ``m_axis_vtx_tvalid``, from the third     edge
+                          rising edge
+Leaves reset              fourth rising edge after the pin rises    fourth rising edge after the pin rises
+Cleared                   datapath, core registers and the core's   APB registers, back to their defaults
+                          copy of the configuration
+After release             ``s_axis_pix_tready`` waits for a         the defaults reach the core with the
+                          configuration snapshot, within 12         next snapshot
+                          ``pclk`` cycles with ``CTRL.ENABLE`` set
+========================  ========================================  ========================================
+
+A beat can therefore still complete on the first and second edges after
+``rst_n`` falls, and none from the third on (Design review, R2-4). An APB
+access to a core register during a core reset ends at once with
+``apb_pslverr`` (Latur-LME interface, section Where requests meet). Either
+reset can be asserted alone. No minimum reset length is specified. The bench's
+core reset run asserts ``rst_n`` for 10 to 30 ``clk`` cycles (Latur-LME
+verification, section Runs). The reset pins are bounded to one core period
+from the pin to the synchronizers and have no hold check.
+
+Scan
+----
+
+Full scan has 12 chains with 13,923 scan flops in all, stitched by placement.
+Each chain runs from ``scan_in[k]`` through a held buffer next to the pin to
+``scan_out[k]``. Each flop passes its inverted output (QN) to the next, and a
+chain of odd length delivers the complement of what was shifted in. The
+lengths and polarities are those of the run-6 layout, as the flow lists them
+in ``build/lme/scan_chains.txt`` and ``scan_inversions.txt``:
+
+===============  ===========  =====================================  ===========
+Chains           Flops        Clock                                  ``scan_out``
+===============  ===========  =====================================  ===========
+0 to 2           1,161 each   ``clk``                                inverted
+3 to 8, 10, 11   1,160 each   ``clk``                                true
+9                1,160        124 ``pclk`` flops, lockup latch,      true
+                              1,036 ``clk`` flops
+===============  ===========  =====================================  ===========
+
+Chain 9 starts with the ``pclk`` registers, so that it ends on a ``clk`` flop.
+The lockup latch ``scan_lockup_9`` (``DLLx1_ASAP7_75t_R``) sits between the
+last ``pclk`` flop and the first ``clk`` flop. It is clocked by ``pclk`` and
+open while ``pclk`` is low, which holds the bit for half a period across the
+skew between the two trees.
+
+``scan_en`` drives the scan enable of every scan flop and the test enable of
+every clock gate through its own buffer tree. It must be 0 in function, where
+the constraints hold it at 0, and 1 while shifting. In shift both resets must
+be held inactive. The shift clock is 100 MHz on both ``clk`` and ``pclk``
+(``lme_shift.sdc``), with every port budget at 4.5 ns, and sign-off run 6 had
++4.36 ns of setup slack at SS and +12.8 ps of hold slack at FF in shift. The
+project's scan check on the same layout shifted a 256-bit pattern through
+every chain.
+
+The 20 flops of the synchronizers stay outside the chains. They are the two
+stages with asynchronous reset of the two reset synchronizers and of the five
+two-stage synchronizers (14 ``DFFASRHQNx1_ASAP7_75t_R``, for which the kit has
+no scan twin), and the three flops without reset that follow in each reset
+synchronizer (``hold1``, ``hold2`` and ``port_hold`` of ``u_core_reset_sync``
+and ``u_apb_reset_sync``). They keep loading while shifting, and the shift
+constraints bound the crossings into them to 5 ns.
+
+In function the scan ports carry nothing but are timed with 430 ps budgets on
+``clk``. The worst setup path of sign-off run 6 (+31.2 ps at SS) starts at
+``scan_in[9]``.
+
+Port budgets
+------------
+
+The block was closed in mode ``func`` against these budgets, which count from
+the mean clock arrival at its registers. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Minimum delays are 0
+throughout. The time left to the block is the period less the budget and the
+setup uncertainty (25 ps on ``clk``, 300 ps on ``pclk``).
+
+=================  =========================================  =====  ===========  ============  ======  =============
+Interface          Ports                                      Clock  Input delay  Output delay  Share   Left to block
+=================  =========================================  =====  ===========  ============  ======  =============
+Pixel stream       ``s_axis_pix_tdata``, ``tvalid``,          clk    350 ps                     40.3%   494 ps
+                   ``tlast``, ``tuser``
+Pixel stream       ``s_axis_pix_tready``                      clk                 390 ps        44.9%   454 ps
+Vertex stream      ``m_axis_vtx_tready``                      clk    390 ps                     44.9%   454 ps
+Vertex stream      ``m_axis_vtx_tdata``, ``tvalid``,          clk                 430 ps        49.5%   414 ps
+                   ``tlast``, ``tuser``
+Interrupt          ``irq``                                    clk                 430 ps        49.5%   414 ps
+APB                ``apb_paddr``, ``psel``, ``penable``,      pclk   4,500 ps                   45%     5,200 ps
+                   ``pwrite``, ``pwdata``
+APB                ``apb_prdata``, ``pready``, ``pslverr``    pclk                4,500 ps      45%     5,200 ps
+Scan               ``scan_in``, ``scan_out``                  clk    430 ps       430 ps        49.5%   414 ps
+=================  =========================================  =====  ===========  ============  ======  =============
+
+The reset pins have an input delay of 0 and are bounded to 869 ps from the
+pin. In shift every port has 4,500 ps of the 10 ns period, and the reset pins
+are bounded to 5 ns. ``s_axis_pix_tready`` and ``m_axis_vtx_tvalid`` come from
+registers and depend on no input in the same cycle.
+
+Memory abstract
+---------------
+
+The kit's ``fakeregfile_128x64`` abstract (8.36 x 33.6 um) has its signal pins
+on M4 along one side, from x 0 to 0.024 um in its own coordinates, and 88 M4
+supply bars (44 a rail) from x 0.048 to 8.312 um, which end 0.024 um from the
+pins. No wire could land on those pins within the M4 end-of-line rules, and
+the first routing left about 2,670 M4 violations there (Trial netlist and
+first layouts, section First full layout). The build therefore uses a copy,
+made by ``scripts/platform.sh``, in which every bar runs from x 0.096 to 8.264
+um, as in the kit's ``fakeregfile_64x64``. The pins, the bars' heights and the
+obstructions are unchanged. Routing, DRC, LVS and sign-off all read this copy.
+In the run-6 layout the block's M5 straps meet the bars no nearer than 0.56 um
+to the pin edge.
+
+The memories have no layout of their own, and ``lme.gds`` holds their cells
+empty. The memory layout that the chip merges in, and any memory abstract the
+chip uses around ``lme``, must keep its M4 supply metal within x 0.096 to
+8.264 um and leave M4 between the pins and x 0.096 um free, as the build's
+copy does. With the kit's abstract the block's pin wires break the M4 spacing
+rules. The other three memories use the kit's abstracts as they are.
+
+Open items
+----------
+
+- The memories have typical timing views only, derated by 10% at every corner,
+  so the block's timing models and the figures that rest on the memories are
+  estimates.
+- The DRC of sign-off run 6 saw no memory layout, because ``lme.gds`` holds
+  the memories as empty cells. The block has not been checked with real memory
+  layouts merged in.
+- The drop was analysed for the block alone with the feed points above. The
+  parent's share has not been measured. Sign-off runs 3 and 4 read VSS nearly
+  three times VDD on a grid with alike rails, which is not explained and did
+  not recur on the present grid.
+- Test is checked as far as shifting. No capture mode is constrained and no
+  fault coverage was measured.
+- The constraints take their port reference from ``at_mean_arrival``, which
+  the sign-off installation provides. A tool without it cannot read
+  ``lme_func.sdc`` or ``lme_shift.sdc`` as they stand.
+- Writing the timing models leaves out the exceptions with ``-through`` or
+  ``-to``. The reset pins and the crossing bounds (``set_max_delay
+  -ignore_clock_latency``) cannot be carried by a model, so the parent must
+  keep its own bound on ``rst_n`` and ``presetn``. The view check compares the
+  models with flat timing on every timed port arc and found them within
+  0.82 ps at each corner on the layout of sign-off run 6.
+- No halo outside the outline and no minimum reset length are specified.
