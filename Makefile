@@ -164,7 +164,7 @@ $(VIEWS)/lme_func.sdc $(VIEWS)/lme_shift.sdc $(VIEWS)/lme.v $(VIEWS)/lme.gds:
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 
-signoff: final views check-floorplan check-xprop check-scan check-vt check-gds-vt check-clocks check-window-depth equiv
+signoff: final views check-floorplan check-xprop check-memory check-scan check-vt check-gds-vt check-clocks check-window-depth equiv
 	signoff run signoff/lme.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -j2 risk-report
 

@@ -58,7 +58,6 @@
     "files": [
       "model/lme_model_pkg.sv",
       "tb/lme_tb_pkg.sv",
-      "tb/lme_memory_checks.sv",
       "tb/lme_tb.sv"
     ],
     "inc": [],

@@ -64,10 +64,14 @@ Memory probes
 Two checks watch the memory macros at their pins, through probe modules of
 ``tb/lme_memory_checks.sv`` that are bound by module name into
 ``fakeregfile_128x64``, ``fakeregfile_64x64`` and ``fakeram_256x64``. The
-macros are instances in the RTL, in the netlists and in the mutated designs
-of the sign-off command, so the probes work in every form without a reference
-into the design. A ``fakeram_256x64`` probe finds its grid and bank, or the
-vector buffer, in its own instance path. A run fails when it does not find
+sign-off command does not accept a bench that reaches inside the design, and
+its design check counts a ``bind`` as such a reach, so the probes are not part
+of the sign-off bench. ``make check-memory`` runs every run of the bench in the
+four-state simulator with ``LME_MEMORY_CHECKS`` defined and the probes added,
+and fails on any run that does not end with ``BENCH PASS``. The macros are
+instances in the RTL and in the netlists, so the probes work in every form
+without a reference into the design. A ``fakeram_256x64`` probe finds its grid
+and bank, or the vector buffer, in its own instance path. A run fails when it does not find
 eight window, two block, six grid and two vector buffer macros, or when it
 sees no search read and no state write-back at all.
 
@@ -109,11 +113,11 @@ Registers                        Every read equals the model's value
 Interrupt                        ``irq`` is high exactly when a bit of ``IRQ_STATUS`` and its
                                  enable are both set, checked at quiet points
 Idle                             ``STATUS`` reads 0x1 after a run has drained
-Search reads                     In every cycle in which a window or block macro is read, all
+Search reads (memory probes)     In every cycle in which a window or block macro is read, all
                                  eight window macros are read at one address and both block
                                  macros at one address, from the same buffer, and the window
                                  row exceeds the block row by 0 to 47
-Solver loop                      Every pair written back to a state grid is written at most 10
+Solver loop (memory probes)      Every pair written back to a state grid is written at most 10
                                  cycles after the last read of a state word that its two updates
                                  use (its own word, the words on both sides and the words above
                                  and below). ``+solver_loop_limit=N`` can lower the limit. Every
@@ -205,9 +209,10 @@ Results
 The RTL was built with 24 columns. Every run passes in Verilator 5.046 and in
 the four-state simulator, where every run also passes with seeds 21, 22 and 23
 and from a random start state. With the memory probes, every run also passes
-on the routed netlist of the last sign-off run in Verilator, from a random
-start. Times are wall-clock seconds in Verilator on a machine with other work
-running.
+on the routed netlist of sign-off run 6 in Verilator, from a random start, and
+``make check-memory`` passes all eleven runs in the four-state simulator in
+about 43 s. Times are wall-clock seconds in Verilator on a machine with other
+work running.
 
 ===========================  ========  =======  ==================================
 Run                          Cycles    Seconds  Result
@@ -226,8 +231,8 @@ Run                          Cycles    Seconds  Result
 ===========================  ========  =======  ==================================
 
 All runs together took about 27 s (the median of three passes, each run taken
-alone), as before the memory probes were added. Every run prints
-``FIGURE solver_loop_cycles 10``. The pair's own word is read 12 cycles before
+alone), with or without the memory probes. Under ``make check-memory`` every
+run prints ``FIGURE solver_loop_cycles 10``. The pair's own word is read 12 cycles before
 its write, two cycles ahead of the side reads that complete its neighbours.
 With line coverage in Verilator the runs reach 1,036 of the 1,046 coverage
 points of the RTL.
@@ -262,13 +267,13 @@ of the closing
 
 The sign-off check repeated with the extended runs caught these four and 25
 more faults of the 30. The one survivor holds the read enable of the window
-memory at 1 in ``read_enable & ~core_reset`` of ``lme_window_mem``, so all
-eight window macros are read in every cycle outside a core reset. No output
-changes, because the matching array only uses window data in search cycles.
-The search read check answers it. In the mutated design of that sign-off run,
-built with the present bench and run with the fault switched on, and in a
-copy of the RTL with the fault put in by hand, every run fails at cycle 103,
-the first cycle that the probes judge:
+memory at 1 in ``read_enable & ~core_reset`` of ``lme_window_mem``, so the
+window macro is read in every cycle outside a core reset. No output changes,
+because the matching array only uses window data in search cycles. The
+search read check of ``make check-memory`` answers it. In the mutated design
+of a sign-off run, built with the probes and run with the fault switched on,
+and in a copy of the RTL with the fault put in by hand, every run fails at
+cycle 103, the first cycle that the probes judge:
 
 .. code-block:: text
 
@@ -276,8 +281,14 @@ the first cycle that the probes judge:
 
 With the fault switched off, every run passes on the mutated design. A
 sign-off run of the bench, coverage and mutation checks alone, with the
-present bench, then caught all 30 faults of the draw and all 20 in control
-logic, the survivor in the run ``test=registers +seed=11``.
+probes in its bench, caught all 30 faults of the draw and all 20 in control
+logic. That bench failed the sign-off's design check, which does not let a
+bench reach inside the design, so the probes left the sign-off bench for
+``make check-memory``. In the sign-off mutation check this fault therefore
+still survives (29 of 30), and it is listed as a survivor with this reason.
+With ``+solver_loop_limit=9`` the solver loop check of ``make check-memory``
+fails in the workload run, and with the fault above put in by hand its search
+read check fails in the same run.
 
 Limits
 ------

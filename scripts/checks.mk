@@ -7,10 +7,14 @@ VT_GDS ?= $(LME)/final.gds
 PYTHON_EXE ?= python3
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 
-.PHONY: check-xprop check-scan check-vt check-gds-vt check-clocks
+.PHONY: check-xprop check-memory check-scan check-vt check-gds-vt check-clocks
 
 check-xprop:
 	SIMULATOR="$(SIMULATOR)" sh scripts/xprop_reset.sh $(CHECKS)/xprop
+
+# the bench with probes bound into the memory macros, which the sign-off bench may not hold
+check-memory:
+	SIMULATOR="$(SIMULATOR)" sh scripts/memory_checks.sh $(CHECKS)/memory
 
 check-scan:
 	SIMULATOR="$(SIMULATOR)" PLATFORM_DIR=$(PLATFORM_DIR) \

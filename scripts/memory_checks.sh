@@ -1,0 +1,61 @@
+#!/bin/sh
+# Usage: SIMULATOR="..." scripts/memory_checks.sh [WORK_DIR [RTL_ROOT]]
+# RTL_ROOT is where the RTL paths of design.json are resolved (default: the checkout).
+set -u
+
+root="$(cd "$(dirname "$0")/.." && pwd)"
+work="${1:-$root/build/checks/memory}"
+rtl_root="${2:-$root}"
+
+fail() {
+    echo "memory: FAIL, $*"
+    exit 1
+}
+
+[ -n "${SIMULATOR:-}" ] || fail "SIMULATOR is not set"
+mkdir -p "$work" || fail "cannot make $work"
+work="$(cd "$work" && pwd)"
+rtl_root="$(cd "$rtl_root" && pwd)" || fail "no folder $rtl_root"
+
+# the macro models, the RTL, the bench of design.json and the memory probes
+list="$work/memory.f"
+{
+    echo "--timescale 1ns/1ps"
+    echo "+define+LME_MEMORY_CHECKS"
+    for model in "$root"/tb/models/*.v; do
+        echo "$model"
+    done
+    python3 - "$root/design.json" "$root" "$rtl_root" <<'EOF' || exit 1
+import json, os, sys
+design = json.load(open(sys.argv[1]))
+paths = [os.path.join(sys.argv[3], name) for name in design["files"]]
+bench = [os.path.join(sys.argv[2], name) for name in design["bench"]["files"]]
+# the probes come before the bench top, which calls them
+paths += bench[:-1] + [os.path.join(sys.argv[2], "tb/lme_memory_checks.sv")] + bench[-1:]
+for path in paths:
+    if not os.path.isfile(path):
+        sys.exit(f"missing {path}")
+    print(path)
+EOF
+} >"$list" || fail "cannot read design.json"
+
+# every run of the bench, with the probes bound into the macros
+runs=0
+while read -r test seed; do
+    [ -n "$test" ] || continue
+    name=$(echo "$test" | sed 's/^+test=//')
+    log="$work/$name.log"
+    (cd "$work" && $SIMULATOR -f "$list" --top lme_tb --seed 1 $test $seed) >"$log" 2>&1
+    status=$?
+    loop=$(sed -n 's/^FIGURE solver_loop_cycles //p' "$log" | tail -n 1)
+    if [ "$status" -ne 0 ] || ! tail -n 5 "$log" | grep -q '^BENCH PASS' || grep -q 'BENCH FAIL' "$log"; then
+        grep -m 3 -e 'BENCH FAIL' -e 'rror' "$log"
+        fail "run $name, see $log"
+    fi
+    [ -n "$loop" ] || fail "run $name printed no solver loop figure, see $log"
+    grep '^search reads: ' "$log" | sed "s/^/memory: $name: /"
+    runs=$((runs + 1))
+done <"$root/tb/runs.txt"
+
+[ "$runs" -gt 0 ] || fail "no run in tb/runs.txt"
+echo "memory: PASS, $runs runs with the search read and solver loop probes"
