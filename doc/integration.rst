@@ -5,9 +5,10 @@ Latur-LME is delivered as the hard block ``lme``, 246.78 x 123.39 um on ASAP7
 without SLVT cells, with 19 memory macros inside it. It has a core clock
 ``clk`` at 1.15 GHz and an asynchronous APB clock ``pclk`` at 100 MHz. Its
 signals stay below M8, and it takes its supplies from an M8 and M9 mesh whose
-M9 straps are its supply pins. It was signed off by sign-off run 6 on the
-routed layout of commit 70281ae, and every figure below is from that run
-unless another source is named.
+M9 straps are its supply pins. Release 1.0 was signed off by sign-off run 9,
+the release run at commit 58ced96, and every figure below is from that run
+unless another source is named. Its layout equals that of sign-off run 6
+(commit 70281ae).
 
 Views
 -----
@@ -43,7 +44,7 @@ TT       0.70 V, 25 C    typical, 10% derate                   power and IR drop
 FF       0.77 V, 0 C     typical, 10% derate                   hold
 =======  ==============  ====================================  ==================
 
-Sign-off run 6 timed both modes at all three corners. The cell libraries are
+The release run timed both modes at all three corners. The cell libraries are
 the kit's RVT and LVT libraries. The kit has a single extraction rule set, so
 the parasitics do not change with the corner. The parent's own drivers apply
 at the pins, because the timing models are written with the functional
@@ -61,7 +62,7 @@ The die is 246.78 x 123.39 um (30,450 um2) and the core 244.62 x 121.23 um,
 edge, 0.024 um wide and 0.2 um deep, on M4 on the west and east edges and on
 M5 on the north and south edges. Within a group the pins follow the dictionary
 order of their names, with bus bits rising from south to north or from west to
-east. The positions below are pin centres from the routed DEF of the run-6
+east. The positions below are pin centres from the routed DEF of the released
 layout, and ``lme.lef`` holds every pin exactly.
 
 ===================  ==========================================  ======  =====  =====  ========================  ============
@@ -79,7 +80,7 @@ Supplies             ``VDD``, ``VSS``                            40, 41  over   
 x 81.276 on the north edge.
 
 Signals are routed on M2 to M7 (``MAX_ROUTING_LAYER`` is M7), the clock on M4
-and above, and M8 and M9 carry only the power mesh. Sign-off run 6 found no
+and above, and M8 and M9 carry only the power mesh. The release run found no
 net above M7 and no supply net above M9. The abstract obstructs M1 to M7 over
 the whole outline and gives the M8 and M9 straps as the pins of ``VDD`` and
 ``VSS``. The parent routes no signal across the block and reaches
@@ -123,7 +124,7 @@ VSS    27.08, 69.08, 111.08, 153.08, 195.08, 237.08     25, 31, 37 and   108
 =====  ===============================================  ===============  ======
 
 The westmost VDD bump lies over two straps only. With this feed the block's
-own static drop in sign-off run 6 was:
+own static drop in the release run was:
 
 =====  ================  =====  ===================================  ===================
 Rail   Drop              Limit  Worst point                          Left to the parent
@@ -157,7 +158,7 @@ pclk     north  10 ns           10 ns           236.3, 167.8, 129.0 ps      80
 =======  =====  ==============  ==============  ==========================  ===============
 
 The arrivals are the means over the registers at the ports, which are the
-reference of the port budgets. Port skew in sign-off run 6 was 12.3 ps on
+reference of the port budgets. Port skew in the release run was 12.3 ps on
 ``clk`` (limit 43.45 ps) and 5.9 ps on ``pclk`` at SS. The ``clk`` tree starts
 at its pin, branches at 215 clock gates and serves the memories too, and its
 skew was 34 ps in the clock report of the same layout. The ``pclk`` tree
@@ -201,7 +202,7 @@ Full scan has 12 chains with 13,923 scan flops in all, stitched by placement.
 Each chain runs from ``scan_in[k]`` through a held buffer next to the pin to
 ``scan_out[k]``. Each flop passes its inverted output (QN) to the next, and a
 chain of odd length delivers the complement of what was shifted in. The
-lengths and polarities are those of the run-6 layout, as the flow lists them
+lengths and polarities are those of the released layout, as the flow lists them
 in ``build/lme/scan_chains.txt`` and ``scan_inversions.txt``:
 
 ===============  ===========  =====================================  ===========
@@ -223,7 +224,7 @@ skew between the two trees.
 every clock gate through its own buffer tree. It must be 0 in function, where
 the constraints hold it at 0, and 1 while shifting. In shift both resets must
 be held inactive. The shift clock is 100 MHz on both ``clk`` and ``pclk``
-(``lme_shift.sdc``), with every port budget at 4.5 ns, and sign-off run 6 had
+(``lme_shift.sdc``), with every port budget at 4.5 ns, and the release run had
 +4.36 ns of setup slack at SS and +12.8 ps of hold slack at FF in shift. The
 project's scan check on the same layout shifted a 256-bit pattern through
 every chain.
@@ -237,7 +238,7 @@ and ``u_apb_reset_sync``). They keep loading while shifting, and the shift
 constraints bound the crossings into them to 5 ns.
 
 In function the scan ports carry nothing but are timed with 430 ps budgets on
-``clk``. The worst setup path of sign-off run 6 (+31.2 ps at SS) starts at
+``clk``. The worst setup path of the release run (+31.2 ps at SS) starts at
 ``scan_in[9]``.
 
 Port budgets
@@ -282,7 +283,7 @@ first layouts, section First full layout). The build therefore uses a copy,
 made by ``scripts/platform.sh``, in which every bar runs from x 0.096 to 8.264
 um, as in the kit's ``fakeregfile_64x64``. The pins, the bars' heights and the
 obstructions are unchanged. Routing, DRC, LVS and sign-off all read this copy.
-In the run-6 layout the block's M5 straps meet the bars no nearer than 0.56 um
+In the released layout the block's M5 straps meet the bars no nearer than 0.56 um
 to the pin edge.
 
 The memories have no layout of their own, and ``lme.gds`` holds their cells
@@ -298,7 +299,7 @@ Open items
 - The memories have typical timing views only, derated by 10% at every corner,
   so the block's timing models and the figures that rest on the memories are
   estimates.
-- The DRC of sign-off run 6 saw no memory layout, because ``lme.gds`` holds
+- The DRC of the release run saw no memory layout, because ``lme.gds`` holds
   the memories as empty cells. The block has not been checked with real memory
   layouts merged in.
 - The drop was analysed for the block alone with the feed points above. The
@@ -315,5 +316,5 @@ Open items
   -ignore_clock_latency``) cannot be carried by a model, so the parent must
   keep its own bound on ``rst_n`` and ``presetn``. The view check compares the
   models with flat timing on every timed port arc and found them within
-  0.82 ps at each corner on the layout of sign-off run 6.
+  0.82 ps at each corner in the release run.
 - No halo outside the outline and no minimum reset length are specified.

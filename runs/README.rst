@@ -19,6 +19,11 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
 7      routed, sign-off 4           d4cfdad  +17.7    0       +8.2    0         0    n/a     10,654
 8      routed, sign-off 5           50654e3  +32.4    0       +6.0    0         0    67,957  10,681
 9      routed, sign-off 6, PASS     70281ae  +31.2    0       +12.8   0         0    67,976  10,676
+10     clean rebuild, sign-off 7,   47cf48a  +31.2    0       +12.8   0         0    67,976  10,676
+       PASS
+11     release attempt, sign-off    835a697  +31.2    0       +12.8   0         0    67,976  10,676
+       8, design check failed
+12     release, sign-off 9, PASS    58ced96  +31.2    0       +12.8   0         0    67,976  10,676
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -35,4 +40,14 @@ Records
 - ``signoff_runs.rst``: runs 4 to 9, the whole sign-off runs, their misses
   and the fixes that followed, with the IR-drop study.
 - ``signoff_run6_excerpt.txt``: the verdict lines and selected items of the
-  passing run.
+  first passing run.
+- ``release_runs.rst``: runs 10 to 12, the clean rebuild, the first release
+  attempt and the release run.
+- ``signoff_release_excerpt.txt``: the verdict lines and selected items of
+  the release run.
+- ``known_risk.rst``: the specification's known-risk paths, the functional
+  headlines and the window-bus gate depth.
+- ``hold_buffers.rst``: the hold buffers of the signed-off layout and what
+  they serve.
+- ``vt_mix.rst``: the Vt mix by flavour and unit, and the GDS check.
+- ``views.rst``: the hand-off views and their check.

@@ -12,7 +12,11 @@ neighbouring flops.
 
 The figures come from the FF session of ``make risk-report`` (see Known-risk
 paths of sign-off run 6, Method) on the layout and the extraction of run 6.
-The layout was not changed.
+The layout was not changed, and the release run (sign-off run 9, commit
+58ced96) printed the same counts from its own ``make risk-report``. The
+buffers cost no setup margin that the report shows, and the worst hold path
+(+12.8 ps) is a scan link without a buffer, so the layout was not changed for
+them.
 
 Buffers by origin
 -----------------

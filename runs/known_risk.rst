@@ -28,6 +28,10 @@ if a section finds no path, if a name that it looks for matches nothing, or
 if a loaded net has no parasitics, which happens when the SPEF belongs to
 another layout.
 
+The release run (sign-off run 9, commit 58ced96) ends ``make signoff`` with
+the same report on its own parasitics, and every figure below came out the
+same there, since its layout equals that of run 6.
+
 Both sessions reproduce the sign-off's figures of run 6:
 
 =======================  ============  ==============  ==============

@@ -1,0 +1,90 @@
+Clean rebuilds and the release run
+==================================
+
+These runs rebuild the block the way chip integration will: a new clone of
+the repository, an empty build folder, and one ``make signoff`` at the
+pinned thread counts (8 for the flow, 4 for the views and checks). The RTL
+is frozen at c9911da and the outline at 246.78 x 123.39 um, which the
+specification's limits now hold as the goal ``die_area_um2`` (at most
+30,451 um2).
+
+Run 10: sign-off 7, clean rebuild at 47cf48a
+--------------------------------------------
+
+The first ``make signoff`` from a clean checkout ran the flow, the views, the
+project's own checks and the whole sign-off in one go, in 37 minutes. It
+rebuilt the layout of sign-off run 6 exactly: ``synth.v`` and ``final.def``
+have the same checksums as in the build of commit 70281ae, so no step
+depended on a file left in a build folder or on the order of targets. The
+sign-off passed with both goals::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    goals bench_block_cycles pass 1536 (at most 1536)
+    goals die_area_um2 pass 30450 (at most 30451)
+
+Every figure equals run 6's (setup +31.2 ps at SS, hold +12.8 ps at FF, drop
+2.08% on VDD and 2.17% on VSS, 171 mW), so ``record`` passed on all 16 items.
+The own checks passed: floorplan, reset simulation, scan shift (12 chains of
+1,160 or 1,161 flops), Vt mix (no SLVT instance), clocks (``clk`` skew 34 ps)
+and equivalence (27 s). One sign-off mutant still survived; the bench's
+memory probes, added after this run, catch it.
+
+Run 11: sign-off 8, release attempt at 835a697
+----------------------------------------------
+
+The first release run added the hand-off views per corner, the Vt and GDS
+checks, the window-bus depth check, the known-risk report and the bench's
+memory probes to ``make signoff``, and ran the sign-off with ``--release``.
+The flow rebuilt the same layout again, and every own check passed. The
+sign-off's design check failed on the bench::
+
+    FAIL  design       13 of 14 items passed, 90 s
+            fail bench/inside: 3 places where the bench reaches inside the design: tb/lme_memory_checks.sv:338 bind fakeregfile_128x64, ...
+
+The sign-off bench may not reach inside the design, and a ``bind`` into a
+macro counts as such a reach. The run was stopped after the timing checks
+had passed, since a failed check cannot be signed off. The probes moved to
+the project's own check ``make check-memory``, which runs the bench with
+them in the four-state simulator, and a sign-off run of the design and
+bench checks alone then passed both.
+
+Run 12: sign-off 9, the release run at 58ced96
+----------------------------------------------
+
+The release run is one ``make signoff SIGNOFF_FLAGS=--release`` from a new
+clone of commit 58ced96 (tagged ``v1.0``) into an empty build folder. It took
+46 minutes. The layout is again that of sign-off run 6 (same checksums of
+``synth.v`` and ``final.def``), and the sign-off passed at the release bars
+with nothing open::
+
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report gives ``release: true``. ``signoff_release_excerpt.txt`` holds the
+verdict lines and selected items. Every own check in the same run passed:
+
+======================  ================================================================
+Check                   Result
+======================  ================================================================
+views                   models within 0.82 ps (SS), 0.54 ps (TT), 0.37 ps (FF) of flat
+                        timing on 609 port arcs; pins, widths and outline agree
+check-floorplan         all passed
+check-xprop             control outputs known from the first edge after reset release
+check-memory            11 runs with the search read and solver loop probes, loop 10
+                        cycles (12 from the read of the pair's own word)
+check-scan              12 chains shifted 256 bits each
+check-vt                no SLVT instance among 135,457
+check-gds-vt            no SLVT cell in ``final.gds``
+check-clocks            13,944 register clock pins on a tree, ``clk`` skew 34.0 ps
+check-window-depth      at most 1 cell (limit 6) on every operand input
+equiv                   equivalent, 30 s
+risk-report             see Known-risk paths of sign-off run 6; every figure the same
+======================  ================================================================
+
+The sign-off mutation check has 29 of 30 again, since the probes that catch
+the survivor run in ``make check-memory`` and not in the sign-off bench.
