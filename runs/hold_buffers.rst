@@ -13,10 +13,13 @@ neighbouring flops.
 The figures come from the FF session of ``make risk-report`` (see Known-risk
 paths of sign-off run 6, Method) on the layout and the extraction of run 6.
 The layout was not changed, and the release run (sign-off run 9, commit
-58ced96) printed the same counts from its own ``make risk-report``. The
-buffers cost no setup margin that the report shows, and the worst hold path
-(+12.8 ps) is a scan link without a buffer, so the layout was not changed for
-them.
+58ced96) printed the same counts from its own ``make risk-report``. The cause of
+most of them, scan links between flops on different clock-gate branches, also
+sets the design's worst hold margin, a scan link without a buffer at +12.8 ps
+at FF. Stitching the chains along the clock-gate branches would remove most
+of these buffers and widen that margin. It was not done for release 1.0,
+because it changes the placement and every later stage while the margin is
+positive, and it stays open.
 
 Buffers by origin
 -----------------
