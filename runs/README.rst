@@ -24,6 +24,8 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
 11     release attempt, sign-off    835a697  +31.2    0       +12.8   0         0    67,976  10,676
        8, design check failed
 12     release, sign-off 9, PASS    58ced96  +31.2    0       +12.8   0         0    67,976  10,676
+13     restitching trial, slack     58ced96  +26.4    0       +7.0    0         0    n/a     n/a
+       and electrical only          + trial
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -47,7 +49,7 @@ Records
   the release run.
 - ``known_risk.rst``: the specification's known-risk paths, the functional
   headlines and the window-bus gate depth.
-- ``hold_buffers.rst``: the hold buffers of the signed-off layout and what
-  they serve.
+- ``hold_buffers.rst``: the hold buffers of the signed-off layout, what
+  they serve, and the restitching trial (run 13).
 - ``vt_mix.rst``: the Vt mix by flavour and unit, and the GDS check.
 - ``views.rst``: the hand-off views and their check.

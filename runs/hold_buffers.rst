@@ -144,6 +144,33 @@ that they reach.
 between registers, most of them into ``u_best``, where the capture clock
 comes a median 31 to 35 ps after the launch clock.
 
+Restitching trial (run 13)
+--------------------------
+
+One trial chained the flops behind each clock gate one after another, so that
+a chain crosses between branches only from one group to the next, and ran the
+flow to GDS in a build of its own from the release commit with only the
+stitching script changed. Sign-off's timing and electrical checks alone were
+then run on it:
+
+==========================  ===============  ==============================
+Figure                      Release layout   Restitched trial
+==========================  ===============  ==============================
+hold buffers                6,268            1,840
+instances, fill included    135,457          132,217
+worst setup, func SS        +31.2 ps         +26.4 ps (``scan_in[9]``)
+worst hold, FF              +12.8 ps         +7.0 ps (``scan_in[6]`` to the
+                                             first flop of its chain)
+shift setup, SS             +4.36 ns         +4.37 ns
+scan shift (check-scan)     pass             pass
+==========================  ===============  ==============================
+
+The buffers fell by 71%, but both headline margins moved onto scan input
+port paths and became thinner, because the new order put other flops at the
+heads of the chains. The trial was not adopted, and the stitching script is
+the release's. Grouping by branch while keeping each chain's first flop near
+its pin remains open.
+
 Not checked
 -----------
 
