@@ -16,10 +16,9 @@ The layout was not changed, and the release run (sign-off run 9, commit
 58ced96) printed the same counts from its own ``make risk-report``. The cause of
 most of them, scan links between flops on different clock-gate branches, also
 sets the design's worst hold margin, a scan link without a buffer at +12.8 ps
-at FF. Stitching the chains along the clock-gate branches would remove most
-of these buffers and widen that margin. It was not done for release 1.0,
-because it changes the placement and every later stage while the margin is
-positive, and it stays open.
+at FF. Stitching the chains along the clock-gate branches removes most of
+these buffers, but the trial below moved the headline margins onto scan input
+paths and made them thinner, so release 1.0 keeps its stitching.
 
 Buffers by origin
 -----------------
