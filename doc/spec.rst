@@ -256,16 +256,101 @@ cannot overflow.
 Each grid has three banks (row mod 3), one ``fakeram_256x64`` each. Vertex
 (i, j) is at address ``(j / 3) * 21 + (i >> 1)`` of bank ``j mod 3``, bits
 31:0 for even ``i`` and 63:32 for odd ``i``, with x in the low half of the
-32 bits. The solver visits the vertices of an iteration in raster order, one
-a cycle, keeps a window of words of rows ``j - 1``, ``j`` and ``j + 1`` in
-registers so that each bank is read at most once every second cycle, and
-writes vertex pairs as whole words. The loop from a state read to its write
-back takes at most 10 cycles. An iteration starts reading only after every
-write of the previous one has completed, so a write and a read of one bank
-never share a cycle and a state is never read before it is written. A
-back-pressured output stalls the solver. The next frame's median starts only
-after the solver has finished its last iteration's reads of the data-term
-memory and both grids.
+32 bits. Word ``m`` of a row holds the pair of vertices 2m and 2m + 1, and
+pairs are written as whole words.
+
+Schedule
+~~~~~~~~
+
+The iterations run as a row wavefront. The solver visits the vertices in
+raster order, one slot a cycle, row after row and iteration after iteration,
+with no gap between iterations. A row of ``vertex_cols`` vertices takes
+``vertex_cols`` slots rounded up to an even number, the odd row's padding slot
+included: 42 slots at 41 columns, so an iteration at 41 x 24 takes 1,008
+slots for 984 updates. Each pair of slots (vertices 2m and 2m + 1 of row
+``j``) makes these reads from the grid of its own iteration:
+
+=========  =========================================  ==============================
+Slot       Read                                       Bank
+=========  =========================================  ==============================
+2m         word m of rows j - 1 and j + 1             up and down lanes
+2m + 1     word m + 1 of row j; at the row's last     middle lane; next row's middle
+           pair, word 0 of the next row to visit      lane
+=========  =========================================  ==============================
+
+Rows ``j - 1`` and ``j + 1`` are skipped outside the mesh. The next row to
+visit after the last row is row 0 of the next iteration, in that iteration's
+grid. A frame starts with one fill slot that reads word 0 of row 0 in grid A
+before the first pair.
+
+The three rows are in three different banks, so no bank is read twice in one
+cycle, and within a row each bank is read every second cycle. The last pair of
+a row reads the down lane's bank in two consecutive cycles (its last word,
+then word 0 of the same row as the next middle lane). The macros take a read
+every cycle, so this costs nothing. Reading every lane in the odd slot instead
+would keep one read a bank every second cycle, but the even vertex's last read
+would then come two cycles before its pair partner's, and the pair's write
+would be 11 cycles after it.
+
+The window holds the middle lane's two newest words and one word of each side
+lane. The even vertex 2m takes its left and right neighbours from the high
+halves of words m - 1 and m and its upper and lower neighbours from the low
+halves of the side words. The odd vertex takes the low halves of words m and
+m + 1 and the high halves of the side words. A vertex in column 0 or in the
+last column takes zero for its missing left or right neighbour, and the side
+lanes load zero in the first and last rows, so a missing neighbour adds
+nothing to the sum.
+
+Every update carries through the pipeline its iteration's grid, the
+last-iteration flag, its data-term address and its write word (bank and
+address). The data-term entry is read when the update leaves the sum stage.
+An update of an iteration other than the last writes its pair's word to the
+other grid when the pair's second vertex leaves the pipeline, or at once for
+a row's odd last vertex, whose word holds zero in its high half. An update of
+the last iteration writes nothing and leaves as an output beat. Updates of two
+iterations are in flight at each boundary, and each one uses its own flags,
+so no update of an earlier iteration leaves as a beat and none goes unwritten.
+
+Hold
+~~~~
+
+The pipeline has no stall, so a write never waits. Instead a pair is held at
+its first slot, before either of its reads is made, while any of these holds:
+
+- A write lands on the edge of one of its reads in the same bank of the same
+  grid.
+- A word that it reads has a write still in flight, from an update of an
+  earlier iteration that has not yet reached the bank.
+- In the last iteration, the vertex output has fewer free entries than the
+  pair has vertices.
+
+Once a pair starts, its two slots follow in consecutive cycles. A hold
+therefore never delays an update after its last read, and a write and a read
+of one bank never share a cycle. At 41 x 24 nothing is held, because 24 rows
+are a multiple of 3 and the last row's writes go to a bank that the next
+iteration does not read in its first row. At 23 rows (1920 x 1056) the last
+row's writes meet the first row's lower-lane reads, and each iteration is
+held for one cycle. At 16 rows (1280 x 720) they fall in the first row's
+middle bank on the other edges, and nothing is held. On the smallest meshes an
+iteration is shorter than the pipeline, so the next iteration waits until the
+words that it reads have been written.
+
+A back-pressured output stalls the solver in the last iteration through the
+third rule. The output has 16 entries, and the solver keeps a count of them
+that it takes when a pair starts and gets back as beats are accepted.
+
+Frame
+~~~~~
+
+The solver starts when the median has written the frame's data terms and
+initial states, and releases the data-term memory and both grids when the
+last update of its last iteration has left the pipeline. The next frame's
+median starts only after that. Each frame pays one pipeline fill: from the
+fill slot to the acceptance of the last beat, a frame of ``iterations``
+iterations without back-pressure and without holds takes ``iterations`` times
+the slots of an iteration plus at most 16 cycles, 64 x 1,008 + 16 = 64,528 at
+41 x 24 with 64 iterations. Release 1.0 took 1,056 cycles an iteration, with a
+preamble and an idle slot in each row and a drain after each iteration.
 
 Vertex output
 -------------
@@ -373,16 +458,29 @@ the macros' 50 ps input hold is met by hold buffers.
 Solver loop
 ~~~~~~~~~~~
 
-The loop from a state read to its write back is at most 10 cycles: address
-register and macro read, neighbour window, sum, the n = 3 multiply in two
-stages, difference, the blend products in 3-bit slices of ``b``, their sum
-in two halves, and rounding and add. The state registers drive the bank's
-write port directly, without a register of their own.
+An update is written at most 10 cycles after its last state read, counted
+from the read's macro edge to the write's macro edge. The stages are the
+window registers, the sum, the n = 3 multiply in two stages, the difference,
+the blend products in 3-bit slices of ``b``, their sum in two halves, and the
+rounding and add into the state registers, which drive the bank's write port
+directly.
 
-The loop is counted from the last read of a state that a pair's two updates
-use, which is the read of the word beside the pair at its even vertex, to the
-write of the pair. The pair's own word is read two cycles earlier, so counted
-from that read the write comes 12 cycles later.
+=============  =====================  =================  ========================
+Update         Last state read        Cycles to write    Earliest read, cycles
+=============  =====================  =================  ========================
+even vertex    side words, slot 2m    10                 13 (word m - 1)
+odd vertex     word m + 1, slot 2m+1  9                  11 (word m)
+row's last,    side words, slot 2m    9                  12 (word m - 1)
+odd count
+=============  =====================  =================  ========================
+
+The loop is counted from the last read because a pair's update needs three
+words of its own row's single-port bank (m - 1, m and m + 1), which cannot
+all be read within one cycle of each other, so the earlier words wait in the
+window. The last read is the one that sets how closely an update can follow
+the updates that it depends on. The earliest-read figure grows by the cycles
+of any hold between the pair's reads of the middle lane. Release 1.0 took
+10 cycles from the last read and 14 from the earliest.
 
 Floorplan
 ---------
