@@ -65,3 +65,37 @@ R2-4   The reset synchronizer's output falls with the pin    major     Each rese
 R2-4 changes the outcome of DR-5: a beat can still complete on the first and
 second edges after ``rst_n`` falls, and the specification and the bench now
 state the third edge.
+
+Review of the wavefront schedule
+--------------------------------
+
+The solver's schedule of release 1.1 (see Solver in the specification) was
+reviewed before its RTL by two reviewers who had only the requirements and
+the specification. Both checked it cycle by cycle by hand and with a small
+cycle model of their own over every mesh size. Each finding was accepted and
+fixed in the specification before the RTL was written.
+
+=====  ====================================================  ========  ==============================================================  ============================
+ID     Failing case                                          Severity  Fix                                                             Covered by
+=====  ====================================================  ========  ==============================================================  ============================
+W-1    At 3 x 2 the last pair of iteration 0 reads word 0    major     A pair is held while any write to a word that it reads is in    smallest-mesh run, memory
+       of row 0 for iteration 1 at edge 8, but iteration 0             flight, whichever iteration made it, and the next row's word    probes (stale read)
+       writes that word at edge 11. The hold counted only              0 counts as one of the last pair's reads.
+       writes of an earlier iteration, so the read was
+       stale.
+W-2    At 41 x 23 an iteration boundary is held for two      minor     The held cycles are given per boundary by rows mod 3 and        runs at 24, 23 and 16 rows
+       cycles, not one, and 41 x 16 is held for one. The               column parity for 9 or more columns, with the cases at
+       claims about which sizes hold were wrong.                       41 x 24, 41 x 23, 41 x 16, 40 x 16 and 3 x 2.
+W-3    The interface specification still said that an       minor     The row now gives the hold rules.                               memory probes
+       iteration reads only after the previous one's
+       writes have completed.
+W-4    The loop is 10 cycles only from the last read, and    minor     The specification says that the requirement's loop is taken     memory probes (every update,
+       the table left out the last vertex of an even row               from the last state read and why, and the table gives every     both figures)
+       and column 0.                                                   case with its earliest read.
+W-5    At 41 columns 984 updates take 1,008 cycles, not one  minor     The rate is stated as one slot a cycle, with the padding        solve figure at 41 x 24
+       update per cycle.                                               slot's cost.
+W-6    The 16 output entries were not shown to be enough     minor     An entry comes back 13 or 14 cycles after its pair starts, so   solve figure at 41 x 24
+       for a full-rate solve.                                          the count holds only under back-pressure.
+W-7    The last pair of the last iteration had a read with   minor     That slot makes no read.                                        memory probes
+       no row to read.
+=====  ====================================================  ========  ==============================================================  ============================

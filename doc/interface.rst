@@ -161,8 +161,9 @@ Vector buffer write against median read             The write wins. The read is 
 Median's initial state write against solver reads   Never in one cycle. The median of a frame starts only after
                                                     the solver has finished reading the previous frame's
                                                     grids and data terms.
-State bank write against read                       Never in one cycle. An iteration starts reading only after
-                                                    the previous iteration's writes have completed.
+State bank write against read                       Never in one cycle. A read waits while a write lands on its
+                                                    edge in the same bank, or while a write to its word is
+                                                    still in flight, from either iteration.
 Data-term memory                                    Written only by the median and read only by the solver of
                                                     the same frame, after the median has finished.
 Window and block memories                           The pixel input writes one buffer while the search reads

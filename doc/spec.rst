@@ -280,8 +280,12 @@ Slot       Read                                       Bank
 
 Rows ``j - 1`` and ``j + 1`` are skipped outside the mesh. The next row to
 visit after the last row is row 0 of the next iteration, in that iteration's
-grid. A frame starts with one fill slot that reads word 0 of row 0 in grid A
+grid, and the last pair of the last iteration reads nothing in its second
+slot. A frame starts with one fill slot that reads word 0 of row 0 in grid A
 before the first pair.
+
+The rate is one slot a cycle, so an odd row's padding slot costs a cycle:
+at 41 x 24 the solver makes 984 updates in 1,008 cycles.
 
 The three rows are in three different banks, so no bank is read twice in one
 cycle, and within a row each bank is read every second cycle. The last pair of
@@ -319,25 +323,44 @@ its first slot, before either of its reads is made, while any of these holds:
 
 - A write lands on the edge of one of its reads in the same bank of the same
   grid.
-- A word that it reads has a write still in flight, from an update of an
-  earlier iteration that has not yet reached the bank.
+- A word that it reads has a write still in flight that has not yet reached
+  the bank, whichever iteration made the update. The word 0 that a row's last
+  pair reads for the next row counts as one of the pair's reads, and at the
+  last row it belongs to the next iteration's grid, which the current
+  iteration writes.
 - In the last iteration, the vertex output has fewer free entries than the
   pair has vertices.
 
 Once a pair starts, its two slots follow in consecutive cycles. A hold
 therefore never delays an update after its last read, and a write and a read
-of one bank never share a cycle. At 41 x 24 nothing is held, because 24 rows
-are a multiple of 3 and the last row's writes go to a bank that the next
-iteration does not read in its first row. At 23 rows (1920 x 1056) the last
-row's writes meet the first row's lower-lane reads, and each iteration is
-held for one cycle. At 16 rows (1280 x 720) they fall in the first row's
-middle bank on the other edges, and nothing is held. On the smallest meshes an
-iteration is shorter than the pipeline, so the next iteration waits until the
-words that it reads have been written.
+of one bank never share a cycle. The rules wait only for writes already in
+the pipeline or for accepted beats, so they cannot deadlock.
+
+Holds come from the last rows' writes of one iteration meeting the first
+rows' reads of the next. With 9 or more columns, each iteration boundary is
+held for this many cycles:
+
+=============  ==================  ==================
+Rows mod 3     Odd column count    Even column count
+=============  ==================  ==================
+0              0                   0
+1              1                   0
+2              2                   1
+=============  ==================  ==================
+
+At 41 x 24 nothing is held. At 41 x 23 (1920 x 1056) pair 0 of row 0 meets a
+lower-lane write and pair 3 meets the write of the odd last vertex, so an
+iteration takes 968 cycles. At 41 x 16 (1920 x 720) one cycle is held, and at
+40 x 16 (1280 x 720) none. Narrower meshes are held more, and on the smallest
+an iteration is shorter than the pipeline, so the next iteration waits for
+the words that it reads: an iteration at 3 x 2 takes 14 or 21 cycles for its
+8 slots.
 
 A back-pressured output stalls the solver in the last iteration through the
 third rule. The output has 16 entries, and the solver keeps a count of them
-that it takes when a pair starts and gets back as beats are accepted.
+that it takes when a pair starts and gets back as beats are accepted. An
+entry comes back 13 or 14 cycles after its pair starts when the output is
+ready, so the count holds the solver only under back-pressure.
 
 Frame
 ~~~~~
@@ -347,9 +370,9 @@ initial states, and releases the data-term memory and both grids when the
 last update of its last iteration has left the pipeline. The next frame's
 median starts only after that. Each frame pays one pipeline fill: from the
 fill slot to the acceptance of the last beat, a frame of ``iterations``
-iterations without back-pressure and without holds takes ``iterations`` times
-the slots of an iteration plus at most 16 cycles, 64 x 1,008 + 16 = 64,528 at
-41 x 24 with 64 iterations. Release 1.0 took 1,056 cycles an iteration, with a
+iterations without back-pressure takes ``iterations`` times the slots of an
+iteration, plus the held cycles, plus at most 16 cycles: 64 x 1,008 + 16 =
+64,528 at 41 x 24 with 64 iterations. Release 1.0 took 1,056 cycles an iteration, with a
 preamble and an idle slot in each row and a drain after each iteration.
 
 Vertex output
@@ -465,21 +488,26 @@ the blend products in 3-bit slices of ``b``, their sum in two halves, and the
 rounding and add into the state registers, which drive the bank's write port
 directly.
 
-=============  =====================  =================  ========================
-Update         Last state read        Cycles to write    Earliest read, cycles
-=============  =====================  =================  ========================
-even vertex    side words, slot 2m    10                 13 (word m - 1)
-odd vertex     word m + 1, slot 2m+1  9                  11 (word m)
-row's last,    side words, slot 2m    9                  12 (word m - 1)
-odd count
-=============  =====================  =================  ========================
+====================  =====================  ===============  ======================
+Update                Last state read        Cycles to write  Earliest read, cycles
+====================  =====================  ===============  ======================
+even vertex           side words, slot 2m    10               13 (word m - 1), 11 in
+                                                              column 0 (word 0)
+odd vertex            word m + 1, slot 2m+1  9                11 (word m)
+last vertex of an     side words, slot 2m    9                12 (word m - 1)
+odd row (even)
+last vertex of an     side words, slot 2m    10               11 (word m)
+even row (odd)
+====================  =====================  ===============  ======================
 
-The loop is counted from the last read because a pair's update needs three
-words of its own row's single-port bank (m - 1, m and m + 1), which cannot
-all be read within one cycle of each other, so the earlier words wait in the
-window. The last read is the one that sets how closely an update can follow
-the updates that it depends on. The earliest-read figure grows by the cycles
-of any hold between the pair's reads of the middle lane. Release 1.0 took
+The requirement's loop "from a vertex's state read" is taken as the loop
+from its last state read. A pair's updates need three words of their own
+row's single-port bank (m - 1, m and m + 1), which cannot all be read within
+one cycle of each other, so the earlier words wait in the window. The last
+read is the one that sets how closely an update can follow the updates that
+it depends on, and so how closely one iteration can follow the previous one.
+The earliest-read figure grows by the cycles of any hold after the pair's
+first middle word was read: at 41 x 23 it reaches 14. Release 1.0 took
 10 cycles from the last read and 14 from the earliest.
 
 Floorplan
