@@ -423,6 +423,7 @@ module lme
   logic [2:0]       state_read_enable;
   logic [2:0][7:0]  state_read_address;
   logic [2:0][63:0] state_read_data;
+  logic             state_write_grid;
   logic [2:0]       state_write_enable;
   logic [7:0]       state_write_address;
   logic [63:0]      state_write_data;
@@ -455,6 +456,7 @@ module lme
     .read_enable         (state_read_enable),
     .read_address        (state_read_address),
     .read_data           (state_read_data),
+    .write_grid          (state_write_grid),
     .write_enable        (state_write_enable),
     .write_address       (state_write_address),
     .write_data          (state_write_data),
@@ -481,6 +483,7 @@ module lme
     .read_enable   (state_read_enable),
     .read_address  (state_read_address),
     .read_data     (state_read_data),
+    .write_grid    (state_write_grid),
     .write_enable  (state_write_enable),
     .write_address (state_write_address),
     .write_data    (state_write_data)

@@ -16,6 +16,7 @@ module lme_solver (
   output logic [2:0]       read_enable,
   output logic [2:0][7:0]  read_address,
   input  logic [2:0][63:0] read_data,
+  output logic             write_grid,
   output logic [2:0]       write_enable,
   output logic [7:0]       write_address,
   output logic [63:0]      write_data,
@@ -34,75 +35,90 @@ module lme_solver (
   // entries of the vertex output FIFO
   localparam logic [4:0] OUTPUT_CREDITS = 5'd16;
 
+  // stages from issue to the state registers
+  localparam int DEPTH = 10;
+
   typedef enum logic [1:0] {
     IDLE,
+    FILL,
     RUN,
-    DRAIN
+    FLUSH
   } solver_phase_t;
 
+  // an update and the flags that travel with it
   typedef struct packed {
-    logic valid;
-    logic odd;
-    logic three;
-    logic four;
-  } token_t;
+    logic       valid;
+    logic       odd;
+    logic       first_column;
+    logic       last_column;
+    logic       three;
+    logic       four;
+    logic       writes;
+    logic       last;
+    logic       grid;
+    logic [1:0] bank;
+    logic [7:0] address;
+    logic [9:0] term;
+  } update_t;
+
+  // a grid word
+  typedef struct packed {
+    logic       valid;
+    logic       grid;
+    logic [1:0] bank;
+    logic [7:0] address;
+  } word_t;
 
   typedef struct packed {
-    logic       mid_shift;
-    logic       mid_read;
-    logic       side_capture;
-    logic       up_read;
-    logic       down_read;
-    logic [1:0] mid_bank;
+    logic       middle;
+    logic [1:0] middle_bank;
+    logic       side;
+    logic       up;
+    logic       down;
+    logic [1:0] row_bank;
   } capture_t;
 
   solver_phase_t      phase;
   logic               record_clk;
   logic [5:0]         iteration;
   logic               last_iteration;
-  logic               iteration_start;
   logic [4:0]         row;
   logic [1:0]         row_bank;
-  logic [2:0]         row_group;
-  logic [5:0]         slot;
-  logic [5:0]         padded_cols;
-  logic [5:0]         vertex;
-  logic [4:0]         word;
-  logic               pair_slot;
-  logic               even_slot;
-  logic               real_vertex;
-  logic               row_done;
+  logic [7:0]         middle_base;
+  logic [7:0]         up_base;
+  logic [7:0]         down_base;
+  logic [4:0]         pair;
+  logic               second;
+  logic [9:0]         term_next;
+  logic               first_row;
   logic               last_row;
+  logic               last_pair;
+  logic               odd_real;
+  logic [1:0]         pair_vertices;
   logic [4:0]         credits;
-  logic               stall;
-  logic               advance;
+  word_t              up_word_read;
+  word_t              down_word_read;
+  word_t              middle_word_read;
+  logic               pending;
+  logic               hold;
+  logic               start;
+  logic               fill;
+  update_t            issued;
+  update_t            stage [1:DEPTH];
   logic               busy;
-  logic               side_read;
-  logic               mid_read;
-  logic               up_read;
-  logic               down_read;
-  logic [7:0]         mid_address;
-  logic [7:0]         up_address;
-  logic [7:0]         down_address;
-  token_t             issue_token;
-  token_t             token1;
-  token_t             token2;
-  token_t             token3;
   capture_t           issue_capture;
   capture_t           capture1;
   capture_t           capture2;
-  logic [63:0]        mid_newest;
-  logic [63:0]        mid_previous;
-  logic [31:0]        mid_oldest;
+  logic [63:0]        middle_newest;
+  logic [63:0]        middle_previous;
   logic [63:0]        up_word;
   logic [63:0]        down_word;
-  logic               mid_clk;
+  logic               middle_clk;
   logic               side_clk;
   logic [31:0]        left_state;
   logic [31:0]        right_state;
   logic [31:0]        up_state;
   logic [31:0]        down_state;
-  logic [2:0]         neighbour_count;
   logic               sum_valid;
   logic signed [17:0] sum_x;
   logic signed [17:0] sum_y;
@@ -118,7 +134,6 @@ module lme_solver (
   logic signed [24:0] third_y;
   logic               third_three;
   logic               third_clk;
-  logic [9:0]         term_vertex;
   logic [1:0]         term_slot;
   logic [1:0]         term_select;
   logic               mean_valid;
@@ -155,12 +170,8 @@ module lme_solver (
   logic signed [15:0] update_y;
   logic [13:0]        state_medians;
   logic               state_clk;
-  logic [5:0]         write_column;
-  logic [1:0]         write_bank;
-  logic [2:0]         write_group;
-  logic               write_row_end;
   logic               commit;
-  logic               pair_write;
+  logic               keep_even;
   logic [31:0]        held_state;
   logic               held_clk;
 
@@ -170,10 +181,6 @@ module lme_solver (
 
   function automatic logic [1:0] bank_after(logic [1:0] bank);
     return bank == 2'd2 ? 2'd0 : bank + 2'd1;
-  endfunction
-
-  function automatic logic [7:0] grid_address(logic [2:0] group, logic [4:0] column_word);
-    return 8'(group) * 8'd21 + 8'(column_word);
   endfunction
 
   function automatic logic [63:0] bank_word(logic [2:0][63:0] data, logic [1:0] bank);
@@ -187,6 +194,18 @@ module lme_solver (
   function automatic logic signed [17:0] neighbour_sum(logic [15:0] left, logic [15:0] right, logic [15:0] up,
                                                       logic [15:0] down);
     return 18'($signed(left)) + 18'($signed(right)) + 18'($signed(up)) + 18'($signed(down));
+  endfunction
+
+  // a write to the word on or after the read's edge
+  function automatic logic write_to(update_t update, word_t word);
+    return update.valid && update.writes && !update.last && word.valid
+        && {update.grid, update.bank, update.address} == {word.grid, word.bank, word.address};
+  endfunction
+
+  // a write to the word's bank on the read's edge
+  function automatic logic bank_busy(update_t update, word_t word);
+    return update.valid && update.writes && !update.last && word.valid
+        && {update.grid, update.bank} == {word.grid, word.bank};
   endfunction
 
   // frame record
@@ -211,28 +230,43 @@ module lme_solver (
     end
   end
 
-  // slot sequence of a row: preamble read of word 0, an idle slot so that no
-  // bank is read in two consecutive cycles, then one slot per vertex of the
-  // row padded to an even count
+  // pair position
   assign last_iteration = iteration == frame_iterations_m1;
-  assign padded_cols = frame_vertex_cols + 6'(frame_vertex_cols[0]);
-  assign vertex = slot - 6'd2;
-  assign word = vertex[5:1];
-  assign pair_slot = slot[5:1] != 5'd0;
-  assign even_slot = pair_slot && !vertex[0];
-  assign real_vertex = pair_slot && vertex < frame_vertex_cols;
-  assign row_done = slot == padded_cols + 6'd1;
+  assign first_row = row == 5'd0;
   assign last_row = row == frame_vertex_rows - 5'd1;
+  assign odd_real = {pair, 1'b1} < frame_vertex_cols;
+  assign last_pair = {pair, 1'b0} + 6'd2 >= frame_vertex_cols;
+  assign pair_vertices = odd_real ? 2'd2 : 2'd1;
 
-  // in the last iteration a vertex is issued only with room at the output
-  assign stall = real_vertex && last_iteration && credits == 5'd0;
-  assign advance = phase == RUN && !stall;
+  // reads of the pair: side words in its first slot, the middle lane's next word in its second
+  assign up_word_read = '{valid: !first_row, grid: iteration[0], bank: bank_before(row_bank),
+                          address: up_base + 8'(pair)};
+  assign down_word_read = '{valid: !last_row, grid: iteration[0], bank: bank_after(row_bank),
+                            address: down_base + 8'(pair)};
 
-  assign busy = token1.valid || token2.valid || token3.valid || sum_valid || third_valid
-             || mean_valid || delta_valid || product_valid || partial_valid || state_valid;
-  assign iteration_start = (phase == IDLE && terms_ready) || (phase == DRAIN && !busy && !last_iteration);
-  assign solver_busy = phase != IDLE;
-  assign read_grid = iteration[0];
+  always_comb begin
+    middle_word_read = '{valid: 1'b1, grid: iteration[0], bank: row_bank, address: middle_base + 8'(pair) + 8'd1};
+    if (last_pair && !last_row) begin
+      middle_word_read = '{valid: 1'b1, grid: iteration[0], bank: bank_after(row_bank), address: down_base};
+    end else if (last_pair) begin
+      middle_word_read = '{valid: !last_iteration, grid: !iteration[0], bank: 2'd0, address: 8'd0};
+    end
+  end
+
+  // hold: side reads meet writes on the next edge, the middle read one edge later
+  always_comb begin
+    pending = bank_busy(stage[DEPTH - 1], up_word_read) || bank_busy(stage[DEPTH - 1], down_word_read)
+           || bank_busy(stage[DEPTH - 2], middle_word_read);
+    for (int index = 1; index < DEPTH; index++) begin
+      pending |= write_to(stage[index], up_word_read) || write_to(stage[index], down_word_read);
+    end
+    for (int index = 1; index < DEPTH - 1; index++) begin
+      pending |= write_to(stage[index], middle_word_read);
+    end
+  end
+  assign hold = pending || (last_iteration && credits < 5'(pair_vertices));
+  assign start = phase == RUN && !second && !hold;
+  assign fill = phase == FILL;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -240,134 +274,183 @@ module lme_solver (
       iteration <= '0;
       row <= '0;
       row_bank <= '0;
-      row_group <= '0;
-      slot <= '0;
+      middle_base <= '0;
+      up_base <= '0;
+      down_base <= '0;
+      pair <= '0;
+      second <= 1'b0;
+      term_next <= '0;
       credits <= OUTPUT_CREDITS;
       solver_release <= 1'b0;
     end else begin
       solver_release <= 1'b0;
       case (phase)
         IDLE: begin
+          iteration <= '0;
+          row <= '0;
+          row_bank <= '0;
+          middle_base <= '0;
+          down_base <= '0;
+          pair <= '0;
+          second <= 1'b0;
+          term_next <= '0;
           if (terms_ready) begin
-            phase <= RUN;
-            iteration <= '0;
+            phase <= FILL;
           end
         end
+        FILL: begin
+          phase <= RUN;
+        end
         RUN: begin
-          if (advance) begin
-            slot <= row_done ? 6'd0 : slot + 6'd1;
+          if (start) begin
+            second <= 1'b1;
           end
-          if (advance && row_done) begin
+          if (issued.valid) begin
+            term_next <= term_next + 10'd1;
+          end
+          if (second) begin
+            second <= 1'b0;
+            pair <= last_pair ? 5'd0 : pair + 5'd1;
+          end
+          if (second && last_pair) begin
             row <= last_row ? 5'd0 : row + 5'd1;
             row_bank <= last_row ? 2'd0 : bank_after(row_bank);
+            middle_base <= last_row ? 8'd0 : down_base;
+            up_base <= middle_base;
             if (last_row) begin
-              row_group <= '0;
-            end else if (row_bank == 2'd2) begin
-              row_group <= row_group + 3'd1;
+              down_base <= '0;
+            end else if (bank_after(row_bank) == 2'd2) begin
+              down_base <= down_base + 8'd21;
             end
-            if (last_row) begin
-              phase <= DRAIN;
+          end
+          if (second && last_pair && last_row) begin
+            iteration <= iteration + 6'(!last_iteration);
+            term_next <= '0;
+            if (last_iteration) begin
+              phase <= FLUSH;
             end
           end
         end
         default: begin
           if (!busy) begin
-            phase <= last_iteration ? IDLE : RUN;
-            solver_release <= last_iteration;
-            iteration <= iteration + 6'(!last_iteration);
+            phase <= IDLE;
+            solver_release <= 1'b1;
           end
         end
       endcase
-      credits <= credits - 5'(advance && real_vertex && last_iteration) + 5'(vertex_taken);
+      credits <= credits - (start && last_iteration ? 5'(pair_vertices) : 5'd0) + 5'(vertex_taken);
     end
   end
 
-  // grid reads: word p + 1 of the row and word p of its neighbour rows at
-  // the even vertex 2p, word 0 of the row in the preamble
-  assign side_read = advance && even_slot;
-  assign mid_read = advance && (slot == 6'd0 || (even_slot && vertex + 6'd2 < frame_vertex_cols));
-  assign up_read = side_read && row != 5'd0;
-  assign down_read = side_read && !last_row;
-  assign mid_address = grid_address(row_group, slot == 6'd0 ? 5'd0 : word + 5'd1);
-  assign up_address = grid_address(row_bank == 2'd0 ? row_group - 3'd1 : row_group, word);
-  assign down_address = grid_address(row_bank == 2'd2 ? row_group + 3'd1 : row_group, word);
+  assign solver_busy = phase != IDLE;
 
+  // grid reads
   always_ff @(posedge clk) begin
     if (core_reset) begin
       read_enable <= '0;
       read_address <= '0;
+      read_grid <= 1'b0;
     end else begin
-      for (int bank = 0; bank < 3; bank++) begin
-        read_enable[bank] <= (mid_read && row_bank == 2'(bank))
-                          || (up_read && bank_before(row_bank) == 2'(bank))
-                          || (down_read && bank_after(row_bank) == 2'(bank));
-        if (row_bank == 2'(bank)) begin
-          read_address[bank] <= mid_address;
-        end else if (bank_before(row_bank) == 2'(bank)) begin
-          read_address[bank] <= up_address;
-        end else begin
-          read_address[bank] <= down_address;
-        end
+      read_enable <= '0;
+      if (fill) begin
+        read_enable[0] <= 1'b1;
+        read_address[0] <= '0;
+        read_grid <= 1'b0;
+      end else if (start) begin
+        read_enable[up_word_read.bank] <= up_word_read.valid;
+        read_enable[down_word_read.bank] <= down_word_read.valid;
+        read_address[up_word_read.bank] <= up_word_read.address;
+        read_address[down_word_read.bank] <= down_word_read.address;
+        read_grid <= up_word_read.grid;
+      end else if (second) begin
+        read_enable[middle_word_read.bank] <= middle_word_read.valid;
+        read_address[middle_word_read.bank] <= middle_word_read.address;
+        read_grid <= middle_word_read.grid;
       end
     end
   end
 
-  // vertex tokens
-  assign neighbour_count = 3'd4 - 3'(vertex == 6'd0) - 3'(vertex == frame_vertex_cols - 6'd1)
-                         - 3'(row == 5'd0) - 3'(last_row);
-  assign issue_token.valid = advance && real_vertex;
-  assign issue_token.odd = vertex[0];
-  assign issue_token.three = neighbour_count == 3'd3;
-  assign issue_token.four = neighbour_count == 3'd4;
-  assign issue_capture.mid_shift = advance && (slot == 6'd0 || even_slot);
-  assign issue_capture.mid_read = mid_read;
-  assign issue_capture.side_capture = side_read;
-  assign issue_capture.up_read = up_read;
-  assign issue_capture.down_read = down_read;
-  assign issue_capture.mid_bank = row_bank;
+  // issued update
+  always_comb begin
+    issued = '0;
+    issued.valid = start || (second && odd_real);
+    issued.odd = second;
+    issued.first_column = !second && pair == 5'd0;
+    issued.last_column = last_pair && (second || !odd_real);
+    issued.writes = second || !odd_real;
+    issued.last = last_iteration;
+    issued.grid = !iteration[0];
+    issued.bank = row_bank;
+    issued.address = middle_base + 8'(pair);
+    issued.term = term_next;
+    issued.three = 3'd4 - 3'(issued.first_column) - 3'(issued.last_column) - 3'(first_row) - 3'(last_row) == 3'd3;
+    issued.four = !issued.first_column && !issued.last_column && !first_row && !last_row;
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      token1 <= '0;
-      token2 <= '0;
-      token3 <= '0;
+      for (int index = 1; index <= DEPTH; index++) begin
+        stage[index] <= '0;
+      end
+    end else begin
+      stage[1] <= issued;
+      for (int index = 2; index <= DEPTH; index++) begin
+        stage[index] <= stage[index - 1];
+      end
+    end
+  end
+
+  always_comb begin
+    busy = 1'b0;
+    for (int index = 1; index <= DEPTH; index++) begin
+      busy |= stage[index].valid;
+    end
+  end
+
+  assign sum_valid = stage[4].valid;
+  assign third_valid = stage[5].valid;
+  assign mean_valid = stage[6].valid;
+  assign delta_valid = stage[7].valid;
+  assign product_valid = stage[8].valid;
+  assign partial_valid = stage[9].valid;
+  assign state_valid = stage[10].valid;
+
+  // neighbour window
+  assign issue_capture = '{middle: fill || (second && middle_word_read.valid),
+                           middle_bank: fill ? 2'd0 : middle_word_read.bank,
+                           side: start, up: start && up_word_read.valid, down: start && down_word_read.valid,
+                           row_bank: row_bank};
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
       capture1 <= '0;
       capture2 <= '0;
     end else begin
-      token1 <= issue_token;
-      token2 <= token1;
-      token3 <= token2;
       capture1 <= issue_capture;
       capture2 <= capture1;
     end
   end
 
-  // neighbour window
-  // missing neighbours enter as zero and need no mask in the sum. the row
-  // lane also shifts at its last even slot, where no word is read, and the
-  // zero it takes in there clears the left neighbour of the next row.
-  lme_clock_gate u_mid_gate (
+  lme_clock_gate u_middle_gate (
     .clk         (clk),
-    .enable      (capture2.mid_shift || core_reset),
+    .enable      (capture2.middle || core_reset),
     .test_enable (test_enable),
-    .gated_clk   (mid_clk)
+    .gated_clk   (middle_clk)
   );
 
-  always_ff @(posedge mid_clk) begin
+  always_ff @(posedge middle_clk) begin
     if (core_reset) begin
-      mid_newest <= '0;
-      mid_previous <= '0;
-      mid_oldest <= '0;
+      middle_newest <= '0;
+      middle_previous <= '0;
     end else begin
-      mid_newest <= capture2.mid_read ? bank_word(read_data, capture2.mid_bank) : '0;
-      mid_previous <= mid_newest;
-      mid_oldest <= mid_previous[63:32];
+      middle_newest <= bank_word(read_data, capture2.middle_bank);
+      middle_previous <= middle_newest;
     end
   end
 
   lme_clock_gate u_side_gate (
     .clk         (clk),
-    .enable      (capture2.side_capture || core_reset),
+    .enable      (capture2.side || core_reset),
     .test_enable (test_enable),
     .gated_clk   (side_clk)
   );
@@ -377,20 +460,20 @@ module lme_solver (
       up_word <= '0;
       down_word <= '0;
     end else begin
-      up_word <= capture2.up_read ? bank_word(read_data, bank_before(capture2.mid_bank)) : '0;
-      down_word <= capture2.down_read ? bank_word(read_data, bank_after(capture2.mid_bank)) : '0;
+      up_word <= capture2.up ? bank_word(read_data, bank_before(capture2.row_bank)) : '0;
+      down_word <= capture2.down ? bank_word(read_data, bank_after(capture2.row_bank)) : '0;
     end
   end
 
-  // neighbour sum
-  assign left_state = token3.odd ? mid_previous[31:0] : mid_oldest;
-  assign right_state = token3.odd ? mid_newest[31:0] : mid_previous[63:32];
-  assign up_state = token3.odd ? up_word[63:32] : up_word[31:0];
-  assign down_state = token3.odd ? down_word[63:32] : down_word[31:0];
+  // neighbour sum; missing neighbours enter as zero
+  assign left_state = stage[3].first_column ? '0 : stage[3].odd ? middle_previous[31:0] : middle_previous[63:32];
+  assign right_state = stage[3].last_column ? '0 : stage[3].odd ? middle_newest[31:0] : middle_newest[63:32];
+  assign up_state = stage[3].odd ? up_word[63:32] : up_word[31:0];
+  assign down_state = stage[3].odd ? down_word[63:32] : down_word[31:0];
 
   lme_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (token3.valid || core_reset),
+    .enable      (stage[3].valid || core_reset),
     .test_enable (test_enable),
     .gated_clk   (sum_clk)
   );
@@ -404,8 +487,8 @@ module lme_solver (
     end else begin
       sum_x <= neighbour_sum(left_state[15:0], right_state[15:0], up_state[15:0], down_state[15:0]);
       sum_y <= neighbour_sum(left_state[31:16], right_state[31:16], up_state[31:16], down_state[31:16]);
-      sum_three <= token3.three;
-      sum_four <= token3.four;
+      sum_three <= stage[3].three;
+      sum_four <= stage[3].four;
     end
   end
 
@@ -469,23 +552,17 @@ module lme_solver (
     end
   end
 
-  // data-term read per vertex
+  // data-term read, as the update leaves the sum stage
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      term_vertex <= '0;
       term_read <= 1'b0;
       term_read_address <= '0;
       term_slot <= '0;
       term_select <= '0;
     end else begin
-      if (iteration_start) begin
-        term_vertex <= '0;
-      end else if (sum_valid) begin
-        term_vertex <= term_vertex + 10'd1;
-      end
       term_read <= sum_valid;
-      term_read_address <= term_vertex[9:2];
-      term_slot <= term_vertex[1:0];
+      term_read_address <= stage[4].term[9:2];
+      term_slot <= stage[4].term[1:0];
       term_select <= term_slot;
     end
   end
@@ -612,67 +689,26 @@ module lme_solver (
   assign vertex_y = update_y;
   assign vertex_median_x = state_medians[6:0];
   assign vertex_median_y = state_medians[13:7];
-  assign vertex_valid = state_valid && last_iteration;
 
-  // stage valids
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      sum_valid <= 1'b0;
-      third_valid <= 1'b0;
-      mean_valid <= 1'b0;
-      delta_valid <= 1'b0;
-      product_valid <= 1'b0;
-      partial_valid <= 1'b0;
-      state_valid <= 1'b0;
-    end else begin
-      sum_valid <= token3.valid;
-      third_valid <= sum_valid;
-      mean_valid <= third_valid;
-      delta_valid <= mean_valid;
-      product_valid <= delta_valid;
-      partial_valid <= product_valid;
-      state_valid <= partial_valid;
-    end
-  end
+  assign vertex_valid = state_valid && stage[DEPTH].last;
 
   // pair write-back
-  assign commit = state_valid && !last_iteration;
-  assign write_row_end = write_column == frame_vertex_cols - 6'd1;
-  assign pair_write = commit && (write_column[0] || write_row_end);
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      write_column <= '0;
-      write_bank <= '0;
-      write_group <= '0;
-    end else begin
-      if (iteration_start) begin
-        write_column <= '0;
-        write_bank <= '0;
-        write_group <= '0;
-      end else if (commit) begin
-        write_column <= write_row_end ? 6'd0 : write_column + 6'd1;
-        if (write_row_end) begin
-          write_bank <= bank_after(write_bank);
-        end
-        if (write_row_end && write_bank == 2'd2) begin
-          write_group <= write_group + 3'd1;
-        end
-      end
-    end
-  end
-
   // the pair goes to the bank straight from the state registers, which
-  // keeps the loop within ten cycles with the extra product stage
+  // keeps the loop within ten cycles
+  assign commit = state_valid && !stage[DEPTH].last;
+  assign keep_even = commit && !stage[DEPTH].writes;
+  assign write_grid = stage[DEPTH].grid;
+  assign write_address = stage[DEPTH].address;
+
   always_comb begin
     for (int bank = 0; bank < 3; bank++) begin
-      write_enable[bank] = pair_write && write_bank == 2'(bank);
+      write_enable[bank] = commit && stage[DEPTH].writes && stage[DEPTH].bank == 2'(bank);
     end
   end
 
   lme_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      ((commit && !write_column[0] && !write_row_end) || core_reset),
+    .enable      (keep_even || core_reset),
     .test_enable (test_enable),
     .gated_clk   (held_clk)
   );
@@ -685,7 +721,6 @@ module lme_solver (
     end
   end
 
-  assign write_address = grid_address(write_group, write_column[5:1]);
-  assign write_data = write_column[0] ? {vertex_y, vertex_x, held_state} : {32'd0, vertex_y, vertex_x};
+  assign write_data = stage[DEPTH].odd ? {vertex_y, vertex_x, held_state} : {32'd0, vertex_y, vertex_x};
 
 endmodule

@@ -9,6 +9,7 @@ module lme_state_mem (
   input  logic [2:0]       read_enable,
   input  logic [2:0][7:0]  read_address,
   output logic [2:0][63:0] read_data,
+  input  logic             write_grid,
   input  logic [2:0]       write_enable,
   input  logic [7:0]       write_address,
   input  logic [63:0]      write_data
@@ -26,21 +27,22 @@ module lme_state_mem (
   logic             data_grid;
 
   // bank enables and addresses
+  // a write takes the bank's address; the solver never reads a bank that it writes in the same cycle
   always_comb begin
     for (int bank = 0; bank < 3; bank++) begin
-      grid_a_write[bank] = (init_write && init_bank == 2'(bank)) || (read_grid && write_enable[bank]);
+      grid_a_write[bank] = (init_write && init_bank == 2'(bank)) || (!write_grid && write_enable[bank]);
       grid_a_enable[bank] = grid_a_write[bank] || (!read_grid && read_enable[bank]);
-      grid_b_write[bank] = !read_grid && write_enable[bank];
+      grid_b_write[bank] = write_grid && write_enable[bank];
       grid_b_enable[bank] = grid_b_write[bank] || (read_grid && read_enable[bank]);
 
       if (init_write) begin
         grid_a_address[bank] = init_address;
-      end else if (read_grid) begin
+      end else if (grid_a_write[bank]) begin
         grid_a_address[bank] = write_address;
       end else begin
         grid_a_address[bank] = read_address[bank];
       end
-      grid_b_address[bank] = read_grid ? read_address[bank] : write_address;
+      grid_b_address[bank] = grid_b_write[bank] ? write_address : read_address[bank];
     end
   end
 
