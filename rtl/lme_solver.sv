@@ -69,6 +69,33 @@ module lme_solver (
     logic [7:0] address;
   } word_t;
 
+  // where the visit stands
+  typedef struct packed {
+    logic [5:0] iteration;
+    logic [4:0] row;
+    logic [1:0] row_bank;
+    logic [7:0] middle_base;
+    logic [7:0] up_base;
+    logic [7:0] down_base;
+    logic [4:0] pair;
+  } position_t;
+
+  // a pair's flags and reads, registered ahead of its first slot
+  typedef struct packed {
+    logic       last_iteration;
+    logic       first_row;
+    logic       last_row;
+    logic       first_pair;
+    logic       last_pair;
+    logic       odd_real;
+    logic       read_grid;
+    logic [1:0] row_bank;
+    logic [7:0] address;
+    word_t      up;
+    word_t      down;
+    word_t      middle;
+  } plan_t;
+
   typedef struct packed {
     logic       middle;
     logic [1:0] middle_bank;
@@ -80,25 +107,13 @@ module lme_solver (
 
   solver_phase_t      phase;
   logic               record_clk;
-  logic [5:0]         iteration;
-  logic               last_iteration;
-  logic [4:0]         row;
-  logic [1:0]         row_bank;
-  logic [7:0]         middle_base;
-  logic [7:0]         up_base;
-  logic [7:0]         down_base;
-  logic [4:0]         pair;
+  position_t          position;
+  position_t          position_next;
+  plan_t              plan;
   logic               second;
   logic [9:0]         term_next;
-  logic               first_row;
-  logic               last_row;
-  logic               last_pair;
-  logic               odd_real;
   logic [1:0]         pair_vertices;
   logic [4:0]         credits;
-  word_t              up_word_read;
-  word_t              down_word_read;
-  word_t              middle_word_read;
   logic               pending;
   logic               hold;
   logic               start;
@@ -208,6 +223,31 @@ module lme_solver (
         && {update.grid, update.bank} == {word.grid, word.bank};
   endfunction
 
+  function automatic plan_t pair_plan(position_t at, logic [5:0] cols, logic [4:0] rows, logic [5:0] last_index);
+    plan_t result;
+    result.last_iteration = at.iteration == last_index;
+    result.first_row = at.row == 5'd0;
+    result.last_row = at.row == rows - 5'd1;
+    result.first_pair = at.pair == 5'd0;
+    result.last_pair = {at.pair, 1'b0} + 6'd2 >= cols;
+    result.odd_real = {at.pair, 1'b1} < cols;
+    result.read_grid = at.iteration[0];
+    result.row_bank = at.row_bank;
+    result.address = at.middle_base + 8'(at.pair);
+    result.up = '{valid: !result.first_row, grid: at.iteration[0], bank: bank_before(at.row_bank),
+                  address: at.up_base + 8'(at.pair)};
+    result.down = '{valid: !result.last_row, grid: at.iteration[0], bank: bank_after(at.row_bank),
+                    address: at.down_base + 8'(at.pair)};
+    if (!result.last_pair) begin
+      result.middle = '{valid: 1'b1, grid: at.iteration[0], bank: at.row_bank, address: result.address + 8'd1};
+    end else if (!result.last_row) begin
+      result.middle = '{valid: 1'b1, grid: at.iteration[0], bank: bank_after(at.row_bank), address: at.down_base};
+    end else begin
+      result.middle = '{valid: !result.last_iteration, grid: !at.iteration[0], bank: 2'd0, address: 8'd0};
+    end
+    return result;
+  endfunction
+
   // frame record
   lme_clock_gate u_record_gate (
     .clk         (clk),
@@ -230,68 +270,63 @@ module lme_solver (
     end
   end
 
-  // pair position
-  assign last_iteration = iteration == frame_iterations_m1;
-  assign first_row = row == 5'd0;
-  assign last_row = row == frame_vertex_rows - 5'd1;
-  assign odd_real = {pair, 1'b1} < frame_vertex_cols;
-  assign last_pair = {pair, 1'b0} + 6'd2 >= frame_vertex_cols;
-  assign pair_vertices = odd_real ? 2'd2 : 2'd1;
-
-  // reads of the pair: side words in its first slot, the middle lane's next word in its second
-  assign up_word_read = '{valid: !first_row, grid: iteration[0], bank: bank_before(row_bank),
-                          address: up_base + 8'(pair)};
-  assign down_word_read = '{valid: !last_row, grid: iteration[0], bank: bank_after(row_bank),
-                            address: down_base + 8'(pair)};
-
+  // next position: pair after pair, row after row, iteration after iteration
   always_comb begin
-    middle_word_read = '{valid: 1'b1, grid: iteration[0], bank: row_bank, address: middle_base + 8'(pair) + 8'd1};
-    if (last_pair && !last_row) begin
-      middle_word_read = '{valid: 1'b1, grid: iteration[0], bank: bank_after(row_bank), address: down_base};
-    end else if (last_pair) begin
-      middle_word_read = '{valid: !last_iteration, grid: !iteration[0], bank: 2'd0, address: 8'd0};
+    position_next = position;
+    if (phase == IDLE) begin
+      position_next = '0;
+    end else if (phase == RUN && second) begin
+      position_next.pair = plan.last_pair ? 5'd0 : position.pair + 5'd1;
+      if (plan.last_pair && plan.last_row) begin
+        position_next.iteration = position.iteration + 6'(!plan.last_iteration);
+        position_next.row = '0;
+        position_next.row_bank = '0;
+        position_next.middle_base = '0;
+        position_next.down_base = '0;
+      end else if (plan.last_pair) begin
+        position_next.row = position.row + 5'd1;
+        position_next.row_bank = bank_after(position.row_bank);
+        position_next.middle_base = position.down_base;
+        position_next.up_base = position.middle_base;
+        if (bank_after(position.row_bank) == 2'd2) begin
+          position_next.down_base = position.down_base + 8'd21;
+        end
+      end
     end
   end
+
+  assign pair_vertices = plan.odd_real ? 2'd2 : 2'd1;
 
   // hold: side reads meet writes on the next edge, the middle read one edge later
   always_comb begin
-    pending = bank_busy(stage[DEPTH - 1], up_word_read) || bank_busy(stage[DEPTH - 1], down_word_read)
-           || bank_busy(stage[DEPTH - 2], middle_word_read);
+    pending = bank_busy(stage[DEPTH - 1], plan.up) || bank_busy(stage[DEPTH - 1], plan.down)
+           || bank_busy(stage[DEPTH - 2], plan.middle);
     for (int index = 1; index < DEPTH; index++) begin
-      pending |= write_to(stage[index], up_word_read) || write_to(stage[index], down_word_read);
+      pending |= write_to(stage[index], plan.up) || write_to(stage[index], plan.down);
     end
     for (int index = 1; index < DEPTH - 1; index++) begin
-      pending |= write_to(stage[index], middle_word_read);
+      pending |= write_to(stage[index], plan.middle);
     end
   end
-  assign hold = pending || (last_iteration && credits < 5'(pair_vertices));
+  assign hold = pending || (plan.last_iteration && credits < 5'(pair_vertices));
   assign start = phase == RUN && !second && !hold;
   assign fill = phase == FILL;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       phase <= IDLE;
-      iteration <= '0;
-      row <= '0;
-      row_bank <= '0;
-      middle_base <= '0;
-      up_base <= '0;
-      down_base <= '0;
-      pair <= '0;
+      position <= '0;
+      plan <= '0;
       second <= 1'b0;
       term_next <= '0;
       credits <= OUTPUT_CREDITS;
       solver_release <= 1'b0;
     end else begin
+      position <= position_next;
+      plan <= pair_plan(position_next, frame_vertex_cols, frame_vertex_rows, frame_iterations_m1);
       solver_release <= 1'b0;
       case (phase)
         IDLE: begin
-          iteration <= '0;
-          row <= '0;
-          row_bank <= '0;
-          middle_base <= '0;
-          down_base <= '0;
-          pair <= '0;
           second <= 1'b0;
           term_next <= '0;
           if (terms_ready) begin
@@ -302,31 +337,13 @@ module lme_solver (
           phase <= RUN;
         end
         RUN: begin
-          if (start) begin
-            second <= 1'b1;
-          end
+          second <= start;
           if (issued.valid) begin
             term_next <= term_next + 10'd1;
           end
-          if (second) begin
-            second <= 1'b0;
-            pair <= last_pair ? 5'd0 : pair + 5'd1;
-          end
-          if (second && last_pair) begin
-            row <= last_row ? 5'd0 : row + 5'd1;
-            row_bank <= last_row ? 2'd0 : bank_after(row_bank);
-            middle_base <= last_row ? 8'd0 : down_base;
-            up_base <= middle_base;
-            if (last_row) begin
-              down_base <= '0;
-            end else if (bank_after(row_bank) == 2'd2) begin
-              down_base <= down_base + 8'd21;
-            end
-          end
-          if (second && last_pair && last_row) begin
-            iteration <= iteration + 6'(!last_iteration);
+          if (second && plan.last_pair && plan.last_row) begin
             term_next <= '0;
-            if (last_iteration) begin
+            if (plan.last_iteration) begin
               phase <= FLUSH;
             end
           end
@@ -338,7 +355,7 @@ module lme_solver (
           end
         end
       endcase
-      credits <= credits - (start && last_iteration ? 5'(pair_vertices) : 5'd0) + 5'(vertex_taken);
+      credits <= credits - (start && plan.last_iteration ? 5'(pair_vertices) : 5'd0) + 5'(vertex_taken);
     end
   end
 
@@ -357,15 +374,15 @@ module lme_solver (
         read_address[0] <= '0;
         read_grid <= 1'b0;
       end else if (start) begin
-        read_enable[up_word_read.bank] <= up_word_read.valid;
-        read_enable[down_word_read.bank] <= down_word_read.valid;
-        read_address[up_word_read.bank] <= up_word_read.address;
-        read_address[down_word_read.bank] <= down_word_read.address;
-        read_grid <= up_word_read.grid;
+        read_enable[plan.up.bank] <= plan.up.valid;
+        read_enable[plan.down.bank] <= plan.down.valid;
+        read_address[plan.up.bank] <= plan.up.address;
+        read_address[plan.down.bank] <= plan.down.address;
+        read_grid <= plan.up.grid;
       end else if (second) begin
-        read_enable[middle_word_read.bank] <= middle_word_read.valid;
-        read_address[middle_word_read.bank] <= middle_word_read.address;
-        read_grid <= middle_word_read.grid;
+        read_enable[plan.middle.bank] <= plan.middle.valid;
+        read_address[plan.middle.bank] <= plan.middle.address;
+        read_grid <= plan.middle.grid;
       end
     end
   end
@@ -373,18 +390,19 @@ module lme_solver (
   // issued update
   always_comb begin
     issued = '0;
-    issued.valid = start || (second && odd_real);
+    issued.valid = start || (second && plan.odd_real);
     issued.odd = second;
-    issued.first_column = !second && pair == 5'd0;
-    issued.last_column = last_pair && (second || !odd_real);
-    issued.writes = second || !odd_real;
-    issued.last = last_iteration;
-    issued.grid = !iteration[0];
-    issued.bank = row_bank;
-    issued.address = middle_base + 8'(pair);
+    issued.first_column = !second && plan.first_pair;
+    issued.last_column = plan.last_pair && (second || !plan.odd_real);
+    issued.writes = second || !plan.odd_real;
+    issued.last = plan.last_iteration;
+    issued.grid = !plan.read_grid;
+    issued.bank = plan.row_bank;
+    issued.address = plan.address;
     issued.term = term_next;
-    issued.three = 3'd4 - 3'(issued.first_column) - 3'(issued.last_column) - 3'(first_row) - 3'(last_row) == 3'd3;
-    issued.four = !issued.first_column && !issued.last_column && !first_row && !last_row;
+    issued.three = 3'd4 - 3'(issued.first_column) - 3'(issued.last_column) - 3'(plan.first_row)
+                 - 3'(plan.last_row) == 3'd3;
+    issued.four = !issued.first_column && !issued.last_column && !plan.first_row && !plan.last_row;
   end
 
   always_ff @(posedge clk) begin
@@ -416,10 +434,10 @@ module lme_solver (
   assign state_valid = stage[10].valid;
 
   // neighbour window
-  assign issue_capture = '{middle: fill || (second && middle_word_read.valid),
-                           middle_bank: fill ? 2'd0 : middle_word_read.bank,
-                           side: start, up: start && up_word_read.valid, down: start && down_word_read.valid,
-                           row_bank: row_bank};
+  assign issue_capture = '{middle: fill || (second && plan.middle.valid),
+                           middle_bank: fill ? 2'd0 : plan.middle.bank,
+                           side: start, up: start && plan.up.valid, down: start && plan.down.valid,
+                           row_bank: plan.row_bank};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
