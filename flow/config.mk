@@ -30,6 +30,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # floorplan
 export CORE_UTILIZATION_TARGET = 66
+# the outline frozen with the RTL of release 1.0, 246.78 x 123.39 um, which the specification's limits hold
+export DIE_ROWS = 457
 export PRE_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
@@ -53,6 +55,9 @@ export PLACED_DEF = $(LME_BUILD)/placed.def
 
 # repair and clock tree
 export HOLD_SLACK_MARGIN = 15
+# hold buffers from the hold repair took the cross-column minimum to +10.6 ps at sign-off when setup was repaired
+# to zero, so setup is repaired, and protected from hold repair, with 20 ps to spare
+export SETUP_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 

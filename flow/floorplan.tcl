@@ -59,8 +59,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set margin [expr {($margin_x + $margin_y) / 2}]
     set height [expr {(3 * $margin + sqrt($margin * $margin + 2 * $core_area)) / 2}]
 
-    # die height in whole rows, width in whole sites
-    set rows [expr {round($height / $row_height)}]
+    # die height in whole rows, width in whole sites; a frozen outline keeps its rows
+    if {[info exists ::env(DIE_ROWS)]} {
+        set rows $::env(DIE_ROWS)
+    } else {
+        set rows [expr {round($height / $row_height)}]
+    }
     set height [expr {$rows * $row_height}]
     set width [expr {2 * $height}]
     set core_width [expr {$width - 2 * $margin_x}]
