@@ -434,7 +434,9 @@ module lme_solver (
   assign state_valid = stage[10].valid;
 
   // neighbour window
-  assign issue_capture = '{middle: fill || (second && plan.middle.valid),
+  // the middle lane shifts in every second slot, also where the frame's last pair reads nothing, so that an
+  // odd last vertex finds its left neighbour
+  assign issue_capture = '{middle: fill || second,
                            middle_bank: fill ? 2'd0 : plan.middle.bank,
                            side: start, up: start && plan.up.valid, down: start && plan.down.valid,
                            row_bank: plan.row_bank};
