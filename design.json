@@ -75,7 +75,8 @@
       "+test=apb_reset +seed=8",
       "+test=ties +seed=9",
       "+test=extremes +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=schedule +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -61,8 +61,8 @@ prints every access, frame event and vertex.
 Memory probes
 ~~~~~~~~~~~~~
 
-Two checks watch the memory macros at their pins, through probe modules of
-``tb/lme_memory_checks.sv`` that are bound by module name into
+Probe modules of ``tb/lme_memory_checks.sv`` watch the memory macros at their
+pins. They are bound by module name into
 ``fakeregfile_128x64``, ``fakeregfile_64x64`` and ``fakeram_256x64``. The
 sign-off command does not accept a bench that reaches inside the design, and
 its design check counts a ``bind`` as such a reach, so the probes are not part
@@ -79,11 +79,51 @@ The probes sample the pins at each rising edge of the macro clock and are
 judged at the next falling edge of ``clk``. They start on the fifth rising
 edge after ``rst_n`` first rises, once the reset has reached every register.
 
-The grid layout comes from the specification. The order of the solver's reads
-within a row was taken from the RTL: word ``p + 1`` of row ``j`` and word
-``p`` of rows ``j - 1`` and ``j + 1`` are read at vertex ``2p``, so every word
-is read first for the row above it, then for its own row and last for the row
-below it (in row 0 first for its own row).
+Solver probes
+~~~~~~~~~~~~~
+
+The grid layout and the solver's schedule come from the specification. The
+bench passes the mesh size, iteration count and parity of every frame that it
+opens to the probes, which drop that list at a core reset. A frame enters the
+solver's part of the probes with the median's first read of the vector
+buffer. Every grid A write from then up to the first state read is an initial
+state, because the next frame's median starts only after the solver has
+released both grids. The first state read must be the fill slot.
+
+From the fill slot on, the probes follow the schedule slot by slot. A cycle
+with state reads must make exactly the reads of the next slot, and a pair's
+second slot must come in the cycle after its first. A cycle without reads is
+allowed only before a pair's first slot, where it counts as a held cycle.
+Every read is therefore known by the iteration that uses it, its lane and the
+row being visited, on every mesh size. This holds on the 3 x 2 mesh too, where
+a row is four slots long and the next row's pass reads a word again before
+its write. A write is known by the number of writes that its word has had in
+its grid since the fill slot: the n-th write (from 0) is made by iteration
+2n in grid B and by iteration 2n + 1 in grid A.
+
+With reads and writes known, the probes check:
+
+- every read against the word's writes. Iteration 0 must find the initial
+  state, and iteration k the write of iteration k - 1, with no write of
+  iteration k + 1 yet. A read that comes too early is reported as a stale
+  read.
+- every missing read of a slot against the writes of the same cycle. A read
+  missing while its bank is written is reported as a bank collision, also for
+  a lone side read that leaves the cycle empty and shows up as a hold.
+- every vertex of every written pair against the reads that its update uses:
+  the middle lane's words that hold its left and right neighbours and the side
+  lanes' words above and below it, each as read for its own iteration.
+  Neighbours outside the mesh need no read. The write must come at most 10
+  cycles after the last of these reads, and the figures are taken from the
+  last and from the earliest of them.
+- every mesh word for one write by each iteration but the last, and no write
+  outside the mesh.
+- the solve time of each 41 x 24 frame, from the edge of its fill read to the
+  edge at which its last vertex beat is accepted.
+
+At the end of each frame the probes print the cycles that its pairs were held
+(``solver: 5 x 23 mesh, 5 iterations, 65 cycles held``). Under back-pressure
+these include the holds for output credits.
 
 Checks
 ------
@@ -117,22 +157,103 @@ Search reads (memory probes)     In every cycle in which a window or block macro
                                  eight window macros are read at one address and both block
                                  macros at one address, from the same buffer, and the window
                                  row exceeds the block row by 0 to 47
-Solver loop (memory probes)      Every pair written back to a state grid is written at most 10
-                                 cycles after the last read of a state word that its two updates
-                                 use (its own word, the words on both sides and the words above
-                                 and below). ``+solver_loop_limit=N`` can lower the limit. Every
-                                 run prints the largest value as ``FIGURE solver_loop_cycles``
+Solver schedule (memory probes)  Every cycle with state reads makes exactly the reads of the next
+                                 slot of the schedule, the two slots of a pair are consecutive,
+                                 and the last slot of a frame reads nothing
+Bank collision (memory probes)   No read of a slot is missing in a cycle in which its bank is
+                                 written
+Stale read (memory probes)       Every state read finds its word as the previous iteration wrote
+                                 it (in iteration 0 the initial state), not yet overwritten by the
+                                 next
+Solver loop (memory probes)      Every vertex update written back to a state grid is written at
+                                 most 10 cycles after the last of the state reads that it uses.
+                                 ``+solver_loop_limit=N`` can lower the limit. Every run prints the
+                                 largest value as ``FIGURE solver_loop_cycles`` and the largest
+                                 value counted from the earliest read as
+                                 ``FIGURE solver_earliest_read_cycles``
+State writes (memory probes)     Every mesh word is written once by each iteration but the last,
+                                 no word outside the mesh is written, and grid B is not written
+                                 before the fill slot
+Solve time (memory probes)       Each 41 x 24 frame prints ``FIGURE solve_cycles N``, the cycles
+                                 from its fill read to the acceptance of its last vertex beat. With
+                                 the output never held, N is at most iterations x 1,008 + 16
+Iteration time                   The same 41 x 24 frame, started from an idle core with the output
+                                 never held, reaches its first vertex beat at most 1,008 cycles
+                                 later for each added iteration, printed as
+                                 ``FIGURE iteration_cycles``
 ===============================  ================================================================
 
-A write to grid A that follows a read of the vector buffer is an initial
-state from the median and is not counted as a write-back. The median reads
-the vector buffer only while the grids are free, so no such read falls
-between a state read and its write-back. With ``+solver_loop_limit=9`` the
-workload run fails at the first write-back of its first frame:
+The iteration time is measured at the ports only. The schedule run sends one
+41 x 24 frame twice, at 64 and at 3 iterations, each time from an idle core
+and with ``m_axis_vtx_tready`` high. The frame takes the same time up to the
+solver in both, so the difference between the cycles from the ``tuser`` beat
+to the first vertex beat, divided by the 61 added iterations and rounded up,
+is the time of one iteration.
+
+Failures of the solver checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each solver check was seen to fail on a copy of the RTL with the fault below,
+in the schedule run unless stated. Lines are from the four-state simulator
+(memory probes) and from Verilator (bench without probes).
+
+With ``+solver_loop_limit=9`` the workload run fails at the first even
+vertex, whose loop is 10 cycles, while the odd vertex has 9:
 
 .. code-block:: text
 
-   BENCH FAIL at cycle 56585 (49228515): solver loop: grid B bank 0 word 0 written 10 cycles after the last state read it needs (limit 9)
+   BENCH FAIL at cycle 56572 (49217640): solver loop: vertex (0, 0) of iteration 0 written to grid B 10 cycles after its last state read (limit 9)
+
+A solver that never holds, except for output credits, collides with the
+previous iteration's writes on the 5 x 23 and 4 x 16 meshes and reads stale
+words on the 3 x 2 mesh:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 202186 (175901820): bank collision: grid B bank 0 word 149 (row 21 word 2) written in the cycle of the read of grid B bank 0 word 1 (row 0 word 1) for the middle lane of iteration 1
+   bank collision: grid B bank 1 word 85 (row 13 word 1) written in the cycle of the read of grid B bank 1 word 0 (row 1 word 0) for the lower lane of iteration 1
+   stale read: grid B bank 0 word 0 (row 0 word 0) for the middle lane of iteration 1 before iteration 0 wrote it
+
+Without probes the same copy gives wrong vertex beats in the 5 x 23, 4 x 16
+and 3 x 2 frames (19, 15 and 6 beats), and every other run fails as well:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 202653 (176307675): vertex beat of frame 2: expected 0800086c046ffa6b (0, 0) x -1429 y 1135 median -20 16 iterations 5 parity 0 tuser 1 tlast 0, got 0800086c0363fb31 (0, 0) x -1231 y 867 median -20 16 iterations 5 parity 0 tuser 1 tlast 0
+
+A solver whose in-flight rule leaves out the word 0 that a last row's last
+pair reads for the next iteration reads a stale word on the 3 x 2 mesh only.
+The probes report it, and without probes all six beats of the 3 x 2 frame are
+wrong:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 218350 (189964500): stale read: grid B bank 0 word 0 (row 0 word 0) for the middle lane of iteration 1 before iteration 0 wrote it
+   BENCH FAIL at cycle 218446 (190047585): vertex beat of frame 4: expected 0a000876ff2b0043 (0, 0) x 67 y -213 median -10 16 iterations 6 parity 0 tuser 1 tlast 0, got 0a000876fff2ffb5 (0, 0) x -75 y -14 median -10 16 iterations 6 parity 0 tuser 1 tlast 0
+
+A solver that holds one more cycle at each iteration boundary fails both time
+checks:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 125054 (108796545): solve time: 64585 cycles for 64 iterations of the 41 x 24 mesh, at most 64528 allowed
+   BENCH FAIL at cycle 188338 (163854495): iteration time: 1009 cycles an iteration at 41 x 24 (61549 cycles for 61 more iterations), at most 1008
+
+A solver that writes back the updates of the last iteration as well fails
+the state write check in the workload run:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 57083 (49662210): state write: grid A row 0 word 0 written by iteration 31, but the last of 32 iterations writes nothing
+
+The solver of release 1.0 fails the schedule check at its first pair, which
+reads the lower lane and the middle lane in one cycle, and the iteration time
+check with 1,066 cycles:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 60471 (52609770): solver schedule: state reads A0:1 A1:0 in the first slot of iteration 0 row 0 pair 0 of the 41 x 24 mesh, which reads A1:0
+   BENCH FAIL at cycle 192143 (167164845): iteration time: 1066 cycles an iteration at 41 x 24 (65026 cycles for 61 more iterations), at most 1008
 
 Runs
 ----
@@ -188,6 +309,15 @@ Run                          Frames  Content                                    
                                      open, ``IRQ_STATUS`` write-one-to-clear under every
                                      ``IRQ_ENABLE`` setting, beats between frames, and ``ENABLE``
                                      clear holding a frame
+``test=schedule +seed=12``   5       Frames of one-beat packets with good blocks in the corners.    W-1, W-2,
+                                     A 1920x1080 frame (41 x 24) runs 64 and then 3 iterations,     W-5, W-6
+                                     each from an idle core with the output never held, and the
+                                     run prints ``FIGURE iteration_cycles``. Then 192x1056
+                                     (5 x 23, 5 iterations) and 144x720 (4 x 16, 4 iterations),
+                                     whose ``m_axis_vtx_tready`` is low from before the first
+                                     vertex until 30 cycles after it and then passes single
+                                     beats and pairs between stalls of 1 to 7 cycles, and 64x48
+                                     (3 x 2, 6 iterations)
 ===========================  ======  =============================================================  ==============
 
 Throughput figure
@@ -206,36 +336,58 @@ goal is N at most 48 x ``PASSES`` x 16.
 Results
 -------
 
-The RTL was built with 24 columns. Every run passes in Verilator 5.046 and in
-the four-state simulator, where every run also passes with seeds 21, 22 and 23
-and from a random start state. With the memory probes, every run also passes
-on the routed netlist of sign-off run 6 in Verilator, from a random start, and
-``make check-memory`` passes all eleven runs in the four-state simulator in
-about 43 s. Times are wall-clock seconds in Verilator on a machine with other
-work running.
+The RTL was built with 24 columns. Release 1.0 passed every run in Verilator
+5.046 and in the four-state simulator, also with seeds 21, 22 and 23 and from
+a random start state, and with the memory probes on the routed netlist of
+sign-off run 6 in Verilator from a random start. With line coverage in
+Verilator its runs reached 1,036 of the 1,046 coverage points of the RTL.
 
-===========================  ========  =======  ==================================
+With the solver of release 1.1 every run passes in Verilator, with and
+without the memory probes, and in the four-state simulator under ``make
+check-memory``. The schedule run found one fault of the first 1.1 RTL, fixed
+since. The last slot of a frame reads nothing, and the solver then left its
+middle window unshifted, so the odd last vertex of a mesh with an even column
+count took its left neighbour from word m - 1 instead of word m:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 212302 (184702305): vertex beat of frame 3: expected 86f0fd76fd6bfbe3 (3, 15) x -1053 y -661 median -10 -6 iterations 4 parity 1 tuser 0 tlast 1, got 86f0fd76fc3cfba1 (3, 15) x -1119 y -964 median -10 -6 iterations 4 parity 1 tuser 0 tlast 1
+
+That update is not written back, so the memory probes do not see it, and no
+earlier run ends a frame on an even column count with distinct states in its
+last row.
+
+Times below are wall-clock seconds in Verilator, the median of three passes
+with each run taken alone, on a machine whose load was near its 15 cores.
+
+===========================  ========  =======  ==========================================
 Run                          Cycles    Seconds  Result
-===========================  ========  =======  ==================================
-``test=workload +seed=1``    113,091   3.2      pass, ``FIGURE block_cycles 1536``
-``test=traffic +seed=2``     101,689   2.9      pass
-``test=sizes +seed=3``       127,965   3.0      pass
-``test=iterations +seed=4``  96,815    2.4      pass
-``test=frames +seed=5``      107,459   2.7      pass
-``test=errors +seed=6``      155,746   4.2      pass
-``test=core_reset +seed=7``  91,493    2.6      pass
-``test=apb_reset +seed=8``   71,643    1.7      pass
-``test=ties +seed=9``        52,470    1.2      pass
-``test=extremes +seed=10``   143,321   2.9      pass
-``test=registers +seed=11``  27,873    0.5      pass
-===========================  ========  =======  ==================================
+===========================  ========  =======  ==========================================
+``test=workload +seed=1``    112,735   3.3      pass, ``FIGURE block_cycles 1536``
+``test=traffic +seed=2``     101,447   2.6      pass
+``test=sizes +seed=3``       127,781   3.0      pass
+``test=iterations +seed=4``  95,953    2.5      pass
+``test=frames +seed=5``      107,172   3.1      pass
+``test=errors +seed=6``      155,608   4.1      pass
+``test=core_reset +seed=7``  91,459    2.4      pass
+``test=apb_reset +seed=8``   71,551    2.0      pass
+``test=ties +seed=9``        52,436    1.3      pass
+``test=extremes +seed=10``   142,126   4.0      pass
+``test=registers +seed=11``  27,873    0.8      pass
+``test=schedule +seed=12``   218,792   4.1      pass, ``FIGURE iteration_cycles 1008``
+===========================  ========  =======  ==========================================
 
-All runs together took about 27 s (the median of three passes, each run taken
-alone), with or without the memory probes. Under ``make check-memory`` every
-run prints ``FIGURE solver_loop_cycles 10``. The pair's own word is read 12 cycles before
-its write, two cycles ahead of the side reads that complete its neighbours.
-With line coverage in Verilator the runs reach 1,036 of the 1,046 coverage
-points of the RTL.
+All runs together took about 33 s. With the memory probes the schedule run
+takes 2 to 4 s in the four-state simulator. It prints ``FIGURE solve_cycles``
+64,522 and 3,034 for its two 41 x 24 frames, which is 10 cycles more than 64
+and 3 iterations of 1,008, and the sizes run prints 3,224 for its full-size
+frame under back-pressure. Every run prints ``FIGURE solver_loop_cycles 10``
+and ``FIGURE solver_earliest_read_cycles`` between 16 and 20. Without holds
+the earliest read comes at most 13 cycles before the write, and each held
+cycle between a pair's middle reads adds one. Counted per iteration from the
+probes' slot positions, 5 x 23 is held 4 cycles at each iteration boundary,
+4 x 16 one cycle, and 3 x 2 alternately 6 and 13 cycles, so that its
+iterations take 14 and 21 cycles.
 
 Mutation check
 --------------
@@ -301,11 +453,20 @@ Limits
   and solver loop checks cover.
 - The last iteration of a frame writes no state, so its updates are not
   covered by the solver loop check.
+- The solver probes follow the specification's schedule exactly, so a solver
+  that makes the same reads in another order fails them even where its
+  results are right.
+- Of the held cycles that the specification gives by mesh size, the runs reach
+  41 x 24, 5 x 23, 4 x 16 and 3 x 2. The 41 x 23 and 41 x 16 cases are not
+  run, because a frame of 120 block columns spends about 55,000 cycles on
+  placeholder jobs before the solver starts.
+- The iteration time is measured at 41 x 24 only, and only the largest loop
+  figures of a run are printed, not those of each mesh size.
 - The vector buffer, the data-term memory and the macros' write pins are not
   checked against a schedule.
-- Apart from the full-size frame of one-beat packets and the 1920x320 frame
-  closed after three packets, frames are at most 112x96, so a wide mesh is
-  checked with few nonzero medians only.
+- Apart from the frames of one-beat packets in the sizes and schedule runs and
+  the 1920x320 frame closed after three packets, frames are at most 112x96, so
+  wide and tall meshes are checked with few nonzero medians only.
 - ``ERROR_COUNT`` saturation and ``FRAME_COUNT`` wrapping are not reached.
 - A W1C write of ``IRQ_STATUS`` in the same cycle as a new event, and a frame
   that opens between two field writes, are not produced, because the bench

@@ -41,6 +41,8 @@ EOF
 
 # every run of the bench, with the probes bound into the macros
 runs=0
+loop_largest=0
+earliest_largest=0
 while read -r test seed; do
     [ -n "$test" ] || continue
     name=$(echo "$test" | sed 's/^+test=//')
@@ -48,14 +50,18 @@ while read -r test seed; do
     (cd "$work" && $SIMULATOR -f "$list" --top lme_tb --seed 1 $test $seed) >"$log" 2>&1
     status=$?
     loop=$(sed -n 's/^FIGURE solver_loop_cycles //p' "$log" | tail -n 1)
+    earliest=$(sed -n 's/^FIGURE solver_earliest_read_cycles //p' "$log" | tail -n 1)
     if [ "$status" -ne 0 ] || ! tail -n 5 "$log" | grep -q '^BENCH PASS' || grep -q 'BENCH FAIL' "$log"; then
         grep -m 3 -e 'BENCH FAIL' -e 'rror' "$log"
         fail "run $name, see $log"
     fi
-    [ -n "$loop" ] || fail "run $name printed no solver loop figure, see $log"
-    grep '^search reads: ' "$log" | sed "s/^/memory: $name: /"
+    [ -n "$loop" ] && [ -n "$earliest" ] || fail "run $name printed no solver loop figures, see $log"
+    grep -e '^search reads: ' -e '^FIGURE solve_cycles ' "$log" | sed "s/^/memory: $name: /"
+    [ "$loop" -gt "$loop_largest" ] && loop_largest=$loop
+    [ "$earliest" -gt "$earliest_largest" ] && earliest_largest=$earliest
     runs=$((runs + 1))
 done <"$root/tb/runs.txt"
 
 [ "$runs" -gt 0 ] || fail "no run in tb/runs.txt"
-echo "memory: PASS, $runs runs with the search read and solver loop probes"
+echo "memory: solver updates written at most $loop_largest cycles after their last state read, $earliest_largest after their earliest"
+echo "memory: PASS, $runs runs with the search read, solver schedule and solver loop probes"
