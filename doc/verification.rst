@@ -40,13 +40,22 @@ The pixel driver is an AXI4-Stream master with optional random gaps, and it
 presents a ``tuser`` beat only 400 ns after the last configuration write, so
 that the core copy used by a frame is known. The vertex sink takes beats with
 a given probability or holds ``tready`` low on request. One process drives
-the APB bus, and the runs queue their accesses to it. Stimulus comes from a
-seeded xorshift generator, so a run repeats exactly in one simulator. The
-runs ``traffic`` and ``sizes`` take a different course in Verilator and in
-the four-state simulator (30 and 36 vertices in ``traffic``), though both
-pass. Their random settings are drawn one by one, so the order in which a
-simulator evaluates arguments is not the cause, and the cause has not been
-found.
+the APB bus, and the runs queue their accesses to it. An access starts on the
+first ``pclk`` edge after it is queued, and the run waits for an event that
+the bus process raises when the access completes, rather than for a ``pclk``
+edge. Stimulus comes from
+seeded xorshift generators, and every value is drawn in a statement of its
+own. Simulators differ in the order in which they resume the processes woken
+by one edge, and in the order in which they evaluate the arguments of a call
+and the operands of a concatenation. The bench depends on neither order, so
+a run takes the same course in Verilator and in the four-state simulator, to
+the cycle. The runs ``traffic`` and ``sizes`` took different courses before
+(30 and 36 vertices in ``traffic``): the first APB access of a run started a
+``pclk`` cycle later in Verilator, because the bus process and the queuing
+task both woke on the same edge, and from then on the settings of a frame came
+from other draws of the generator that the vertex sink shares. Once that was
+fixed, three calls that drew two values in one argument list still planted
+blocks at other offsets in the two simulators.
 
 A block of the stimulus is cut from a random 64x64 window at a planted offset
 and has small noise added, so the searched vectors are known. Other blocks are
@@ -357,27 +366,28 @@ That update is not written back, so the memory probes do not see it, and no
 earlier run ends a frame on an even column count with distinct states in its
 last row.
 
-Times below are wall-clock seconds in Verilator, the median of three passes
-with each run taken alone, on a machine whose load was near its 15 cores.
+Times below are wall-clock seconds in Verilator, one pass with each run
+taken alone on a quiet machine. The cycles are the same in the four-state
+simulator, run for run.
 
 ===========================  ========  =======  ==========================================
 Run                          Cycles    Seconds  Result
 ===========================  ========  =======  ==========================================
-``test=workload +seed=1``    112,735   3.3      pass, ``FIGURE block_cycles 1536``
-``test=traffic +seed=2``     101,447   2.6      pass
-``test=sizes +seed=3``       127,781   3.0      pass
-``test=iterations +seed=4``  95,953    2.5      pass
-``test=frames +seed=5``      107,172   3.1      pass
-``test=errors +seed=6``      155,608   4.1      pass
-``test=core_reset +seed=7``  91,459    2.4      pass
-``test=apb_reset +seed=8``   71,551    2.0      pass
-``test=ties +seed=9``        52,436    1.3      pass
-``test=extremes +seed=10``   142,126   4.0      pass
-``test=registers +seed=11``  27,873    0.8      pass
-``test=schedule +seed=12``   218,792   4.1      pass, ``FIGURE iteration_cycles 1008``
+``test=workload +seed=1``    112,712   2.2      pass, ``FIGURE block_cycles 1536``
+``test=traffic +seed=2``     127,126   3.0      pass
+``test=sizes +seed=3``       127,746   1.8      pass
+``test=iterations +seed=4``  95,896    1.7      pass
+``test=frames +seed=5``      107,149   1.9      pass
+``test=errors +seed=6``      155,539   2.5      pass
+``test=core_reset +seed=7``  90,907    2.0      pass
+``test=apb_reset +seed=8``   71,516    1.5      pass
+``test=ties +seed=9``        52,413    1.2      pass
+``test=extremes +seed=10``   142,034   2.5      pass
+``test=registers +seed=11``  27,723    0.5      pass
+``test=schedule +seed=12``   218,746   2.6      pass, ``FIGURE iteration_cycles 1008``
 ===========================  ========  =======  ==========================================
 
-All runs together took about 33 s. With the memory probes the schedule run
+All runs together took about 23 s. With the memory probes the schedule run
 takes 2 to 4 s in the four-state simulator. It prints ``FIGURE solve_cycles``
 64,522 and 3,034 for its two 41 x 24 frames, which is 10 cycles more than 64
 and 3 iterations of 1,008, and the sizes run prints 3,224 for its full-size
