@@ -79,15 +79,25 @@ view_libraries_ss = $(call flow_variable,SLOW_LIB_FILES)
 view_libraries_ff = $(call flow_variable,FAST_LIB_FILES)
 view_libraries_tt = $(call flow_variable,TC_NLDM_LIB_FILES ADDITIONAL_LIBS)
 
+VIEW_MODES := func shift
 VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS)/lme_%.spef)
-VIEW_FILES := $(VIEWS)/lme.gds $(VIEWS)/lme.v $(VIEWS)/lme_physical.v $(VIEWS)/lme_func.sdc $(VIEWS)/lme_shift.sdc \
+VIEW_SDCS := $(VIEW_MODES:%=$(VIEWS)/lme_%.sdc)
+VIEW_FILES := $(VIEWS)/lme.gds $(VIEWS)/lme.v $(VIEWS)/lme_physical.v $(VIEW_SDCS) \
 	$(VIEWS)/lme.lef $(VIEW_CORNERS:%=$(VIEWS)/lme_%.lib) $(VIEW_SPEFS)
+VIEW_TIMING := $(foreach side,committed handoff,\
+	$(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_WORK)/$(side)_$(mode)_%.txt)))
+
+# OpenSTA sessions read the sequential libraries without the condition on the clock gates' clock-to-output
+# arcs, as sign-off does. With the condition, no clock passes a gate while scan_en is held high.
+VIEW_SEQUENTIAL := $(foreach corner,SS TT FF,$(call sequential_views,$(corner)))
+view_timing_libraries = $(foreach library,$(view_libraries_$(1)),\
+	$(if $(filter asap7sc7p5t_SEQ_%,$(notdir $(library))),$(RISK)/liberty/$(notdir $(library)),$(library)))
 
 .PHONY: views
 
-views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEWS_WORK)/flat_%.txt) $(VIEWS_WORK)/top.sdc
+views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEWS_WORK)/flat_%.txt) $(VIEWS_WORK)/top.sdc $(VIEW_TIMING)
 	rm -f $(VIEWS)/README.rst
-	VIEWS_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)" CHECK_DIR=$(VIEWS_WORK) MAX_ERROR=$(VIEW_MAX_ERROR) \
+	VIEWS_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODES="$(VIEW_MODES)" CHECK_DIR=$(VIEWS_WORK) MAX_ERROR=$(VIEW_MAX_ERROR) \
 	TECH_LEF=$(call flow_variable,TECH_LEF) DEF_FILE=$(LME)/final.def TOP_SDC=$(VIEWS_WORK)/top.sdc \
 	$(LAYOUT_SCRIPT) scripts/views_check.tcl >$(VIEWS_WORK)/check.log 2>&1; \
 	status=$$?; grep -e 'views: ' -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/check.log; \
@@ -129,18 +139,19 @@ $(VIEWS)/lme_%.lib: $(VIEWS)/lme_%.spef $(VIEWS_WORK)/model.sdc scripts/views.tc
 	|| { tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
 	grep '^views: ' $(VIEWS_WORK)/$*.log
 
-# the check takes the port delays from the clock ports, since a model has no registers to take a mean arrival
-# from. A model's arcs refer to its clock pin and hold the clock latency inside, so the bounds on the resets and
-# crossings are checked with the latency counted.
-$(VIEWS_WORK)/flat.sdc: $(VIEWS_WORK)/model.sdc
-	sed -e 's/{\*}$$core/-clock clk/' -e 's/{\*}$$apb/-clock pclk/' -e 's/ -ignore_clock_latency//' $< >$@
-	! grep -n '{\*}\$$' $@
+# the check takes the port delays from the clock ports, since a model has no registers to count from. A model's
+# arcs refer to its clock pin and hold the clock latency inside, so the bounds on the resets and crossings are
+# checked with the latency counted. The driving cells are left out, as in the models.
+$(VIEWS_WORK)/flat.sdc: $(VIEWS)/lme_func.sdc
+	grep -v '^set_driving_cell' $< \
+	| sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' -e 's/ -ignore_clock_latency//' >$@
+	! grep -n -e '-reference_pin' $@
 
-# what a top holds of the block's constraints
+# what a top holds of the block's constraints. The memory derates stay inside the models.
 $(VIEWS_WORK)/top.sdc: $(VIEWS_WORK)/flat.sdc
 	grep -e '^create_clock' -e '^set_clock_uncertainty' -e '^set_case_analysis' -e '^set_load' \
-	-e '^set_timing_derate' -e '^set [a-z_]* \[get_ports' -e '^set_input_delay' -e '^set_output_delay' \
-	-e '^set_max_delay' -e '^set_false_path' $< >$@
+	-e '^set_timing_derate' -e '^set_input_delay' -e '^set_output_delay' \
+	-e '^set_max_delay' -e '^set_false_path' $< | grep -v 'get_lib_cells' >$@
 
 $(VIEWS_WORK)/flat_%.txt: $(VIEWS)/lme.v $(VIEWS)/lme_%.spef $(VIEWS_WORK)/flat.sdc scripts/views_check.tcl
 	FLAT_CORNER=$* VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEWS_WORK) VIEW_CORNERS="$(VIEW_CORNERS)" \
@@ -151,20 +162,60 @@ $(VIEWS_WORK)/flat_%.txt: $(VIEWS)/lme.v $(VIEWS)/lme_%.spef $(VIEWS_WORK)/flat.
 	grep -e '^views: ' -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/flat_$*.log
 	if grep -q -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/flat_$*.log; then rm -f $@; exit 1; fi
 
-$(VIEWS)/lme_func.sdc: constraints/func.sdc
-$(VIEWS)/lme_shift.sdc: constraints/shift.sdc
+# the hand-off constraints are the committed ones, run in one session with every corner and written with each
+# port delay counted from the register clock pin that the sign-off helper picked in this layout
+$(VIEW_SDCS): $(VIEWS)/lme_%.sdc: constraints/%.sdc $(VIEWS)/lme.v $(VIEW_SPEFS) $(VIEW_SEQUENTIAL) \
+	scripts/handoff_sdc.tcl
+	CONSTRAINTS=$< OUTPUT=$@ VIEWS_DIR=$(VIEWS) VIEW_CORNERS="$(VIEW_CORNERS)" NUM_CORES=$(VIEW_THREADS) \
+	LEF_FILES="$(call flow_variable,TECH_LEF SC_LEF ADDITIONAL_LEFS)" \
+	$(foreach corner,$(VIEW_CORNERS),LIB_FILES_$(corner)="$(strip $(call view_timing_libraries,$(corner)))") \
+	openroad -no_splash -no_init -exit scripts/handoff_sdc.tcl >$(VIEWS_WORK)/handoff_$*.log 2>&1 \
+	|| { tail -20 $(VIEWS_WORK)/handoff_$*.log; rm -f $@; exit 1; }
+	grep -e '^views: ' -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/handoff_$*.log
+	if grep -q -e '^\[WARNING' -e '^\[ERROR' $(VIEWS_WORK)/handoff_$*.log; then rm -f $@; exit 1; fi
+
+# flat timing of each mode at each corner, a session each, as sign-off times it. The committed constraints are
+# read with the helper, the hand-off ones in a session that the helper must not reach.
+view_mode = $(firstword $(subst _, ,$*))
+view_corner = $(lastword $(subst _, ,$*))
+define view_timing
+TIMING_SIDE=$(1) TIMING_SDC=$(2) TIMING_MODE=$(view_mode) TIMING_CORNER=$(view_corner) NUM_CORES=$(VIEW_THREADS) \
+VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEWS_WORK) VIEW_CORNERS="$(VIEW_CORNERS)" \
+LEF_FILES="$(call flow_variable,TECH_LEF SC_LEF ADDITIONAL_LEFS)" \
+LIB_FILES="$(strip $(call view_timing_libraries,$(view_corner)))" \
+openroad -no_splash -no_init -exit scripts/views_check.tcl >$(@:.txt=.log) 2>&1 \
+|| { tail -20 $(@:.txt=.log); rm -f $@; exit 1; }
+grep -e '^views: ' -e '^\[WARNING' -e '^\[ERROR' $(@:.txt=.log)
+if grep -q -e '^\[WARNING' -e '^\[ERROR' $(@:.txt=.log); then rm -f $@; exit 1; fi
+endef
+
+$(VIEWS_WORK)/committed_%.txt: $(VIEWS)/lme.v $(VIEW_SPEFS) $(VIEW_SEQUENTIAL) scripts/views_check.tcl
+	$(call view_timing,committed,constraints/$(view_mode).sdc)
+
+$(VIEWS_WORK)/handoff_%.txt: $(VIEWS)/lme.v $(VIEW_SPEFS) $(VIEW_SEQUENTIAL) scripts/views_check.tcl
+	$(call view_timing,handoff,$(VIEWS)/lme_$(view_mode).sdc)
+
+$(VIEW_CORNERS:%=$(VIEWS_WORK)/committed_func_%.txt): constraints/func.sdc
+$(VIEW_CORNERS:%=$(VIEWS_WORK)/committed_shift_%.txt): constraints/shift.sdc
+$(VIEW_CORNERS:%=$(VIEWS_WORK)/handoff_func_%.txt): $(VIEWS)/lme_func.sdc
+$(VIEW_CORNERS:%=$(VIEWS_WORK)/handoff_shift_%.txt): $(VIEWS)/lme_shift.sdc
+
 $(VIEWS)/lme.v: $(LME)/final.v
 $(VIEWS)/lme.gds: $(LME)/final.gds
-$(VIEWS)/lme_func.sdc $(VIEWS)/lme_shift.sdc $(VIEWS)/lme.v $(VIEWS)/lme.gds:
+$(VIEWS)/lme.v $(VIEWS)/lme.gds:
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# the whole sign-off: layout, hand-off views, the project's own checks, the command, then the
-# known-risk report from the parasitics that the command extracted
+# the whole sign-off: layout, hand-off views and the project's own checks, the command, then the
+# known-risk report from the parasitics that the command extracted. The views and checks run four at a
+# time once the layout is done, which is then taken as it stands.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS := views check-floorplan check-xprop check-memory check-scan check-vt check-gds-vt check-clocks \
+	check-window-depth equiv
 
-signoff: final views check-floorplan check-xprop check-memory check-scan check-vt check-gds-vt check-clocks check-window-depth equiv
+signoff: final
+	$(MAKE) -j4 -o final -o place $(SIGNOFF_CHECKS)
 	signoff run signoff/lme.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -j2 risk-report
 

@@ -15,8 +15,9 @@ Views
 
 ``make views`` writes the hand-off views into ``build/lme/views`` from the
 routed layout that ``make final`` leaves. It then checks the netlist's ports,
-the abstract and the three timing models against each other and fails on any
-warning or error. ``make signoff`` builds them as part of the whole sign-off.
+the abstract and the three timing models against each other, times the
+hand-off constraints against the committed ones, and fails on any warning or
+error. ``make signoff`` builds them as part of the whole sign-off.
 ``VIEWS_DB`` selects another routed database and ``VIEW_THREADS`` the thread
 count (4).
 
@@ -27,8 +28,10 @@ File                                                Content
                                                     tap cells, the memory cells empty
 ``lme.v``                                           routed netlist without physical-only cells
 ``lme_physical.v``                                  routed netlist with taps, decaps and fill, for LVS
-``lme_func.sdc``                                    constraints of mode ``func``
-``lme_shift.sdc``                                   constraints of mode ``shift``
+``lme_func.sdc``                                    constraints of mode ``func``, generated for the
+                                                    routed netlist
+``lme_shift.sdc``                                   constraints of mode ``shift``, generated for the
+                                                    routed netlist
 ``lme.lef``                                         abstract: outline, pins, obstructions on M1 to M7,
                                                     M8 and M9 straps as the supply pins
 ``lme_ss.lib``, ``lme_tt.lib``, ``lme_ff.lib``      timing models of mode ``func``
@@ -53,6 +56,80 @@ inside the models' setup and hold values but not in their clock-to-output
 delays, and no clock uncertainty is in them, so the parent applies its own
 derate and uncertainty. Shift timing at the parent needs the netlist, the
 parasitics and ``lme_shift.sdc``.
+
+Constraints
+-----------
+
+``make views`` writes ``lme_func.sdc`` and ``lme_shift.sdc`` with
+``scripts/handoff_sdc.tcl`` from the committed constraints,
+``constraints/func.sdc`` and ``constraints/shift.sdc``, and the routed layout.
+The first lines of each file say so. The files are read with ``lme`` as the
+current design, its routed netlist ``lme.v``, the parasitics of the corner and
+the kit's libraries. They source no file, need nothing from the sign-off
+installation, hold no Tcl variables or loops, and name every object by
+``get_ports``, ``get_pins``, ``get_clocks`` or ``get_lib_cells``. Times are in
+ps and loads in fF, the units of the kit's libraries. The files contain these
+commands:
+
+=========================================  ==============================================
+Command                                    Content
+=========================================  ==============================================
+``create_clock``,                          ``clk`` and ``pclk`` with the periods and
+``set_clock_uncertainty``                  uncertainties of the mode
+``set_case_analysis``                      ``scan_en``, 0 in ``func`` and 1 in ``shift``
+``set_driving_cell``, ``set_load``         ``BUFx4_ASAP7_75t_R`` at every input, 10 fF on
+                                           every output
+``set_timing_derate``                      5% on cells and nets, 10% on the memories
+``set_input_delay``, ``set_output_delay``  the port budgets, each with ``-clock`` and
+                                           ``-reference_pin``
+``set_max_delay -ignore_clock_latency``    the bounds on the resets and on the crossings
+``set_false_path -hold``                   no hold check on the resets and the crossings
+``set_propagated_clock``                   every clock
+=========================================  ==============================================
+
+The committed constraints count the port budgets from the mean clock arrival
+at the block's registers. They take it from ``at_mean_arrival``, a helper of
+the sign-off installation, which returns ``-clock`` with ``-reference_pin`` on
+the clock pin of the register nearest the mean once the clock tree is built.
+The generator runs the committed constraints in one OpenROAD session that
+holds all three corners, where the helper picks the register nearest the mean
+at every corner, and writes each port delay with that pin. The pin is picked
+afresh from every routed layout. In the released layout the two modes use the
+same pins:
+
+=======  ========================================================
+Clock    Reference pin
+=======  ========================================================
+clk      ``u_best.g_level[1].g_merge.held[4][34]$_SDFF_PP0_/CLK``
+pclk     ``u_config_crossing.request_data[25]$_SDFF_PP0_/CLK``
+=======  ========================================================
+
+A reference pin was chosen over port delays resolved to numbers. The pin
+carries the latency of the block's own clock tree into every corner, derate
+and extraction that the chip team times with, and the timer counts the
+maximum delays from its late arrival and the minimum delays from its early
+arrival, as the sign-off does. Numbers would hold the latencies of one corner
+and one extraction, so they would need a file for each corner and mode and
+would not follow the chip team's own corners.
+
+The sign-off times each corner in a session of its own, where the helper
+picks the register nearest the mean at that corner alone. At SS of the
+released layout that is ``difference[116]`` of column 2, whose mean arrival
+is within 0.1 ps of the hand-off pin's but whose late arrival is 1.9 ps
+later. Port slacks under the hand-off files therefore differ from the
+sign-off's by up to 2.1 ps, in either direction. The view check times each
+mode at each corner under both and fails on a difference above 5 ps
+(Hand-off views, section Hand-off constraints).
+
+A chip team that times the block flat, with ``lme.v`` and its parasitics,
+reads the file of the mode as it stands. The bounds on ``rst_n``, ``presetn``
+and the crossings keep ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``, both standard SDC, so they are timed from the pin or
+the launching register without the clock latency at either end. A top that
+places the block by its timing models reads neither file. It sets its own
+budgets at the block's ports and checks the reset pins with the latency
+counted, because a model cannot carry ``-ignore_clock_latency`` (see Open
+items).
 
 Outline and pins
 ----------------
@@ -308,9 +385,8 @@ Open items
   not recur on the present grid.
 - Test is checked as far as shifting. No capture mode is constrained and no
   fault coverage was measured.
-- The constraints take their port reference from ``at_mean_arrival``, which
-  the sign-off installation provides. A tool without it cannot read
-  ``lme_func.sdc`` or ``lme_shift.sdc`` as they stand.
+- The hand-off constraints were read only by OpenSTA, in OpenROAD and in the
+  layout tool. No other timer was at hand.
 - Writing the timing models leaves out the exceptions with ``-through`` or
   ``-to``. The reset pins and the crossing bounds (``set_max_delay
   -ignore_clock_latency``) cannot be carried by a model, so the parent must

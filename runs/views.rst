@@ -18,7 +18,8 @@ File                                               Size      Content
                                                              the kit has no layout for them; no metal fill
 ``lme.v``                                          9.0 MB    routed netlist without physical-only cells
 ``lme_physical.v``                                 16 MB     all 135,457 instances, with supply connections
-``lme_func.sdc``, ``lme_shift.sdc``                4-5 kB    the constraints that the sign-off read
+``lme_func.sdc``, ``lme_shift.sdc``                7-15 kB   the constraints of the two modes, generated for
+                                                             the routed netlist (see Hand-off constraints)
 ``lme.lef``                                        56 kB     outline 246.78 x 123.39 um, 311 signal pins on
                                                              their edges, ``VDD`` and ``VSS`` as their M8 and
                                                              M9 straps, obstructions on M1 to M7
@@ -58,6 +59,73 @@ in their clock-to-output delays, and no clock uncertainty. The bounds on
 -ignore_clock_latency``, which a model cannot carry, so the check times those
 with the latency counted on both sides.
 
+Hand-off constraints
+--------------------
+
+``make views`` used to copy ``constraints/func.sdc`` and ``shift.sdc`` into
+the views. Both source the sign-off installation's ``sdc.tcl`` and set every
+port delay with ``{*}[at_mean_arrival clk]``, which resolves only at load
+time, so a timer without that installation could not read the copies.
+
+``scripts/handoff_sdc.tcl`` now writes them. It runs the committed
+constraints in one OpenROAD session that holds the routed netlist, the views'
+SPEF and the libraries of all three corners. Every constraint command is
+recorded as it runs, with its objects named by ``get_ports``, ``get_pins``,
+``get_clocks`` or ``get_lib_cells``, under the comments that stood above it.
+The helper returns the register nearest the mean arrival at every corner, and
+each port delay is written with ``-reference_pin`` on that register's clock
+pin. The committed constraints are unchanged, and the flow and the sign-off
+read them as before.
+
+The OpenROAD sessions read the sequential libraries with the condition on the
+clock gates' clock-to-output arcs dropped, as the sign-off and the known-risk
+report do. With the kit's libraries no clock passed a gate in shift, so only
+443 of the 13,808 ``clk`` registers had an arrival, and the helper picked
+``u_median.row_high[1]`` and ``u_apb_reset_sync/hold1`` where the sign-off
+had picked ``difference[116]`` of column 2 and ``request_data[23]``.
+
+The check now times each mode at each corner twice in OpenROAD, a session
+each: under the committed constraints with the helper, as the sign-off does,
+and under the generated file in a session that fails if any file is sourced
+or ``at_mean_arrival`` exists. It compares every port slack and the worst
+setup and hold slack, and fails on a difference above 5 ps. The flat timing
+for the model comparison now reads the generated ``lme_func.sdc`` with the
+reference pins and driving cells removed, so only the committed sessions read
+the helper. The model figures above did not change.
+
+The figures below are from ``make -j2 views`` on a copy of the release
+layout's build. Its two generators and 15 timing sessions took 21 minutes::
+
+    views: lme_func.sdc counts clk from u_best.g_level[1].g_merge.held[4][34]$_SDFF_PP0_/CLK
+    views: lme_func.sdc counts pclk from u_config_crossing.request_data[25]$_SDFF_PP0_/CLK
+    views: ss func hand-off against committed constraints, 609 port arcs (9 untimed in both), worst error +2.07 ps at s_axis_pix_tvalid min
+    views: ss func worst setup slack 33.13 ps, +1.93 ps from the committed constraints
+    views: ss func worst hold slack 40.58 ps, +0.00 ps from the committed constraints
+    views: ff func hand-off against committed constraints, 609 port arcs (9 untimed in both), worst error -0.62 ps at apb_prdata[10] max
+    views: PASS, 3 corners
+
+Port errors and worst slacks, in ps:
+
+=====  ======  ================  ================  ===============  ===============  ==============
+Mode   Corner  Worst port error  Setup, committed  Setup, hand-off  Hold, committed  Hold, hand-off
+=====  ======  ================  ================  ===============  ===============  ==============
+func   SS      +2.07             31.21             33.13            40.58            40.58
+func   TT      -1.09             152.33            153.42           24.47            24.47
+func   FF      -0.62             219.66            219.80           12.76            12.76
+shift  SS      +2.07             111.76            113.68           40.58            40.58
+shift  TT      +1.09             228.90            230.00           24.47            24.47
+shift  FF      -0.62             293.61            293.76           12.76            12.76
+=====  ======  ================  ================  ===============  ===============  ==============
+
+The committed constraints reproduce the sign-off's own figures, +31.2 ps
+setup at SS in ``func``, +12.8 ps hold at FF and +111.8 ps for ``rst_n`` in
+``shift``. The sign-off times each corner alone and picks the register nearest
+the mean at that corner. At SS that register's mean arrival is within 0.1 ps
+of the hand-off pin's, but its late arrival is 1.92 ps later (352.39 against
+350.47 ps on the path from ``scan_in[9]``) and its early arrival about 2 ps
+earlier. The generated files are therefore about 2 ps optimistic at SS on both
+setup and hold, and within 1.1 ps at TT and FF.
+
 Failing inputs
 --------------
 
@@ -71,12 +139,22 @@ views`` exited with an error each time:
   gives s_axis_pix_tdata as [126:0], lme.v as [127:0]``, a -50.38 ps error,
   and ``views: FAIL, 3 problems``;
 - a warning in the extraction log: the three SPEF files were removed and the
-  target failed.
+  target failed;
+- a ``lme_func.sdc`` whose ``clk`` port delays count from the memory clock pin
+  ``u_window_mem.u_bank5.u_macro/rclk`` instead: port errors of +20.28,
+  +11.02 and +6.25 ps at SS, TT and FF, the worst setup and hold slack 8.77
+  and -10.69 ps off at SS, and ``views: FAIL, 8 problems``, while the
+  unchanged ``lme_shift.sdc`` still agreed;
+- a ``lme_shift.sdc`` with ``source /opt/signoff/sdc.tcl`` added: the SS
+  session stopped with ``views: FAIL, the sign-off helper reached this session
+  (/opt/signoff/sdc.tcl, at_mean_arrival, mean_clock_arrival,
+  ::clock_arrival)`` and the target failed.
 
 Not checked
 -----------
 
-The check does not read the port names of the SDC files. The SDC files take
-their port reference from a helper of the sign-off installation, so a tool
-without it cannot read them as they stand. The memories have no layout, and
-the GDS was not checked with a memory layout merged in.
+The hand-off constraints were read only by OpenSTA, in OpenROAD and in the
+layout tool, and no other timer was at hand. Their check compares the port
+slacks and the worst setup and hold slack of the design, not every register
+path. The memories have no layout, and the GDS was not checked with a memory
+layout merged in.

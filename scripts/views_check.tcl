@@ -2,6 +2,23 @@ set views $::env(VIEWS_DIR)
 set work $::env(CHECK_DIR)
 set corners $::env(VIEW_CORNERS)
 
+# the sign-off helper may be read only where the committed constraints are timed, so every file
+# that another session sources is noted
+set sourced {}
+if {![info exists ::env(TIMING_SIDE)] || $::env(TIMING_SIDE) ne "committed"} {
+    trace add execution source enter {apply {{command operation} {lappend ::sourced [lindex $command end]}}}
+}
+proc require_no_helper {} {
+    set found [concat $::sourced [info commands at_mean_arrival] [info commands mean_clock_arrival]]
+    if {[namespace exists ::clock_arrival]} {
+        lappend found ::clock_arrival
+    }
+    if {[llength $found]} {
+        puts "views: FAIL, the sign-off helper reached this session ([join $found {, }])"
+        exit 1
+    }
+}
+
 # worst slack of the paths from each input and to each output, "none" where no path is timed
 proc port_slacks {scenes} {
     set clocks {}
@@ -30,6 +47,41 @@ proc port_slacks {scenes} {
     return $slacks
 }
 
+# flat timing of one mode at one corner, as the sign-off times it
+if {[info exists ::env(TIMING_SIDE)]} {
+    set side $::env(TIMING_SIDE)
+    set corner $::env(TIMING_CORNER)
+    set_thread_count $::env(NUM_CORES)
+    # the kit's SIMPLE libraries time a few arcs from output ports, which OpenSTA skips
+    suppress_message STA 1212
+    # clk and pclk have no common period in func, where every path between them has its own bound
+    suppress_message STA 1010
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+    foreach library $::env(LIB_FILES) {
+        read_liberty $library
+    }
+    read_verilog $views/lme.v
+    link_design lme
+    read_spef $views/lme_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(TIMING_SDC)
+
+    # the hand-off constraints must propagate the clocks themselves
+    if {$side eq "committed"} {
+        set_propagated_clock [all_clocks]
+    } else {
+        require_no_helper
+    }
+
+    set file [open $work/${side}_$::env(TIMING_MODE)_$corner.txt w]
+    puts $file [list [port_slacks {}] [list max [sta::worst_slack -max] min [sta::worst_slack -min]]]
+    close $file
+    puts "views: $side $::env(TIMING_MODE) timing at $corner written"
+    exit
+}
+
 # flat timing of the netlist and parasitics at one corner
 if {[info exists ::env(FLAT_CORNER)]} {
     set corner $::env(FLAT_CORNER)
@@ -44,6 +96,7 @@ if {[info exists ::env(FLAT_CORNER)]} {
     read_spef $views/lme_$corner.spef
     set ::clock_tree_built 1
     read_sdc $::env(FLAT_SDC)
+    require_no_helper
     set_propagated_clock [all_clocks]
     set file [open $work/flat_$corner.txt w]
     puts $file [port_slacks {}]
@@ -272,47 +325,99 @@ close $file
 read_verilog $wrapper
 link_design views_top
 read_sdc $::env(TOP_SDC)
+require_no_helper
 set_propagated_clock [all_clocks]
 
-# the models against flat timing, port by port
-set bound $::env(MAX_ERROR)
-foreach corner $corners {
-    set file [open $work/flat_$corner.txt]
-    set flat [read $file]
-    close $file
-    set model [port_slacks [list -scenes $corner]]
+# one port slack against another, arc by arc: {arcs untimed worst arc}
+proc compare_slacks {label reference value reference_name value_name} {
     set worst 0.0
     set worst_arc ""
     set arcs 0
     set untimed 0
-    dict for {arc reference} $flat {
-        if {![dict exists $model $arc]} {
-            problem "$corner: no port [lindex $arc 0] in the model"
+    dict for {arc expected} $reference {
+        if {![dict exists $value $arc]} {
+            problem "$label: no port [lindex $arc 0] $value_name"
             continue
         }
-        set value [dict get $model $arc]
-        if {$reference eq "none" && $value eq "none"} {
+        set found [dict get $value $arc]
+        if {$expected eq "none" && $found eq "none"} {
             incr untimed
             continue
         }
-        if {$reference eq "none" || $value eq "none"} {
-            problem "$corner: $arc is timed [expr {$value eq "none" ? "flat only" : "in the model only"}]"
+        if {$expected eq "none" || $found eq "none"} {
+            problem "$label: $arc is timed [expr {$found eq "none" ? $reference_name : $value_name}] only"
             continue
         }
         incr arcs
-        set error [expr {$value - $reference}]
+        set error [expr {$found - $expected}]
         if {abs($error) > abs($worst)} {
             set worst $error
             set worst_arc $arc
         }
     }
     if {!$arcs} {
-        problem "$corner: no port arc compared"
+        problem "$label: no port arc compared"
     }
+    return [list $arcs $untimed $worst $worst_arc]
+}
+
+proc read_slacks {path} {
+    set file [open $path]
+    set slacks [read $file]
+    close $file
+    return $slacks
+}
+
+# the models against flat timing, port by port
+set bound $::env(MAX_ERROR)
+foreach corner $corners {
+    set flat [read_slacks $work/flat_$corner.txt]
+    set model [port_slacks [list -scenes $corner]]
+    lassign [compare_slacks $corner $flat $model flat "in the model"] arcs untimed worst worst_arc
     puts [format "views: %s model against flat timing, %d port arcs (%d untimed in both), worst error %+.2f ps at %s" \
         $corner $arcs $untimed $worst $worst_arc]
     if {abs($worst) > $bound} {
         problem "$corner: model differs from flat timing by [format %.2f $worst] ps, more than $bound ps"
+    }
+}
+
+# hand-off constraints against the committed ones with the helper
+foreach mode $::env(VIEW_MODES) {
+    set file [open $views/lme_$mode.sdc]
+    set text [read $file]
+    close $file
+    if {![regexp {^# Generated by \S+ from \S+} $text]} {
+        problem "lme_$mode.sdc does not say what generated it"
+    }
+    if {[regexp -line {^\s*(source|package|load)\M} $text]} {
+        problem "lme_$mode.sdc reads another file"
+    }
+    set references {}
+    foreach {- clock pin} [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        dict set references $clock $pin 1
+    }
+    dict for {clock pins} $references {
+        puts "views: lme_$mode.sdc counts $clock from [join [dict keys $pins] { and }]"
+    }
+
+    foreach corner $corners {
+        lassign [read_slacks $work/committed_${mode}_$corner.txt] committed committed_worst
+        lassign [read_slacks $work/handoff_${mode}_$corner.txt] handoff handoff_worst
+        lassign [compare_slacks "$corner $mode" $committed $handoff "under the committed constraints" \
+            "under lme_$mode.sdc"] arcs untimed worst worst_arc
+        puts [format "views: %s %s hand-off against committed constraints, %d port arcs (%d untimed in both), worst error %+.2f ps at %s" \
+            $corner $mode $arcs $untimed $worst $worst_arc]
+        if {abs($worst) > $bound} {
+            problem "$corner $mode: lme_$mode.sdc differs from the committed constraints by [format %.2f $worst] ps, more than $bound ps"
+        }
+        foreach delay {max min} {
+            set error [expr {[dict get $handoff_worst $delay] - [dict get $committed_worst $delay]}]
+            puts [format "views: %s %s worst %s slack %.2f ps, %+.2f ps from the committed constraints" \
+                $corner $mode [dict get {max setup min hold} $delay] [dict get $handoff_worst $delay] $error]
+            if {abs($error) > $bound} {
+                problem "$corner $mode: worst [dict get {max setup min hold} $delay] slack differs by [format %.2f $error] ps"
+            }
+        }
     }
 }
 

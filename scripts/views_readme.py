@@ -14,6 +14,13 @@ errors = re.findall(r"^views: (\w+) model against flat timing, (\d+) port arcs .
                     log, re.M)
 if not errors:
     sys.exit(f"{check_log} has no comparison with flat timing")
+handoff = re.findall(r"^views: (\w+) (\w+) hand-off against committed constraints, (\d+) port arcs .*worst error "
+                     r"([-+0-9.]+) ps at (.*)$", log, re.M)
+if not handoff:
+    sys.exit(f"{check_log} has no comparison of the hand-off constraints")
+references = re.findall(r"^views: lme_(\w+)\.sdc counts (\w+) from (.*)$", log, re.M)
+if not references:
+    sys.exit(f"{check_log} names no reference pin of the hand-off constraints")
 with open(os.path.join(views, "lme.lef")) as file:
     size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", file.read(), re.M).groups()
 
@@ -22,8 +29,8 @@ contents = {
     "lme.v": "routed netlist without fill, tap and decap cells",
     "lme_physical.v": "routed netlist with every cell and the supplies VDD and VSS",
     "lme.lef": "abstract",
-    "lme_func.sdc": "constraints of the functional mode",
-    "lme_shift.sdc": "constraints of the scan shift mode",
+    "lme_func.sdc": "constraints of the functional mode, for the routed netlist",
+    "lme_shift.sdc": "constraints of the scan shift mode, for the routed netlist",
 }
 for corner in ("ss", "tt", "ff"):
     contents[f"lme_{corner}.lib"] = f"timing model at {corner.upper()}"
@@ -44,6 +51,11 @@ files = table(("File", "kB", "Contents"),
                for name, text in contents.items()])
 comparison = table(("Corner", "Port arcs", "Worst error (ps)", "At"),
                    [(corner.upper(), arcs, error, arc) for corner, arcs, error, arc in errors])
+
+pins = table(("Mode", "Clock", "Reference pin"),
+             [(mode, f"``{clock}``", f"``{pin}``") for mode, clock, pin in references])
+constraints = table(("Mode", "Corner", "Port arcs", "Worst error (ps)", "At"),
+                    [(mode, corner.upper(), arcs, error, arc) for corner, mode, arcs, error, arc in handoff])
 
 rule_text = "one model" if models == 1 else f"{models} models"
 
@@ -117,8 +129,30 @@ under the corners' names so that a top can read one for each corner.
 Constraints
 -----------
 
-``lme_func.sdc`` and ``lme_shift.sdc`` are the block's constraints as the
-sign-off read them. They take the port budgets against the registers' mean
-clock arrival from the sign-off's ``sdc.tcl``, so they can be read only
-where that file is present. A top takes its own budgets at the block's ports.
+``lme_func.sdc`` and ``lme_shift.sdc`` are the block's constraints of the
+two modes, written from the committed constraints for this layout. The port
+budgets count from the registers' mean clock arrival, so every port delay is
+given with ``-reference_pin`` on the clock pin of the register nearest that
+mean at every corner:
+
+.. table::
+
+{pins}
+
+The files use standard SDC commands only, source no other file and set the
+clocks propagated. Times are in ps and loads in fF, the units of the kit's
+libraries. The files are meant for flat timing of ``lme.v`` with its
+parasitics. Timed so, each file was compared with the committed constraints as
+the sign-off reads them, at each corner in a session of its own. The sign-off
+picks the register nearest the mean at that corner alone, which can be another
+one with the same mean but other early and late arrivals. The error is the
+port slack under the file less the one under the committed constraints:
+
+.. table::
+
+{constraints}
+
+The bounds on the resets and on the crossings keep ``set_max_delay
+-ignore_clock_latency``. A top that times the block through its models takes
+its own budgets at the block's ports.
 """)
