@@ -372,8 +372,9 @@ median starts only after that. Each frame pays one pipeline fill: from the
 fill slot to the acceptance of the last beat, a frame of ``iterations``
 iterations without back-pressure takes ``iterations`` times the slots of an
 iteration, plus the held cycles, plus at most 16 cycles: 64 x 1,008 + 16 =
-64,528 at 41 x 24 with 64 iterations. Release 1.0 took 1,056 cycles an iteration, with a
-preamble and an idle slot in each row and a drain after each iteration.
+64,528 at 41 x 24 with 64 iterations. Release 1.0 took 1,066 cycles an
+iteration at 41 x 24: 44 slots a row, with a preamble and an idle slot in
+each, and a drain of 10 cycles after each iteration.
 
 Vertex output
 -------------
