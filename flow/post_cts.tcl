@@ -9,6 +9,10 @@ unset_case_analysis [get_ports scan_en]
 # to detailed routing, so these inputs are repaired with 15 ps more hold than the sign-off budget
 set_input_delay -min -15 {*}[at_mean_arrival clk] [get_ports {scan_in[*]}]
 
+# in shift mode rst_n and presetn arrive 4.5 ns after the mean clock and must reach their synchronizers by 5 ns,
+# which the functional bounds do not show, so the flow repairs them against the 500 ps that shift mode leaves
+set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
