@@ -26,6 +26,18 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
 12     release, sign-off 9, PASS    58ced96  +31.2    0       +12.8   0         0    67,976  10,676
 13     restitching trial, slack     58ced96  +26.4    0       +7.0    0         0    n/a     n/a
        and electrical only          + trial
+14     routed, timing, layout and   b9b35c9  +33.1    0       +1.9    0         0    n/a     n/a
+       decks (1.1), die too large
+15     routed, flow report (trial)  b9b35c9  n/a      n/a     n/a     0         0    n/a     n/a
+16     routed, flow report (trial)  b9b35c9  n/a      n/a     n/a     0         0    n/a     n/a
+17     routed, timing (trial)       b9b35c9  +32.7    0       +4.5    0         0    n/a     n/a
+18     routed, timing               b9b35c9  +22.2    0       +3.7    0         0    n/a     n/a
+19     routed, timing               b9b35c9  +33.5    0       +8.8    0         0    n/a     n/a
+20     routed, timing               f33f76d  +10.6    0       +13.2   0         0    n/a     n/a
+21     routed, timing               c5d5a74  +50.4    0       +11.3   0         0    n/a     n/a
+22     routed, timing, layout and   c9b0146  -88.0 s  n/a     +13.0   0         0    70,837  11,010
+       decks
+23     routed, timing               f72cda1  +35.6    0       +12.4   0         0    n/a     n/a
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -53,3 +65,5 @@ Records
   they serve, and the restitching trial (run 13).
 - ``vt_mix.rst``: the Vt mix by flavour and unit, and the GDS check.
 - ``views.rst``: the hand-off views and their check.
+- ``release_1_1_runs.rst``: runs 14 to 23, the layouts of release 1.1 and
+  the fixes that each decided.

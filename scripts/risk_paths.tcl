@@ -265,8 +265,9 @@ if {$role eq "slow"} {
     # solver loop, by stage
     set banks [cells_named {^u_state_mem\.u_grid_[ab]_bank\d+\.u_macro$}]
     set stages {
-        address {^u_solver\.read_(address|enable)\[}
-        window {^u_solver\.(mid_newest|mid_previous|mid_oldest|up_word|down_word)\[}
+        issue {^u_solver\.(stage|second|pair|row|row_bank|iteration|credits|term_next|capture[12]|(middle|up|down)_base)(\[|\$)}
+        address {^u_solver\.read_(address|enable|grid)(\[|\$)}
+        window {^u_solver\.(middle_newest|middle_previous|up_word|down_word)\[}
         sum {^u_solver\.sum_[xy]\[}
         third {^u_solver\.third_}
         mean {^u_solver\.mean_}
