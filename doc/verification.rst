@@ -452,6 +452,18 @@ With ``+solver_loop_limit=9`` the solver loop check of ``make check-memory``
 fails in the workload run, and with the fault above put in by hand its search
 read check fails in the same run.
 
+The RTL of release 1.1 draws another set of faults. A sign-off run of the
+coverage and mutation checks alone on it, with the twelve runs, caught 29 of
+30 and 19 of 20 in control logic. Survivor 15 is the window read enable
+above, and the search read check of ``make check-memory`` with the 1.1 probes
+still fails on it by hand at cycle 103 with the same line. Survivor 115
+removes ``core_reset`` from the enable of the median's frame-record clock
+gate, so a core reset no longer clears the record. The median loads the
+record at the start of every frame, before any use, and the solver takes its
+copy from it only then, so no output changes. No test that catches it has
+been found, and it is listed as a survivor with this reason. Release 1.0's
+draw had no fault of this kind and caught all 20 in control logic.
+
 Limits
 ------
 
