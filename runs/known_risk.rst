@@ -1,15 +1,75 @@
-Known-risk paths of sign-off run 6
-==================================
+Known-risk paths
+================
 
 The specification names four places where the 869 ps core clock is tight:
 the window bus from the window macros into the operand registers of every
 matching column, the adder tree of each column, the cross-column minimum of
 the best tracker, and the solver loop from a state read to its write-back.
-This record gives the worst setup slack of each on the layout that sign-off
-run 6 passed, the routed layout of commit 70281ae, with the functional
-headlines and the sign-off's own worst figures beside them. Every figure
-below is from that layout and the parasitics that the sign-off command
-extracted in run 6.
+This record gives the worst setup slack of each on the layout of release 1.1
+and, in the sections after it, on the layout that sign-off run 6 passed for
+release 1.0 (the routed layout of commit 70281ae), with the functional
+headlines and the sign-off's own worst figures beside them. Every figure is
+from its layout and the parasitics that the sign-off command extracted from
+it.
+
+Release 1.1
+-----------
+
+The layout of release 1.1 (commit f72cda1 and later, the layout of run 23 in
+``runs/release_1_1_runs.rst``) was timed by the same ``make risk-report`` on
+the parasitics that the sign-off command extracted from it. The figures of
+release 1.0, from sign-off run 6, stand beside them and are described in the
+sections below.
+
+======================  ==========  =====  ==========  =====================================================
+Path                    1.1, SS     Cells  1.0, SS     1.1 start and end
+======================  ==========  =====  ==========  =====================================================
+Window bus              +371.9 ps   1      +366.4 ps   ``u_window_mem.u_bank3.u_macro/rdata_out[2]`` to
+                                                       ``u_match_array.g_column[9].u_column.operand[50]/D``
+Column adder tree       +68.1 ps    13     +40.8 ps    ``g_column[20].u_column.partial_sum[30]`` to
+                                                       ``row_pair[20]/D``
+Cross-column minimum    +53.8 ps    17     +62.3 ps    ``u_best.g_level[1].g_merge.held[1][17]`` to
+                                                       ``g_level[2].g_merge.held[0][5]/D``
+Solver loop             +76.4 ps    19     +40.0 ps    ``u_solver.third_y[11]`` to ``u_solver.mean_y[13]/D``
+======================  ==========  =====  ==========  =====================================================
+
+The solver loop by stage, each stage named by its endpoint registers. The
+issue stage is new in 1.1: the registered pair plan, the comparison with the
+write words in flight, the hold decision and the counters and output credits
+that it moves.
+
+==========================================  ==========  =====  ==========
+Stage                                       1.1, SS     Cells  1.0, SS
+==========================================  ==========  =====  ==========
+Issue and hold decision                     +117.7 ps   16     (none)
+Read address                                +141.2 ps   12     +96.5 ps
+Neighbour window                            +190.4 ps   5      +247.7 ps
+Sum                                         +98.9 ps    18     +40.7 ps
+n = 3 multiply                              +80.0 ps    15     +40.0 ps
+Mean                                        +76.4 ps    19     +95.0 ps
+Difference                                  +91.2 ps    14     +101.4 ps
+Blend products                              +78.8 ps    20     +64.9 ps
+Product sum                                 +140.2 ps   18     +79.3 ps
+Rounding and add                            +135.3 ps   13     +92.6 ps
+Write-back to the banks                     +136.5 ps   8      +94.1 ps
+==========================================  ==========  =====  ==========
+
+=================================  ======  =========  =====  ==========  ===============================================
+Figure                             Corner  1.1        Cells  1.0         1.1 path
+=================================  ======  =========  =====  ==========  ===============================================
+Functional setup                   SS      +53.8 ps   17     +40.0 ps    the cross-column minimum path above
+Functional hold                    FF      +12.4 ps   0      +12.8 ps    ``g_column[13].u_column.operand[16]`` to
+                                                                         ``difference[10]/SI`` (scan link)
+Functional hold, data pins only    FF      +16.3 ps   1      +14.8 ps    ``u_pix_in.pending_config[30]`` to
+                                                                         ``record[31]/D``
+Worst setup, as sign-off reports   SS      +35.6 ps   1      +31.2 ps    ``scan_in[8]`` to
+                                                                         ``u_apb_regs.apb_prdata[21]/SI``
+=================================  ======  =========  =====  ==========  ===============================================
+
+The layout of 1.1 carries 7,060 hold buffers (6,270 in 1.0). As in 1.0 most
+of them serve scan links between flops on different clock-gate branches:
+4,016 of the 5,292 such links carry one. The worst hold path is again such a
+link. The sections below describe release 1.0.
 
 Method
 ------
