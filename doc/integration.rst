@@ -97,12 +97,12 @@ at every corner, and writes each port delay with that pin. The pin is picked
 afresh from every routed layout. In the released layout the two modes use the
 same pins:
 
-=======  ========================================================
+=======  ====================================================================
 Clock    Reference pin
-=======  ========================================================
-clk      ``u_best.g_level[1].g_merge.held[4][34]$_SDFF_PP0_/CLK``
-pclk     ``u_config_crossing.request_data[25]$_SDFF_PP0_/CLK``
-=======  ========================================================
+=======  ====================================================================
+clk      ``u_match_array.g_column[18].u_column.operand[94]$_SDFF_PP0_/CLK``
+pclk     ``u_config_crossing.request_data[6]$_SDFF_PP0_/CLK``
+=======  ====================================================================
 
 A reference pin was chosen over port delays resolved to numbers. The pin
 carries the latency of the block's own clock tree into every corner, derate
@@ -113,11 +113,11 @@ and one extraction, so they would need a file for each corner and mode and
 would not follow the chip team's own corners.
 
 The sign-off times each corner in a session of its own, where the helper
-picks the register nearest the mean at that corner alone. At SS of the
-released layout that is ``difference[116]`` of column 2, whose mean arrival
-is within 0.1 ps of the hand-off pin's but whose late arrival is 1.9 ps
-later. Port slacks under the hand-off files therefore differ from the
-sign-off's by up to 2.1 ps, in either direction. The view check times each
+picks the register nearest the mean at that corner alone: in the layout of
+release 1.1 ``difference[7]`` of column 17 at SS, ``operand[62]`` of column 6
+at TT and ``operand[22]`` of column 5 at FF. Port slacks under the hand-off
+files therefore differ from the sign-off's, by up to 3.9 ps at SS and 1.1 ps
+at TT and FF in release 1.1, in either direction. The view check times each
 mode at each corner under both and fails on a difference above 5 ps
 (Hand-off views, section Hand-off constraints).
 

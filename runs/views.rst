@@ -93,8 +93,8 @@ for the model comparison now reads the generated ``lme_func.sdc`` with the
 reference pins and driving cells removed, so only the committed sessions read
 the helper. The model figures above did not change.
 
-The figures below are from ``make -j2 views`` on a copy of the release
-layout's build. Its two generators and 15 timing sessions took 21 minutes::
+The figures below are from ``make -j2 views`` on a copy of release 1.0's
+layout. Its two generators and 15 timing sessions took 21 minutes::
 
     views: lme_func.sdc counts clk from u_best.g_level[1].g_merge.held[4][34]$_SDFF_PP0_/CLK
     views: lme_func.sdc counts pclk from u_config_crossing.request_data[25]$_SDFF_PP0_/CLK
@@ -125,6 +125,38 @@ of the hand-off pin's, but its late arrival is 1.92 ps later (352.39 against
 350.47 ps on the path from ``scan_in[9]``) and its early arrival about 2 ps
 earlier. The generated files are therefore about 2 ps optimistic at SS on both
 setup and hold, and within 1.1 ps at TT and FF.
+
+Release 1.1
+~~~~~~~~~~~
+
+The release run of 1.1 built the views of its own layout inside ``make
+signoff``, four jobs at a time, and the check passed::
+
+    views: ss model against flat timing, 609 port arcs (9 untimed in both), worst error -0.75 ps at m_axis_vtx_tdata[16] max
+    views: tt model against flat timing, 609 port arcs (9 untimed in both), worst error -0.39 ps at apb_prdata[21] max
+    views: ff model against flat timing, 609 port arcs (9 untimed in both), worst error -0.27 ps at m_axis_vtx_tdata[7] min
+    views: lme_func.sdc counts clk from u_match_array.g_column[18].u_column.operand[94]$_SDFF_PP0_/CLK
+    views: lme_func.sdc counts pclk from u_config_crossing.request_data[6]$_SDFF_PP0_/CLK
+    views: ss func hand-off against committed constraints, 609 port arcs (9 untimed in both), worst error -3.86 ps at apb_pwdata[1] min
+    views: tt func hand-off against committed constraints, 609 port arcs (9 untimed in both), worst error +1.09 ps at apb_prdata[21] min
+    views: ff func hand-off against committed constraints, 609 port arcs (9 untimed in both), worst error +0.96 ps at apb_prdata[15] min
+    views: ss shift hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error -3.86 ps at apb_pwdata[1] min
+    views: PASS, 3 corners
+
+=====  ======  ================  ================  ===============  ===============  ==============
+Mode   Corner  Worst port error  Setup, committed  Setup, hand-off  Hold, committed  Hold, hand-off
+=====  ======  ================  ================  ===============  ===============  ==============
+func   SS      -3.86             35.62             35.73            37.77            37.77
+func   TT      +1.09             153.86            154.20           24.08            24.04
+func   FF      +0.96             221.10            221.20           12.42            12.42
+shift  SS      -3.86             77.79             77.90            37.77            37.77
+shift  TT      +1.09             197.05            197.39           24.08            24.04
+shift  FF      +0.96             262.83            262.93           12.42            12.42
+=====  ======  ================  ================  ===============  ===============  ==============
+
+The committed columns are the hand-off figures less the differences that the
+check prints. The worst port error, 3.86 ps on an APB input's hold at SS,
+uses 77% of the 5 ps limit.
 
 Failing inputs
 --------------
