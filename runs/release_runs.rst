@@ -88,3 +88,57 @@ risk-report             see Known-risk paths of sign-off run 6; every figure the
 
 The sign-off mutation check has 29 of 30 again, since the probes that catch
 the survivor run in ``make check-memory`` and not in the sign-off bench.
+
+Release 1.1: sign-off 10, the release run at 6a5a5e7
+----------------------------------------------------
+
+The release run of 1.1 is one ``make signoff SIGNOFF_FLAGS=--release`` from a
+new clone of commit 6a5a5e7 (tagged ``v1.1``) into an empty build folder. It
+took 52 minutes. Synthesis and the flow rebuilt the layout of run 23 in
+``runs/release_1_1_runs.rst`` exactly (the same checksums of ``synth.v`` and
+``final.def`` as the working build), the views and own checks ran four at a
+time, and the sign-off gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 95 s
+   PASS  bench        16 of 16 items passed, 199 s
+   PASS  slack        42 of 42 items passed, 375 s
+   PASS  gatesim      24 of 24 items passed, 1443 s
+   PASS  mutants      2 of 2 items passed, 1720 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check in the same run passed:
+
+======================  ================================================================
+Check                   Result
+======================  ================================================================
+views                   models within 0.75 ps (SS), 0.39 ps (TT), 0.27 ps (FF) of flat
+                        timing on 609 port arcs; hand-off constraints within 3.86 ps
+                        of the committed ones at every corner and mode
+check-floorplan         all passed
+check-xprop             control outputs known from the first edge after reset release
+check-memory            12 runs with the search read, solver schedule and solver loop
+                        probes; every update at most 10 cycles after its last state
+                        read, at most 20 after its earliest; solve 64,522 cycles for
+                        64 iterations at 41 x 24
+check-scan              12 chains shifted 256 bits each
+check-vt                no SLVT instance among 136,349
+check-gds-vt            no SLVT cell in ``final.gds``
+check-clocks            14,161 register clock pins on a tree, ``clk`` skew 50.3 ps
+check-window-depth      at most 1 cell (limit 6) on every operand input
+equiv                   equivalent, 26 s
+risk-report             see Known-risk paths, Release 1.1
+======================  ================================================================
+
+The report gives ``release: true``. ``signoff_release_1_1_excerpt.txt`` holds
+the verdict lines and selected items. The goals are ``bench_block_cycles``
+1,536 (at most 1,536) and ``die_area_um2`` 30,450 (at most 30,451). The
+record check compared 15 figures with ``runs/signoff.csv``, whose timing
+figures came from sign-off runs of the same layout with ``--only``, and the
+new figure ``bench_iteration_cycles`` (1,008), which a run of the design and
+bench checks with ``--record`` wrote. The mutation check caught 29 of 30 and
+19 of 20 in control logic. Its two survivors are described in
+Latur-LME verification, section Mutation check.
