@@ -38,6 +38,8 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
 22     routed, timing, layout and   c9b0146  -88.0 s  n/a     +13.0   0         0    70,837  11,010
        decks
 23     routed, timing               f72cda1  +35.6    0       +12.4   0         0    n/a     n/a
+24     release 1.1, sign-off 10,    6a5a5e7  +35.6    0       +12.4   0         0    71,012  11,028
+       PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -56,9 +58,9 @@ Records
 - ``signoff_run6_excerpt.txt``: the verdict lines and selected items of the
   first passing run.
 - ``release_runs.rst``: runs 10 to 12, the clean rebuild, the first release
-  attempt and the release run.
-- ``signoff_release_excerpt.txt``: the verdict lines and selected items of
-  the release run.
+  attempt and the release run of 1.0, and run 24, the release run of 1.1.
+- ``signoff_release_excerpt.txt`` and ``signoff_release_1_1_excerpt.txt``:
+  the verdict lines and selected items of the release runs of 1.0 and 1.1.
 - ``known_risk.rst``: the specification's known-risk paths, the functional
   headlines and the window-bus gate depth.
 - ``hold_buffers.rst``: the hold buffers of the signed-off layout, what

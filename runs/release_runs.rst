@@ -89,8 +89,8 @@ risk-report             see Known-risk paths of sign-off run 6; every figure the
 The sign-off mutation check has 29 of 30 again, since the probes that catch
 the survivor run in ``make check-memory`` and not in the sign-off bench.
 
-Release 1.1: sign-off 10, the release run at 6a5a5e7
-----------------------------------------------------
+Run 24: sign-off 10, the release run of 1.1 at 6a5a5e7
+------------------------------------------------------
 
 The release run of 1.1 is one ``make signoff SIGNOFF_FLAGS=--release`` from a
 new clone of commit 6a5a5e7 (tagged ``v1.1``) into an empty build folder. It
