@@ -1,11 +1,14 @@
 SYNTHESIS = gatesyn tools/synth.tcl $(PLATFORM_DIR) $(LME) constraints/func.sdc $(RTL) > $(LME)/synth.log 2>&1 \
 	|| { tail -20 $(LME)/synth.log; exit 1; }
 
+# the layout repeats exactly only at one thread count, and releases are built at 8
+FLOW_THREADS ?= 8
+
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	BUILD_DIR=$(abspath $(BUILD_DIR)) \
 	OPENROAD_EXE=/usr/local/bin/laypnr \
-	NUM_CORES=8 \
+	NUM_CORES=$(FLOW_THREADS) \
 	-o $(RESULTS)/1_2_yosys.v \
 	-o $(RESULTS)/1_2_yosys.sdc
 
