@@ -41,3 +41,22 @@ check-clocks:
 	$(LAYOUT_SCRIPT) scripts/clock_report.tcl >$(CHECKS)/clocks.log 2>&1; \
 	status=$$?; grep 'clocks: ' $(CHECKS)/clocks.log; \
 	test $$status -eq 0 && grep -q '^clocks: PASS' $(CHECKS)/clocks.log
+
+RECOVERY_BUILD ?= $(BUILD_DIR)
+RECOVERY_SIGNOFF ?= $(RECOVERY_BUILD)/signoff/lme
+RECOVERY_RISK_LOG ?= $(RECOVERY_BUILD)/checks/risk/FF.log
+RECOVERY_LME ?= $(RECOVERY_BUILD)/lme
+RECOVERY_PLATFORM ?= $(RECOVERY_BUILD)/platform/asap7
+
+.PHONY: recovery-report
+
+# the tables go to the own build's checks, so that a read-only build can be reported on
+recovery-report:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/recovery_report.py --report $(RECOVERY_SIGNOFF)/report.json \
+	--instances $(RECOVERY_SIGNOFF)/power/instances.tsv --risk-log $(RECOVERY_RISK_LOG) \
+	--chains $(RECOVERY_LME)/scan_chains.txt --netlist $(RECOVERY_LME)/final.v \
+	--lef-dir $(RECOVERY_PLATFORM)/lef --liberty-dir $(RECOVERY_PLATFORM)/lib/NLDM \
+	--limits signoff/lme.limits.toml >$(CHECKS)/recovery_report.txt.tmp
+	mv $(CHECKS)/recovery_report.txt.tmp $(CHECKS)/recovery_report.txt
+	cat $(CHECKS)/recovery_report.txt
