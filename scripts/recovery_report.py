@@ -49,6 +49,11 @@ def number(value, digits=1):
     return f"{value:,.{digits}f}"
 
 
+def signed(value, digits):
+    text = f"{value:+,.{digits}f}"
+    return "+" + text[1:] if float(text.replace(",", "")) == 0 else text
+
+
 def table(headers, rows):
     cells = [[str(cell) for cell in row] for row in rows]
     widths = [max([len(header)] + [len(row[column]) for row in cells]) for column, header in enumerate(headers)]
@@ -624,7 +629,7 @@ def report(arguments):
             ("internal", "internal_power_mw", session[0]),
             ("switching", "switching_power_mw", session[1]),
             ("leakage", "leakage_power_mw", session[2])]:
-        rows.append([label, f"``{key}``", f"{figures[key]:.3f}", f"{computed:.3f}", f"{computed - figures[key]:+.4f}"])
+        rows.append([label, f"``{key}``", f"{figures[key]:.3f}", f"{computed:.3f}", signed(computed - figures[key], 4)])
     section("Power at TT by component", table(["Component", "Sign-off figure", "Sign-off mW", "From instances mW",
                                                "Difference mW"], rows))
     standard = totals["clock"][3] + totals["sequential"][3] + totals["combinational"][3] + totals["fill"][3]
@@ -840,7 +845,7 @@ def report(arguments):
         close = abs(value - figures["cell_area_um2"]) < 0.05
         if close and match is None:
             match = label
-        rows.append([label, f"{value:,.3f}", f"{value - figures['cell_area_um2']:+,.3f}"])
+        rows.append([label, f"{value:,.3f}", signed(value - figures["cell_area_um2"], 3)])
     section("What cell_area_um2 counts", table(["Sum of LEF outlines", "um2", "Against cell_area_um2"], rows))
     need(match, f"cell_area_um2 {figures['cell_area_um2']:.3f} matches no sum of LEF outlines")
     placed = sum(1 for name in instances if origins[name] not in ("fill", "decap", "tap", "macros"))
