@@ -69,3 +69,5 @@ Records
 - ``views.rst``: the hand-off views and their check.
 - ``release_1_1_runs.rst``: runs 14 to 23, the layouts of release 1.1 and
   the fixes that each decided.
+- ``area_power_1_1.rst``: area and power of run 24 by unit and origin,
+  its hold buffers, scan links and Vt, the baseline of the recovery.
