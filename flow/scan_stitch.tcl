@@ -43,21 +43,52 @@ proc net_of {iterm name} {
     return $net
 }
 
-# scan flops by clock domain
-set core_flops {}
-set register_flops {}
+# scan flops grouped by the net on their clock pin, which before the clock tree is a gate's output or a root
+set groups {}
+set domain {}
 foreach inst [$block getInsts] {
-    if {![string match {SDF[HL]x*} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFL* $master]} {
+        error "scan: [$inst getName] is a falling-edge flop ($master), and the chains have no latch for an edge crossing"
+    }
+    if {![string match SDFH* $master]} {
         continue
     }
-    lassign [center $inst] x y
-    switch [clock_port [$inst findITerm CLK]] {
-        clk { lappend core_flops [list $x $y $inst] }
-        pclk { lappend register_flops [list $x $y $inst] }
-        default { error "scan: [$inst getName] is clocked by neither clk nor pclk" }
+    set port [clock_port [$inst findITerm CLK]]
+    if {$port ni {clk pclk}} {
+        error "scan: [$inst getName] is clocked by neither clk nor pclk"
+    }
+    set net [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $net [concat [center $inst] [list $inst]]
+    dict set domain $net $port
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc middle_x {flops} {
+    median [lmap flop $flops { lindex $flop 0 }]
+}
+
+proc middle_y {flops} {
+    median [lmap flop $flops { lindex $flop 1 }]
+}
+
+set core_groups {}
+set register_flops {}
+set register_groups {}
+dict for {net flops} $groups {
+    if {[dict get $domain $net] eq "pclk"} {
+        lappend register_groups $flops
+        set register_flops [concat $register_flops $flops]
+    } else {
+        lappend core_groups [list [middle_x $flops] $flops]
     }
 }
-set total [expr {[llength $core_flops] + [llength $register_flops]}]
+set all_flops [concat {*}[dict values $groups]]
+set total [llength $all_flops]
 
 # chain lengths differ by one flop at most
 set lengths {}
@@ -65,18 +96,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
 }
 
-# chains take vertical strips from west to east, and the pclk flops join the strip around their median
-set ranked [lsort -real -index 0 [concat $core_flops $register_flops]]
-set register_x [lsort -real [lmap flop $register_flops { lindex $flop 0 }]]
-set mixed 0
-if {[llength $register_x]} {
-    set median [lindex $register_x [expr {[llength $register_x] / 2}]]
+# the pclk flops join the chain whose share of the flops, ranked west to east, holds their median
+set mixed -1
+if {[llength $register_flops]} {
+    set median [middle_x $register_flops]
     set rank 0
-    foreach flop $ranked {
-        if {[lindex $flop 0] >= $median} {
-            break
-        }
-        incr rank
+    foreach flop $all_flops {
+        incr rank [expr {[lindex $flop 0] < $median}]
     }
     set start 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -86,45 +112,170 @@ if {[llength $register_x]} {
             break
         }
     }
-    if {[llength $register_flops] > [lindex $lengths $mixed]} {
-        error "scan: [llength $register_flops] pclk flops do not fit one chain of [lindex $lengths $mixed]"
+    if {[llength $register_flops] > [lindex $lengths $mixed] - 2} {
+        error "scan: [llength $register_flops] pclk flops do not fit between clk flops in a chain of [lindex $lengths $mixed]"
     }
 }
 
-# rows of about two um, taken in alternate directions
-proc order {flops upward} {
-    set sorted {}
-    foreach flop $flops {
-        lassign $flop x y
-        set band [expr {int($y / 2.0)}]
-        lappend sorted [list [expr {$upward ? $band : -$band}] [expr {$band % 2 ? -$x : $x}] $flop]
-    }
-    set sorted [lsort -real -index 1 $sorted]
-    set sorted [lsort -integer -index 0 $sorted]
-    lmap entry $sorted { lindex $entry 2 }
+# the clk groups, west to east by their median, fill the chains in turn. A group that overflows a chain
+# leaves its western flops there and carries the rest into the next chain. Of the next few groups, the
+# one whose two parts both reach farthest south is the one split, so that it can end one chain and start
+# the next near the scan pins.
+proc bottom {flops} {
+    tcl::mathfunc::min {*}[lmap flop $flops { lindex $flop 1 }]
 }
 
-# each chain runs north on the west half of its strip and back south on the east half, so both its ends lie
-# near the scan pins. The mixed chain starts with the pclk flops and comes back south through its strip, so
-# that it ends on a clk flop: a pclk flop that drove scan_out directly would be a crossing in function.
-set core_ranked [lsort -real -index 0 $core_flops]
-set members {}
-set start 0
+set pieces {}
+set queue [lmap entry [lsort -real -index 0 $core_groups] { lindex $entry 1 }]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set count [lindex $lengths $chain]
+    set room [lindex $lengths $chain]
     if {$chain == $mixed} {
-        set count [expr {$count - [llength $register_flops]}]
+        set room [expr {$room - [llength $register_flops]}]
     }
-    set strip [lrange $core_ranked $start [expr {$start + $count - 1}]]
-    incr start $count
+    set taken {}
+    while {$room > 0} {
+        if {![llength $queue]} {
+            error "scan: the clk groups ran out before chain $chain was full"
+        }
+        set pick 0
+        if {[llength [lindex $queue 0]] > $room} {
+            set best Inf
+            for {set index 0} {$index < min(8, [llength $queue])} {incr index} {
+                set group [lsort -real -index 0 [lindex $queue $index]]
+                if {[llength $group] <= $room} {
+                    continue
+                }
+                set score [expr {max([bottom [lrange $group 0 $room-1]], [bottom [lrange $group $room end]])}]
+                if {$score < $best} {
+                    set best $score
+                    set pick $index
+                }
+            }
+        }
+        set group [lsort -real -index 0 [lindex $queue $pick]]
+        set queue [lreplace $queue $pick $pick]
+        if {[llength $group] > $room} {
+            set queue [linsert $queue 0 [lrange $group $room end]]
+            set group [lrange $group 0 [expr {$room - 1}]]
+        }
+        lappend taken $group
+        incr room -[llength $group]
+    }
+    lappend pieces $taken
+}
+
+# flops of one piece in bands about as tall as the flops are apart, taken in alternate directions.
+# The first band is the southern one going north, and it starts at the end nearer to x.
+proc snake {flops x} {
+    set xs [lmap flop $flops { lindex $flop 0 }]
+    set ys [lmap flop $flops { lindex $flop 1 }]
+    set south [tcl::mathfunc::min {*}$ys]
+    set area [expr {max(1.0, ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) *
+                            ([tcl::mathfunc::max {*}$ys] - $south))}]
+    set height [expr {max(0.54, sqrt($area / [llength $flops]))}]
+    set bands {}
+    foreach flop $flops {
+        dict lappend bands [expr {int(([lindex $flop 1] - $south) / $height)}] $flop
+    }
+    set order {}
+    foreach band [lsort -integer [dict keys $bands]] {
+        set row [lsort -real -index 0 [dict get $bands $band]]
+        if {abs([lindex $row end 0] - $x) < abs([lindex $row 0 0] - $x)} {
+            set row [lreverse $row]
+        }
+        set order [concat $order $row]
+        set x [lindex $order end 0]
+    }
+    return $order
+}
+
+# the same, from the north end down
+proc snake_south {flops x} {
+    set flipped [lmap flop $flops { lreplace $flop 1 1 [expr {-[lindex $flop 1]}] }]
+    lmap flop [snake $flipped $x] { lreplace $flop 1 1 [expr {-[lindex $flop 1]}] }
+}
+
+# each chain starts and ends in the two of its pieces that reach farthest south, where the scan pins stand.
+# It runs north through the pieces on the side of its first piece and back south through the others.
+proc lowest {units} {
+    set heights [lmap unit $units { bottom [lindex $unit 3] }]
+    lsearch -exact -real $heights [tcl::mathfunc::min {*}$heights]
+}
+
+set core [$block getCoreArea]
+set anchor [expr {([$core xMin] + [$core xMax]) / 2.0 / $micron}]
+set members {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set units [lmap piece [lindex $pieces $chain] { list [middle_x $piece] [middle_y $piece] north $piece }]
+    set units [lsort -real -index 0 $units]
+    set half [expr {([lindex $lengths $chain] - ($chain == $mixed ? [llength $register_flops] : 0)) / 2}]
+    set west {}
+    set east {}
+    set count 0
+    foreach unit $units {
+        if {$count < $half || ![llength $west]} {
+            lappend west $unit
+        } else {
+            lappend east [lreplace $unit 2 2 south]
+        }
+        incr count [llength [lindex $unit 3]]
+    }
+    if {![llength $east]} {
+        set east [list [lreplace [lindex $west end] 2 2 south]]
+        set west [lrange $west 0 end-1]
+    }
+    set split [lindex $east 0 0]
+    set index [lowest [concat $west $east]]
+    if {$index < [llength $west]} {
+        set head [lindex $west $index]
+        set west [lreplace $west $index $index]
+    } else {
+        set head [lreplace [lindex $east $index-[llength $west]] 2 2 north]
+        set east [lreplace $east $index-[llength $west] $index-[llength $west]]
+    }
+    set index [lowest [concat $west $east]]
+    if {$index < [llength $west]} {
+        set tail [lindex $west $index]
+        set west [lreplace $west $index $index]
+    } else {
+        set tail [lindex $east $index-[llength $west]]
+        set east [lreplace $east $index-[llength $west] $index-[llength $west]]
+    }
+    if {[lindex $head 0] > [lindex $tail 0]} {
+        lassign [list $west $east] east west
+        set west [lmap unit $west { lreplace $unit 2 2 north }]
+        set east [lmap unit $east { lreplace $unit 2 2 south }]
+    }
+    set west [lsort -real -index 1 $west]
+    set east [lsort -real -decreasing -index 1 $east]
+
+    # the pclk flops go in by their place on the way north or south, but never at an end, so that the chain
+    # passes two latches and starts and ends on clk flops
     if {$chain == $mixed} {
-        lappend members [concat [order $register_flops 1] [order $strip 0]]
-        continue
+        lassign [list [middle_x $register_flops] [middle_y $register_flops]] x y
+        if {$x < $split} {
+            set before [llength [lsearch -all -exact [lmap unit $west { expr {[lindex $unit 1] < $y} }] 1]]
+            set west [linsert $west $before [list $x $y pclk $register_groups]]
+        } else {
+            set before [llength [lsearch -all -exact [lmap unit $east { expr {[lindex $unit 1] > $y} }] 1]]
+            set east [linsert $east $before [list $x $y pclk $register_groups]]
+        }
     }
-    set half [expr {[llength $strip] / 2}]
-    set west [lrange $strip 0 [expr {$half - 1}]]
-    set east [lrange $strip $half end]
-    lappend members [concat [order $west 1] [order $east 0]]
+
+    set order [snake [lindex $head 3] $anchor]
+    foreach unit [concat $west $east] {
+        lassign $unit x y direction flops
+        switch $direction {
+            north { set order [concat $order [snake $flops [lindex $order end 0]]] }
+            south { set order [concat $order [snake_south $flops [lindex $order end 0]]] }
+            pclk {
+                foreach group [lsort -real -index 0 [lmap group $flops { list [middle_x $group] $group }]] {
+                    set order [concat $order [snake [lindex $group 1] [lindex $order end 0]]]
+                }
+            }
+        }
+    }
+    lappend members [concat $order [lreverse [snake [lindex $tail 3] $anchor]]]
 }
 
 # stitch: scan_in[k], the flops from scan input to inverted output, scan_out[k]
@@ -159,16 +310,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach flop [lmap entry [lindex $members $chain] { lindex $entry 2 }] {
         set flop_clock [clock_port [$flop findITerm CLK]]
 
-        # the step from the clk flops to the pclk flops passes a latch that is open while clk is low,
-        # which holds the data for half a period across the skew between the two trees
+        # each step between clk and pclk passes a latch on the launching flop's clock, open while that clock
+        # is low, which holds the data for half a period across the skew between the two trees
         if {$clock ne "" && $flop_clock ne $clock} {
-            set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
+            set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$latches"]
             lassign [center $last] x y
             $latch setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
             $latch setPlacementStatus PLACED
             [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
             [$latch findITerm D] connect $previous
-            set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+            set previous [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
             [$latch findITerm Q] connect $previous
             puts $chain_list "$chain\t$position\tlatch\t$clock\t[$latch getName]"
             incr position
@@ -191,6 +342,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend removed $old
     }
     $output connect $previous
+    if {$latches != ($chain == $mixed ? 2 : 0)} {
+        error "scan: chain $chain crosses between clk and pclk $latches times"
+    }
     set flops [expr {$position - $latches}]
     puts $inversion_list "$chain\t$flops\t$latches\t$flops\t[expr {$flops % 2 ? "inverted" : "true"}]"
     puts "scan: chain $chain has $flops flops and $latches lockup latches"
