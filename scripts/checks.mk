@@ -6,8 +6,9 @@ VT_DB ?= $(RESULTS)/6_final.odb
 VT_GDS ?= $(LME)/final.gds
 PYTHON_EXE ?= python3
 CLOCK_DB ?= $(RESULTS)/6_final.odb
+SCAN_DB ?= $(RESULTS)/6_final.odb
 
-.PHONY: check-xprop check-memory check-scan check-vt check-gds-vt check-clocks
+.PHONY: check-xprop check-memory check-scan scan-links check-vt check-gds-vt check-clocks
 
 check-xprop:
 	SIMULATOR="$(SIMULATOR)" sh scripts/xprop_reset.sh $(CHECKS)/xprop
@@ -19,6 +20,13 @@ check-memory:
 check-scan:
 	SIMULATOR="$(SIMULATOR)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	sh scripts/scan_shift.sh $(SCAN_NETLIST) $(LME)/scan_chains.txt $(LME)/scan_inversions.txt $(CHECKS)/scan
+
+# scan links by the clock branches of their two flops, with the hold buffers on them
+scan-links:
+	mkdir -p $(CHECKS)
+	ODB_FILE=$(SCAN_DB) $(LAYOUT_SCRIPT) scripts/scan_links.tcl >$(CHECKS)/scan_links.log 2>&1; \
+	status=$$?; grep 'links: ' $(CHECKS)/scan_links.log; \
+	test $$status -eq 0 && ! grep -q '^links: FAIL' $(CHECKS)/scan_links.log
 
 # the layout tool prints much, so only the report lines are shown
 check-vt:
