@@ -117,51 +117,71 @@ if {[llength $register_flops]} {
     }
 }
 
-# the clk groups, west to east by their median, fill the chains in turn. A group that overflows a chain
-# leaves its western flops there and carries the rest into the next chain. Of the next few groups, the
-# one whose two parts both reach farthest south is the one split, so that it can end one chain and start
-# the next near the scan pins.
+# the clk groups, west to east by their median, fill the chains in turn. A chain ends in the western part of a
+# group and the next chain starts in the rest, so a group is split only at a chain boundary. Of the places where a
+# chain could end, and of the next 64 groups that could be split there, the group whose two parts both reach
+# farthest south is split, so that both ends lie near the scan pins.
 proc bottom {flops} {
     tcl::mathfunc::min {*}[lmap flop $flops { lindex $flop 1 }]
 }
 
 set pieces {}
+set carried {}
 set queue [lmap entry [lsort -real -index 0 $core_groups] { lindex $entry 1 }]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set room [lindex $lengths $chain]
+    set room [expr {[lindex $lengths $chain] - [llength $carried]}]
     if {$chain == $mixed} {
         set room [expr {$room - [llength $register_flops]}]
     }
-    set taken {}
-    while {$room > 0} {
-        if {![llength $queue]} {
-            error "scan: the clk groups ran out before chain $chain was full"
+    set first $carried
+    set carried {}
+    if {$chain == $chain_count - 1} {
+        if {[llength [concat {*}$queue]] != $room} {
+            error "scan: [llength [concat {*}$queue]] clk flops are left for the last chain of $room"
         }
-        set pick 0
-        if {[llength [lindex $queue 0]] > $room} {
-            set best Inf
-            for {set index 0} {$index < min(8, [llength $queue])} {incr index} {
-                set group [lsort -real -index 0 [lindex $queue $index]]
-                if {[llength $group] <= $room} {
-                    continue
-                }
-                set score [expr {max([bottom [lrange $group 0 $room-1]], [bottom [lrange $group $room end]])}]
-                if {$score < $best} {
-                    set best $score
-                    set pick $index
-                }
+        lappend pieces [list $first $queue {}]
+        continue
+    }
+
+    set best Inf
+    set choice {}
+    set left $room
+    for {set step 0} {$step < [llength $queue]} {incr step} {
+        for {set index $step} {$index < min($step + 64, [llength $queue])} {incr index} {
+            set group [lindex $queue $index]
+            if {[llength $group] <= $left} {
+                continue
+            }
+            set group [lsort -real -index 0 $group]
+            set score [expr {max([bottom [lrange $group 0 $left-1]], [bottom [lrange $group $left end]])}]
+            if {$score <= $best} {
+                set best $score
+                set choice [list $step $index $left]
             }
         }
-        set group [lsort -real -index 0 [lindex $queue $pick]]
-        set queue [lreplace $queue $pick $pick]
-        if {[llength $group] > $room} {
-            set queue [linsert $queue 0 [lrange $group $room end]]
-            set group [lrange $group 0 [expr {$room - 1}]]
+        set size [llength [lindex $queue $step]]
+        if {$size >= $left} {
+            if {$size == $left && ![llength $choice]} {
+                set choice [list [expr {$step + 1}] -1 0]
+            }
+            break
         }
-        lappend taken $group
-        incr room -[llength $group]
+        incr left -$size
     }
-    lappend pieces $taken
+    if {![llength $choice]} {
+        error "scan: no group can end chain $chain"
+    }
+
+    lassign $choice step index left
+    set last {}
+    if {$index >= 0} {
+        set group [lsort -real -index 0 [lindex $queue $index]]
+        set last [lrange $group 0 $left-1]
+        set carried [lrange $group $left end]
+        set queue [lreplace $queue $index $index]
+    }
+    lappend pieces [list $first [lrange $queue 0 $step-1] $last]
+    set queue [lrange $queue $step end]
 }
 
 # flops of one piece in bands about as tall as the flops are apart, taken in alternate directions.
@@ -195,65 +215,63 @@ proc snake_south {flops x} {
     lmap flop [snake $flipped $x] { lreplace $flop 1 1 [expr {-[lindex $flop 1]}] }
 }
 
-# each chain starts and ends in the two of its pieces that reach farthest south, where the scan pins stand.
-# It runs north through the pieces on the side of its first piece and back south through the others.
-proc lowest {units} {
-    set heights [lmap unit $units { bottom [lindex $unit 3] }]
-    lsearch -exact -real $heights [tcl::mathfunc::min {*}$heights]
+proc unit {flops direction} {
+    list [middle_x $flops] [middle_y $flops] $direction $flops
 }
 
+# the piece of a list that reaches farthest south, taken out of it
+proc take_lowest {name} {
+    upvar $name units
+    set heights [lmap unit $units { bottom [lindex $unit 3] }]
+    set index [lsearch -exact -real $heights [tcl::mathfunc::min {*}$heights]]
+    set found [lindex $units $index]
+    set units [lreplace $units $index $index]
+    return $found
+}
+
+# a chain starts in the part of the group split with the chain before and ends in that split with the next. At the
+# two ends of the design, the piece that reaches farthest south takes the place. The chain runs north through the
+# pieces on the side of its first piece and back south through the others.
 set core [$block getCoreArea]
 set anchor [expr {([$core xMin] + [$core xMax]) / 2.0 / $micron}]
 set members {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set units [lmap piece [lindex $pieces $chain] { list [middle_x $piece] [middle_y $piece] north $piece }]
+    lassign [lindex $pieces $chain] first inner last
+    set units [lmap piece $inner { unit $piece north }]
+    if {[llength $first]} {
+        set head [unit $first north]
+    } else {
+        set head [take_lowest units]
+    }
+    if {[llength $last]} {
+        set tail [unit $last south]
+    } else {
+        set tail [take_lowest units]
+    }
     set units [lsort -real -index 0 $units]
-    set half [expr {([lindex $lengths $chain] - ($chain == $mixed ? [llength $register_flops] : 0)) / 2}]
+    set half [expr {[tcl::mathop::+ 0 {*}[lmap unit $units { llength [lindex $unit 3] }]] / 2}]
     set west {}
     set east {}
     set count 0
     foreach unit $units {
-        if {$count < $half || ![llength $west]} {
+        if {$count < $half} {
             lappend west $unit
         } else {
-            lappend east [lreplace $unit 2 2 south]
+            lappend east $unit
         }
         incr count [llength [lindex $unit 3]]
     }
-    if {![llength $east]} {
-        set east [list [lreplace [lindex $west end] 2 2 south]]
-        set west [lrange $west 0 end-1]
-    }
-    set split [lindex $east 0 0]
-    set index [lowest [concat $west $east]]
-    if {$index < [llength $west]} {
-        set head [lindex $west $index]
-        set west [lreplace $west $index $index]
-    } else {
-        set head [lreplace [lindex $east $index-[llength $west]] 2 2 north]
-        set east [lreplace $east $index-[llength $west] $index-[llength $west]]
-    }
-    set index [lowest [concat $west $east]]
-    if {$index < [llength $west]} {
-        set tail [lindex $west $index]
-        set west [lreplace $west $index $index]
-    } else {
-        set tail [lindex $east $index-[llength $west]]
-        set east [lreplace $east $index-[llength $west] $index-[llength $west]]
-    }
     if {[lindex $head 0] > [lindex $tail 0]} {
         lassign [list $west $east] east west
-        set west [lmap unit $west { lreplace $unit 2 2 north }]
-        set east [lmap unit $east { lreplace $unit 2 2 south }]
     }
-    set west [lsort -real -index 1 $west]
-    set east [lsort -real -decreasing -index 1 $east]
+    set west [lsort -real -index 1 [lmap unit $west { lreplace $unit 2 2 north }]]
+    set east [lsort -real -decreasing -index 1 [lmap unit $east { lreplace $unit 2 2 south }]]
 
     # the pclk flops go in by their place on the way north or south, but never at an end, so that the chain
     # passes two latches and starts and ends on clk flops
     if {$chain == $mixed} {
         lassign [list [middle_x $register_flops] [middle_y $register_flops]] x y
-        if {$x < $split} {
+        if {abs($x - [lindex $head 0]) <= abs($x - [lindex $tail 0])} {
             set before [llength [lsearch -all -exact [lmap unit $west { expr {[lindex $unit 1] < $y} }] 1]]
             set west [linsert $west $before [list $x $y pclk $register_groups]]
         } else {
