@@ -275,27 +275,36 @@ from the pin to the synchronizers and have no hold check.
 Scan
 ----
 
-Full scan has 12 chains with 13,923 scan flops in all, stitched by placement.
-Each chain runs from ``scan_in[k]`` through a held buffer next to the pin to
-``scan_out[k]``. Each flop passes its inverted output (QN) to the next, and a
-chain of odd length delivers the complement of what was shifted in. The
-lengths and polarities are those of the released layout, as the flow lists them
-in ``build/lme/scan_chains.txt`` and ``scan_inversions.txt``:
+Full scan has 12 chains with 14,140 scan flops in all. Each chain runs from
+``scan_in[k]`` through a held buffer next to the pin to ``scan_out[k]``. Each
+flop passes its inverted output (QN) to the next, and a chain of odd length
+delivers the complement of what was shifted in. The flops on one clock net,
+behind one clock gate or on one clock root, follow one another in placement
+order, so a chain changes clock branch only from one such group to the next.
+A group is split only where one chain ends and the next begins, so that it
+ends the one chain and starts the other. Both ends of every chain lie near the
+south edge, where the scan pins stand. The flow lists the chains in
+``build/lme/scan_chains.txt`` and ``scan_inversions.txt``, which read as follows
+for the layout of commit c81264c (``runs/scan_stitching.rst``):
 
 ===============  ===========  =====================================  ===========
 Chains           Flops        Clock                                  ``scan_out``
 ===============  ===========  =====================================  ===========
-0 to 2           1,161 each   ``clk``                                inverted
-3 to 8, 10, 11   1,160 each   ``clk``                                true
-9                1,160        124 ``pclk`` flops, lockup latch,      true
-                              1,036 ``clk`` flops
+0 to 3           1,179 each   ``clk``                                inverted
+4 to 7, 9 to 11  1,178 each   ``clk``                                true
+8                1,178        ``clk`` flops, lockup latch, 124       true
+                              ``pclk`` flops, lockup latch, ``clk``
+                              flops
 ===============  ===========  =====================================  ===========
 
-Chain 9 starts with the ``pclk`` registers, so that it ends on a ``clk`` flop.
-The lockup latch ``scan_lockup_9`` (``DLLx1_ASAP7_75t_R``) sits between the
-last ``pclk`` flop and the first ``clk`` flop. It is clocked by ``pclk`` and
-open while ``pclk`` is low, which holds the bit for half a period across the
-skew between the two trees.
+Chain 8 carries the ``pclk`` registers as one run inside the chain, so it
+starts and ends on ``clk`` flops and its scan ports are timed against ``clk``
+alone. Each step between the two domains passes a lockup latch,
+``scan_lockup_8_0`` into the ``pclk`` flops and ``scan_lockup_8_1`` out of
+them. Each latch is clocked by the flop ahead of it and is open while that
+clock is low, which holds the bit for half a period across the skew between
+the two trees. The stitching inserts ``DLLx1_ASAP7_75t_R``, and repair may
+swap a latch for its LVT twin.
 
 ``scan_en`` drives the scan enable of every scan flop and the test enable of
 every clock gate through its own buffer tree. It must be 0 in function, where

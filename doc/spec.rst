@@ -581,9 +581,11 @@ The ``clk`` tree starts at the south pin, with clock gates as its branch
 points. The macros hang on the same tree as their readers (see Window read
 path). The
 ``pclk`` tree serves the register block alone. Full scan uses 12 chains
-balanced to within one flop and stitched by placement. Flops are swapped to
-the kit's scan flops after the floorplan. The chain that holds the ``pclk``
-registers changes clock domain once, through a lockup latch. ``scan_en``
+balanced to within one flop. Flops are swapped to the kit's scan flops after
+the floorplan. In each chain the flops on one clock net, behind one clock
+gate or on one root, follow one another. The chain that holds the ``pclk``
+registers carries them as one run between two lockup latches, and starts and
+ends on ``clk`` flops. ``scan_en``
 drives the clock gates' test enables and gets its own buffer tree. The scan
 ports stand in the RTL with ``scan_out`` tied low until stitching.
 

@@ -86,7 +86,7 @@ sources.VSS = [["M9", 21.08, 25.0], ["M9", 21.08, 31.0], ["M9", 21.08, 37.0], ["
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where the scan chain that holds the pclk registers passes into the clk registers"
+reason = "lockup latches where the scan chain that holds the pclk registers passes from the clk registers into them and back"
 
 [[allow]]
 what = "unread_input"
