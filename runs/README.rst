@@ -69,3 +69,5 @@ Records
 - ``views.rst``: the hand-off views and their check.
 - ``release_1_1_runs.rst``: runs 14 to 23, the layouts of release 1.1 and
   the fixes that each decided.
+- ``scan_stitching.rst``: two layouts with the chains stitched by clock
+  group, against the 1.1 stitching, all three at four threads.
