@@ -229,9 +229,9 @@ proc take_lowest {name} {
     return $found
 }
 
-# a chain starts in the part of the group split with the chain before and ends in that split with the next. At the
-# two ends of the design, the piece that reaches farthest south takes the place. The chain runs north through the
-# pieces on the side of its first piece and back south through the others.
+# each chain starts in its share of the group split with the chain before and ends in its share of the group split
+# with the next. The first chain starts, and the last chain ends, in its piece that reaches farthest south. A chain
+# runs north through the pieces on the side of its first piece and back south through the others.
 set core [$block getCoreArea]
 set anchor [expr {([$core xMin] + [$core xMax]) / 2.0 / $micron}]
 set members {}
