@@ -71,3 +71,5 @@ Records
   the fixes that each decided.
 - ``area_power_1_1.rst``: area and power of run 24 by unit and origin,
   its hold buffers, scan links and Vt, the baseline of the recovery.
+- ``scan_stitching.rst``: two layouts with the chains stitched by clock
+  group, against the 1.1 stitching, all three at four threads.
