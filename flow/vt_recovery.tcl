@@ -35,6 +35,10 @@ file mkdir $work $::env(REPORTS_DIR)
 source $::env(PRE_FINAL_REPORT_TCL)
 set_propagated_clock [all_clocks]
 
+# shift mode leaves rst_n and presetn 500 ps to their synchronizers, which func.sdc does not show, so the
+# swaps keep the bound that the repair after the tree works to
+set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
