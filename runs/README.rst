@@ -69,3 +69,6 @@ Records
 - ``views.rst``: the hand-off views and their check.
 - ``release_1_1_runs.rst``: runs 14 to 23, the layouts of release 1.1 and
   the fixes that each decided.
+- ``vt_recovery.rst``: the Vt recovery stage, its guard band from the gap
+  between the flow's timing and the sign-off's, and its trials on the
+  layout of release 1.1.
