@@ -1,4 +1,4 @@
-# The flow sources its hooks inside a proc, and the procs below read these as globals.
+# the flow sources its hooks inside a proc, and the procs below read these as globals
 global guard hold_floor work block twin_of lvt_of start_slack swapped kept kept_cells trials
 
 # density_fill.tcl has copied 5_route.odb to 6_1_fill.odb before this hook, and make would take that copy as
@@ -79,8 +79,8 @@ proc low_endpoints {} {
         [endpoint_slacks min fast -slack_max $::hold_floor -group_path_count 1000000]
 }
 
-# An endpoint keeps the guard, or its slack from before where that was lower. Slacks of endpoints that a swap
-# does not reach repeat to the last digit, and 0.5 fs covers the rounding of the report.
+# an endpoint keeps the guard, or its slack from before where that was lower. Slacks of endpoints that a swap
+# does not reach repeat to the last digit, and 0.5 fs covers the rounding of the report
 proc violations {} {
     set found {}
     foreach check {setup hold} slacks [low_endpoints] floor [list $::guard $::hold_floor] {
@@ -183,8 +183,8 @@ foreach inst $physical {
     dict incr swapped [kind_of $name]
 }
 
-# Port buffers are held against removal by repair, and a change of threshold keeps them in place, so their
-# mark is lifted for the swap alone.
+# port buffers are held against removal by repair, and a change of threshold keeps them in place, so their
+# mark is lifted for the swap alone
 proc swap_cells {names side} {
     foreach name $names {
         set inst [get_cells $name]
@@ -214,8 +214,8 @@ proc through_slack {name} {
     return $worst
 }
 
-# A batch that breaks a bound is taken back and tried again in halves, down to single cells, and a single cell
-# that breaks one stays LVT with the worst endpoint of its trial.
+# a batch that breaks a bound is taken back and tried again in halves, down to single cells, and a single cell
+# that breaks one stays LVT with the worst endpoint of its trial
 set lvt_of {}
 foreach name $logic {
     dict set lvt_of $name [[[$block findInst $name] getMaster] getName]
