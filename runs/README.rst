@@ -73,3 +73,6 @@ Records
   its hold buffers, scan links and Vt, the baseline of the recovery.
 - ``scan_stitching.rst``: two layouts with the chains stitched by clock
   group, against the 1.1 stitching, all three at four threads.
+- ``vt_recovery.rst``: the Vt recovery stage, its guard band from the gap
+  between the flow's timing and the sign-off's, and its trials on the
+  layout of release 1.1.
