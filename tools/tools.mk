@@ -4,11 +4,15 @@ SYNTHESIS = gatesyn tools/synth.tcl $(PLATFORM_DIR) $(LME) constraints/func.sdc 
 # the layout repeats exactly only at one thread count, and releases are built at 8
 FLOW_THREADS ?= 8
 
+# the tree builds the clock latencies that a hook sets on pins ahead of it as skew, and then removes them
+CTS_ARGS = -sink_clustering_enable -repair_clock_nets -latency_as_skew
+
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	BUILD_DIR=$(abspath $(BUILD_DIR)) \
 	OPENROAD_EXE=/usr/local/bin/laypnr \
 	NUM_CORES=$(FLOW_THREADS) \
+	CTS_ARGS="$(CTS_ARGS)" \
 	-o $(RESULTS)/1_2_yosys.v \
 	-o $(RESULTS)/1_2_yosys.sdc
 
