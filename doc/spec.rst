@@ -473,11 +473,11 @@ The window read path starts at the macro clock and ends at a column's
 operand register. Of the 869 ps period, the macro access takes 218 ps, 240 ps
 with the 10% derate, uncertainty 25 ps and the register's setup about 25 ps.
 That leaves about 580 ps for wire, the operand select and at most six gates
-of buffering. The plan allowed the macros to be clocked about 50 ps ahead of
-the registers that read them. The built tree does not do this: the macros'
-clock arrives within 19 ps of the mean of their readers (the clock report
-of the routed design), the read path meets timing without the advance, and
-the macros' 50 ps input hold is met by hold buffers.
+of buffering. The macros are clocked 70 ps ahead of the registers, which
+starts the read path earlier. The advance is sized by the macros' inputs.
+Their 50 ps hold then needs almost no buffers, and the registers that drive
+their address, enable and data pins, the pixel capture registers among them,
+still reach them with at least 20 ps of setup at SS.
 
 Solver loop
 ~~~~~~~~~~~
@@ -578,9 +578,14 @@ installed ASAP7 kit with every SLVT library, LEF and GDS left out. RVT and LVT
 are both used.
 
 The ``clk`` tree starts at the south pin, with clock gates as its branch
-points. The macros hang on the same tree as their readers (see Window read
-path). The
-``pclk`` tree serves the register block alone. Full scan uses 12 chains
+points. The tree is built with two targets of skew. The macros are clocked
+70 ps ahead of the registers (see Window read path), and the 131 pixel
+capture registers of ``pix_in`` 10 ps ahead of the mean arrival, which lowers
+the hold repair on the stream inputs and keeps them within the port-register
+skew that sign-off allows. The ``pclk`` tree serves the register block alone.
+RVT cells are the rule. After routing, every LVT cell that the repairs chose
+goes back to RVT where setup at SS keeps 36 ps in the flow's timing, which is
+the 20 ps target and the flow's largest optimism against sign-off. Full scan uses 12 chains
 balanced to within one flop. Flops are swapped to the kit's scan flops after
 the floorplan. In each chain the flops on one clock net, behind one clock
 gate or on one root, follow one another. The chain that holds the ``pclk``

@@ -59,6 +59,12 @@ export HOLD_SLACK_MARGIN = 15
 # to zero, so setup is repaired, and protected from hold repair, with 20 ps to spare
 export SETUP_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# the memories are clocked this many ps ahead of the registers, so that their 50 ps input hold needs few
+# buffers, and the pixel capture registers a little ahead of the mean arrival that the port budgets count from
+export MEMORY_CLOCK_ADVANCE = 70
+export CAPTURE_CLOCK_ADVANCE = 10
+export PRE_CTS_TCL = $(flow_dir)/clock_targets.tcl
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 
 # routing
@@ -67,5 +73,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # final
+# LVT cells go back to RVT where setup at SS keeps the sign-off target of 20 ps plus the flow's most
+# optimistic endpoint against sign-off, 16 ps (see the record of the Vt recovery)
+export POST_DENSITY_FILL_TCL = $(flow_dir)/vt_recovery.tcl
+export VT_SETUP_GUARD ?= 36
+export VT_HOLD_FLOOR = $(HOLD_SLACK_MARGIN)
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_report.tcl
 export GDS_ALLOW_EMPTY = fake.*

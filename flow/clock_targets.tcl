@@ -1,0 +1,21 @@
+# the tree builds these latencies as skew on purpose and then removes them. The memories are clocked ahead of
+# the registers that drive their inputs, so that their 50 ps input hold needs few buffers, and the pixel
+# capture registers a little ahead of the mean arrival that the port budgets count from.
+set memory_pins {}
+foreach pin [get_pins -hierarchical {*/clk */rclk */wclk}] {
+    if {[string match fake* [get_property [get_property $pin instance] ref_name]]} {
+        lappend memory_pins $pin
+    }
+}
+if {[llength $memory_pins] != 29} {
+    error "clock targets: [llength $memory_pins] memory clock pins, 29 expected"
+}
+set_clock_latency [expr {-$::env(MEMORY_CLOCK_ADVANCE)}] $memory_pins
+
+set capture_pins [get_pins -of_objects [get_cells {u_pix_in.held_*}] -filter "name == CLK"]
+if {[llength $capture_pins] != 131} {
+    error "clock targets: [llength $capture_pins] pixel capture registers, 131 expected"
+}
+set_clock_latency [expr {-$::env(CAPTURE_CLOCK_ADVANCE)}] $capture_pins
+puts "clock targets: [llength $memory_pins] memory clock pins $::env(MEMORY_CLOCK_ADVANCE) ps and\
+[llength $capture_pins] capture registers $::env(CAPTURE_CLOCK_ADVANCE) ps ahead"
