@@ -100,8 +100,8 @@ same pins:
 =======  ====================================================================
 Clock    Reference pin
 =======  ====================================================================
-clk      ``u_match_array.g_column[18].u_column.operand[94]$_SDFF_PP0_/CLK``
-pclk     ``u_config_crossing.request_data[6]$_SDFF_PP0_/CLK``
+clk      ``u_match_array.g_column[17].u_column.operand[97]$_SDFF_PP0_/CLK``
+pclk     ``u_access_crossing.request_data[2]$_SDFF_PP0_/CLK``
 =======  ====================================================================
 
 A reference pin was chosen over port delays resolved to numbers. The pin
@@ -113,11 +113,10 @@ and one extraction, so they would need a file for each corner and mode and
 would not follow the chip team's own corners.
 
 The sign-off times each corner in a session of its own, where the helper
-picks the register nearest the mean at that corner alone: in the layout of
-release 1.1 ``difference[7]`` of column 17 at SS, ``operand[62]`` of column 6
-at TT and ``operand[22]`` of column 5 at FF. Port slacks under the hand-off
-files therefore differ from the sign-off's, by up to 3.9 ps at SS and 1.1 ps
-at TT and FF in release 1.1, in either direction. The view check times each
+picks the register nearest the mean at that corner alone. Port slacks under
+the hand-off files therefore differ from the sign-off's, in either direction:
+by up to 3.9 ps at SS in release 1.1, and by up to 0.7 ps at every corner in
+the record run of release 1.2. The view check times each
 mode at each corner under both and fails on a difference above 5 ps
 (Hand-off views, section Hand-off constraints).
 
@@ -208,10 +207,10 @@ Rail   Drop              Limit  Worst point                          Left to the
 =====  ================  =====  ===================================  ===================
 VDD    2.08% (14.6 mV)   3%     ``u_block_mem.u_bank1.u_macro``      0.92%, about 6.4 mV
                                 at (30.1, 16.08)
-VSS    2.17% (15.2 mV)   3%     the same                             0.83%, about 5.8 mV
+VSS    2.18% (15.2 mV)   3%     the same                             0.82%, about 5.7 mV
 =====  ================  =====  ===================================  ===================
 
-The percentages are of 0.7 V, with the power of the TT workload run (171 mW,
+The percentages are of 0.7 V, with the power of the TT workload run (172 mW,
 127 mW of it in the memories). The parent's bumps and grid must keep their own
 drop to the feed points within the share left to them. A parent that feeds the
 block elsewhere, or more sparsely, must repeat the analysis with its own feed.
@@ -230,16 +229,17 @@ clocks come from the tester at 10 ns, in phase.
 =======  =====  ==============  ==============  ==========================  ===============
 Clock    Pin    ``func``        ``shift``       Mean arrival, SS, TT, FF    Port registers
 =======  =====  ==============  ==============  ==========================  ===============
-clk      south  869 ps          10 ns           324.5, 229.6, 176.2 ps      239
-pclk     north  10 ns           10 ns           236.3, 167.8, 129.0 ps      80
+clk      south  869 ps          10 ns           335.0, 235.8, 179.8 ps      239
+pclk     north  10 ns           10 ns           182.9, 127.5, 96.5 ps       80
 =======  =====  ==============  ==============  ==========================  ===============
 
 The arrivals are the means over the registers at the ports, which are the
-reference of the port budgets. Port skew in the release run was 12.3 ps on
-``clk`` (limit 43.45 ps) and 5.9 ps on ``pclk`` at SS. The ``clk`` tree starts
-at its pin, branches at 215 clock gates and serves the memories too, and its
-skew was 34 ps in the clock report of the same layout. The ``pclk`` tree
-serves the register block only.
+reference of the port budgets, as the sign-off gives them for the record run
+of release 1.2 (sign-off run 11). Its port skew was 19.7 ps (limit
+43.45 ps). The ``clk`` tree starts at its pin and branches at 215 clock gates.
+It clocks the memories 70 ps ahead of the registers and the 131 pixel capture
+registers 10 ps ahead of the mean, and its skew over the registers was
+30.1 ps. The ``pclk`` tree serves the register block only.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 asserted low and can be asserted and released at any time, because each pin

@@ -40,6 +40,26 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
 23     routed, timing               f72cda1  +35.6    0       +12.4   0         0    n/a     n/a
 24     release 1.1, sign-off 10,    6a5a5e7  +35.6    0       +12.4   0         0    71,012  11,028
        PASS
+25     routed, flow report, 1.1     241dc64  +31.3    0       +4.9    n/a       n/a  71,031  11,028
+       stitching, four threads
+26     routed, flow report,         b3f5998  +40.4    0       +12.3   n/a       n/a  65,294  10,509
+       stitching by gate, trial 1
+27     routed, flow report,         c81264c  +37.5    0       +11.5   n/a       n/a  65,655  10,560
+       stitching by gate, trial 2
+28     Vt stage on 1.1's layout,    4d3208b  +35.7    0       +12.4   0         0    n/a     n/a
+       timing
+29     routed, risk report, clock   241dc64  +15.9    0       +12.9   n/a       n/a  n/a     n/a
+       targets 80 and 20 ps         + trial
+30     routed, timing, memory       4ee7abb  +37.2    0       +13.6   0         0    81,681  11,905
+       views in every stage         + trial
+31     routed, risk report, pin     4ee7abb  +34.3    0       +14.3   n/a       n/a  64,596  10,492
+       latencies 70 and 10 ps       + trial
+32     routed, flow report, memory  4ee7abb  +36.0    0       n/a     n/a       n/a  69,306  11,165
+       views in the tree stage      + trial
+33     routed, flow report, memory  4ee7abb  +36.0    0       n/a     n/a       n/a  78,996  11,636
+       views, no pin latencies      + trial
+34     routed, sign-off 11 with     26ede51  +34.3    0       +14.3   0         0    64,596  10,492
+       record, PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -71,6 +91,8 @@ Records
   the fixes that each decided.
 - ``area_power_1_1.rst``: area and power of run 24 by unit and origin,
   its hold buffers, scan links and Vt, the baseline of the recovery.
+- ``release_1_2_runs.rst``: runs 25 to 34, the area and power recovery of
+  release 1.2, its clock targets and the record run.
 - ``scan_stitching.rst``: two layouts with the chains stitched by clock
   group, against the 1.1 stitching, all three at four threads.
 - ``vt_recovery.rst``: the Vt recovery stage, its guard band from the gap

@@ -169,6 +169,8 @@ port paths and became thinner, because the new order put other flops at the
 heads of the chains. The trial was not adopted, and the stitching script is
 the release's. Grouping by branch while keeping each chain's first flop near
 its pin remains open.
+Release 1.2 stitches the chains by clock gate with both ends of every chain
+near the scan pins (``scan_stitching.rst``).
 
 Not checked
 -----------

@@ -5,12 +5,44 @@ The specification names four places where the 869 ps core clock is tight:
 the window bus from the window macros into the operand registers of every
 matching column, the adder tree of each column, the cross-column minimum of
 the best tracker, and the solver loop from a state read to its write-back.
-This record gives the worst setup slack of each on the layout of release 1.1
-and, in the sections after it, on the layout that sign-off run 6 passed for
+This record gives the worst setup slack of each on the layout of release 1.2,
+then on that of release 1.1 and, in the sections after it, on the layout that
+sign-off run 6 passed for
 release 1.0 (the routed layout of commit 70281ae), with the functional
 headlines and the sign-off's own worst figures beside them. Every figure is
 from its layout and the parasitics that the sign-off command extracted from
 it.
+
+Release 1.2
+-----------
+
+The layout of release 1.2 (commit 26ede51, run 34 in
+``runs/release_1_2_runs.rst``) was timed by ``make risk-report`` on the
+parasitics that sign-off run 11 extracted from it.
+
+======================  ==========  =====  ==========  =====================================================
+Path                    1.2, SS     Cells  1.1, SS     1.2 start and end
+======================  ==========  =====  ==========  =====================================================
+Window bus              +438.9 ps   1      +371.9 ps   ``u_window_mem.u_bank3.u_macro/rdata_out[2]`` to
+                                                       ``u_match_array.g_column[9].u_column.operand[42]/D``
+Column adder tree       +39.7 ps    14     +68.1 ps    ``g_column[5].u_column.difference[41]`` to
+                                                       ``partial_sum[18]/D``
+Cross-column minimum    +42.0 ps    20     +53.8 ps    ``u_best.g_level[2].g_merge.held[1][17]`` to
+                                                       ``g_level[3].g_merge.held[0][6]/D``
+Solver loop             +39.9 ps    16     +76.4 ps    ``u_solver.sum_y[3]`` to ``u_solver.third_y[20]/D``
+======================  ==========  =====  ==========  =====================================================
+
+The memories are clocked 70 ps ahead of the registers in 1.2, so the window
+bus starts from an earlier clock edge: its reference, the read clock of the
+window memories, arrives 70 to 74 ps before the mean clock of the registers
+that read each memory (the clock report of the same layout, at SS), where in
+1.1 it came within 20 ps of it. That advance, and not a shorter path, is most
+of its gain of 67 ps. The other three paths lost slack because the Vt stage
+turns LVT cells back to RVT until the flow's slack comes down to its 36 ps
+guard. Every solver stage is at +39.9 ps or better (issue +46.6 ps, address
++51.8 ps, window +143.9 ps, write +99.6 ps). The worst function-mode setup is
++34.3 ps, from ``s_axis_pix_tvalid`` to ``u_pix_in.ready``, and the worst hold
+at FF +14.3 ps, a scan link inside ``u_pix_in``.
 
 Release 1.1
 -----------
