@@ -60,6 +60,8 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        views, no pin latencies      + trial
 34     routed, sign-off 11 with     26ede51  +34.3    0       +14.3   0         0    64,596  10,492
        record, PASS
+35     release 1.2, sign-off 12,    e3e31ed  +34.3    0       +14.3   0         0    64,596  10,492
+       PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -78,9 +80,11 @@ Records
 - ``signoff_run6_excerpt.txt``: the verdict lines and selected items of the
   first passing run.
 - ``release_runs.rst``: runs 10 to 12, the clean rebuild, the first release
-  attempt and the release run of 1.0, and run 24, the release run of 1.1.
-- ``signoff_release_excerpt.txt`` and ``signoff_release_1_1_excerpt.txt``:
-  the verdict lines and selected items of the release runs of 1.0 and 1.1.
+  attempt and the release run of 1.0, run 24, the release run of 1.1, and
+  run 35, the release run of 1.2.
+- ``signoff_release_excerpt.txt``, ``signoff_release_1_1_excerpt.txt`` and
+  ``signoff_release_1_2_excerpt.txt``: the verdict lines and selected items
+  of the release runs of 1.0, 1.1 and 1.2.
 - ``known_risk.rst``: the specification's known-risk paths, the functional
   headlines and the window-bus gate depth.
 - ``hold_buffers.rst``: the hold buffers of the signed-off layout, what

@@ -190,3 +190,9 @@ The flow's optimism against sign-off was measured on 1.1's layout, not again
 on 1.2's, where the worst flow slack of 36.0 ps is +34.3 ps at sign-off. The
 capture registers' advance was tried at 20 and 10 ps only, and the memories'
 at 80 and 70 ps.
+
+The kit's hold-delay cells (``HB1xp67`` to ``HB4xp67``) stay barred by the
+platform's don't-use pattern ``*xp*_ASAP7*``, which the flow keeps. Hold repair
+uses plain buffers, which now take 112.3 um2 and 0.08 mW. No layout with the
+delay cells was made, so whether they route DRC-clean and pass LVS here is not
+known.

@@ -4,7 +4,8 @@ Clean rebuilds and the release run
 These runs rebuild the block the way chip integration will: a new clone of
 the repository, an empty build folder, and one ``make signoff`` at the
 pinned thread counts (8 for the flow, 4 for the views and checks). The RTL
-is frozen at c9911da and the outline at 246.78 x 123.39 um, which the
+of 1.0 is frozen at c9911da, that of 1.1 and 1.2 at c9b0146, and the outline
+at 246.78 x 123.39 um, which the
 specification's limits now hold as the goal ``die_area_um2`` (at most
 30,451 um2).
 
@@ -142,3 +143,52 @@ new figure ``bench_iteration_cycles`` (1,008), which a run of the design and
 bench checks with ``--record`` wrote. The mutation check caught 29 of 30 and
 19 of 20 in control logic. Its two survivors are described in
 Latur-LME verification, section Mutation check.
+
+Run 35: sign-off 12, the release run of 1.2 at e3e31ed
+------------------------------------------------------
+
+The release run of 1.2 is one ``make signoff SIGNOFF_FLAGS=--release`` from a
+new clone of commit e3e31ed (tagged ``v1.2``) into an empty build folder. It
+took 47 minutes. Synthesis and the flow rebuilt the layout of the record run
+(run 34 in ``runs/release_1_2_runs.rst``) exactly: ``synth.v`` and
+``final.def`` equal the working build's byte for byte. The sign-off gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  bench        16 of 16 items passed, 238 s
+   PASS  slack        42 of 42 items passed, 324 s
+   PASS  gatesim      24 of 24 items passed, 1230 s
+   PASS  power        4 of 4 items passed, 1278 s
+   PASS  mutants      2 of 2 items passed, 1456 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check in the same run passed:
+
+======================  ================================================================
+Check                   Result
+======================  ================================================================
+views                   models within 0.98 ps (SS), 0.38 ps (TT), 0.34 ps (FF) of flat
+                        timing on 610 port arcs; hand-off constraints within 0.67 ps
+                        of the committed ones at every corner and mode
+check-floorplan         all passed, 67.8% placed
+check-xprop             control outputs known from the first edge after reset release
+check-memory            12 runs with the search read, solver schedule and solver loop
+                        probes; solve 64,522 cycles for 64 iterations at 41 x 24
+check-scan              12 chains shifted 256 bits each
+check-vt                no SLVT instance among 132,914
+check-gds-vt            no SLVT cell in ``final.gds``
+check-clocks            14,162 register clock pins on a tree
+check-window-depth      at most 1 cell (limit 6) on every operand input
+equiv                   equivalent, 24 s
+risk-report             see Known-risk paths, Release 1.2
+======================  ================================================================
+
+The report gives ``release: true``. ``signoff_release_1_2_excerpt.txt`` holds
+the verdict lines and selected items. The goals are ``bench_block_cycles``
+1,536 (at most 1,536) and ``die_area_um2`` 30,450 (at most 30,451). The record
+check compared the run's figures with ``runs/signoff.csv``, which the record
+run wrote from the same layout.
+

@@ -158,6 +158,27 @@ The committed columns are the hand-off figures less the differences that the
 check prints. The worst port error, 3.86 ps on an APB input's hold at SS,
 uses 77% of the 5 ps limit.
 
+Release 1.2
+~~~~~~~~~~~
+
+The release run of 1.2 (sign-off run 12) built the views of its layout in the
+same way, and the check passed::
+
+    views: ss model against flat timing, 610 port arcs (8 untimed in both), worst error -0.98 ps at s_axis_pix_tready max
+    views: tt model against flat timing, 610 port arcs (8 untimed in both), worst error -0.38 ps at apb_prdata[12] max
+    views: ff model against flat timing, 610 port arcs (8 untimed in both), worst error -0.34 ps at m_axis_vtx_tdata[3] max
+    views: lme_func.sdc counts clk from u_match_array.g_column[17].u_column.operand[97]$_SDFF_PP0_/CLK
+    views: lme_func.sdc counts pclk from u_access_crossing.request_data[2]$_SDFF_PP0_/CLK
+    views: ss func hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error -0.67 ps at presetn max
+    views: tt func hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error -0.42 ps at rst_n max
+    views: ff func hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error -0.59 ps at apb_pwdata[12] min
+    views: ss shift hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error -0.67 ps at apb_penable max
+    views: PASS, 3 corners
+
+The port arcs are 610, one more than in 1.1, because ``scan_in[8]`` now has a
+hold check into a ``clk`` flop. The worst hand-off error is 0.67 ps, 13% of the
+5 ps limit, against 3.86 ps in 1.1.
+
 Failing inputs
 --------------
 
