@@ -68,3 +68,18 @@ recovery-report:
 	--limits signoff/lme.limits.toml >$(CHECKS)/recovery_report.txt.tmp
 	mv $(CHECKS)/recovery_report.txt.tmp $(CHECKS)/recovery_report.txt
 	cat $(CHECKS)/recovery_report.txt
+
+# reset logic of a synthesized netlist, and what the listed registers save without it
+RESET_COST_NETLIST ?= $(LME)/synth.v
+RESET_COST_LIST ?= runs/reset_removal_1_2.list
+RESET_COST_POWER ?= $(RECOVERY_SIGNOFF)/power/instances.tsv
+
+.PHONY: reset-cost
+
+reset-cost:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/reset_cost.py --netlist $(RESET_COST_NETLIST) --drop $(RESET_COST_LIST) \
+	--liberty-dir $(PLATFORM_DIR)/lib/NLDM --instances $(RESET_COST_POWER) \
+	--copies $(CHECKS)/reset_copies.txt >$(CHECKS)/reset_cost.txt.tmp
+	mv $(CHECKS)/reset_cost.txt.tmp $(CHECKS)/reset_cost.txt
+	tail -4 $(CHECKS)/reset_cost.txt
