@@ -150,13 +150,17 @@ Any APB access during an APB reset                  ``apb_pready`` stays low, so
 APB reset alone                                     Registers return to their reset values, and these reach
                                                     the core by the next snapshot. Frames in flight keep their
                                                     records.
-Core reset alone                                    Datapath, core registers and core configuration copy are
-                                                    cleared. ``tready`` and ``tvalid`` are low from the third
-                                                    ``clk`` edge after ``rst_n`` falls. After reset,
-                                                    ``tready`` rises only once a configuration snapshot has
-                                                    arrived. With ``CTRL.ENABLE`` set it rises within 12
-                                                    ``pclk`` cycles after ``rst_n`` rises. Beats offered in
-                                                    the first cycle after reset wait.
+Core reset alone                                    Valid flags, counters, state, pointers, frame records,
+                                                    core registers and the core configuration copy are
+                                                    cleared. The datapath registers that the specification
+                                                    lists without reset keep old or unknown values until
+                                                    written, and no output shows them, since each is read only
+                                                    under a cleared valid or state. ``tready`` and ``tvalid``
+                                                    are low from the third ``clk`` edge after ``rst_n`` falls.
+                                                    After reset, ``tready`` rises only once a configuration
+                                                    snapshot has arrived. With ``CTRL.ENABLE`` set it rises
+                                                    within 12 ``pclk`` cycles after ``rst_n`` rises. Beats
+                                                    offered in the first cycle after reset wait.
 Vector buffer write against median read             The write wins. The read is issued in a later cycle.
 Median's initial state write against solver reads   Never in one cycle. The median of a frame starts only after
                                                     the solver has finished reading the previous frame's

@@ -418,20 +418,95 @@ third rising edge after the pin falls no beat or access completes, and the
 domain leaves reset on the fourth rising edge after the pin rises. Only the
 four flops of each reset synchronizer and those of the two-stage
 synchronizers have asynchronous resets, and they stay out of the scan chains.
-Every other register has a synchronous reset, because the kit's scan flops
-have none.
+The registers of the APB domain and the control registers of the core domain
+have a synchronous reset, because the kit's scan flops have no asynchronous
+one. The core domain's datapath registers listed below have no reset.
 
-Every register bank with an enable is clocked through ``lme_clock_gate``,
-whose enable includes the domain's synchronous reset, so every gated bank is
-clocked during reset. ``scan_en`` drives every gate's test enable.
+A core-domain register goes without reset only where every read of it after a
+core reset, from any reachable state, is qualified by a condition of
+reset-keeping registers alone that implies a write since the reset. A read in
+the cycle that writes the register does not count as after the write, and a
+read that is masked only by another register without reset does not qualify.
+Valid flags, counters, state machines, pointers, credits, frame and
+configuration records with their copies in queues and result registers,
+status, the interrupt state, the crossings and every register that drives a
+port of ``lme`` keep their resets, so no output of the block is unknown after a
+reset. A registered memory address that is loaded on every edge from
+reset-keeping counters is not a pointer.
 
-A core reset alone clears the whole datapath, the core's configuration copy
-and the interrupt state, holds ``s_axis_pix_tready`` and
-``m_axis_vtx_tvalid`` low, and leaves the APB registers as they are. An APB
-access that needs the core domain during a core reset completes at once with
-``apb_pslverr``. An APB reset alone restores the register defaults and holds
-``apb_pready`` low. The core finishes the frames in flight with their own
-records.
+=================  ==========================================  ==========================================
+Unit               Registers without reset                     Read only under
+=================  ==========================================  ==========================================
+``u_pix_in``       ``held_data``, ``held_last``,               ``handle_beat``, set by the accept that
+                   ``held_user``                               loads them
+``u_pix_in``       ``job_placeholder``, ``job_buffer``,        ``job_valid``, set by the push that loads
+                   ``job_first``, ``job_last``                 them
+``u_match_array``  ``stage_first``, ``stage_last``,            ``stage_valid`` of the same read, since
+                   ``candidate_last``                          they shift on every edge
+``u_match_array``  block-row copies (``copy``)                 ``stage_valid[2]``, one edge after
+                                                               ``stage_valid[1]`` loaded them
+each column        ``select``, ``operand``, ``difference``,    the next stage's ``stage_valid``, one edge
+                   ``partial_sum``, ``row_pair``,              after the stage that loads them
+                   ``row_first``, ``row_last``
+each column        ``candidate_sad``                           ``candidate_valid``
+``u_best``         merge tree ``held``                         the level's ``valid``, loaded with it
+``u_best``         ``best_sad``, ``best_distance``,            the merge counters, whose first pass of a
+                   ``best_offset``, ``best_code``,             block takes the new candidate whatever is
+                   ``best_second``                             stored
+``u_best``         ``block_difference``, ``block_dx``,         ``block_pending``, set by the edge that
+                   ``block_dy``                                loads them
+``u_best``         queue entries' placeholder, first and last  the queue pointers, and ``result_valid``
+                   flags; the result's vector, first and last  loaded with the result
+``u_vec_buf``      queued vectors and first flags              ``queue_count``
+``u_vec_buf``      ``read_bank``                               the median's ``arrival``, set by the grant
+                                                               that loads it
+``u_vec_buf``      ``even_vector``                             an odd ``column``, which follows the even
+                                                               column that loads it
+``u_vec_buf``      ``write_bank``, ``write_address``,          ``write_valid``, loaded with them
+                   ``write_pair``
+``u_median``       ``read_slot``, ``read_word``,               a read grant, two edges after a reset at
+                   ``gather_half``                             the earliest; they load on every edge
+``u_median``       ``arrival_half``                            ``arrival``, loaded with it
+``u_median``       ``term_held``                               ``term_slot``, which counts the entries
+                                                               written in the row
+``u_median``       ``even_medians``                            an odd ``column``
+divider            ``weight_zero``, ``divisor``,               ``busy`` and the median's state, which
+                   ``remainder``, ``blend``                    reaches STORE only after a division
+``u_vtx_out``      FIFO entries                                the FIFO's count and pointers
+``u_solver``       pair plan fields, read addresses and grid,  the valid bit of the plan word or pipeline
+                   pipeline word fields, captured banks,       stage that they travel with, or the
+                   neighbour words (``middle_newest``,         capture flags
+                   ``up_word``, ``down_word``), the sum,
+                   third, mean, delta, product and partial
+                   stages, the data-term read address, slot
+                   and select, ``update_x``, ``update_y``,
+                   ``state_medians``
+``u_state_mem``    ``data_grid``                               the capture flags
+=================  ==========================================  ==========================================
+
+Three banks that are written before any use keep their resets, because a stale
+value in each is masked only by a register without reset: the columns'
+``accumulator`` (behind ``row_first``), and the solver's ``middle_previous``
+(behind the stage's first-column flag) and ``held_state`` (behind its odd
+flag). The median's ``sort_x``, ``sort_y`` and ``confidence_sum`` keep theirs,
+since the first vertex after a reset reads them before STORE clears them.
+
+Every register bank with an enable is clocked through ``lme_clock_gate``, and
+``scan_en`` drives every gate's test enable. Where a bank keeps its reset, the
+gate's enable includes the domain's synchronous reset, so the bank is clocked
+during reset. A gate whose registers all go without reset has no reset term,
+and its registers hold their values through a reset.
+
+A core reset alone clears every core register that keeps a reset (valid
+flags, counters, state machines, pointers, credits, frame records, the core's
+configuration copy and the interrupt state), holds ``s_axis_pix_tready`` and
+``m_axis_vtx_tvalid`` low, and leaves the APB registers as they are. The
+datapath registers without reset keep their old or unknown values. No output
+shows them, because each is read only under a cleared valid or state that a
+later write sets. An APB access that needs the core domain during a core reset
+completes at once with ``apb_pslverr``. An APB reset alone restores the
+register defaults and holds ``apb_pready`` low. The core finishes the frames in
+flight with their own records.
 
 The configuration crosses to the core through a request and acknowledge
 handshake that runs continuously: the APB side holds a snapshot of the
