@@ -86,7 +86,7 @@ W-1    At 3 x 2 the last pair of iteration 0 reads word 0    major     A pair is
 W-2    At 41 x 23 an iteration boundary is held for two      minor     The held cycles are given per boundary by rows mod 3 and        runs at 24, 23 and 16 rows
        cycles, not one, and 41 x 16 is held for one. The               column parity for 9 or more columns, with the cases at
        claims about which sizes hold were wrong.                       41 x 24, 41 x 23, 41 x 16, 40 x 16 and 3 x 2.
-W-3    The interface specification still said that an       minor     The row now gives the hold rules.                               memory probes
+W-3    The interface specification still said that an        minor     The row now gives the hold rules.                               memory probes
        iteration reads only after the previous one's
        writes have completed.
 W-4    The loop is 10 cycles only from the last read, and    minor     The specification says that the requirement's loop is taken     memory probes (every update,
@@ -99,3 +99,77 @@ W-6    The 16 output entries were not shown to be enough     minor     An entry 
 W-7    The last pair of the last iteration had a read with   minor     That slot makes no read.                                        memory probes
        no row to read.
 =====  ====================================================  ========  ==============================================================  ============================
+
+Review of the datapath resets
+-----------------------------
+
+The amended reset rules of release 1.3 (Clocks, resets and crossings in the
+specification, and the interface's row for a core reset alone) were reviewed
+before the RTL changed, by two reviewers who had only the requirements and the
+amended specification. Each finding was accepted and fixed in the
+specification, and RR-A5 and RR-A7 also changed the design. Findings that the
+RTL already met needed only new wording.
+
+======  ====================================================  ========  ==============================================================  ============================
+ID      Failing case                                          Severity  Fix                                                             Covered by
+======  ====================================================  ========  ==============================================================  ============================
+RR-A1   At power-on the vertex FIFO entries are X, and a      major     The specification names ``out_beat``, the reset-keeping output  ``make check-xprop``, ``make
+        FIFO whose head drives the port would show X on                 register that drives the port, and says that the entries'       check-reset``
+        ``tdata``, ``tlast`` and ``tuser``. The beats'                  parity and iteration fields are payload that no control logic
+        parity and iteration bits are copies of the frame               reads. The RTL already had that register.
+        record.
+RR-A2   A single-beat first packet gives a placeholder for    major     Only a complete packet holds its buffer busy, so a placeholder  ``make check-reset``
+        buffer 0, and no rule releases a buffer that was                holds and releases none. The interface row says so. The RTL     (single-beat first packet),
+        never searched, so the input could wait for it for              already worked this way.                                        ``test=errors``
+        ever.
+RR-A3   A ``rst_n`` pulse of 2 ns falls between two ``pclk``  major     The ``pclk`` side's copy of the core state is cleared           ``make check-reset``,
+        edges, the APB side never sees it, and an access on             asynchronously by ``rst_n`` and released through two ``pclk``   ``test=core_reset``
+        the first edge after it completes with its result.              flops, as in the RTL. The specification now says so.
+RR-A4   The search credits and the solver's free output       minor     A core reset returns each kept register to its reset value,     ``test=core_reset``
+        entries cannot be cleared by a reset, or nothing                and the specification gives the credits (four) and the free
+        starts.                                                         entries (16).
+RR-A5   The fill shifts ``middle_newest`` into the reset-     minor     ``middle_newest`` keeps its reset. The rule now also keeps      ``make check-reset``
+        keeping ``middle_previous`` before ``middle_newest``            every register that a reset-keeping register loads from before
+        is written, so the kept register is unknown after               it is written.
+        the fill.
+RR-A6   The synchronizer was described both as four flops     minor     Two flops with asynchronous reset and two retiming flops        ``test=core_reset`` (third-
+        with asynchronous reset and as two with and two                 without, which carry the reset itself.                          edge figure)
+        without.
+RR-A7   ``scan_out`` is the last flop of its chain in         minor     The stitching moves the last reset-keeping flop of each chain   ``make check-floorplan``,
+        function mode as well, and a chain ordered by clock             on the end's clock to its end, and the floorplan check fails a  ``make check-scan``
+        gate can end on an operand register without reset.              chain that ends on a register without reset.
+RR-A8   The interface row said the registers are read under   minor     The row is reworded, the withdrawn beat is stated as the one    ``test=core_reset``, ``make
+        a cleared valid, left out credits and the interrupt             exception to holding a beat, and the next frame starts with     check-reset``
+        state, and did not say that a waiting vertex beat is            ``tuser``.
+        withdrawn.
+RR-A9   At 41 columns data-term word 10 holds vertex (40, 0)  minor     ``term_slot`` counts the entries of the current word across     ``test=sizes``, ``make
+        and (0, 1) to (2, 1), so a slot count per row does              row ends, and unused entries of the last word are zero by       check-reset``
+        not cover entry 0.                                              logic.
+RR-A10  One section returned a credit as a result is written  minor     Both say as it leaves the queue, as in the RTL.                 ``test=traffic``
+        and the unit table as it leaves the queue.
+RR-A11  ``irq`` read as the OR of ``IRQ_STATUS`` and          minor     The OR of the bits of ``IRQ_STATUS`` AND ``IRQ_ENABLE``.        ``test=registers``
+        ``IRQ_ENABLE``, high whenever an enable bit is set.             Citations are by title.
+        The documents cited each other by file name.
+RR-B1   As RR-A1.                                             major     As RR-A1.                                                       as RR-A1
+RR-B2   As RR-A3, with ``rst_n`` low from 0.2 to 5.0 ns.      major     As RR-A3.                                                       as RR-A3
+RR-B3   A core-register write outstanding when the core       major     The ``pclk`` side drops the request when it ends the access     ``test=core_reset``, ``make
+        resets could be taken by the core after it leaves               with ``apb_pslverr``, and the core side ignores a request that  check-reset``
+        reset, although the access ended with                           is already up when it leaves reset, as in the RTL.
+        ``apb_pslverr``.
+RR-B4   As RR-A4.                                             minor     As RR-A4.                                                       as RR-A4
+RR-B5   As RR-A9, and unused entries of a 3 x 2 frame's last  minor     As RR-A9.                                                       as RR-A9
+        word could come from ``term_held``.
+RR-B6   As RR-A7 and RR-A6.                                   minor     As RR-A7 and RR-A6.                                             as RR-A7
+RR-B7   As RR-A8, the waiting vertex beat.                    minor     As RR-A8.                                                       as RR-A8
+RR-B8   As RR-A2.                                             minor     As RR-A2.                                                       as RR-A2
+RR-B9   As RR-A11, ``irq``.                                   minor     As RR-A11.                                                      as RR-A11
+======  ====================================================  ========  ==============================================================  ============================
+
+Finding P-3 of the review of the recovery order feared that dropping the reset
+term from a column's row gate, which also clocks ``row_first`` and
+``row_last``, would leave those flags stale after a reset in mid-block. That
+case cannot occur. Both flags are loaded from the matching array's stage flags
+on every row edge, and the accumulator and the candidate gate read them only
+while ``stage_valid`` (the accumulate enable) is high. ``stage_valid`` keeps its
+reset and rises only one edge after the row gate has loaded fresh flags, so
+both flags lose their reset with the row gate's term.

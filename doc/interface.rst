@@ -5,7 +5,7 @@ Latur-LME (level ``lme``) has a pixel stream input from the ISP's DMA, a
 vertex stream output to the warp engine, an APB slave for configuration and
 status, and an interrupt. This document gives what is seen at the ports and
 registers, and the outcome wherever requests can meet on one address or
-resource. Numeric formats are those of the specification (``doc/spec.rst``).
+resource. Numeric formats are those of the specification.
 
 Ports
 -----
@@ -43,7 +43,8 @@ Port                        Dir  Width  Clock   Edge   Function
 
 Both streams follow AXI4-Stream: a beat transfers on a rising edge where
 ``tvalid`` and ``tready`` are both high, and a master holds a beat stable
-until it transfers. ``s_axis_pix_tready`` and ``m_axis_vtx_tvalid`` come
+until it transfers. A core reset is the one exception (see Where requests
+meet). ``s_axis_pix_tready`` and ``m_axis_vtx_tvalid`` come
 from registers and do not depend combinationally on any input.
 
 Pixel stream
@@ -118,7 +119,7 @@ A write to ``WIDTH`` stores the whole 32-bit write value clamped to 64 to 1920
 and rounded down to a multiple of 16, so 0x1000 stores 1920. A write to
 ``HEIGHT`` stores it clamped to 48 to 1080, and one to ``ITERATIONS`` clamped
 to 1 to 64. Reads return the stored value.
-``irq`` is the registered OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``. The core
+``irq`` is the registered OR of the bits of ``IRQ_STATUS`` AND ``IRQ_ENABLE``. The core
 registers are cleared by a core reset only.
 
 Where requests meet
@@ -150,17 +151,21 @@ Any APB access during an APB reset                  ``apb_pready`` stays low, so
 APB reset alone                                     Registers return to their reset values, and these reach
                                                     the core by the next snapshot. Frames in flight keep their
                                                     records.
-Core reset alone                                    Valid flags, counters, state, pointers, frame records,
-                                                    core registers and the core configuration copy are
-                                                    cleared. The datapath registers that the specification
+Core reset alone                                    Valid flags, counters, state, pointers, frame records, the
+                                                    interrupt state, core registers and the core configuration
+                                                    copy return to their reset values, with four search
+                                                    credits. The datapath registers that the specification
                                                     lists without reset keep old or unknown values until
                                                     written, and no output shows them, since each is read only
-                                                    under a cleared valid or state. ``tready`` and ``tvalid``
-                                                    are low from the third ``clk`` edge after ``rst_n`` falls.
-                                                    After reset, ``tready`` rises only once a configuration
-                                                    snapshot has arrived. With ``CTRL.ENABLE`` set it rises
-                                                    within 12 ``pclk`` cycles after ``rst_n`` rises. Beats
-                                                    offered in the first cycle after reset wait.
+                                                    under a valid or state that the reset clears and only a
+                                                    later write sets. No beat transfers from the third ``clk``
+                                                    edge after ``rst_n`` falls. A waiting vertex beat is
+                                                    withdrawn, the rest of its frame is dropped without
+                                                    ``tlast``, and the next frame starts with ``tuser``. After
+                                                    reset, ``tready`` rises only once a configuration snapshot
+                                                    has arrived. With ``CTRL.ENABLE`` set it rises within 12
+                                                    ``pclk`` cycles after ``rst_n`` rises. Beats offered in
+                                                    the first cycle after reset wait.
 Vector buffer write against median read             The write wins. The read is issued in a later cycle.
 Median's initial state write against solver reads   Never in one cycle. The median of a frame starts only after
                                                     the solver has finished reading the previous frame's
@@ -172,5 +177,6 @@ Data-term memory                                    Written only by the median a
                                                     the same frame, after the median has finished.
 Window and block memories                           The pixel input writes one buffer while the search reads
                                                     the other. A buffer is written again only after the search
-                                                    has released it.
+                                                    has released it. Only a complete packet holds its buffer
+                                                    busy, so a placeholder job holds none and releases none.
 ==================================================  ==========================================================

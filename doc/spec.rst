@@ -11,7 +11,7 @@ It is one flat level named ``lme`` on ASAP7 without SLVT cells, clocked at
 
 This document is the plan of record with its numeric formats, floorplan and
 clocking. Ports, registers and the outcome of every conflict at a port or
-memory are specified in the interface specification (``doc/interface.rst``).
+memory are specified in the interface specification.
 
 Data flow
 ---------
@@ -32,7 +32,7 @@ Blend divider       ``lme_recip``          serial divider for the blend factor
 Data-term memory    ``lme_term_mem``       1 x ``fakeram_256x128``, medians and blend factors
 Solver              ``lme_solver``         Jacobi iterations, one vertex update per cycle
 State memory        ``lme_state_mem``      6 x ``fakeram_256x64``, two grids of three row banks
-Vertex output       ``lme_vtx_out``        skid FIFO and AXI4-Stream master
+Vertex output       ``lme_vtx_out``        FIFO and AXI4-Stream output register
 Registers           ``lme_apb_regs``       APB slave, configuration in the ``pclk`` domain
 Core registers      ``lme_core_regs``      interrupt status, counters and status in ``clk``
 Crossing            ``lme_cdc_handshake``  request and acknowledge crossing with a payload
@@ -192,8 +192,8 @@ vector packed as in ``block_vector_t``). Vertex row j can start once block row
 ``min(3j + 1, block_rows - 1)`` is complete. Results are written before they
 would overwrite a block row that a pending vertex row still needs only if the
 search is stalled first: the search control starts a block only while it
-holds a credit (four in all), and the vector buffer returns a credit as it
-writes a result. The single-port macros give writes priority over the
+holds a credit (four in all), and the vector buffer returns a credit as a
+result leaves its queue. The single-port macros give writes priority over the
 median's reads.
 
 Blend factor and data terms
@@ -415,10 +415,11 @@ them gives the domain's synchronous reset and gates its handshake output
 (``s_axis_pix_tready`` and ``m_axis_vtx_tvalid`` in ``clk``, ``apb_pready``
 in ``pclk``). Port outputs therefore change only after a clock edge. From the
 third rising edge after the pin falls no beat or access completes, and the
-domain leaves reset on the fourth rising edge after the pin rises. Only the
-four flops of each reset synchronizer and those of the two-stage
-synchronizers have asynchronous resets, and they stay out of the scan chains.
-The registers of the APB domain and the control registers of the core domain
+domain leaves reset on the fourth rising edge after the pin rises. The first
+two flops of each reset synchronizer and both flops of each two-stage
+synchronizer have asynchronous resets. The two retiming flops after a reset
+synchronizer have none, since they carry the reset itself. All of them stay out
+of the scan chains. The registers of the APB domain and the control registers of the core domain
 have a synchronous reset, because the kit's scan flops have no asynchronous
 one. The core domain's datapath registers listed below have no reset.
 
@@ -428,11 +429,17 @@ reset-keeping registers alone that implies a write since the reset. A read in
 the cycle that writes the register does not count as after the write, and a
 read that is masked only by another register without reset does not qualify.
 Valid flags, counters, state machines, pointers, credits, frame and
-configuration records with their copies in queues and result registers,
-status, the interrupt state, the crossings and every register that drives a
-port of ``lme`` keep their resets, so no output of the block is unknown after a
-reset. A registered memory address that is loaded on every edge from
-reset-keeping counters is not a pointer.
+configuration records with the copies of them that control logic reads in
+queues and result registers, status, the interrupt state, the crossings and
+every register that drives a port of ``lme`` keep their resets, so no output of
+the block is unknown after a reset. So does a register that another
+reset-keeping register loads from before it is written. A registered memory
+address that is loaded on every edge from reset-keeping counters is not a
+pointer. The vertex port is driven by the output register ``out_beat``, which
+keeps its reset. The FIFO entries behind it hold beats, whose parity and
+iteration fields are payload that no control logic reads. Every scan chain
+ends on a register that keeps its reset, so ``scan_out`` is known after a
+reset in function mode too.
 
 =================  ==========================================  ==========================================
 Unit               Registers without reset                     Read only under
@@ -467,16 +474,18 @@ each column        ``candidate_sad``                           ``candidate_valid
 ``u_median``       ``read_slot``, ``read_word``,               a read grant, two edges after a reset at
                    ``gather_half``                             the earliest; they load on every edge
 ``u_median``       ``arrival_half``                            ``arrival``, loaded with it
-``u_median``       ``term_held``                               ``term_slot``, which counts the entries
-                                                               written in the row
+``u_median``       ``term_held``                               ``term_slot``, which counts the entries of
+                                                               the current data-term word across row
+                                                               ends. Unused entries of a frame's last
+                                                               word are zero by logic
 ``u_median``       ``even_medians``                            an odd ``column``
 divider            ``weight_zero``, ``divisor``,               ``busy`` and the median's state, which
                    ``remainder``, ``blend``                    reaches STORE only after a division
 ``u_vtx_out``      FIFO entries                                the FIFO's count and pointers
 ``u_solver``       pair plan fields, read addresses and grid,  the valid bit of the plan word or pipeline
                    pipeline word fields, captured banks,       stage that they travel with, or the
-                   neighbour words (``middle_newest``,         capture flags
-                   ``up_word``, ``down_word``), the sum,
+                   neighbour words (``up_word``,               capture flags
+                   ``down_word``), the sum,
                    third, mean, delta, product and partial
                    stages, the data-term read address, slot
                    and select, ``update_x``, ``update_y``,
@@ -484,11 +493,12 @@ divider            ``weight_zero``, ``divisor``,               ``busy`` and the 
 ``u_state_mem``    ``data_grid``                               the capture flags
 =================  ==========================================  ==========================================
 
-Three banks that are written before any use keep their resets, because a stale
-value in each is masked only by a register without reset: the columns'
+Four banks that are written before any use keep their resets. A stale value
+in three of them is masked only by a register without reset: the columns'
 ``accumulator`` (behind ``row_first``), and the solver's ``middle_previous``
 (behind the stage's first-column flag) and ``held_state`` (behind its odd
-flag). The median's ``sort_x``, ``sort_y`` and ``confidence_sum`` keep theirs,
+flag). The solver's ``middle_newest`` is shifted into ``middle_previous`` by
+the fill before it is written. The median's ``sort_x``, ``sort_y`` and ``confidence_sum`` keep theirs,
 since the first vertex after a reset reads them before STORE clears them.
 
 Every register bank with an enable is clocked through ``lme_clock_gate``, and
@@ -497,14 +507,23 @@ gate's enable includes the domain's synchronous reset, so the bank is clocked
 during reset. A gate whose registers all go without reset has no reset term,
 and its registers hold their values through a reset.
 
-A core reset alone clears every core register that keeps a reset (valid
-flags, counters, state machines, pointers, credits, frame records, the core's
-configuration copy and the interrupt state), holds ``s_axis_pix_tready`` and
-``m_axis_vtx_tvalid`` low, and leaves the APB registers as they are. The
-datapath registers without reset keep their old or unknown values. No output
-shows them, because each is read only under a cleared valid or state that a
-later write sets. An APB access that needs the core domain during a core reset
-completes at once with ``apb_pslverr``. An APB reset alone restores the
+A core reset alone returns every core register that keeps a reset to its
+reset value (valid flags, counters, state machines, pointers, frame records,
+the core's configuration copy and the interrupt state are cleared, the search
+credits return to four and the solver's free output entries to 16), holds
+``s_axis_pix_tready`` and ``m_axis_vtx_tvalid`` low, and leaves the APB
+registers as they are. The datapath registers without reset keep their old or
+unknown values. No output shows them, because each is read only under a valid
+or state that the reset clears and only a later write sets. A beat waiting at
+the vertex port is withdrawn without a transfer, the rest of its frame is
+dropped without ``tlast``, and the next frame starts with ``tuser``. An APB
+access that needs the core domain during a core reset completes at once with
+``apb_pslverr``. The ``pclk`` side's copy of the core state is cleared
+asynchronously by ``rst_n``, so a pulse shorter than a ``pclk`` period is seen
+too, and it is released through two ``pclk`` flops after the core leaves reset.
+A core-register request that is outstanding when the core resets is dropped
+when the access ends with ``apb_pslverr``, and the core side ignores a request
+that is already up when it leaves reset. An APB reset alone restores the
 register defaults and holds ``apb_pready`` low. The core finishes the frames in
 flight with their own records.
 
