@@ -474,7 +474,6 @@ module lme
 
   lme_state_mem u_state_mem (
     .clk           (clk),
-    .core_reset    (core_reset),
     .init_write    (init_write),
     .init_bank     (init_bank),
     .init_address  (init_address),

@@ -109,20 +109,14 @@ module lme_best
 
       lme_clock_gate u_level_gate (
         .clk         (clk),
-        .enable      (stage_valid[level-1] | core_reset),
+        .enable      (stage_valid[level-1]),
         .test_enable (test_enable),
         .gated_clk   (level_clk)
       );
 
       always_ff @(posedge level_clk) begin
-        if (core_reset) begin
-          for (int n = 0; n < level_nodes(level); n++) begin
-            held[n] <= '0;
-          end
-        end else begin
-          for (int n = 0; n < level_nodes(level); n++) begin
-            held[n] <= merged[n];
-          end
+        for (int n = 0; n < level_nodes(level); n++) begin
+          held[n] <= merged[n];
         end
       end
 
@@ -189,19 +183,14 @@ module lme_best
 
   lme_clock_gate u_best_gate (
     .clk         (clk),
-    .enable      (pass_valid | core_reset),
+    .enable      (pass_valid),
     .test_enable (test_enable),
     .gated_clk   (best_clk)
   );
 
+  // no reset, because the first pass of every block wins and loads all five
   always_ff @(posedge best_clk) begin
-    if (core_reset) begin
-      best_sad <= '0;
-      best_distance <= '0;
-      best_offset <= '0;
-      best_code <= '0;
-      best_second <= '0;
-    end else if (pass_wins) begin
+    if (pass_wins) begin
       best_sad <= pass_best.sad;
       best_distance <= pass_distance;
       best_offset <= merge_offset;
@@ -233,21 +222,15 @@ module lme_best
 
   lme_clock_gate u_block_gate (
     .clk         (clk),
-    .enable      (block_done | core_reset),
+    .enable      (block_done),
     .test_enable (test_enable),
     .gated_clk   (block_clk)
   );
 
   always_ff @(posedge block_clk) begin
-    if (core_reset) begin
-      block_difference <= '0;
-      block_dx <= '0;
-      block_dy <= '0;
-    end else begin
-      block_difference <= best_second - best_sad;
-      block_dx <= best_code[0] ? 6'(best_code[5:1]) : -6'(best_code[5:1]);
-      block_dy <= best_offset - 6'd24;
-    end
+    block_difference <= best_second - best_sad;
+    block_dx <= best_code[0] ? 6'(best_code[5:1]) : -6'(best_code[5:1]);
+    block_dy <= best_offset - 6'd24;
   end
 
   // jobs in order of take
@@ -260,8 +243,11 @@ module lme_best
   logic       emit;
 
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
-    logic   slot_clk;
-    entry_t entry;
+    logic          slot_clk;
+    logic          entry_placeholder;
+    logic          entry_first;
+    logic          entry_last;
+    frame_record_t entry_record;
 
     lme_clock_gate u_slot_gate (
       .clk         (clk),
@@ -272,13 +258,21 @@ module lme_best
 
     always_ff @(posedge slot_clk) begin
       if (core_reset) begin
-        entry <= '0;
+        entry_record <= '0;
       end else begin
-        entry <= '{placeholder: job.placeholder, first: job.first, last: job.last, record: job.record};
+        entry_record <= job.record;
       end
     end
 
-    assign queue[slot] = entry;
+    // the flags have no reset, because only entries between head and tail are read
+    always_ff @(posedge slot_clk) begin
+      entry_placeholder <= job.placeholder;
+      entry_first <= job.first;
+      entry_last <= job.last;
+    end
+
+    assign queue[slot] = '{placeholder: entry_placeholder, first: entry_first, last: entry_last,
+                           record: entry_record};
   end
 
   assign head = queue[queue_head[1:0]];
@@ -309,6 +303,10 @@ module lme_best
   logic [7:0]    confidence;
   block_vector_t vector;
   logic          result_clk;
+  block_vector_t result_vector;
+  logic          result_first;
+  logic          result_last;
+  frame_record_t result_record;
 
   assign shifted = block_difference >> head.record.config_fields.conf_shift;
   assign confidence = (shifted[15:8] != 8'd0) ? 8'hff : shifted[7:0];
@@ -330,11 +328,20 @@ module lme_best
 
   always_ff @(posedge result_clk) begin
     if (core_reset) begin
-      result <= '0;
+      result_record <= '0;
     end else begin
-      result <= '{vector: vector, first: head.first, last: head.last, record: head.record};
+      result_record <= head.record;
     end
   end
+
+  // no reset, because the vector buffer takes these only with result_valid
+  always_ff @(posedge result_clk) begin
+    result_vector <= vector;
+    result_first <= head.first;
+    result_last <= head.last;
+  end
+
+  assign result = '{vector: result_vector, first: result_first, last: result_last, record: result_record};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

@@ -31,17 +31,19 @@ module lme_match_array #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       stage_valid <= '0;
-      stage_first <= '0;
-      stage_last <= '0;
-      candidate_last <= 1'b0;
       candidate_valid <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[4:1], read_enable};
-      stage_first <= {stage_first[3:1], read_first};
-      stage_last <= {stage_last[3:1], read_last};
-      candidate_last <= stage_last[4];
       candidate_valid <= stage_valid[5] & candidate_last;
     end
+  end
+
+  // the row tags have no reset and must stay on the free-running clock, so
+  // that a tag beside a set stage_valid bit always belongs to that read
+  always_ff @(posedge clk) begin
+    stage_first <= {stage_first[3:1], read_first};
+    stage_last <= {stage_last[3:1], read_last};
+    candidate_last <= stage_last[4];
   end
 
   always_comb begin
@@ -57,17 +59,13 @@ module lme_match_array #(
 
     lme_clock_gate u_copy_gate (
       .clk         (clk),
-      .enable      (stage_valid[1] | core_reset),
+      .enable      (stage_valid[1]),
       .test_enable (test_enable),
       .gated_clk   (copy_clk)
     );
 
     always_ff @(posedge copy_clk) begin
-      if (core_reset) begin
-        copy <= '0;
-      end else begin
-        copy <= block_row;
-      end
+      copy <= block_row;
     end
 
     assign block_copy[group] = copy;

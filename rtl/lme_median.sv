@@ -156,12 +156,8 @@ module lme_median
       row_low <= '0;
       row_high <= '0;
       issued <= '0;
-      read_slot <= '0;
-      read_word <= '0;
-      gather_half <= 1'b0;
       address_ready <= 1'b0;
       arrival <= 1'b0;
-      arrival_half <= 1'b0;
       term_write <= 1'b0;
       init_write <= 1'b0;
       term_slot <= '0;
@@ -245,17 +241,21 @@ module lme_median
       end else if (read_grant) begin
         issued <= issued + 5'd1;
       end
-      read_slot <= 3'(base + gather_row);
-      read_word <= gather_column[6:1];
-      gather_half <= gather_column[0];
       address_ready <= state == GATHER && !read_grant;
       arrival <= read_grant;
-      if (read_grant) begin
-        arrival_half <= gather_half;
-      end
 
       // ring rows below this one may be overwritten
       rows_needed <= base + (state == IDLE ? 7'd0 : row_low);
+    end
+  end
+
+  // gather address and the half of the word that arrives
+  always_ff @(posedge clk) begin
+    read_slot <= 3'(base + gather_row);
+    read_word <= gather_column[6:1];
+    gather_half <= gather_column[0];
+    if (read_grant) begin
+      arrival_half <= gather_half;
     end
   end
 
@@ -339,19 +339,13 @@ module lme_median
 
   lme_clock_gate u_term_gate (
     .clk         (clk),
-    .enable      ((state == STORE && term_slot != 2'd3) || core_reset),
+    .enable      (state == STORE && term_slot != 2'd3),
     .test_enable (test_enable),
     .gated_clk   (term_clk)
   );
 
   always_ff @(posedge term_clk) begin
-    if (core_reset) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        term_held[slot] <= '0;
-      end
-    end else begin
-      term_held[term_slot] <= term_entry;
-    end
+    term_held[term_slot] <= term_entry;
   end
 
   // initial states into grid A
@@ -363,17 +357,13 @@ module lme_median
 
   lme_clock_gate u_even_gate (
     .clk         (clk),
-    .enable      ((state == STORE && !column[0]) || core_reset),
+    .enable      (state == STORE && !column[0]),
     .test_enable (test_enable),
     .gated_clk   (even_clk)
   );
 
   always_ff @(posedge even_clk) begin
-    if (core_reset) begin
-      even_medians <= '0;
-    end else begin
-      even_medians <= {median_y, median_x};
-    end
+    even_medians <= {median_y, median_x};
   end
 
 endmodule

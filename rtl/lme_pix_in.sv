@@ -94,21 +94,16 @@ module lme_pix_in
 
   lme_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (accept | core_reset),
+    .enable      (accept),
     .test_enable (test_enable),
     .gated_clk   (data_gated_clk)
   );
 
+  // no reset, because handle_beat qualifies every read and rises only after an accept
   always_ff @(posedge data_gated_clk) begin
-    if (core_reset) begin
-      held_user <= 1'b0;
-      held_last <= 1'b0;
-      held_data <= '0;
-    end else begin
-      held_user <= s_axis_pix_tuser;
-      held_last <= s_axis_pix_tlast;
-      held_data <= s_axis_pix_tdata;
-    end
+    held_user <= s_axis_pix_tuser;
+    held_last <= s_axis_pix_tlast;
+    held_data <= s_axis_pix_tdata;
   end
 
   // beat classification, from registers only
@@ -189,17 +184,9 @@ module lme_pix_in
       block_x <= '0;
       block_y <= '0;
       job_valid <= 1'b0;
-      job_placeholder <= 1'b0;
-      job_buffer <= 1'b0;
-      job_first <= 1'b0;
-      job_last <= 1'b0;
     end else begin
       job_valid <= job_valid_next;
       if (push) begin
-        job_placeholder <= ~good_end;
-        job_buffer <= write_buffer;
-        job_first <= at_first;
-        job_last <= at_last;
         if (at_last) begin
           block_x <= '0;
           block_y <= '0;
@@ -210,6 +197,16 @@ module lme_pix_in
           block_x <= block_x + 7'd1;
         end
       end
+    end
+  end
+
+  // job fields without reset, read only through job_ready, which needs job_valid
+  always_ff @(posedge clk) begin
+    if (push) begin
+      job_placeholder <= ~good_end;
+      job_buffer <= write_buffer;
+      job_first <= at_first;
+      job_last <= at_last;
     end
   end
 

@@ -42,19 +42,14 @@ module lme_recip (
 
   lme_clock_gate u_divide_gate (
     .clk         (clk),
-    .enable      (start || busy || core_reset),
+    .enable      (start || busy),
     .test_enable (test_enable),
     .gated_clk   (divide_clk)
   );
 
   // weight 0 forces a zero factor, also where lambda 0 leaves a zero divisor
   always_ff @(posedge divide_clk) begin
-    if (core_reset) begin
-      weight_zero <= 1'b0;
-      divisor <= '0;
-      remainder <= '0;
-      blend <= '0;
-    end else if (start) begin
+    if (start) begin
       weight_zero <= weight == 8'd0;
       divisor <= 11'(weight) + 11'(lambda) * 11'(neighbours);
       remainder <= 12'(weight);

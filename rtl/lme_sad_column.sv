@@ -38,11 +38,7 @@ module lme_sad_column #(
   // pass of the read in flight, one-hot
   // every column keeps its own copy so that the select lines stay short
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      select <= '0;
-    end else begin
-      select <= pass_select;
-    end
+    select <= pass_select;
   end
 
   // operand select
@@ -59,37 +55,29 @@ module lme_sad_column #(
 
   lme_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (operand_enable | core_reset),
+    .enable      (operand_enable),
     .test_enable (test_enable),
     .gated_clk   (operand_clk)
   );
 
   always_ff @(posedge operand_clk) begin
-    if (core_reset) begin
-      operand <= '0;
-    end else begin
-      operand <= operand_next;
-    end
+    operand <= operand_next;
   end
 
   // absolute differences
   lme_clock_gate u_difference_gate (
     .clk         (clk),
-    .enable      (difference_enable | core_reset),
+    .enable      (difference_enable),
     .test_enable (test_enable),
     .gated_clk   (difference_clk)
   );
 
   always_ff @(posedge difference_clk) begin
-    if (core_reset) begin
-      difference <= '0;
-    end else begin
-      for (int k = 0; k < 16; k++) begin
-        if (operand[k] > block_pixels[8*k +: 8]) begin
-          difference[k] <= operand[k] - block_pixels[8*k +: 8];
-        end else begin
-          difference[k] <= block_pixels[8*k +: 8] - operand[k];
-        end
+    for (int k = 0; k < 16; k++) begin
+      if (operand[k] > block_pixels[8*k +: 8]) begin
+        difference[k] <= operand[k] - block_pixels[8*k +: 8];
+      end else begin
+        difference[k] <= block_pixels[8*k +: 8] - operand[k];
       end
     end
   end
@@ -97,21 +85,17 @@ module lme_sad_column #(
   // adder tree, 16 to 4
   lme_clock_gate u_partial_gate (
     .clk         (clk),
-    .enable      (partial_enable | core_reset),
+    .enable      (partial_enable),
     .test_enable (test_enable),
     .gated_clk   (partial_clk)
   );
 
   always_ff @(posedge partial_clk) begin
-    if (core_reset) begin
-      partial_sum <= '0;
-    end else begin
-      for (int group = 0; group < 4; group++) begin
-        partial_sum[group] <= 10'(difference[4*group])
-                            + 10'(difference[4*group+1])
-                            + 10'(difference[4*group+2])
-                            + 10'(difference[4*group+3]);
-      end
+    for (int group = 0; group < 4; group++) begin
+      partial_sum[group] <= 10'(difference[4*group])
+                          + 10'(difference[4*group+1])
+                          + 10'(difference[4*group+2])
+                          + 10'(difference[4*group+3]);
     end
   end
 
@@ -121,25 +105,21 @@ module lme_sad_column #(
   // the row flags are registered here so that the accumulator sees a local copy
   lme_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (row_enable | core_reset),
+    .enable      (row_enable),
     .test_enable (test_enable),
     .gated_clk   (row_clk)
   );
 
   always_ff @(posedge row_clk) begin
-    if (core_reset) begin
-      row_pair <= '0;
-      row_first <= 1'b0;
-      row_last <= 1'b0;
-    end else begin
-      row_pair[0] <= 11'(partial_sum[0]) + 11'(partial_sum[1]);
-      row_pair[1] <= 11'(partial_sum[2]) + 11'(partial_sum[3]);
-      row_first <= first_row;
-      row_last <= last_row;
-    end
+    row_pair[0] <= 11'(partial_sum[0]) + 11'(partial_sum[1]);
+    row_pair[1] <= 11'(partial_sum[2]) + 11'(partial_sum[3]);
+    row_first <= first_row;
+    row_last <= last_row;
   end
 
   // row accumulator
+  // it keeps its reset, because the only mask on its old value is row_first,
+  // which has none
   assign accumulator_next = (row_first ? 16'd0 : accumulator) + 16'(row_pair[0]) + 16'(row_pair[1]);
 
   lme_clock_gate u_accumulate_gate (
@@ -162,17 +142,13 @@ module lme_sad_column #(
   // tracker switches once a pass and not every cycle
   lme_clock_gate u_candidate_gate (
     .clk         (clk),
-    .enable      ((accumulate_enable & row_last) | core_reset),
+    .enable      (accumulate_enable & row_last),
     .test_enable (test_enable),
     .gated_clk   (candidate_clk)
   );
 
   always_ff @(posedge candidate_clk) begin
-    if (core_reset) begin
-      candidate_sad <= '0;
-    end else begin
-      candidate_sad <= accumulator_next;
-    end
+    candidate_sad <= accumulator_next;
   end
 
 endmodule

@@ -47,7 +47,6 @@ module lme_solver (
 
   // an update and the flags that travel with it
   typedef struct packed {
-    logic       valid;
     logic       odd;
     logic       first_column;
     logic       last_column;
@@ -63,11 +62,17 @@ module lme_solver (
 
   // a grid word
   typedef struct packed {
-    logic       valid;
     logic       grid;
     logic [1:0] bank;
     logic [7:0] address;
   } word_t;
+
+  // which of a pair's reads take place
+  typedef struct packed {
+    logic up;
+    logic down;
+    logic middle;
+  } reads_t;
 
   // where the visit stands
   typedef struct packed {
@@ -97,19 +102,24 @@ module lme_solver (
   } plan_t;
 
   typedef struct packed {
-    logic       middle;
-    logic [1:0] middle_bank;
-    logic       side;
-    logic       up;
-    logic       down;
-    logic [1:0] row_bank;
+    logic middle;
+    logic side;
+    logic up;
+    logic down;
   } capture_t;
+
+  typedef struct packed {
+    logic [1:0] middle;
+    logic [1:0] row;
+  } capture_bank_t;
 
   solver_phase_t      phase;
   logic               record_clk;
   position_t          position;
   position_t          position_next;
+  plan_t              plan_next;
   plan_t              plan;
+  reads_t             plan_valid;
   logic               second;
   logic [9:0]         term_next;
   logic [1:0]         pair_vertices;
@@ -118,12 +128,17 @@ module lme_solver (
   logic               hold;
   logic               start;
   logic               fill;
+  logic               issued_valid;
   update_t            issued;
+  logic               stage_valid [1:DEPTH];
   update_t            stage [1:DEPTH];
   logic               busy;
   capture_t           issue_capture;
+  capture_bank_t      issue_bank;
   capture_t           capture1;
   capture_t           capture2;
+  capture_bank_t      capture1_bank;
+  capture_bank_t      capture2_bank;
   logic [63:0]        middle_newest;
   logic [63:0]        middle_previous;
   logic [63:0]        up_word;
@@ -212,14 +227,14 @@ module lme_solver (
   endfunction
 
   // a write to the word on or after the read's edge
-  function automatic logic write_to(update_t update, word_t word);
-    return update.valid && update.writes && !update.last && word.valid
+  function automatic logic write_to(logic update_valid, update_t update, logic word_valid, word_t word);
+    return update_valid && update.writes && !update.last && word_valid
         && {update.grid, update.bank, update.address} == {word.grid, word.bank, word.address};
   endfunction
 
   // a write to the word's bank on the read's edge
-  function automatic logic bank_busy(update_t update, word_t word);
-    return update.valid && update.writes && !update.last && word.valid
+  function automatic logic bank_busy(logic update_valid, update_t update, logic word_valid, word_t word);
+    return update_valid && update.writes && !update.last && word_valid
         && {update.grid, update.bank} == {word.grid, word.bank};
   endfunction
 
@@ -234,18 +249,22 @@ module lme_solver (
     result.read_grid = at.iteration[0];
     result.row_bank = at.row_bank;
     result.address = at.middle_base + 8'(at.pair);
-    result.up = '{valid: !result.first_row, grid: at.iteration[0], bank: bank_before(at.row_bank),
-                  address: at.up_base + 8'(at.pair)};
-    result.down = '{valid: !result.last_row, grid: at.iteration[0], bank: bank_after(at.row_bank),
-                    address: at.down_base + 8'(at.pair)};
+    result.up = '{grid: at.iteration[0], bank: bank_before(at.row_bank), address: at.up_base + 8'(at.pair)};
+    result.down = '{grid: at.iteration[0], bank: bank_after(at.row_bank), address: at.down_base + 8'(at.pair)};
     if (!result.last_pair) begin
-      result.middle = '{valid: 1'b1, grid: at.iteration[0], bank: at.row_bank, address: result.address + 8'd1};
+      result.middle = '{grid: at.iteration[0], bank: at.row_bank, address: result.address + 8'd1};
     end else if (!result.last_row) begin
-      result.middle = '{valid: 1'b1, grid: at.iteration[0], bank: bank_after(at.row_bank), address: at.down_base};
+      result.middle = '{grid: at.iteration[0], bank: bank_after(at.row_bank), address: at.down_base};
     end else begin
-      result.middle = '{valid: !result.last_iteration, grid: !at.iteration[0], bank: 2'd0, address: 8'd0};
+      result.middle = '{grid: !at.iteration[0], bank: 2'd0, address: 8'd0};
     end
     return result;
+  endfunction
+
+  // the frame's last pair reads ahead into the next iteration, except in the last one
+  function automatic reads_t pair_reads(plan_t plan);
+    return '{up: !plan.first_row, down: !plan.last_row,
+             middle: !(plan.last_pair && plan.last_row && plan.last_iteration)};
   endfunction
 
   // frame record
@@ -299,31 +318,35 @@ module lme_solver (
 
   // hold: side reads meet writes on the next edge, the middle read one edge later
   always_comb begin
-    pending = bank_busy(stage[DEPTH - 1], plan.up) || bank_busy(stage[DEPTH - 1], plan.down)
-           || bank_busy(stage[DEPTH - 2], plan.middle);
+    pending = bank_busy(stage_valid[DEPTH - 1], stage[DEPTH - 1], plan_valid.up, plan.up)
+           || bank_busy(stage_valid[DEPTH - 1], stage[DEPTH - 1], plan_valid.down, plan.down)
+           || bank_busy(stage_valid[DEPTH - 2], stage[DEPTH - 2], plan_valid.middle, plan.middle);
     for (int index = 1; index < DEPTH; index++) begin
-      pending |= write_to(stage[index], plan.up) || write_to(stage[index], plan.down);
+      pending |= write_to(stage_valid[index], stage[index], plan_valid.up, plan.up)
+              || write_to(stage_valid[index], stage[index], plan_valid.down, plan.down);
     end
     for (int index = 1; index < DEPTH - 1; index++) begin
-      pending |= write_to(stage[index], plan.middle);
+      pending |= write_to(stage_valid[index], stage[index], plan_valid.middle, plan.middle);
     end
   end
   assign hold = pending || (plan.last_iteration && credits < 5'(pair_vertices));
   assign start = phase == RUN && !second && !hold;
   assign fill = phase == FILL;
 
+  assign plan_next = pair_plan(position_next, frame_vertex_cols, frame_vertex_rows, frame_iterations_m1);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       phase <= IDLE;
       position <= '0;
-      plan <= '0;
+      plan_valid <= '0;
       second <= 1'b0;
       term_next <= '0;
       credits <= OUTPUT_CREDITS;
       solver_release <= 1'b0;
     end else begin
       position <= position_next;
-      plan <= pair_plan(position_next, frame_vertex_cols, frame_vertex_rows, frame_iterations_m1);
+      plan_valid <= pair_reads(plan_next);
       solver_release <= 1'b0;
       case (phase)
         IDLE: begin
@@ -338,7 +361,7 @@ module lme_solver (
         end
         RUN: begin
           second <= start;
-          if (issued.valid) begin
+          if (issued_valid) begin
             term_next <= term_next + 10'd1;
           end
           if (second && plan.last_pair && plan.last_row) begin
@@ -359,38 +382,48 @@ module lme_solver (
     end
   end
 
+  always_ff @(posedge clk) begin
+    plan <= plan_next;
+  end
+
   assign solver_busy = phase != IDLE;
 
   // grid reads
   always_ff @(posedge clk) begin
     if (core_reset) begin
       read_enable <= '0;
-      read_address <= '0;
-      read_grid <= 1'b0;
     end else begin
       read_enable <= '0;
       if (fill) begin
         read_enable[0] <= 1'b1;
-        read_address[0] <= '0;
-        read_grid <= 1'b0;
       end else if (start) begin
-        read_enable[plan.up.bank] <= plan.up.valid;
-        read_enable[plan.down.bank] <= plan.down.valid;
-        read_address[plan.up.bank] <= plan.up.address;
-        read_address[plan.down.bank] <= plan.down.address;
-        read_grid <= plan.up.grid;
+        read_enable[plan.up.bank] <= plan_valid.up;
+        read_enable[plan.down.bank] <= plan_valid.down;
       end else if (second) begin
-        read_enable[plan.middle.bank] <= plan.middle.valid;
-        read_address[plan.middle.bank] <= plan.middle.address;
-        read_grid <= plan.middle.grid;
+        read_enable[plan.middle.bank] <= plan_valid.middle;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (fill) begin
+      read_address[0] <= '0;
+      read_grid <= 1'b0;
+    end else if (start) begin
+      read_address[plan.up.bank] <= plan.up.address;
+      read_address[plan.down.bank] <= plan.down.address;
+      read_grid <= plan.up.grid;
+    end else if (second) begin
+      read_address[plan.middle.bank] <= plan.middle.address;
+      read_grid <= plan.middle.grid;
+    end
+  end
+
   // issued update
+  assign issued_valid = start || (second && plan.odd_real);
+
   always_comb begin
     issued = '0;
-    issued.valid = start || (second && plan.odd_real);
     issued.odd = second;
     issued.first_column = !second && plan.first_pair;
     issued.last_column = plan.last_pair && (second || !plan.odd_real);
@@ -408,38 +441,44 @@ module lme_solver (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       for (int index = 1; index <= DEPTH; index++) begin
-        stage[index] <= '0;
+        stage_valid[index] <= 1'b0;
       end
     end else begin
-      stage[1] <= issued;
+      stage_valid[1] <= issued_valid;
       for (int index = 2; index <= DEPTH; index++) begin
-        stage[index] <= stage[index - 1];
+        stage_valid[index] <= stage_valid[index - 1];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage[1] <= issued;
+    for (int index = 2; index <= DEPTH; index++) begin
+      stage[index] <= stage[index - 1];
     end
   end
 
   always_comb begin
     busy = 1'b0;
     for (int index = 1; index <= DEPTH; index++) begin
-      busy |= stage[index].valid;
+      busy |= stage_valid[index];
     end
   end
 
-  assign sum_valid = stage[4].valid;
-  assign third_valid = stage[5].valid;
-  assign mean_valid = stage[6].valid;
-  assign delta_valid = stage[7].valid;
-  assign product_valid = stage[8].valid;
-  assign partial_valid = stage[9].valid;
-  assign state_valid = stage[10].valid;
+  assign sum_valid = stage_valid[4];
+  assign third_valid = stage_valid[5];
+  assign mean_valid = stage_valid[6];
+  assign delta_valid = stage_valid[7];
+  assign product_valid = stage_valid[8];
+  assign partial_valid = stage_valid[9];
+  assign state_valid = stage_valid[10];
 
   // neighbour window
   // the middle lane shifts in every second slot, also where the frame's last pair reads nothing, so that an
   // odd last vertex finds its left neighbour
-  assign issue_capture = '{middle: fill || second,
-                           middle_bank: fill ? 2'd0 : plan.middle.bank,
-                           side: start, up: start && plan.up.valid, down: start && plan.down.valid,
-                           row_bank: plan.row_bank};
+  assign issue_capture = '{middle: fill || second, side: start, up: start && plan_valid.up,
+                           down: start && plan_valid.down};
+  assign issue_bank = '{middle: fill ? 2'd0 : plan.middle.bank, row: plan.row_bank};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -449,6 +488,11 @@ module lme_solver (
       capture1 <= issue_capture;
       capture2 <= capture1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    capture1_bank <= issue_bank;
+    capture2_bank <= capture1_bank;
   end
 
   lme_clock_gate u_middle_gate (
@@ -463,26 +507,21 @@ module lme_solver (
       middle_newest <= '0;
       middle_previous <= '0;
     end else begin
-      middle_newest <= bank_word(read_data, capture2.middle_bank);
+      middle_newest <= bank_word(read_data, capture2_bank.middle);
       middle_previous <= middle_newest;
     end
   end
 
   lme_clock_gate u_side_gate (
     .clk         (clk),
-    .enable      (capture2.side || core_reset),
+    .enable      (capture2.side),
     .test_enable (test_enable),
     .gated_clk   (side_clk)
   );
 
   always_ff @(posedge side_clk) begin
-    if (core_reset) begin
-      up_word <= '0;
-      down_word <= '0;
-    end else begin
-      up_word <= capture2.up ? bank_word(read_data, bank_before(capture2.row_bank)) : '0;
-      down_word <= capture2.down ? bank_word(read_data, bank_after(capture2.row_bank)) : '0;
-    end
+    up_word <= capture2.up ? bank_word(read_data, bank_before(capture2_bank.row)) : '0;
+    down_word <= capture2.down ? bank_word(read_data, bank_after(capture2_bank.row)) : '0;
   end
 
   // neighbour sum; missing neighbours enter as zero
@@ -493,51 +532,34 @@ module lme_solver (
 
   lme_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (stage[3].valid || core_reset),
+    .enable      (stage_valid[3]),
     .test_enable (test_enable),
     .gated_clk   (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    if (core_reset) begin
-      sum_x <= '0;
-      sum_y <= '0;
-      sum_three <= 1'b0;
-      sum_four <= 1'b0;
-    end else begin
-      sum_x <= neighbour_sum(left_state[15:0], right_state[15:0], up_state[15:0], down_state[15:0]);
-      sum_y <= neighbour_sum(left_state[31:16], right_state[31:16], up_state[31:16], down_state[31:16]);
-      sum_three <= stage[3].three;
-      sum_four <= stage[3].four;
-    end
+    sum_x <= neighbour_sum(left_state[15:0], right_state[15:0], up_state[15:0], down_state[15:0]);
+    sum_y <= neighbour_sum(left_state[31:16], right_state[31:16], up_state[31:16], down_state[31:16]);
+    sum_three <= stage[3].three;
+    sum_four <= stage[3].four;
   end
 
   // mean of three neighbours as sum * 21846 / 2^16, with 21846 = 85 * 257 + 1
   lme_clock_gate u_third_gate (
     .clk         (clk),
-    .enable      (sum_valid || core_reset),
+    .enable      (sum_valid),
     .test_enable (test_enable),
     .gated_clk   (third_clk)
   );
 
   always_ff @(posedge third_clk) begin
-    if (core_reset) begin
-      third_offset_x <= '0;
-      third_offset_y <= '0;
-      third_other_x <= '0;
-      third_other_y <= '0;
-      third_x <= '0;
-      third_y <= '0;
-      third_three <= 1'b0;
-    end else begin
-      third_offset_x <= 19'(sum_x) + 19'sd32768;
-      third_offset_y <= 19'(sum_y) + 19'sd32768;
-      third_other_x <= other_mean(sum_x, sum_four);
-      third_other_y <= other_mean(sum_y, sum_four);
-      third_x <= 25'(sum_x) + (25'(sum_x) <<< 2) + (25'(sum_x) <<< 4) + (25'(sum_x) <<< 6);
-      third_y <= 25'(sum_y) + (25'(sum_y) <<< 2) + (25'(sum_y) <<< 4) + (25'(sum_y) <<< 6);
-      third_three <= sum_three;
-    end
+    third_offset_x <= 19'(sum_x) + 19'sd32768;
+    third_offset_y <= 19'(sum_y) + 19'sd32768;
+    third_other_x <= other_mean(sum_x, sum_four);
+    third_other_y <= other_mean(sum_y, sum_four);
+    third_x <= 25'(sum_x) + (25'(sum_x) <<< 2) + (25'(sum_x) <<< 4) + (25'(sum_x) <<< 6);
+    third_y <= 25'(sum_y) + (25'(sum_y) <<< 2) + (25'(sum_y) <<< 4) + (25'(sum_y) <<< 6);
+    third_three <= sum_three;
   end
 
   // the means of two and four neighbours and the offset of the three-way
@@ -557,34 +579,29 @@ module lme_solver (
 
   lme_clock_gate u_mean_gate (
     .clk         (clk),
-    .enable      (third_valid || core_reset),
+    .enable      (third_valid),
     .test_enable (test_enable),
     .gated_clk   (mean_clk)
   );
 
   always_ff @(posedge mean_clk) begin
-    if (core_reset) begin
-      mean_x <= '0;
-      mean_y <= '0;
-    end else begin
-      mean_x <= mean(third_offset_x, third_x, third_other_x, third_three);
-      mean_y <= mean(third_offset_y, third_y, third_other_y, third_three);
-    end
+    mean_x <= mean(third_offset_x, third_x, third_other_x, third_three);
+    mean_y <= mean(third_offset_y, third_y, third_other_y, third_three);
   end
 
   // data-term read, as the update leaves the sum stage
   always_ff @(posedge clk) begin
     if (core_reset) begin
       term_read <= 1'b0;
-      term_read_address <= '0;
-      term_slot <= '0;
-      term_select <= '0;
     end else begin
       term_read <= sum_valid;
-      term_read_address <= stage[4].term[9:2];
-      term_slot <= stage[4].term[1:0];
-      term_select <= term_slot;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    term_read_address <= stage[4].term[9:2];
+    term_slot <= stage[4].term[1:0];
+    term_select <= term_slot;
   end
 
   // difference to the scaled median, at most 12,032 in magnitude because
@@ -593,56 +610,37 @@ module lme_solver (
 
   lme_clock_gate u_delta_gate (
     .clk         (clk),
-    .enable      (mean_valid || core_reset),
+    .enable      (mean_valid),
     .test_enable (test_enable),
     .gated_clk   (delta_clk)
   );
 
   always_ff @(posedge delta_clk) begin
-    if (core_reset) begin
-      delta_x <= '0;
-      delta_y <= '0;
-      delta_mean_x <= '0;
-      delta_mean_y <= '0;
-      delta_blend <= '0;
-      delta_medians <= '0;
-    end else begin
-      delta_x <= 15'({{2{term_entry[6]}}, term_entry[6:0], 7'd0} - mean_x);
-      delta_y <= 15'({{2{term_entry[13]}}, term_entry[13:7], 7'd0} - mean_y);
-      delta_mean_x <= mean_x;
-      delta_mean_y <= mean_y;
-      delta_blend <= term_entry[31:14];
-      delta_medians <= term_entry[13:0];
-    end
+    delta_x <= 15'({{2{term_entry[6]}}, term_entry[6:0], 7'd0} - mean_x);
+    delta_y <= 15'({{2{term_entry[13]}}, term_entry[13:7], 7'd0} - mean_y);
+    delta_mean_x <= mean_x;
+    delta_mean_y <= mean_y;
+    delta_blend <= term_entry[31:14];
+    delta_medians <= term_entry[13:0];
   end
 
   // blend multiply, 3-bit slices of b
   // six narrow products fit the stage where three 6-bit ones did not
   lme_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (delta_valid || core_reset),
+    .enable      (delta_valid),
     .test_enable (test_enable),
     .gated_clk   (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    if (core_reset) begin
-      for (int part = 0; part < 6; part++) begin
-        product_x[part] <= '0;
-        product_y[part] <= '0;
-      end
-      product_mean_x <= '0;
-      product_mean_y <= '0;
-      product_medians <= '0;
-    end else begin
-      for (int part = 0; part < 6; part++) begin
-        product_x[part] <= 18'($signed({1'b0, delta_blend[3 * part +: 3]}) * delta_x);
-        product_y[part] <= 18'($signed({1'b0, delta_blend[3 * part +: 3]}) * delta_y);
-      end
-      product_mean_x <= delta_mean_x;
-      product_mean_y <= delta_mean_y;
-      product_medians <= delta_medians;
+    for (int part = 0; part < 6; part++) begin
+      product_x[part] <= 18'($signed({1'b0, delta_blend[3 * part +: 3]}) * delta_x);
+      product_y[part] <= 18'($signed({1'b0, delta_blend[3 * part +: 3]}) * delta_y);
     end
+    product_mean_x <= delta_mean_x;
+    product_mean_y <= delta_mean_y;
+    product_medians <= delta_medians;
   end
 
   // the six products are summed in two halves of nine bits of b each
@@ -653,29 +651,19 @@ module lme_solver (
 
   lme_clock_gate u_partial_gate (
     .clk         (clk),
-    .enable      (product_valid || core_reset),
+    .enable      (product_valid),
     .test_enable (test_enable),
     .gated_clk   (partial_clk)
   );
 
   always_ff @(posedge partial_clk) begin
-    if (core_reset) begin
-      partial_low_x <= '0;
-      partial_low_y <= '0;
-      partial_high_x <= '0;
-      partial_high_y <= '0;
-      partial_mean_x <= '0;
-      partial_mean_y <= '0;
-      partial_medians <= '0;
-    end else begin
-      partial_low_x <= half_product(product_x[0], product_x[1], product_x[2]);
-      partial_low_y <= half_product(product_y[0], product_y[1], product_y[2]);
-      partial_high_x <= half_product(product_x[3], product_x[4], product_x[5]);
-      partial_high_y <= half_product(product_y[3], product_y[4], product_y[5]);
-      partial_mean_x <= product_mean_x;
-      partial_mean_y <= product_mean_y;
-      partial_medians <= product_medians;
-    end
+    partial_low_x <= half_product(product_x[0], product_x[1], product_x[2]);
+    partial_low_y <= half_product(product_y[0], product_y[1], product_y[2]);
+    partial_high_x <= half_product(product_x[3], product_x[4], product_x[5]);
+    partial_high_y <= half_product(product_y[3], product_y[4], product_y[5]);
+    partial_mean_x <= product_mean_x;
+    partial_mean_y <= product_mean_y;
+    partial_medians <= product_medians;
   end
 
   // new = a + ((b * d + 2^16) >>> 17), with a folded in above bit 16
@@ -688,21 +676,15 @@ module lme_solver (
 
   lme_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (partial_valid || core_reset),
+    .enable      (partial_valid),
     .test_enable (test_enable),
     .gated_clk   (state_clk)
   );
 
   always_ff @(posedge state_clk) begin
-    if (core_reset) begin
-      update_x <= '0;
-      update_y <= '0;
-      state_medians <= '0;
-    end else begin
-      update_x <= blended(partial_low_x, partial_high_x, partial_mean_x);
-      update_y <= blended(partial_low_y, partial_high_y, partial_mean_y);
-      state_medians <= partial_medians;
-    end
+    update_x <= blended(partial_low_x, partial_high_x, partial_mean_x);
+    update_y <= blended(partial_low_y, partial_high_y, partial_mean_y);
+    state_medians <= partial_medians;
   end
 
   assign vertex_x = update_x;

@@ -1,6 +1,5 @@
 module lme_state_mem (
   input  logic             clk,
-  input  logic             core_reset,
   input  logic             init_write,
   input  logic [1:0]       init_bank,
   input  logic [7:0]       init_address,
@@ -104,11 +103,7 @@ module lme_state_mem (
 
   // read data of the grid read in the previous cycle
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      data_grid <= 1'b0;
-    end else begin
-      data_grid <= read_grid;
-    end
+    data_grid <= read_grid;
   end
 
   assign read_data = data_grid ? grid_b_read : grid_a_read;

@@ -52,8 +52,10 @@ module lme_vec_buf
 
   // result queue
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    logic           entry_clk;
-    queued_result_t stored;
+    logic          entry_clk;
+    block_vector_t stored_vector;
+    logic          stored_first;
+    frame_record_t stored_record;
 
     lme_clock_gate u_gate (
       .clk         (clk),
@@ -64,15 +66,19 @@ module lme_vec_buf
 
     always_ff @(posedge entry_clk) begin
       if (core_reset) begin
-        stored <= '0;
+        stored_record <= '0;
       end else begin
-        stored.vector <= result.vector;
-        stored.first <= result.first;
-        stored.record <= result.record;
+        stored_record <= result.record;
       end
     end
 
-    assign queue[entry] = stored;
+    // no reset, because take reads an entry only while queue_count shows it is filled
+    always_ff @(posedge entry_clk) begin
+      stored_vector <= result.vector;
+      stored_first <= result.first;
+    end
+
+    assign queue[entry] = '{vector: stored_vector, first: stored_first, record: stored_record};
   end
 
   // ring admission
@@ -94,7 +100,6 @@ module lme_vec_buf
       credit_return <= 1'b0;
       write_valid <= 1'b0;
       frame_valid <= 1'b0;
-      read_bank <= 1'b0;
     end else begin
       queue_write <= queue_write + 2'(result_valid);
       queue_read <= queue_read + 2'(take);
@@ -112,46 +117,43 @@ module lme_vec_buf
       end else if (frame_take) begin
         frame_valid <= 1'b0;
       end
-      if (read_grant) begin
-        read_bank <= read_slot[0];
-      end
+    end
+  end
+
+  // the median reads read_data only in the cycle after a grant
+  always_ff @(posedge clk) begin
+    if (read_grant) begin
+      read_bank <= read_slot[0];
     end
   end
 
   // even vector of a pair
   lme_clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      ((take && !column[0]) || core_reset),
+    .enable      (take && !column[0]),
     .test_enable (test_enable),
     .gated_clk   (pair_clk)
   );
 
+  // no reset, because column resets even and an odd column always follows its
+  // even neighbour
   always_ff @(posedge pair_clk) begin
-    if (core_reset) begin
-      even_vector <= '0;
-    end else begin
-      even_vector <= head.vector;
-    end
+    even_vector <= head.vector;
   end
 
   // ring write
   lme_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (store || core_reset),
+    .enable      (store),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
   );
 
+  // write_valid masks every use of these
   always_ff @(posedge write_clk) begin
-    if (core_reset) begin
-      write_bank <= 1'b0;
-      write_address <= '0;
-      write_pair <= '0;
-    end else begin
-      write_bank <= rows_written[0];
-      write_address <= {rows_written[2:1], column[6:1]};
-      write_pair <= column[0] ? {head.vector, even_vector} : {20'd0, head.vector};
-    end
+    write_bank <= rows_written[0];
+    write_address <= {rows_written[2:1], column[6:1]};
+    write_pair <= column[0] ? {head.vector, even_vector} : {20'd0, head.vector};
   end
 
   // next frame record

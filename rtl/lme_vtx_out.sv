@@ -71,17 +71,13 @@ module lme_vtx_out (
 
     lme_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((vertex_valid && fifo_write == 4'(entry)) || core_reset),
+      .enable      (vertex_valid && fifo_write == 4'(entry)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (core_reset) begin
-        stored <= '0;
-      end else begin
-        stored <= incoming;
-      end
+      stored <= incoming;
     end
 
     assign fifo[entry] = stored;

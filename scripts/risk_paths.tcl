@@ -265,7 +265,7 @@ if {$role eq "slow"} {
     # solver loop, by stage
     set banks [cells_named {^u_state_mem\.u_grid_[ab]_bank\d+\.u_macro$}]
     set stages {
-        issue {^u_solver\.(stage|second|pair|row|row_bank|iteration|credits|term_next|capture[12]|(middle|up|down)_base)(\[|\$)}
+        issue {^u_solver\.(stage|stage_valid|second|pair|row|row_bank|iteration|credits|term_next|capture[12]|capture[12]_bank|(middle|up|down)_base)(\[|\$)}
         address {^u_solver\.read_(address|enable|grid)(\[|\$)}
         window {^u_solver\.(middle_newest|middle_previous|up_word|down_word)\[}
         sum {^u_solver\.sum_[xy]\[}
