@@ -464,6 +464,186 @@ copy from it only then, so no output changes. No test that catches it has
 been found, and it is listed as a survivor with this reason. Release 1.0's
 draw had no fault of this kind and caught all 20 in control logic.
 
+Core reset check
+----------------
+
+Registers that lose their synchronous core reset hold any value after a core
+reset until they are written. Such a register is allowed only where no read
+after a core reset, in any reachable state, sees it before it is written.
+``make check-reset`` shows this on the RTL for a list of registers. Its
+testbench ``reset_tb`` drives the ports as ``lme_tb`` does, compares every
+output with the reference model, and resets the core alone (``presetn``
+stays high) in each state listed below. After the last rising edge of ``clk``
+at which the core reset is active, the fourth after ``rst_n`` rises, it loads
+every listed register with a value. The registers of the default list have
+no reset, so the load stands for whatever they hold after a reset. A register
+that keeps its reset is loaded the same way to show what it would do without
+one, and a read before its first write then changes an output.
+
+A load is a ``force`` and ``release`` at the falling edge of ``clk`` that
+follows that rising edge. The register keeps the value until it is next
+written. The bench reads every register back after the load and fails the run
+when the value did not take. This covers registers in generate blocks and
+elements of unpacked arrays in both simulators, and a continuous assignment
+named by mistake fails the check at its first load.
+
+======  ===========  =========================================
+Run     Simulator    Value loaded
+======  ===========  =========================================
+zeros   two-state    every bit 0
+ones    two-state    every bit 1
+random  two-state    random bits, drawn anew for every load
+x       four-state   every bit unknown
+======  ===========  =========================================
+
+The three two-state runs share one build. ``RESET_SEED`` (1 by default) sets
+the stimulus, which is the same in all four runs.
+
+Register lists
+~~~~~~~~~~~~~~
+
+A list holds one register a line, by its hierarchical name below the ``lme``
+instance. ``[A:B]`` stands for the generate instances or array elements A to B,
+and ``#`` starts a comment. ``RESET_LISTS`` names the lists that a run loads
+together. A line that cannot be read, a name listed twice, an empty list or a
+name that the RTL does not hold stops the check.
+
+=====================================  =============================================================
+List                                   Registers
+=====================================  =============================================================
+``tests/reset/unreset_registers.txt``  every register without reset, as the specification's table
+                                       gives them (359 registers, 12,285 flops in synthesis), the
+                                       default
+``tests/reset/read_before_write.txt``  ``sort_x`` and ``sort_y`` (16 elements each) and
+                                       ``confidence_sum`` of the median (33 registers), which are
+                                       read before they are written
+=====================================  =============================================================
+
+Resets
+~~~~~~
+
+Frames are 64x48 (12 blocks, 3 x 2 vertices) with 4 to 64 iterations, so the
+run is short. A core reset lasts 4 to 40 ``clk`` cycles, longer where APB
+accesses are made during it. Each reset prints the state that it met, and a
+run fails where one of resets 2 to 10 misses its state.
+
+===  ==============================================  ==============================================
+No.  State at the reset                              Stream after the reset
+===  ==============================================  ==============================================
+1    Power-on, with ``presetn``                      A whole frame
+2    Idle                                            A one-beat packet with ``tuser`` and
+                                                     ``tlast``, offered during the reset, then the
+                                                     other 11 packets of its frame
+3    Mid-block, beat 40 or later of the third        The rest of the cut frame, dropped up to the
+     packet                                          next ``tuser``
+4    A pixel beat waiting with ``tready`` low,       The waiting beat and the rest of the cut
+     after four packets                              frame, dropped
+5    Mid-frame, after seven packets                  Stream cut off, then a frame of 8 good and 4
+                                                     one-beat packets
+6    The median gathering its first vertex           Stream cut off, then a new frame
+7    Mid-solve, 64 iterations, no beat out yet       A new frame
+8    Vertex output, after two of six beats, with     A new frame
+     ``m_axis_vtx_tready`` high 25% of the cycles
+9    A vertex beat waiting with ``tready`` low       A new frame
+10   A frame closed by an early ``tuser`` emitting   The rest of the frame that the ``tuser``
+     its placeholders                                opened, dropped, then a new frame
+11   One packet into a frame                         None before reset 12
+12   3 to 13 cycles after ``rst_n`` rises from       A new frame
+     reset 11, before the first configuration
+     snapshot
+13   Idle, with the configuration written during     A frame with the new configuration
+     the reset
+===  ==============================================  ==============================================
+
+APB accesses are made around each reset. A core register read is in flight as
+``rst_n`` falls in resets 2, 4, 5, 7 and 9. Reads of ``IRQ_STATUS`` and
+``FRAME_COUNT`` and a write of ``IRQ_ENABLE`` start during resets 2, 5 and 6,
+together with reads of a local, an unmapped and the ``ID`` address, and the
+configuration is written during reset 13. Every reset but the first is followed
+by a core register access whose setup phase starts on the first ``pclk`` edge
+after ``rst_n`` rises (a write of ``IRQ_ENABLE`` after reset 6, a read after
+the others). After each reset but the first and reset 11, the stream is paused
+for 12 ``pclk`` cycles and until the core is quiet, and ``IRQ_ENABLE``,
+``IRQ_STATUS``, ``ERROR_COUNT``, ``FRAME_COUNT`` and ``LAMBDA`` are read.
+
+The bench reaches into the design to find the states of resets 6, 7 and 10, to
+see the end of the core reset and to read the core's configuration valid bit.
+It runs on the RTL only.
+
+Rules
+~~~~~
+
+===========================  ======================================================================
+Check                        Rule
+===========================  ======================================================================
+Vertex beat                  All 64 bits, ``tuser`` and ``tlast`` equal the model's next beat. A
+                             frame cut by a reset is compared up to the reset, and the frame after
+                             it whole
+Spurious vertex              No beat is offered while the model expects none
+Vertex handshake             A beat offered and not taken stays unchanged until it is taken
+Reset window                 ``s_axis_pix_tready`` and ``m_axis_vtx_tvalid`` are 0 at every rising
+                             edge from the third after ``rst_n`` falls to the fourth after it rises
+Reset end                    The core reset ends at the fourth rising edge after ``rst_n`` rises
+Configuration snapshot       ``s_axis_pix_tready`` is never high while the core's configuration is
+                             not valid, and with ``CTRL.ENABLE`` set it rises within 12 ``pclk``
+                             cycles after ``rst_n`` rises
+Core register during reset   An access that starts during the reset or on the first ``pclk`` edge
+                             after it ends without wait states, with ``apb_pslverr`` high and
+                             ``apb_prdata`` 0, and a write is lost
+Access met by a reset        Ends with its result or with ``apb_pslverr`` high and 0
+Core register                The model's value, without ``apb_pslverr``, after 3 or 4 wait states
+Local register               The value written, without ``apb_pslverr`` or wait states, in every
+                             core state, and a field written during a reset reaches the next frame
+Interrupt                    ``irq`` is 0 from the third rising edge after ``rst_n`` falls until
+                             ``IRQ_ENABLE`` is written again, and at quiet points it equals the OR
+                             of the bits of ``IRQ_STATUS`` AND ``IRQ_ENABLE``
+Load                         Every listed register reads back the value loaded into it, at every
+                             end of a core reset
+Counts                       At least one vertex beat and one APB access are compared
+Progress                     A run fails when nothing moves for 40,000 cycles or it passes
+                             2,000,000 cycles, and the script stops a run after 600 s
+===========================  ======================================================================
+
+Each run ends with one line. A failed run prints its first 20 failures before
+it, and the script shows three of them:
+
+.. code-block:: text
+
+   reset: PASS, fill random, seed 1: 13 core resets, 359 registers loaded at each of 13 reset ends, 74 vertex beats in 12 frames and 159 APB accesses compared, 333218 cycles
+
+Results
+~~~~~~~
+
+On the RTL frozen at 45f6a79, with the 359 registers of the default list,
+every run passes with seed 1. ``make check-reset`` takes about 50 s. The
+two-state runs take 40 to 50 s each side by side, and the four-state run 3 to
+5 s. The bench was first built on the RTL of release 1.2 with 120 of the
+column registers, where it also passed with seeds 2 to 7 in the x run and 2
+to 4 in the random run. Verilator 5.046 as the two-state simulator gave the
+same 333,218 cycles and the same verdicts there, but its build took 4 minutes,
+and 7 with 153 registers (see Tools, section Core reset check). It was not run
+with the final list.
+
+With both lists every run fails at the first vertex of the first frame after
+the power-on reset, and the zeros, ones, random and x runs count 40, 49, 52
+and 72 failures on the frozen RTL. ``make check-reset
+RESET_LISTS="tests/reset/unreset_registers.txt
+tests/reset/read_before_write.txt"`` prints, among others:
+
+.. code-block:: text
+
+   reset: FAIL, fill zeros, seed 1: 13 core resets, 392 registers loaded at each of 13 reset ends, 74 vertex beats in 12 frames and 159 APB accesses compared, 333218 cycles, 40 failures, first: vertex beat: expected 0600051c05fb0d28 (0, 0) x 3368 y 1531 median 28 10 iterations 4 parity 0 tuser 1 tlast 0, got 06000000019e00f2 (0, 0) x 242 y 414 median 0 0 iterations 4 parity 0 tuser 1 tlast 0
+   reset: FAIL, fill ones, seed 1: [...] 49 failures, first: vertex beat: expected 0600051c05fb0d28 (0, 0) [...], got 06003f7e00c00014 (0, 0) x 20 y 192 median -2 -2 iterations 4 parity 0 tuser 1 tlast 0
+   reset: FAIL, fill random, seed 1: [...] 52 failures, first: vertex beat: expected 0600051c05fb0d28 (0, 0) [...], got 06000510066e07e3 (0, 0) x 2019 y 1646 median 16 10 iterations 4 parity 0 tuser 1 tlast 0
+   reset: error at cycle 19844 (17263845): vertex beat: expected 0600051c05fb0d28 (0, 0) x 3368 y 1531 median 28 10 iterations 4 parity 0 tuser 1 tlast 0, got 0600Xxxxxxxxxxxx (0, 0) x x y x median x x iterations 4 parity 0 tuser 1 tlast 0
+   reset: FAIL, 4 of 4 runs failed
+
+The median's sort entries count as empty only once they are cleared, which
+happens after each vertex, so the first vertex after a reset sorts its 16
+vectors together with the loaded entries. In the zeros run the weight is
+right, because 0 is the reset value of ``confidence_sum``, but the medians are
+wrong. In the x run the unknown medians spread to every state of the mesh.
+
 Limits
 ------
 
@@ -498,4 +678,8 @@ Limits
   of an event and a read that race is not checked, and ``STATUS`` bits 2 and
   3 are only seen at 0.
 - A core register access must complete within 300 ``pclk`` cycles. Its
-  latency is not checked further.
+  latency is not checked further, apart from the 3 or 4 wait states of the
+  core reset check.
+- The core reset check compares outputs only. A register read before it is
+  written is found only where its value reaches an output, in the four-state
+  run as an unknown value. It covers 64x48 frames and 24 columns.

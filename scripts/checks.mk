@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 SCAN_DB ?= $(RESULTS)/6_final.odb
 
-.PHONY: check-xprop check-memory check-scan scan-links check-vt check-gds-vt check-clocks
+.PHONY: check-xprop check-memory check-reset check-scan scan-links check-vt check-gds-vt check-clocks
 
 check-xprop:
 	SIMULATOR="$(SIMULATOR)" sh scripts/xprop_reset.sh $(CHECKS)/xprop
@@ -16,6 +16,14 @@ check-xprop:
 # the bench with probes bound into the memory macros, which the sign-off bench may not hold
 check-memory:
 	SIMULATOR="$(SIMULATOR)" sh scripts/memory_checks.sh $(CHECKS)/memory
+
+# the registers of the lists lose their core reset: each is loaded after the last edge of every core reset
+RESET_LISTS ?= tests/reset/unreset_registers.txt
+RESET_SEED ?= 1
+
+check-reset:
+	SIMULATOR="$(SIMULATOR)" TWO_STATE_SIMULATOR="$(TWO_STATE_SIMULATOR)" RESET_SEED=$(RESET_SEED) \
+	sh scripts/reset_check.sh $(CHECKS)/reset $(RESET_LISTS)
 
 check-scan:
 	SIMULATOR="$(SIMULATOR)" PLATFORM_DIR=$(PLATFORM_DIR) \
