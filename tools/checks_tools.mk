@@ -1,2 +1,4 @@
 # simulator for the reset and scan checks
 SIMULATOR = poppy sim --threads 4
+# two-state build of the core reset check
+TWO_STATE_SIMULATOR = poppy verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
