@@ -7,7 +7,7 @@ FLOW_INPUTS := flow/config.mk $(wildcard flow/*.tcl) constraints/func.sdc
 
 include tools/tools.mk
 
-.PHONY: platform synth floorplan place cts route final check-floorplan signoff-early ci
+.PHONY: platform synth floorplan place cts route final check-floorplan feed-points signoff-early ci
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -48,9 +48,15 @@ final: $(RESULTS)/1_2_yosys.v
 	cp $(RESULTS)/6_final.v $(LME)/final.v
 
 check-floorplan: place
+	FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb SPEC_FILE=doc/spec.rst $(LAYOUT_SCRIPT) scripts/check_outline.tcl
+	python3 scripts/feed_points.py --def $(LME)/placed.def --toml signoff/lme.toml
 	DEF_FILE=$(LME)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
 	SCAN_CHAINS_FILE=$(LME)/scan_chains.txt SCAN_INVERSIONS_FILE=$(LME)/scan_inversions.txt \
 	$(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
+# sign-off's supply feed points under the bumps, derived from the grid of the placed layout
+feed-points: place
+	python3 scripts/feed_points.py --def $(LME)/placed.def --toml signoff/lme.toml --write
 
 signoff-early: place
 	signoff run signoff/lme.toml --early $(LME)/placed.def
@@ -211,7 +217,7 @@ $(VIEWS)/lme.v $(VIEWS)/lme.gds:
 # time once the layout is done, which is then taken as it stands.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := views check-floorplan check-xprop check-memory check-scan check-vt check-gds-vt check-clocks \
+SIGNOFF_CHECKS := views check-floorplan check-xprop check-memory check-reset check-scan check-vt check-gds-vt check-clocks \
 	check-window-depth equiv
 
 signoff: final

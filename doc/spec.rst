@@ -622,13 +622,35 @@ Total                19                      9,738
 ===================  =====  ===============  =========
 
 With the plan's first estimate of 15,000 um2 of cells the core is
-(15,000 + 9,738) / 0.66 = 37,480 um2, about 274 x 137 um. The outline is
-computed from the synthesized cell area by the floorplan script: about
-8,500 um2 of cells, an allowance for the scan flops, which are about 25%
-larger than the flops they replace, and the taps give a die of
-246.78 x 123.39 um (core 244.62 x 121.23 um) for 66% at the floorplan. The
-vector buffer then no longer fits between the matcher and the solver at
-mid-height, so it sits at the north edge beside grid B. The floorplan follows the data from west to east:
+(15,000 + 9,738) / 0.66 = 37,480 um2, about 274 x 137 um. The outline is fixed
+at each RTL freeze from the synthesized netlist by the floorplan script, and
+the flow then holds its row count. At the freeze of release 1.3 (commit
+45f6a79) the script reads 8,265.6 um2 of cells, adds 1,030.8 um2 for the scan
+flops, which are 25% larger than the 4,123.6 um2 of flops that they replace,
+and estimates 155.7 um2 of taps. With the macros that is 19,189.8 um2, so 66%
+needs a core of 29,075 um2. The die keeps four rows of margin on each side, and
+its height is rounded to whole rows of 0.27 um and its width to twice that:
+
+===============================  ==================
+Outline                          Value
+===============================  ==================
+Rows                             453
+Die                              244.62 x 122.31 um
+Core                             242.46 x 120.15 um
+Die area                         29,919.5 um2
+Utilization after the floorplan  66 %
+===============================  ==================
+
+After the floorplan, with the scan flops, taps and end caps in place, cells
+and macros fill 66.05% of the core, and ``make check-floorplan`` holds the row
+count and 66% within half a point. Releases 1.0 to 1.2 used 457 rows (246.78 x
+123.39 um), whose core the floorplan of 1.3 would fill to about 64.9%. The planned size of about
+80,000 cells is corrected to the measured one: 50,704 synthesized cells at the
+freeze of 1.3, against 57,928 at 1.2.
+
+The vector buffer does not fit between the matcher and the solver at
+mid-height, so it sits at the north edge beside grid B. The floorplan follows
+the data from west to east:
 
 - The pixel input sits at the west edge by its pins.
 - The two block macros and then the eight window macros form one row along

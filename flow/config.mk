@@ -30,8 +30,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # floorplan
 export CORE_UTILIZATION_TARGET = 66
-# the outline frozen with the RTL of release 1.0, 246.78 x 123.39 um, which the specification's limits hold
-export DIE_ROWS = 457
+# the outline derived at the RTL freeze of release 1.3 (45f6a79), 244.62 x 122.31 um, which the specification gives
+export DIE_ROWS = 453
 export PRE_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl

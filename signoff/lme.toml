@@ -80,8 +80,8 @@ reason = "scan flops are swapped in and chained after the floorplan"
 # 16 um bumps of each rail every 42 um across and 61 um up, each feeding
 # the rail's M9 straps under it at three points 6 um apart
 [power]
-sources.VDD = [["M9", 6.08, 25.0], ["M9", 6.08, 31.0], ["M9", 6.08, 37.0], ["M9", 6.08, 86.0], ["M9", 6.08, 92.0], ["M9", 6.08, 98.0], ["M9", 12.08, 25.0], ["M9", 12.08, 31.0], ["M9", 12.08, 37.0], ["M9", 12.08, 86.0], ["M9", 12.08, 92.0], ["M9", 12.08, 98.0], ["M9", 42.08, 25.0], ["M9", 42.08, 31.0], ["M9", 42.08, 37.0], ["M9", 42.08, 86.0], ["M9", 42.08, 92.0], ["M9", 42.08, 98.0], ["M9", 48.08, 25.0], ["M9", 48.08, 31.0], ["M9", 48.08, 37.0], ["M9", 48.08, 86.0], ["M9", 48.08, 92.0], ["M9", 48.08, 98.0], ["M9", 54.08, 25.0], ["M9", 54.08, 31.0], ["M9", 54.08, 37.0], ["M9", 54.08, 86.0], ["M9", 54.08, 92.0], ["M9", 54.08, 98.0], ["M9", 84.08, 25.0], ["M9", 84.08, 31.0], ["M9", 84.08, 37.0], ["M9", 84.08, 86.0], ["M9", 84.08, 92.0], ["M9", 84.08, 98.0], ["M9", 90.08, 25.0], ["M9", 90.08, 31.0], ["M9", 90.08, 37.0], ["M9", 90.08, 86.0], ["M9", 90.08, 92.0], ["M9", 90.08, 98.0], ["M9", 96.08, 25.0], ["M9", 96.08, 31.0], ["M9", 96.08, 37.0], ["M9", 96.08, 86.0], ["M9", 96.08, 92.0], ["M9", 96.08, 98.0], ["M9", 126.08, 25.0], ["M9", 126.08, 31.0], ["M9", 126.08, 37.0], ["M9", 126.08, 86.0], ["M9", 126.08, 92.0], ["M9", 126.08, 98.0], ["M9", 132.08, 25.0], ["M9", 132.08, 31.0], ["M9", 132.08, 37.0], ["M9", 132.08, 86.0], ["M9", 132.08, 92.0], ["M9", 132.08, 98.0], ["M9", 138.08, 25.0], ["M9", 138.08, 31.0], ["M9", 138.08, 37.0], ["M9", 138.08, 86.0], ["M9", 138.08, 92.0], ["M9", 138.08, 98.0], ["M9", 168.08, 25.0], ["M9", 168.08, 31.0], ["M9", 168.08, 37.0], ["M9", 168.08, 86.0], ["M9", 168.08, 92.0], ["M9", 168.08, 98.0], ["M9", 174.08, 25.0], ["M9", 174.08, 31.0], ["M9", 174.08, 37.0], ["M9", 174.08, 86.0], ["M9", 174.08, 92.0], ["M9", 174.08, 98.0], ["M9", 180.08, 25.0], ["M9", 180.08, 31.0], ["M9", 180.08, 37.0], ["M9", 180.08, 86.0], ["M9", 180.08, 92.0], ["M9", 180.08, 98.0], ["M9", 210.08, 25.0], ["M9", 210.08, 31.0], ["M9", 210.08, 37.0], ["M9", 210.08, 86.0], ["M9", 210.08, 92.0], ["M9", 210.08, 98.0], ["M9", 216.08, 25.0], ["M9", 216.08, 31.0], ["M9", 216.08, 37.0], ["M9", 216.08, 86.0], ["M9", 216.08, 92.0], ["M9", 216.08, 98.0], ["M9", 222.08, 25.0], ["M9", 222.08, 31.0], ["M9", 222.08, 37.0], ["M9", 222.08, 86.0], ["M9", 222.08, 92.0], ["M9", 222.08, 98.0]]
-sources.VSS = [["M9", 21.08, 25.0], ["M9", 21.08, 31.0], ["M9", 21.08, 37.0], ["M9", 21.08, 86.0], ["M9", 21.08, 92.0], ["M9", 21.08, 98.0], ["M9", 27.08, 25.0], ["M9", 27.08, 31.0], ["M9", 27.08, 37.0], ["M9", 27.08, 86.0], ["M9", 27.08, 92.0], ["M9", 27.08, 98.0], ["M9", 33.08, 25.0], ["M9", 33.08, 31.0], ["M9", 33.08, 37.0], ["M9", 33.08, 86.0], ["M9", 33.08, 92.0], ["M9", 33.08, 98.0], ["M9", 63.08, 25.0], ["M9", 63.08, 31.0], ["M9", 63.08, 37.0], ["M9", 63.08, 86.0], ["M9", 63.08, 92.0], ["M9", 63.08, 98.0], ["M9", 69.08, 25.0], ["M9", 69.08, 31.0], ["M9", 69.08, 37.0], ["M9", 69.08, 86.0], ["M9", 69.08, 92.0], ["M9", 69.08, 98.0], ["M9", 75.08, 25.0], ["M9", 75.08, 31.0], ["M9", 75.08, 37.0], ["M9", 75.08, 86.0], ["M9", 75.08, 92.0], ["M9", 75.08, 98.0], ["M9", 105.08, 25.0], ["M9", 105.08, 31.0], ["M9", 105.08, 37.0], ["M9", 105.08, 86.0], ["M9", 105.08, 92.0], ["M9", 105.08, 98.0], ["M9", 111.08, 25.0], ["M9", 111.08, 31.0], ["M9", 111.08, 37.0], ["M9", 111.08, 86.0], ["M9", 111.08, 92.0], ["M9", 111.08, 98.0], ["M9", 117.08, 25.0], ["M9", 117.08, 31.0], ["M9", 117.08, 37.0], ["M9", 117.08, 86.0], ["M9", 117.08, 92.0], ["M9", 117.08, 98.0], ["M9", 147.08, 25.0], ["M9", 147.08, 31.0], ["M9", 147.08, 37.0], ["M9", 147.08, 86.0], ["M9", 147.08, 92.0], ["M9", 147.08, 98.0], ["M9", 153.08, 25.0], ["M9", 153.08, 31.0], ["M9", 153.08, 37.0], ["M9", 153.08, 86.0], ["M9", 153.08, 92.0], ["M9", 153.08, 98.0], ["M9", 159.08, 25.0], ["M9", 159.08, 31.0], ["M9", 159.08, 37.0], ["M9", 159.08, 86.0], ["M9", 159.08, 92.0], ["M9", 159.08, 98.0], ["M9", 189.08, 25.0], ["M9", 189.08, 31.0], ["M9", 189.08, 37.0], ["M9", 189.08, 86.0], ["M9", 189.08, 92.0], ["M9", 189.08, 98.0], ["M9", 195.08, 25.0], ["M9", 195.08, 31.0], ["M9", 195.08, 37.0], ["M9", 195.08, 86.0], ["M9", 195.08, 92.0], ["M9", 195.08, 98.0], ["M9", 201.08, 25.0], ["M9", 201.08, 31.0], ["M9", 201.08, 37.0], ["M9", 201.08, 86.0], ["M9", 201.08, 92.0], ["M9", 201.08, 98.0], ["M9", 231.08, 25.0], ["M9", 231.08, 31.0], ["M9", 231.08, 37.0], ["M9", 231.08, 86.0], ["M9", 231.08, 92.0], ["M9", 231.08, 98.0], ["M9", 237.08, 25.0], ["M9", 237.08, 31.0], ["M9", 237.08, 37.0], ["M9", 237.08, 86.0], ["M9", 237.08, 92.0], ["M9", 237.08, 98.0], ["M9", 243.08, 25.0], ["M9", 243.08, 31.0], ["M9", 243.08, 37.0], ["M9", 243.08, 86.0], ["M9", 243.08, 92.0], ["M9", 243.08, 98.0]]
+sources.VDD = [["M9", 6.08, 24.66], ["M9", 6.08, 30.66], ["M9", 6.08, 36.66], ["M9", 6.08, 85.66], ["M9", 6.08, 91.66], ["M9", 6.08, 97.66], ["M9", 12.08, 24.66], ["M9", 12.08, 30.66], ["M9", 12.08, 36.66], ["M9", 12.08, 85.66], ["M9", 12.08, 91.66], ["M9", 12.08, 97.66], ["M9", 42.08, 24.66], ["M9", 42.08, 30.66], ["M9", 42.08, 36.66], ["M9", 42.08, 85.66], ["M9", 42.08, 91.66], ["M9", 42.08, 97.66], ["M9", 48.08, 24.66], ["M9", 48.08, 30.66], ["M9", 48.08, 36.66], ["M9", 48.08, 85.66], ["M9", 48.08, 91.66], ["M9", 48.08, 97.66], ["M9", 54.08, 24.66], ["M9", 54.08, 30.66], ["M9", 54.08, 36.66], ["M9", 54.08, 85.66], ["M9", 54.08, 91.66], ["M9", 54.08, 97.66], ["M9", 84.08, 24.66], ["M9", 84.08, 30.66], ["M9", 84.08, 36.66], ["M9", 84.08, 85.66], ["M9", 84.08, 91.66], ["M9", 84.08, 97.66], ["M9", 90.08, 24.66], ["M9", 90.08, 30.66], ["M9", 90.08, 36.66], ["M9", 90.08, 85.66], ["M9", 90.08, 91.66], ["M9", 90.08, 97.66], ["M9", 96.08, 24.66], ["M9", 96.08, 30.66], ["M9", 96.08, 36.66], ["M9", 96.08, 85.66], ["M9", 96.08, 91.66], ["M9", 96.08, 97.66], ["M9", 126.08, 24.66], ["M9", 126.08, 30.66], ["M9", 126.08, 36.66], ["M9", 126.08, 85.66], ["M9", 126.08, 91.66], ["M9", 126.08, 97.66], ["M9", 132.08, 24.66], ["M9", 132.08, 30.66], ["M9", 132.08, 36.66], ["M9", 132.08, 85.66], ["M9", 132.08, 91.66], ["M9", 132.08, 97.66], ["M9", 138.08, 24.66], ["M9", 138.08, 30.66], ["M9", 138.08, 36.66], ["M9", 138.08, 85.66], ["M9", 138.08, 91.66], ["M9", 138.08, 97.66], ["M9", 168.08, 24.66], ["M9", 168.08, 30.66], ["M9", 168.08, 36.66], ["M9", 168.08, 85.66], ["M9", 168.08, 91.66], ["M9", 168.08, 97.66], ["M9", 174.08, 24.66], ["M9", 174.08, 30.66], ["M9", 174.08, 36.66], ["M9", 174.08, 85.66], ["M9", 174.08, 91.66], ["M9", 174.08, 97.66], ["M9", 180.08, 24.66], ["M9", 180.08, 30.66], ["M9", 180.08, 36.66], ["M9", 180.08, 85.66], ["M9", 180.08, 91.66], ["M9", 180.08, 97.66], ["M9", 210.08, 24.66], ["M9", 210.08, 30.66], ["M9", 210.08, 36.66], ["M9", 210.08, 85.66], ["M9", 210.08, 91.66], ["M9", 210.08, 97.66], ["M9", 216.08, 24.66], ["M9", 216.08, 30.66], ["M9", 216.08, 36.66], ["M9", 216.08, 85.66], ["M9", 216.08, 91.66], ["M9", 216.08, 97.66], ["M9", 222.08, 24.66], ["M9", 222.08, 30.66], ["M9", 222.08, 36.66], ["M9", 222.08, 85.66], ["M9", 222.08, 91.66], ["M9", 222.08, 97.66]]
+sources.VSS = [["M9", 21.08, 24.66], ["M9", 21.08, 30.66], ["M9", 21.08, 36.66], ["M9", 21.08, 85.66], ["M9", 21.08, 91.66], ["M9", 21.08, 97.66], ["M9", 27.08, 24.66], ["M9", 27.08, 30.66], ["M9", 27.08, 36.66], ["M9", 27.08, 85.66], ["M9", 27.08, 91.66], ["M9", 27.08, 97.66], ["M9", 33.08, 24.66], ["M9", 33.08, 30.66], ["M9", 33.08, 36.66], ["M9", 33.08, 85.66], ["M9", 33.08, 91.66], ["M9", 33.08, 97.66], ["M9", 63.08, 24.66], ["M9", 63.08, 30.66], ["M9", 63.08, 36.66], ["M9", 63.08, 85.66], ["M9", 63.08, 91.66], ["M9", 63.08, 97.66], ["M9", 69.08, 24.66], ["M9", 69.08, 30.66], ["M9", 69.08, 36.66], ["M9", 69.08, 85.66], ["M9", 69.08, 91.66], ["M9", 69.08, 97.66], ["M9", 75.08, 24.66], ["M9", 75.08, 30.66], ["M9", 75.08, 36.66], ["M9", 75.08, 85.66], ["M9", 75.08, 91.66], ["M9", 75.08, 97.66], ["M9", 105.08, 24.66], ["M9", 105.08, 30.66], ["M9", 105.08, 36.66], ["M9", 105.08, 85.66], ["M9", 105.08, 91.66], ["M9", 105.08, 97.66], ["M9", 111.08, 24.66], ["M9", 111.08, 30.66], ["M9", 111.08, 36.66], ["M9", 111.08, 85.66], ["M9", 111.08, 91.66], ["M9", 111.08, 97.66], ["M9", 117.08, 24.66], ["M9", 117.08, 30.66], ["M9", 117.08, 36.66], ["M9", 117.08, 85.66], ["M9", 117.08, 91.66], ["M9", 117.08, 97.66], ["M9", 147.08, 24.66], ["M9", 147.08, 30.66], ["M9", 147.08, 36.66], ["M9", 147.08, 85.66], ["M9", 147.08, 91.66], ["M9", 147.08, 97.66], ["M9", 153.08, 24.66], ["M9", 153.08, 30.66], ["M9", 153.08, 36.66], ["M9", 153.08, 85.66], ["M9", 153.08, 91.66], ["M9", 153.08, 97.66], ["M9", 159.08, 24.66], ["M9", 159.08, 30.66], ["M9", 159.08, 36.66], ["M9", 159.08, 85.66], ["M9", 159.08, 91.66], ["M9", 159.08, 97.66], ["M9", 189.08, 24.66], ["M9", 189.08, 30.66], ["M9", 189.08, 36.66], ["M9", 189.08, 85.66], ["M9", 189.08, 91.66], ["M9", 189.08, 97.66], ["M9", 195.08, 24.66], ["M9", 195.08, 30.66], ["M9", 195.08, 36.66], ["M9", 195.08, 85.66], ["M9", 195.08, 91.66], ["M9", 195.08, 97.66], ["M9", 201.08, 24.66], ["M9", 201.08, 30.66], ["M9", 201.08, 36.66], ["M9", 201.08, 85.66], ["M9", 201.08, 91.66], ["M9", 201.08, 97.66], ["M9", 231.08, 24.66], ["M9", 231.08, 30.66], ["M9", 231.08, 36.66], ["M9", 231.08, 85.66], ["M9", 231.08, 91.66], ["M9", 231.08, 97.66], ["M9", 237.08, 24.66], ["M9", 237.08, 30.66], ["M9", 237.08, 36.66], ["M9", 237.08, 85.66], ["M9", 237.08, 91.66], ["M9", 237.08, 97.66], ["M9", 243.08, 24.66], ["M9", 243.08, 30.66], ["M9", 243.08, 36.66], ["M9", 243.08, 85.66], ["M9", 243.08, 91.66], ["M9", 243.08, 97.66]]
 
 [[allow]]
 what = "latch"
