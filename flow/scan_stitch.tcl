@@ -296,6 +296,44 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend members [concat $order [lreverse [snake [lindex $tail 3] $anchor]]]
 }
 
+# a chain's last flop drives scan_out in function mode too, so it must keep its reset. A chain that ends on a
+# flop without one swaps that flop with the nearest flop on the same clock that keeps its reset and ends no chain.
+set ends [lmap order $members { lindex $order end 2 }]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set end [lindex $members $chain end 2]
+    if {[string match {*$_SDFF*} [$end getName]]} {
+        continue
+    }
+    set end_clock [clock_port [$end findITerm CLK]]
+    lassign [center $end] end_x end_y
+    set best ""
+    for {set other 0} {$other < $chain_count} {incr other} {
+        set index 0
+        foreach entry [lindex $members $other] {
+            set flop [lindex $entry 2]
+            if {[string match {*$_SDFF*} [$flop getName]] && $flop ni $ends} {
+                lassign [center $flop] x y
+                set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+                if {($best eq "" || $distance < [lindex $best 0]) && [clock_port [$flop findITerm CLK]] eq $end_clock} {
+                    set best [list $distance $other $index]
+                }
+            }
+            incr index
+        }
+    }
+    if {$best eq ""} {
+        error "scan: no flop with a reset on the clock of chain $chain's end"
+    }
+    lassign $best distance other index
+    set taken [lindex $members $other $index]
+    set given [lindex $members $chain end]
+    lset members $other $index $given
+    lset members $chain end $taken
+    lset ends $chain [lindex $taken 2]
+    puts [format "scan: chain %d ends on %s, %.1f um from the end it gave to chain %d" \
+        $chain [[lindex $taken 2] getName] $distance $other]
+}
+
 # stitch: scan_in[k], the flops from scan input to inverted output, scan_out[k]
 set lockup [$db findMaster DLLx1_ASAP7_75t_R]
 set chain_list [open $::env(SCAN_CHAINS_FILE) w]

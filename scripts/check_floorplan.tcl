@@ -247,6 +247,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     check {$kind eq "port" && $flops > 0} "chain $chain runs from scan_in\[$chain\] through $flops flops and $latches lockup latches to scan_out\[$chain\] ($turns inversions)"
     if {$last ne ""} {
         check {[string match SDF* [[$last getMaster] getName]]} "chain $chain ends on a scan flop, not on a synchronizer"
+        check {[string match {*$_SDFF*} [$last getName]]} "chain $chain ends on a register that keeps its reset ([$last getName])"
     }
     lappend lengths $flops
     dict set inversions $chain $turns
