@@ -47,6 +47,7 @@ flow_step() {
 make platform BUILD_DIR=build >"$logs/platform.log" 2>&1 || { echo "platform set-up failed, see $logs/platform.log"; exit 1; }
 
 run_test signoff signoff_step --only "$CI_SIGNOFF_ONLY" --out "$BUILD_DIR/signoff/lme"
+run_test check-reset make check-reset BUILD_DIR="$BUILD_DIR"
 run_test flow flow_step
 run_test signoff-early signoff_step --early "$BUILD_DIR/lme/placed.def" --out "$BUILD_DIR/signoff/lme.early"
 run_test check-floorplan make check-floorplan BUILD_DIR="$BUILD_DIR"
