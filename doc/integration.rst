@@ -10,6 +10,12 @@ the release run at commit 58ced96, and every figure below is from that run
 unless another source is named. Its layout equals that of sign-off run 6
 (commit 70281ae).
 
+These notes describe the released block. Release 1.3, frozen at commit 45f6a79
+and not yet signed off, is 244.62 x 122.31 um, and its datapath registers keep
+no reset, so a core reset leaves them unknown without any output showing it
+(specification, Clocks, resets and crossings). Its pin positions and figures
+replace those below when it is released.
+
 Views
 -----
 

@@ -62,6 +62,12 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        record, PASS
 35     release 1.2, sign-off 12,    e3e31ed  +34.3    0       +14.3   0         0    64,596  10,492
        PASS
+36     synthesis and floorplan,     45f6a79  n/a      n/a     n/a     n/a       n/a  50,704  8,258 e
+       1.3 freeze, outline derived
+37     placement (1.3), stopped in  0c1307d  n/a      n/a     n/a     n/a       n/a  n/a     n/a
+       scan stitching               + trial
+38     routed, sign-off 13 (1.3),   0c1307d  +38.4    0       +12.7   0         0    57,809  9,955
+       record failed
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -75,6 +81,10 @@ Records
 
 - ``trial_netlist.rst``: runs 1 to 3, the first synthesis, the first full
   layout and the placed critical paths.
+- ``reset_removal.rst``: runs 36 to 38, the datapath resets of release 1.3,
+  the measurement on 1.2, the outline of the freeze and the first sign-off
+  run on it, with ``reset_read_points.rst``, ``reset_cost_1_2.txt`` and
+  ``signoff_run13_excerpt.txt``.
 - ``signoff_runs.rst``: runs 4 to 9, the whole sign-off runs, their misses
   and the fixes that followed, with the IR-drop study.
 - ``signoff_run6_excerpt.txt``: the verdict lines and selected items of the

@@ -143,3 +143,129 @@ OR2     -892    -78.0
 XOR2    +1,614  +258.9
 XNOR2   +247    +39.7
 ======  ======  =========
+
+Outline
+-------
+
+With ``DIE_ROWS`` unset, the floorplan script sized the die for the netlist of
+45f6a79 at 453 rows, 244.62 x 122.31 um (run 36). After the floorplan, with
+the scan flops, taps and end caps in place, cells and macros fill 66.05% of
+the core, and the flow now holds 453 rows. The outline check fails on 1.2's
+floorplan, which has 457 rows and 66.76% (both items fail):
+
+.. code-block:: text
+
+   pass: die of 453.00 rows against the specification's 453
+   pass: utilization 66.05% after the floorplan (57448 cells, 9504.8 um2, macros 9737.7 um2) within half a point of 66%
+   FAIL: die of 457.00 rows against the specification's 453
+   FAIL: utilization 66.76% after the floorplan (64760 cells, 10059.5 um2, macros 9737.7 um2) within half a point of 66%
+
+The macro, pin and grid scripts place everything from the die and the data
+flow, so they needed no change. The sign-off's supply feed points are now
+derived from the placed grid by ``scripts/feed_points.py`` (``make
+feed-points``): 16 um bumps in rows 61 um apart about the die's middle and in
+columns 21 um apart about its centre, alternating VDD and VSS, each feeding
+its rail's M9 straps under it at three points 6 um apart. That gives 102
+points on VDD and 108 on VSS on the new die. ``make check-floorplan`` fails
+when the configuration does not hold the derived points, as it did on 1.2's
+layout, whose hand-placed points stood 0.2 um off the derived rows.
+
+Placed timing at SS, from the flow's report after detailed placement (ideal
+clocks, parasitics estimated from placement, scan flops and clock gates in
+place, 5% OCV and the specification's uncertainty): worst slack -20.3 ps, total
+-27.0 ps, against the limit of -43 ps.
+
+Layout and sign-off
+-------------------
+
+The first flow run stopped in global placement (run 37). Every scan chain now
+ends on a register that keeps its reset (finding RR-A7), and chain 2 held only
+registers without one, so the stitching found no end. A chain whose end has no
+reset now swaps it with the nearest reset-keeping flop on the same clock,
+which moved the ends of 9 chains by up to 39.8 um. The second run (run 38,
+commit 0c1307d, eight threads) reached GDS in 7 min 56 s with the 1.2 flow:
+chains by clock gate, the memory and capture clock targets, and the Vt stage
+with its guard of 36 ps. ``make signoff`` on it is sign-off run 13 (48 min).
+Every check passed except the record, whose three misses are the figures that
+fell against 1.2's record (cell area, synthesized cells and wire length) and
+stand in ``signoff/pending`` until 1.3 renews the record. The pending rows were
+written after the run. ``runs/signoff_run13_excerpt.txt`` holds the verdict
+lines.
+
+=========================================  ============  ============
+Figure (sign-off run 13 against run 12)    1.2           1.3
+=========================================  ============  ============
+Synthesized cells                          57,909        50,685
+Placed cells                               64,596        57,809
+``cell_area_um2``                          10,491.8      9,955.2
+Die area, um2                              30,450.2      29,919.5
+Utilization (routed, sign-off)             68.8%         68.2%
+Power at TT, total, mW                     171.753       169.775
+Standard cells, mW                         44.849        42.659
+Clock, mW                                  8.991         8.447
+Sequential, mW                             21.472        21.619
+Combinational, mW                          14.387        12.593
+Macros, mW                                 126.904       127.116
+Hold buffers                               1,326         1,705
+Register data                              654           998
+Stream and other input ports               333           353
+Scan links and scan inputs                 324           279
+Memory inputs                              15            75
+Setup at SS, register paths, ps            +37.5         +38.4
+Setup at SS, input ports, ps               +34.3         +49.5
+Setup at SS, output ports, ps              +87.1         +84.6
+Setup at SS, into the memories, ps         +45.7         +41.6
+Window bus, ps                             +438.9        +440.5
+Column adder tree, ps                      +39.7         +38.4
+Cross-column minimum, ps                   +42.0         +43.3
+Solver loop, ps                            +39.9         +39.6
+Shift mode at SS, ps                       +52.9         +50.3
+Hold at FF, ps                             +14.3         +12.7
+Clock skew, ps                             30.1          36.9
+Port skew at SS, ps                        19.7          23.5
+IR drop VDD, VSS                           2.08%, 2.18%  2.12%, 2.24%
+Router DRC, DRC                            0, 0          0, 0
+=========================================  ============  ============
+
+Power and hold buffers are from ``make recovery-report`` and ``make
+risk-report`` on the same build, the setup groups from the sign-off's timing
+table at SS and the known-risk report. The standard cells take 2.19 mW less
+at TT (combinational -1.79 mW, clock -0.54 mW, sequential +0.15 mW), against
+1.32 mW expected. The worst hold path is ``u_pix_in.held_data[120]`` into a
+window macro's write data at +12.7 ps.
+
+Hold buffers rose by 379, against the 1 to 13 expected. The estimate covered
+pure copies only. The reset cell sat at the end of every register path of the
+banks that lost their reset, so the short paths between clock-gate branches
+lost it too: register-data buffers went from 654 to 998, most of them in the
+matching columns (412), the best tracker (266) and the solver (228). The
+data-term memory's inputs took 74 of the 75 memory-input buffers. The total
+stays under the limit of 2,000.
+
+On this layout the Vt stage's guard was measured again with
+``scripts/timing_gap.tcl`` and ``scripts/timing_gap.py`` against sign-off
+run 13's table at SS. Under 200 ps at sign-off, the flow is pessimistic on
+every register and macro endpoint (at most -1.00 and -0.46 ps) and at most
+1.41 ps optimistic on a port path:
+
+.. code-block:: text
+
+   gap: 30072 endpoints, 5663 under 200.0 ps at sign-off
+   gap: register    5291   -26.50    -6.32    -1.00  u_match_array.g_column[3].u_column.partial_sum[35]$_DFF_P_/D (180.3, 181.3)
+   gap: port          91   -51.60   -41.80    +1.41  u_match_array.g_column[0].u_column.operand[14]$_DFF_P_/SI (131.2, 129.8)
+   gap: macro        281   -30.68    -9.64    -0.46  u_median.confidence_sum[6]$_SDFF_PP0_/D (135.4, 135.8)
+   gap: guard 22 ps, 20 ps and the most optimistic gap of +1.41 ps
+
+A guard of 22 ps would therefore keep the sign-off's 20 ps on this layout.
+The run kept 36 ps, which leaves more LVT cells than needed. The guard is
+changed in closure, with a run of its own.
+
+Not run or unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+- The hold estimate of pure copies did not cover the other register paths
+  that lost their reset cell.
+- The record check fails until 1.3 renews ``runs/signoff.csv``.
+- The specification's locked limits still hold 1.2's outline as the die-area
+  goal (at most 30,451 um2), which the new die meets; they take the new
+  outline before closure.
