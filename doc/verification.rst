@@ -399,6 +399,74 @@ probes' slot positions, 5 x 23 is held 4 cycles at each iteration boundary,
 4 x 16 one cycle, and 3 x 2 alternately 6 and 13 cycles, so that its
 iterations take 14 and 21 cycles.
 
+Netlist runs
+------------
+
+``make check-netlist-bench`` runs every line of ``tb/runs.txt`` in the
+four-state simulator on a netlist, the synthesized ``build/lme/synth.v`` unless
+``NETLIST`` names another. The standard cells are modelled from the
+slow-corner Liberty by ``scripts/cell_models.py``, and the memories and the
+clock gate take their models from ``tb/models``. Every register starts
+unknown, as in silicon after power-up, and a register without reset stays
+unknown until it is written. A routed netlist holds scan flops, which the
+bench keeps in functional mode with ``scan_en`` low. Three runs go side by side
+(``NETLIST_BENCH_JOBS``) with four threads each, and the ``+seed`` of a run is
+also its simulator seed.
+
+A run passes when the simulator exits with 0 and the log ends with
+``BENCH PASS``. The check fails on a ``BENCH FAIL``, on a log without a
+verdict, on any other exit and on a run still going after
+``NETLIST_BENCH_SECONDS`` (1,800 s by default). A log is cut at 256 MiB.
+
+The cell models are pessimistic, because a Liberty function gives an unknown
+output for an unknown select even where both data inputs agree. The clock
+gate model is optimistic instead. It latches an unknown enable, its output
+then rises from 0 to unknown, and the flop models take that as a clock edge.
+A probe on the enable latch of each of the 215 clock gates found an unknown
+enable at a rising clock only in the first 13.2 ns of a run (the first two
+``clk`` edges and the second ``pclk`` edge), in every run on both netlists
+below, and never after. The resets are released at 63.3 ns and 84.4 ns. A
+second probe counted the unknown registers in the top module of the synthesized
+netlist during the workload run:
+
+==============  =================================
+Time            Unknown registers (of 14,140)
+==============  =================================
+80 ns, reset    11,909
+1 us            2,283
+10 us           2,075
+==============  =================================
+
+The three netlists below pass every run. The synthesized netlist has 50,704
+cells and 14,160 registers and comes from the RTL frozen at 45f6a79, whose
+datapath registers have no reset. The routed netlists are those of release 1.2
+and of the first 1.3 layout (sign-off run 13), the latter timed in a run of its
+own with a load average of about 12. Seconds are wall-clock, three runs
+side by side on a shared machine with a load average of 7 to 19, and the
+cycles are those of the RTL.
+
+===========================  ========  ===========  ============  ============  ======
+Run                          Cycles    Synthesized  Routed (1.2)  Routed (1.3)  Result
+===========================  ========  ===========  ============  ============  ======
+``test=workload +seed=1``    112,712   32           88            94            pass
+``test=traffic +seed=2``     127,126   32           68            98            pass
+``test=sizes +seed=3``       127,746   26           90            96            pass
+``test=iterations +seed=4``  95,896    21           25            66            pass
+``test=frames +seed=5``      107,149   19           30            70            pass
+``test=errors +seed=6``      155,539   35           44            103           pass
+``test=core_reset +seed=7``  90,907    23           31            64            pass
+``test=apb_reset +seed=8``   71,516    21           21            44            pass
+``test=ties +seed=9``        52,413    18           15            33            pass
+``test=extremes +seed=10``   142,034   26           34            71            pass
+``test=registers +seed=11``  27,723    16           19            18            pass
+``test=schedule +seed=12``   218,746   15           32            49            pass
+===========================  ========  ===========  ============  ============  ======
+
+The twelve runs took 100 s on the synthesized netlist, 171 s on the routed one
+of 1.2 and 284 s on that of 1.3, and the whole target 110 s and 185 s on the
+first two. Taken alone, the workload run on
+the synthesized netlist takes about 10 s.
+
 Mutation check
 --------------
 

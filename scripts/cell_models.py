@@ -18,7 +18,8 @@ def read_text(path):
 
 def used_cells(netlist):
     cells = {}
-    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.)")
+    # the connections may start on the next line, as in the synthesized netlist
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*(\S?)")
     keywords = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
     with open(netlist) as handle:
         for line in handle:
@@ -249,7 +250,7 @@ def main():
     while "--have" in arguments:
         index = arguments.index("--have")
         with open(arguments[index + 1]) as handle:
-            have |= set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
+            have |= set(re.findall(r"^\s*module\s+([\w$]+)", handle.read(), re.M))
         del arguments[index:index + 2]
     if len(arguments) < 3:
         sys.exit(USAGE)
@@ -257,7 +258,7 @@ def main():
 
     cells = used_cells(netlist)
     with open(netlist) as handle:
-        have |= set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
+        have |= set(re.findall(r"^\s*module\s+([\w$]+)", handle.read(), re.M))
     cells = {cell: connected for cell, connected in cells.items() if cell not in have}
     bodies = {}
     for library in libraries:

@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 SCAN_DB ?= $(RESULTS)/6_final.odb
 
-.PHONY: check-xprop check-memory check-reset check-scan scan-links check-vt check-gds-vt check-clocks
+.PHONY: check-xprop check-memory check-reset check-netlist-bench check-scan scan-links check-vt check-gds-vt check-clocks
 
 check-xprop:
 	SIMULATOR="$(SIMULATOR)" sh scripts/xprop_reset.sh $(CHECKS)/xprop
@@ -24,6 +24,15 @@ RESET_SEED ?= 1
 check-reset:
 	SIMULATOR="$(SIMULATOR)" TWO_STATE_SIMULATOR="$(TWO_STATE_SIMULATOR)" RESET_SEED=$(RESET_SEED) \
 	sh scripts/reset_check.sh $(CHECKS)/reset $(RESET_LISTS)
+
+# the bench on a synthesized or routed netlist, every register unknown at the start
+NETLIST ?= $(LME)/synth.v
+NETLIST_BENCH_JOBS ?= 3
+NETLIST_BENCH_SECONDS ?= 1800
+
+check-netlist-bench: $(NETLIST) $(PLATFORM_DIR)/config.mk
+	SIMULATOR="$(NETLIST_SIMULATOR)" PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_BENCH_JOBS=$(NETLIST_BENCH_JOBS) \
+	NETLIST_BENCH_SECONDS=$(NETLIST_BENCH_SECONDS) bash scripts/netlist_bench.sh $(NETLIST) $(CHECKS)/netlist_bench/$(basename $(notdir $(NETLIST)))
 
 check-scan:
 	SIMULATOR="$(SIMULATOR)" PLATFORM_DIR=$(PLATFORM_DIR) \
