@@ -528,9 +528,18 @@ still fails on it by hand at cycle 103 with the same line. Survivor 115
 removes ``core_reset`` from the enable of the median's frame-record clock
 gate, so a core reset no longer clears the record. The median loads the
 record at the start of every frame, before any use, and the solver takes its
-copy from it only then, so no output changes. No test that catches it has
-been found, and it is listed as a survivor with this reason. Release 1.0's
-draw had no fault of this kind and caught all 20 in control logic.
+copy from it only then, so no output changes. It is listed as a survivor with
+this reason, and the core reset check now catches it (see the section Core
+reset check). Release 1.0's draw had no fault of this kind and caught all 20
+in control logic.
+
+The RTL frozen for release 1.3 draws again. Sign-off run 13 caught 29 of 30
+and 19 of 20 in control logic. Survivor 15 is the window read enable above.
+Survivor 111 removes ``core_reset`` from the enable of a column's accumulate
+gate, so the accumulator is no longer cleared by a core reset. It keeps its
+reset by the specification's rule, but its stale value is masked by
+``row_first`` on the first accumulate, so no output changes. The core reset
+check catches it in all four runs.
 
 Core reset check
 ----------------
@@ -567,6 +576,16 @@ x       four-state   every bit unknown
 The three two-state runs share one build. ``RESET_SEED`` (1 by default) sets
 the stimulus, which is the same in all four runs.
 
+The registers that keep their reset are checked at the same falling edge,
+before the loads. At the end of the power-on reset every one of them must be
+known in the x run, where every register starts unknown. At the end of each
+later core reset every one must hold the value it had at the end of the
+power-on reset, in all four runs, because its reset value is a constant. The
+registers on ``pclk`` must be known in the x run at the falling edge of
+``pclk`` that follows the fourth rising edge after ``presetn`` rises, which is
+the end of the APB reset. ``presetn`` is asserted only at power-on, so they
+are checked once.
+
 Register lists
 ~~~~~~~~~~~~~~
 
@@ -586,6 +605,47 @@ List                                   Registers
                                        ``confidence_sum`` of the median (33 registers), which are
                                        read before they are written
 =====================================  =============================================================
+
+Registers that keep their reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These registers are derived from the synthesized netlist
+(``build/lme/synth.v``) at every run, and ``make check-reset`` synthesizes
+first where the netlist is missing or older than the RTL. Synthesis keeps
+every register under its own name, so each flop of the module ``lme`` is named
+by its RTL register and selects, and its cell name shows whether it has a
+reset (``$_SDFF_PP0_``, ``$_SDFFE_PP1P_``) or none (``$_DFF_P_``,
+``$_DFFE_PP_``). A register keeps its reset where one of its flops has one, or
+where no list names it. Its clock is traced through the clock gates to
+``clk`` or ``pclk``. The flops of ``lme_sync`` and ``lme_reset_sync`` lie in
+modules of their own and are not checked. ``scripts/reset_kept.py`` writes the
+checks as a second include beside the loads.
+
+=====  =========  =====  ==============================================================
+Clock  Registers  Flops  Checked
+=====  =========  =====  ==============================================================
+clk    160        1,731  known at the end of the power-on reset (x run), and unchanged
+                         from it at the end of resets 2 to 13 (every run)
+pclk   14         124    known at the end of the APB reset (x run)
+=====  =========  =====  ==============================================================
+
+A register whose flops carry no select is checked whole. Any other is checked
+select by select over its range in the RTL, so an unpacked array is checked
+and named element by element, and a vector bit by bit with its bits reported
+together. This covers elements that synthesis removed. The netlist holds
+elements 0 to 8 of the median's ``sort_x`` and ``sort_y``, and all 16 are
+checked. Synthesis merged the reset of 9 of the 32 bits of ``apb_prdata`` into
+their logic, and the register is checked whole because its other bits show
+the reset. A name that the RTL does not hold stops both builds, so a netlist
+that does not match the RTL fails the check.
+
+A known value at power-on does not show by itself that the reset reached a
+register. While the enable of a clock gate is unknown, its output goes from 0
+to X, and the simulator takes that as a rising edge. At power-on the enables
+stay unknown until the core reset has cleared the control registers, so a
+register whose gate misses ``core_reset`` still takes its reset value. The
+comparison at the later resets finds such a register, because it then holds
+the value from before the reset.
 
 Resets
 ~~~~~~
@@ -667,30 +727,42 @@ Interrupt                    ``irq`` is 0 from the third rising edge after ``rst
                              of the bits of ``IRQ_STATUS`` AND ``IRQ_ENABLE``
 Load                         Every listed register reads back the value loaded into it, at every
                              end of a core reset
-Counts                       At least one vertex beat and one APB access are compared
+Reset at power-on            In the x run, every register that keeps its reset is known at the end
+                             of the power-on reset of its clock
+Reset kept                   At the end of every core reset after the first, every register on
+                             ``clk`` that keeps its reset holds its value from the end of the
+                             power-on reset
+Counts                       At least one vertex beat and one APB access are compared, and every
+                             register that keeps its reset is checked at every end of a core reset
+                             and at the end of the APB reset
 Progress                     A run fails when nothing moves for 40,000 cycles or it passes
                              2,000,000 cycles, and the script stops a run after 600 s
 ===========================  ======================================================================
 
 Each run ends with one line. A failed run prints its first 20 failures before
-it, and the script shows three of them:
+it, and the script shows three of them. A reset end at which registers that
+keep their reset are wrong counts as one failure, and a line before it names
+each register or element with its value:
 
 .. code-block:: text
 
-   reset: PASS, fill random, seed 1: 13 core resets, 359 registers loaded at each of 13 reset ends, 74 vertex beats in 12 frames and 159 APB accesses compared, 333218 cycles
+   reset: PASS, fill random, seed 1: 13 core resets, 359 registers loaded and 160 that keep their reset checked at each of 13 reset ends, 14 on pclk after the APB reset, 74 vertex beats in 12 frames and 159 APB accesses compared, 333218 cycles
 
 Results
 ~~~~~~~
 
-On the RTL frozen at 45f6a79, with the 359 registers of the default list,
-every run passes with seed 1. ``make check-reset`` takes about 50 s. The
-two-state runs take 40 to 50 s each side by side, and the four-state run 3 to
-5 s. The bench was first built on the RTL of release 1.2 with 120 of the
-column registers, where it also passed with seeds 2 to 7 in the x run and 2
-to 4 in the random run. Verilator 5.046 as the two-state simulator gave the
-same 333,218 cycles and the same verdicts there, but its build took 4 minutes,
-and 7 with 153 registers (see Tools, section Core reset check). It was not run
-with the final list.
+On the RTL frozen at 45f6a79, with the 359 registers of the default list and
+the 174 that keep their reset, every run passes with seed 1. ``make
+check-reset`` takes about 60 s on an idle machine (62 s, against 64 s for the
+check without the registers that keep their reset, run just before). The
+two-state runs take 50 to 60 s each side by side, and the four-state run
+about 7 s. A netlist older than the RTL adds synthesis, about 30 s. The bench
+was first built on the RTL of release 1.2 with 120 of the column registers,
+where it also passed with seeds 2 to 7 in the x run and 2 to 4 in the random
+run. Verilator 5.046 as the two-state simulator gave the same 333,218 cycles
+and the same verdicts there, but its build took 4 minutes, and 7 with 153
+registers (see Tools, section Core reset check). It was not run with the
+final list.
 
 With both lists every run fails at the first vertex of the first frame after
 the power-on reset, and the zeros, ones, random and x runs count 40, 49, 52
@@ -700,7 +772,7 @@ tests/reset/read_before_write.txt"`` prints, among others:
 
 .. code-block:: text
 
-   reset: FAIL, fill zeros, seed 1: 13 core resets, 392 registers loaded at each of 13 reset ends, 74 vertex beats in 12 frames and 159 APB accesses compared, 333218 cycles, 40 failures, first: vertex beat: expected 0600051c05fb0d28 (0, 0) x 3368 y 1531 median 28 10 iterations 4 parity 0 tuser 1 tlast 0, got 06000000019e00f2 (0, 0) x 242 y 414 median 0 0 iterations 4 parity 0 tuser 1 tlast 0
+   reset: FAIL, fill zeros, seed 1: 13 core resets, 392 registers loaded and 160 that keep their reset checked at each of 13 reset ends, 14 on pclk after the APB reset, 74 vertex beats in 12 frames and 159 APB accesses compared, 333218 cycles, 40 failures, first: vertex beat: expected 0600051c05fb0d28 (0, 0) x 3368 y 1531 median 28 10 iterations 4 parity 0 tuser 1 tlast 0, got 06000000019e00f2 (0, 0) x 242 y 414 median 0 0 iterations 4 parity 0 tuser 1 tlast 0
    reset: FAIL, fill ones, seed 1: [...] 49 failures, first: vertex beat: expected 0600051c05fb0d28 (0, 0) [...], got 06003f7e00c00014 (0, 0) x 20 y 192 median -2 -2 iterations 4 parity 0 tuser 1 tlast 0
    reset: FAIL, fill random, seed 1: [...] 52 failures, first: vertex beat: expected 0600051c05fb0d28 (0, 0) [...], got 06000510066e07e3 (0, 0) x 2019 y 1646 median 16 10 iterations 4 parity 0 tuser 1 tlast 0
    reset: error at cycle 19844 (17263845): vertex beat: expected 0600051c05fb0d28 (0, 0) x 3368 y 1531 median 28 10 iterations 4 parity 0 tuser 1 tlast 0, got 0600Xxxxxxxxxxxx (0, 0) x x y x median x x iterations 4 parity 0 tuser 1 tlast 0
@@ -711,6 +783,67 @@ happens after each vertex, so the first vertex after a reset sorts its 16
 vectors together with the loaded entries. In the zeros run the weight is
 right, because 0 is the reset value of ``confidence_sum``, but the medians are
 wrong. In the x run the unknown medians spread to every state of the mesh.
+The loaded registers that keep their reset are reset again by the next core
+reset, so the checks of those registers pass in this case.
+
+Faults in the reset of registers that keep it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults of the sign-off mutation check change no output, and the check
+without the registers that keep their reset passed on both. Each was put by
+hand into a copy of the RTL, on which ``make check-reset
+RESET_RTL_ROOT=COPY`` runs with the registers derived from the netlist of the
+checkout. Both now fail in all four runs with seed 1. Two more faults put in
+by hand show the check on ``pclk`` and on elements that synthesis removed.
+
+====================================================  ========  ================================================
+Fault                                                 Runs      First failure
+====================================================  ========  ================================================
+``core_reset`` removed from the enable of             all four  The accumulators of all 24 columns differ at the
+``u_accumulate_gate`` in ``lme_sad_column``                     end of core reset 2, and again at resets 7 to 9
+(``accumulate_enable | core_reset``)                            and 11 to 13
+``core_reset`` removed from the enable of             all four  In the x run the seven frame-record registers
+``u_record_gate`` in ``lme_median``                             are unknown at the end of the power-on reset,
+(``start_frame || core_reset``)                                 and in the two-state runs six or seven of them
+                                                                differ at the end of every core reset from 2
+                                                                to 13
+``apb_reset`` removed from the enable of              x         ``apb_prdata`` is unknown at the end of the APB
+``u_read_gate`` in ``lme_apb_regs``                             reset
+(``respond | apb_reset``)
+``sort_x[15]`` and ``sort_y[15]`` left out of the     all four  Both are unknown at the end of the power-on reset
+median's sort reset (loop bound 15)                             (x run), and differ at the end of core resets 2
+                                                                to 13 (two-state runs)
+====================================================  ========  ================================================
+
+In the first fault the accumulators still take their reset value at power-on,
+through the unknown gate enable described above, so only the comparison
+catches it. In the two-state runs of the second fault ``terms_parity`` is 0
+at some reset ends, as at power-on. The x runs print:
+
+.. code-block:: text
+
+   reset: u_match_array.g_column[0].u_column.accumulator is 543a at the end of core reset 2, 0 at the end of the power-on reset
+   reset: error at cycle 20554 (17881980): u_match_array.g_column[0].u_column.accumulator and 23 more of the 160 registers on clk that keep their reset differ from the power-on reset at the end of core reset 2
+   reset: FAIL, fill x, seed 1: [...] 7 failures, first: u_match_array.g_column[0].u_column.accumulator and 23 more of the 160 registers on clk that keep their reset differ from the power-on reset at the end of core reset 2
+
+   reset: u_median.block_cols is Xx at the end of the power-on reset
+   reset: u_median.terms_parity is X at the end of the power-on reset
+   reset: error at cycle 101 (87870): u_median.block_cols and 6 more of the 160 registers on clk that keep their reset are unknown at the end of the power-on reset
+   reset: FAIL, fill x, seed 1: [...] 1 failures, first: u_median.block_cols and 6 more of the 160 registers on clk that keep their reset are unknown at the end of the power-on reset
+
+   reset: u_apb_regs.apb_prdata is xxxxxxxx at the end of the APB reset
+   reset: error at cycle 124 (108217): u_apb_regs.apb_prdata of the 14 registers on pclk that keep their reset are unknown at the end of the APB reset
+
+   reset: u_median.sort_x[15] is Xx at the end of the power-on reset
+   reset: u_median.sort_y[15] is Xx at the end of the power-on reset
+   reset: error at cycle 101 (87870): u_median.sort_x[15] and 1 more of the 160 registers on clk that keep their reset are unknown at the end of the power-on reset
+
+The zeros run of the second fault prints, among others:
+
+.. code-block:: text
+
+   reset: u_median.block_cols is 4 at the end of core reset 2, 0 at the end of the power-on reset
+   reset: error at cycle 20554 (17881980): u_median.block_cols and 5 more of the 160 registers on clk that keep their reset differ from the power-on reset at the end of core reset 2
 
 Limits
 ------
@@ -748,6 +881,14 @@ Limits
 - A core register access must complete within 300 ``pclk`` cycles. Its
   latency is not checked further, apart from the 3 or 4 wait states of the
   core reset check.
-- The core reset check compares outputs only. A register read before it is
-  written is found only where its value reaches an output, in the four-state
-  run as an unknown value. It covers 64x48 frames and 24 columns.
+- The core reset check compares outputs, and the registers that keep their
+  reset at the ends of the resets. A register without reset that is read
+  before it is written is found only where its value reaches an output, in
+  the four-state run as an unknown value. It covers 64x48 frames and 24
+  columns.
+- A register that keeps its reset is checked only where synthesis left at
+  least one of its flops, and a generate instance whose flops were all removed
+  is not checked. The registers on ``pclk`` are checked at power-on only,
+  because the bench asserts ``presetn`` once. A register whose gate misses the
+  reset is found at a later reset only where it holds another value than its
+  reset value as that reset starts.

@@ -17,13 +17,16 @@ check-xprop:
 check-memory:
 	SIMULATOR="$(SIMULATOR)" sh scripts/memory_checks.sh $(CHECKS)/memory
 
-# the registers of the lists lose their core reset: each is loaded after the last edge of every core reset
+# the registers of the lists lose their core reset: each is loaded after the last edge of every core reset.
+# The netlist gives the registers that keep their reset, which are checked at the end of every reset.
 RESET_LISTS ?= tests/reset/unreset_registers.txt
 RESET_SEED ?= 1
+RESET_NETLIST ?= $(LME)/synth.v
+RESET_RTL_ROOT ?= .
 
-check-reset:
+check-reset: $(RESET_NETLIST)
 	SIMULATOR="$(SIMULATOR)" TWO_STATE_SIMULATOR="$(TWO_STATE_SIMULATOR)" RESET_SEED=$(RESET_SEED) \
-	sh scripts/reset_check.sh $(CHECKS)/reset $(RESET_LISTS)
+	RESET_NETLIST=$(RESET_NETLIST) RESET_RTL_ROOT=$(RESET_RTL_ROOT) sh scripts/reset_check.sh $(CHECKS)/reset $(RESET_LISTS)
 
 # the bench on a synthesized or routed netlist, every register unknown at the start
 NETLIST ?= $(LME)/synth.v

@@ -1,6 +1,7 @@
 #!/bin/sh
-# Usage: SIMULATOR="..." TWO_STATE_SIMULATOR="..." scripts/reset_check.sh WORK_DIR LIST...
+# Usage: SIMULATOR="..." TWO_STATE_SIMULATOR="..." RESET_NETLIST=synth.v scripts/reset_check.sh WORK_DIR LIST...
 # RESET_SEED sets the stimulus (default 1) and RESET_TIME_LIMIT the seconds a run may take (default 600).
+# RESET_RTL_ROOT is where the paths of design.json are resolved (default: the checkout).
 set -u
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -15,6 +16,9 @@ work="$1"
 shift
 [ -n "${SIMULATOR:-}" ] || fail "SIMULATOR is not set"
 [ -n "${TWO_STATE_SIMULATOR:-}" ] || fail "TWO_STATE_SIMULATOR is not set"
+[ -n "${RESET_NETLIST:-}" ] || fail "RESET_NETLIST is not set"
+rtl_root="${RESET_RTL_ROOT:-$root}"
+rtl_root="$(cd "$rtl_root" && pwd)" || fail "no folder $rtl_root"
 seed="${RESET_SEED:-1}"
 limit="${RESET_TIME_LIMIT:-600}"
 mkdir -p "$work" || fail "cannot make $work"
@@ -25,6 +29,10 @@ mkdir -p "$work/four_state" "$work/two_state"
 # loads of the listed registers
 python3 "$root/scripts/reset_loads.py" --output "$work/reset_loads.svh" "$@" || fail "cannot read the register lists"
 
+# known-checks of the registers that keep their reset
+python3 "$root/scripts/reset_kept.py" --netlist "$RESET_NETLIST" --output "$work/reset_kept.svh" "$@" ||
+    fail "cannot derive the registers that keep their reset from $RESET_NETLIST"
+
 # the macro and cell models, the RTL, the model and the testbench
 list="$work/reset.f"
 {
@@ -33,11 +41,11 @@ list="$work/reset.f"
     for model in "$root"/tb/models/*.v; do
         echo "$model"
     done
-    python3 - "$root/design.json" "$root" <<'EOF' || exit 1
+    python3 - "$root/design.json" "$rtl_root" "$root" <<'EOF' || exit 1
 import json, os, sys
 design = json.load(open(sys.argv[1]))
 paths = [os.path.join(sys.argv[2], name) for name in design["files"]]
-paths += [os.path.join(sys.argv[2], name) for name in ("model/lme_model_pkg.sv", "tests/cases/reset_tb.sv")]
+paths += [os.path.join(sys.argv[3], name) for name in ("model/lme_model_pkg.sv", "tests/cases/reset_tb.sv")]
 for path in paths:
     if not os.path.isfile(path):
         sys.exit(f"missing {path}")

@@ -204,6 +204,25 @@ module reset_tb;
   logic [FILL_BITS-1:0] load_value;
   logic [FILL_BITS-1:0] load_readback;
 
+  // registers that keep their reset
+  logic [FILL_BITS-1:0] kept_power_on[$];
+  int kept_position;
+  bit kept_recording;
+  bit kept_comparing;
+  string kept_reset;
+  string kept_name;
+  int kept_dimensions;
+  int kept_bits;
+  bit kept_register_wrong;
+  logic [FILL_BITS-1:0] kept_value;
+  logic [FILL_BITS-1:0] kept_expected;
+  int kept_registers;
+  int kept_wrong;
+  string kept_first_wrong;
+  int core_kept_checks;
+  int apb_kept_checks;
+  logic apb_reset_before;
+
   function automatic void fail(string message);
     failures++;
     if (failures == 1) begin
@@ -251,6 +270,127 @@ module reset_tb;
 
 `include "reset_loads.svh"
 
+  // registers that keep their reset, at the end of a reset
+
+  function automatic void kept_wrong_register(string name, logic [FILL_BITS-1:0] value,
+                                              logic [FILL_BITS-1:0] expected);
+    kept_wrong++;
+    if (kept_wrong == 1) begin
+      kept_first_wrong = name;
+    end
+    if (kept_comparing) begin
+      $display("reset: %s is %0h at the end of %s, %0h at the end of the power-on reset", name, value, kept_reset,
+               expected);
+    end else begin
+      $display("reset: %s is %0h at the end of %s", name, value, kept_reset);
+    end
+  endfunction
+
+  // the power-on reset records every value, and each later core reset compares in the same order.
+  // A value that was unknown at power-on has failed there already, so it is not compared again.
+  function automatic bit kept_differs(logic [FILL_BITS-1:0] value, output logic [FILL_BITS-1:0] expected);
+    expected = value;
+    if (kept_recording) begin
+      kept_power_on.push_back(value);
+    end
+    if (!kept_comparing) begin
+      return $isunknown(value);
+    end
+    if (kept_position >= kept_power_on.size()) begin
+      fail($sformatf("%s has no value from the power-on reset", kept_name));
+      return 0;
+    end
+    expected = kept_power_on[kept_position];
+    kept_position++;
+    return !$isunknown(expected) && value !== expected;
+  endfunction
+
+  function automatic logic [FILL_BITS-1:0] kept_mask(string name, logic [FILL_BITS-1:0] value, int width);
+    if (width > FILL_BITS) begin
+      fail($sformatf("%s has %0d bits, more than the %0d of a check", name, width, FILL_BITS));
+      return value;
+    end
+    return width == FILL_BITS ? value : value & ~({FILL_BITS{1'b1}} << width);
+  endfunction
+
+  function automatic void kept_scalar(string name, logic [FILL_BITS-1:0] value, int width);
+    logic [FILL_BITS-1:0] expected;
+    kept_name = name;
+    value = kept_mask(name, value, width);
+    if (kept_differs(value, expected)) begin
+      kept_wrong_register(name, value, expected);
+    end
+    kept_registers++;
+  endfunction
+
+  function automatic void kept_start(string name, int dimensions);
+    kept_name = name;
+    kept_dimensions = dimensions;
+    kept_bits = 0;
+    kept_register_wrong = 0;
+    kept_value = '0;
+    kept_expected = '0;
+  endfunction
+
+  // an element of an unpacked array is named on its own, and the bits of a vector are put together
+  function automatic void kept_part(int index, logic [FILL_BITS-1:0] value, int width);
+    logic [FILL_BITS-1:0] expected;
+    bit differs;
+    value = kept_mask(kept_name, value, width);
+    differs = kept_differs(value, expected);
+    if (kept_dimensions > 0) begin
+      if (differs) begin
+        kept_wrong_register($sformatf("%s[%0d]", kept_name, index), value, expected);
+      end
+    end else if (kept_bits < FILL_BITS) begin
+      kept_value[kept_bits] = value[0];
+      kept_expected[kept_bits] = expected[0];
+      kept_register_wrong |= differs;
+    end
+    kept_bits++;
+  endfunction
+
+  function automatic void kept_end();
+    if (kept_dimensions == 0) begin
+      if (kept_bits > FILL_BITS) begin
+        fail($sformatf("%s has %0d bits, more than the %0d of a check", kept_name, kept_bits, FILL_BITS));
+      end
+      if (kept_register_wrong) begin
+        kept_wrong_register(kept_name, kept_value, kept_expected);
+      end
+    end
+    kept_registers++;
+  endfunction
+
+`include "reset_kept.svh"
+
+  function automatic void check_kept(string clock, string reset);
+    int listed;
+    kept_reset = reset;
+    kept_position = 0;
+    kept_registers = 0;
+    kept_wrong = 0;
+    kept_recording = clock == "clk" && core_kept_checks == 0;
+    kept_comparing = clock == "clk" && core_kept_checks > 0;
+    if (clock == "clk") begin
+      check_kept_clk();
+      listed = KEPT_CLK_REGISTERS;
+      core_kept_checks++;
+    end else begin
+      check_kept_pclk();
+      listed = KEPT_PCLK_REGISTERS;
+      apb_kept_checks++;
+    end
+    if (kept_registers != listed) begin
+      fail($sformatf("%0d of the %0d registers on %s that keep their reset checked", kept_registers, listed, clock));
+    end
+    if (kept_wrong > 0) begin
+      fail($sformatf("%s%s of the %0d registers on %s that keep their reset %s at the end of %s", kept_first_wrong,
+                     kept_wrong > 1 ? $sformatf(" and %0d more", kept_wrong - 1) : "", listed, clock,
+                     kept_comparing ? "differ from the power-on reset" : "are unknown", reset));
+    end
+  endfunction
+
   function automatic void finish_run(string reason);
     if (finished) begin
       return;
@@ -269,9 +409,13 @@ module reset_tb;
       fail($sformatf("%0d register loads at %0d reset ends, with %0d registers listed", registers_loaded, loads_done,
                      UNRESET_REGISTERS));
     end
-    $display("reset: %s, fill %s, seed %0d: %0d core resets, %0d registers loaded at each of %0d reset ends, %0d vertex beats in %0d frames and %0d APB accesses compared, %0d cycles%s",
-             failures == 0 ? "PASS" : "FAIL", fill_name, seed, resets_seen, UNRESET_REGISTERS, loads_done,
-             vertices_compared, frames_compared, accesses_compared, cycle,
+    if (core_kept_checks != loads_done || apb_kept_checks != 1) begin
+      fail($sformatf("registers that keep their reset checked at %0d of %0d core reset ends and %0d APB reset ends",
+                     core_kept_checks, loads_done, apb_kept_checks));
+    end
+    $display("reset: %s, fill %s, seed %0d: %0d core resets, %0d registers loaded and %0d that keep their reset checked at each of %0d reset ends, %0d on pclk after the APB reset, %0d vertex beats in %0d frames and %0d APB accesses compared, %0d cycles%s",
+             failures == 0 ? "PASS" : "FAIL", fill_name, seed, resets_seen, UNRESET_REGISTERS, KEPT_CLK_REGISTERS,
+             loads_done, KEPT_PCLK_REGISTERS, vertices_compared, frames_compared, accesses_compared, cycle,
              failures == 0 ? "" : $sformatf(", %0d failures, first: %s", failures, first_failure));
     $finish;
   endfunction
@@ -319,6 +463,7 @@ module reset_tb;
       if (rise_edges != 4) begin
         fail($sformatf("core reset ended at rising edge %0d after rst_n rose, not the fourth", rise_edges));
       end
+      check_kept("clk", loads_done == 0 ? "the power-on reset" : $sformatf("core reset %0d", resets_seen));
       load_registers();
       loads_done++;
     end
@@ -592,6 +737,14 @@ module reset_tb;
     apb_ready_seen = apb_pready;
     apb_error_seen = apb_pslverr;
     apb_data_seen = apb_prdata;
+  end
+
+  // presetn is low only at power-on
+  always @(negedge pclk) begin
+    if (apb_reset_before === 1'b1 && dut.apb_reset === 1'b0) begin
+      check_kept("pclk", "the APB reset");
+    end
+    apb_reset_before = dut.apb_reset;
   end
 
   always @(posedge pclk) begin
@@ -1124,6 +1277,9 @@ module reset_tb;
     core_high_edges = 0;
     rise_edges = 0;
     core_reset_before = 1'bx;
+    apb_reset_before = 1'bx;
+    core_kept_checks = 0;
+    apb_kept_checks = 0;
     released_time = 0.0;
     ready_pending = 0;
     offered_at_rise = 0;
