@@ -706,7 +706,9 @@ balanced to within one flop. Flops are swapped to the kit's scan flops after
 the floorplan. In each chain the flops on one clock net, behind one clock
 gate or on one root, follow one another. The chain that holds the ``pclk``
 registers carries them as one run between two lockup latches, and starts and
-ends on ``clk`` flops. ``scan_en``
+ends on ``clk`` flops. Every chain ends on a register that keeps its reset,
+which the stitching swaps in where the order would end on one without.
+``scan_en``
 drives the clock gates' test enables and gets its own buffer tree. The scan
 ports stand in the RTL with ``scan_out`` tied low until stitching.
 

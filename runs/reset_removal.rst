@@ -144,6 +144,34 @@ XOR2    +1,614  +258.9
 XNOR2   +247    +39.7
 ======  ======  =========
 
+Tests
+-----
+
+On the RTL frozen at 45f6a79:
+
+==================================  ============================================  ============
+Check                               Run                                           Result
+==================================  ============================================  ============
+Locked bench, RTL and both          sign-off run 13 (bench and gate-level         pass
+netlists, Verilator                 simulation, 24 of 24 gate-level items)
+Locked bench with memory probes,    ``make check-memory`` in ``make signoff``     pass
+RTL, four-state
+Locked bench, synthesized and       ``make check-netlist-bench``, runs of their   pass
+routed netlists, four-state         own (Latur-LME verification, section Netlist
+                                    runs)
+X check                             ``make check-xprop``, unchanged, in ``make    pass
+                                    signoff``
+Core reset check                    ``make check-reset`` in ``make signoff``      pass
+Core reset check with the median's  ``make check-reset`` with both lists          fails in all
+sort and confidence registers                                                     four runs
+loaded
+==================================  ============================================  ============
+
+The core reset check gained its test of the registers that keep their reset
+after sign-off run 13, which named the accumulate gate's reset term as a
+surviving mutant. It passes on the frozen RTL and fails on that mutant and on
+1.2's survivor 115 (Latur-LME verification, section Core reset check).
+
 Outline
 -------
 
