@@ -863,7 +863,7 @@ module reset_tb;
     apb_access(1'b1, address, data, OUTCOME_RESULT);
   endtask
 
-  // run helpers
+  // run tasks
 
   task automatic pclk_cycles(int count);
     repeat (count) begin
