@@ -700,9 +700,10 @@ capture registers of ``pix_in`` 10 ps ahead of the mean arrival, which lowers
 the hold repair on the stream inputs and keeps them within the port-register
 skew that sign-off allows. The ``pclk`` tree serves the register block alone.
 RVT cells are the rule. After routing, every LVT cell that the repairs chose
-goes back to RVT where setup at SS keeps 36 ps in the flow's timing, which is
-the 20 ps target and the flow's largest optimism against sign-off. Full scan uses 12 chains
-balanced to within one flop. Flops are swapped to the kit's scan flops after
+goes back to RVT where setup at SS keeps 22 ps in the flow's timing. That is
+the 20 ps target and the flow's largest optimism against sign-off under
+200 ps, 1.41 ps on a port path of release 1.3's layout, rounded up. Full scan
+uses 12 chains balanced to within one flop. Flops are swapped to the kit's scan flops after
 the floorplan. In each chain the flops on one clock net, behind one clock
 gate or on one root, follow one another. The chain that holds the ``pclk``
 registers carries them as one run between two lockup latches, and starts and

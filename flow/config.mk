@@ -74,9 +74,9 @@ export MAX_ROUTING_LAYER = M7
 
 # final
 # LVT cells go back to RVT where setup at SS keeps the sign-off target of 20 ps plus the flow's most
-# optimistic endpoint against sign-off, 16 ps (see the record of the Vt recovery)
+# optimistic endpoint against sign-off, 1.41 ps on the layout of release 1.3, rounded up
 export POST_DENSITY_FILL_TCL = $(flow_dir)/vt_recovery.tcl
-export VT_SETUP_GUARD ?= 36
+export VT_SETUP_GUARD ?= 22
 export VT_HOLD_FLOOR = $(HOLD_SLACK_MARGIN)
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_report.tcl
 export GDS_ALLOW_EMPTY = fake.*

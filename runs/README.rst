@@ -68,6 +68,10 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        scan stitching               + trial
 38     routed, sign-off 13 (1.3),   0c1307d  +38.4    0       +12.7   0         0    57,809  9,955
        record failed
+39     routed, timing and power,    af1fda2  +38.4    0       +12.7   n/a       n/a  n/a     n/a
+       Vt guard 36 ps
+40     routed, timing and power,    af1fda2  +24.6    0       +12.7   n/a       n/a  n/a     n/a
+       Vt guard 22 ps               + trial
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -109,6 +113,8 @@ Records
   release 1.2, its clock targets and the record run.
 - ``scan_stitching.rst``: two layouts with the chains stitched by clock
   group, against the 1.1 stitching, all three at four threads.
+- ``vt_guard_1_3.rst``: runs 39 and 40, the Vt guard of 36 and 22 ps on
+  the layout of release 1.3, and the decision for 22 ps.
 - ``vt_recovery.rst``: the Vt recovery stage, its guard band from the gap
   between the flow's timing and the sign-off's, and its trials on the
   layout of release 1.1.
