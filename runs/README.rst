@@ -72,6 +72,8 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        Vt guard 36 ps
 40     routed, timing and power,    af1fda2  +24.6    0       +12.7   n/a       n/a  n/a     n/a
        Vt guard 22 ps               + trial
+41     routed, sign-off 14 with     2526bc1  +24.6    0       +12.7   0         0    57,809  9,955
+       record (1.3), PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
