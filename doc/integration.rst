@@ -1,20 +1,16 @@
 Latur-LME integration
 =====================
 
-Latur-LME is delivered as the hard block ``lme``, 246.78 x 123.39 um on ASAP7
+Latur-LME is delivered as the hard block ``lme``, 244.62 x 122.31 um on ASAP7
 without SLVT cells, with 19 memory macros inside it. It has a core clock
 ``clk`` at 1.15 GHz and an asynchronous APB clock ``pclk`` at 100 MHz. Its
 signals stay below M8, and it takes its supplies from an M8 and M9 mesh whose
-M9 straps are its supply pins. Release 1.0 was signed off by sign-off run 9,
-the release run at commit 58ced96, and every figure below is from that run
-unless another source is named. Its layout equals that of sign-off run 6
-(commit 70281ae).
-
-These notes describe the released block. Release 1.3, frozen at commit 45f6a79
-and not yet signed off, is 244.62 x 122.31 um, and its datapath registers keep
-no reset, so a core reset leaves them unknown without any output showing it
-(specification, Clocks, resets and crossings). Its pin positions and figures
-replace those below when it is released.
+M9 straps are its supply pins. These notes describe release 1.3, whose RTL is
+frozen at commit 45f6a79. It was signed off by sign-off run RUN_RELEASE, the
+release run at commit COMMIT_RELEASE, and every figure below is from that run
+unless another source is named. Positions of pins and straps are those of the
+routed DEF of the 1.3 layout. Unlike earlier releases, 1.3 leaves its datapath
+registers without reset (see State after a core reset).
 
 Views
 -----
@@ -100,14 +96,14 @@ the clock pin of the register nearest the mean once the clock tree is built.
 The generator runs the committed constraints in one OpenROAD session that
 holds all three corners, where the helper picks the register nearest the mean
 at every corner, and writes each port delay with that pin. The pin is picked
-afresh from every routed layout. In the released layout the two modes use the
-same pins:
+afresh from every routed layout. In the release run ``lme_func.sdc`` counts
+from these pins:
 
 =======  ====================================================================
 Clock    Reference pin
 =======  ====================================================================
-clk      ``u_match_array.g_column[17].u_column.operand[97]$_SDFF_PP0_/CLK``
-pclk     ``u_access_crossing.request_data[2]$_SDFF_PP0_/CLK``
+clk      REF_PIN_CLK
+pclk     REF_PIN_PCLK
 =======  ====================================================================
 
 A reference pin was chosen over port delays resolved to numbers. The pin
@@ -120,11 +116,11 @@ would not follow the chip team's own corners.
 
 The sign-off times each corner in a session of its own, where the helper
 picks the register nearest the mean at that corner alone. Port slacks under
-the hand-off files therefore differ from the sign-off's, in either direction:
-by up to 3.9 ps at SS in release 1.1, and by up to 0.7 ps at every corner in
-the record run of release 1.2. The view check times each
-mode at each corner under both and fails on a difference above 5 ps
-(Hand-off views, section Hand-off constraints).
+the hand-off files therefore differ from the sign-off's, in either direction,
+by up to HANDOFF_ERR in the release run (3.9 ps at SS in release 1.1 and
+0.7 ps in release 1.2). The view check times each mode at each corner under
+both and fails on a difference above 5 ps (Hand-off views, section Hand-off
+constraints).
 
 A chip team that times the block flat, with ``lme.v`` and its parasitics,
 reads the file of the mode as it stands. The bounds on ``rst_n``, ``presetn``
@@ -139,36 +135,37 @@ items).
 Outline and pins
 ----------------
 
-The die is 246.78 x 123.39 um (30,450 um2) and the core 244.62 x 121.23 um,
-1.08 um (four rows) inside every edge. Every signal pin stands on the die
-edge, 0.024 um wide and 0.2 um deep, on M4 on the west and east edges and on
-M5 on the north and south edges. Within a group the pins follow the dictionary
-order of their names, with bus bits rising from south to north or from west to
-east. The positions below are pin centres from the routed DEF of the released
-layout, and ``lme.lef`` holds every pin exactly.
+The die is 244.62 x 122.31 um (29,919.5 um2, 453 rows of 0.27 um) and the core
+242.46 x 120.15 um (445 rows), 1.08 um (four rows) inside every edge. Every
+signal pin stands on the die edge, 0.024 um wide and 0.2 um deep, on M4 on the
+west and east edges and on M5 on the north and south edges. Within a group the
+pins follow the dictionary order of their names, with bus bits rising from
+south to north or from west to east. The positions below are pin centres, and
+``lme.lef`` holds every pin exactly.
 
 ===================  ==========================================  ======  =====  =====  ========================  ============
 Interface            Ports                                       Pins    Edge   Layer  Centres along edge (um)   Pitch (um)
 ===================  ==========================================  ======  =====  =====  ========================  ============
-Pixel stream         ``s_axis_pix_*``                            132     west   M4     y 24.972 to 98.412        0.528, 0.576
-Vertex stream        ``m_axis_vtx_*``                            68      east   M4     y 25.212 to 98.172        1.056, 1.104
-APB and interrupt    ``apb_*``, ``irq``, ``pclk``, ``presetn``   84      north  M5     x 20.940 to 81.996        0.720, 0.768
-Core clock and test  ``clk``, ``rst_n``, ``scan_en``,            27      south  M5     x 139.932 to 149.244      0.336, 0.384
+Pixel stream         ``s_axis_pix_*``                            132     west   M4     y 24.732 to 97.548        0.528, 0.576
+Vertex stream        ``m_axis_vtx_*``                            68      east   M4     y 25.020 to 97.308        1.056, 1.104
+APB and interrupt    ``apb_*``, ``irq``, ``pclk``, ``presetn``   84      north  M5     x 20.508 to 80.316        0.720, 0.768
+Core clock and test  ``clk``, ``rst_n``, ``scan_en``,            27      south  M5     x 139.452 to 147.564      0.288, 0.336
                      ``scan_in[11:0]``, ``scan_out[11:0]``
 Supplies             ``VDD``, ``VSS``                            40, 41  over   M9     see Power                 6.0 per rail
 ===================  ==========================================  ======  =====  =====  ========================  ============
 
-``clk`` is the westmost pin of the south group (x 139.932), and ``pclk`` is at
-x 81.276 on the north edge.
+``clk`` is the westmost pin of the south group (x 139.452), and ``pclk`` is at
+x 79.596 on the north edge.
 
-Signals are routed on M2 to M7 (``MAX_ROUTING_LAYER`` is M7), the clock on M4
-and above, and M8 and M9 carry only the power mesh. The release run found no
-net above M7 and no supply net above M9. The abstract obstructs M1 to M7 over
-the whole outline and gives the M8 and M9 straps as the pins of ``VDD`` and
-``VSS``. The parent routes no signal across the block and reaches
-its pins from outside the outline. The block asks for no halo outside its
-outline, and none was analysed. Inside it, standard cells keep to the core and
-stay 2.0 um from the memories.
+Signals are routed on M2 to M7 (``MAX_ROUTING_LAYER`` is M7), and M8 and M9
+carry only the power mesh. The clock nets are routed on M4 and above
+(``MIN_CLK_ROUTING_LAYER``) and drop to M2 and M3 only to reach their pins.
+The routed DEF has no signal wire above M7 and no supply shape above M9. The
+abstract obstructs M1 to M7 over the whole outline and gives the M8 and M9
+straps as the pins of ``VDD`` and ``VSS``. The parent routes no signal across
+the block and reaches its pins from outside the outline. The block asks for no
+halo outside its outline, and none was analysed. Inside it, standard cells
+keep to the core and stay 2.0 um from the memories.
 
 Power
 -----
@@ -179,50 +176,57 @@ between a VDD and a VSS strap and an offset of 2.0 um, and the rails alternate
 3.0 um apart, starting with VSS at the west and south. The positions are those
 of the routed DEF:
 
-=====  ============  ===================================  ===================================  ====================
-Layer  Direction     VDD strap centres (um)               VSS strap centres (um)               Extent (um)
-=====  ============  ===================================  ===================================  ====================
-M9     north-south   x = 6.08 + 6k, 40 straps to 240.08   x = 3.08 + 6k, 41 straps to 243.08   y 1.071 to 122.319
-M8     east-west     y = 6.08 + 6k, 20 straps to 120.08   y = 3.08 + 6k, 20 straps to 117.08   x 3.608 to 241.752
-=====  ============  ===================================  ===================================  ====================
+=====  ===========  ===================================  ===================================  =====================
+Layer  Direction    VDD strap centres (um)               VSS strap centres (um)               Extent (um)
+=====  ===========  ===================================  ===================================  =====================
+M9     north-south  x = 6.08 + 6k, 40 straps to 240.08   x = 3.08 + 6k, 41 straps to 243.08   y 1.071 to 121.239
+M8     east-west    y = 6.08 + 6k, 20 straps to 120.08   y = 3.08 + 6k, 20 straps to 117.08   VDD x 3.608 to
+                                                                                              241.752, VSS x 2.08
+                                                                                              to 243.54
+=====  ===========  ===================================  ===================================  =====================
 
 Each M9 strap is a pin of its rail over its whole length, and the parent
 connects to them from above. Below the mesh the grid has straps on M7 (0.544
 um at 10.8 um), M6 (0.544 um at 5.4 um) and M5 (0.216 um at 5.4 um) down to
-the M1 and M2 rails, and M5 straps over every memory reach its M4 supply bars.
+the M1 and M2 rails, and M5 straps over every memory (0.12 um at 1.35 um)
+reach its M4 supply bars.
 
 The drop analysis feeds each rail at the points listed in
-``signoff/lme.toml``, which lie on its M9 straps under 16 um bumps that a
-parent would place over the block. Each bump feeds every strap of its rail
-beneath it at three points 6 um apart:
+``signoff/lme.toml``, which ``make feed-points`` derives from the placed grid.
+They lie on the rail's M9 straps under 16 um bumps that a parent would place
+over the block, in two rows 61 um apart about the die's middle (y 30.655 and
+91.655) and in columns 21 um apart about its centre, alternating VDD and VSS.
+Each bump feeds every strap of its rail beneath it at three points 6 um apart:
 
-=====  ===============================================  ===============  ======
-Rail   Bump centres, x (um)                             Points, y (um)   Points
-=====  ===============================================  ===============  ======
-VDD    6.08, 48.08, 90.08, 132.08, 174.08, 216.08       25, 31, 37 and   102
-                                                        86, 92, 98
-VSS    27.08, 69.08, 111.08, 153.08, 195.08, 237.08     25, 31, 37 and   108
-                                                        86, 92, 98
-=====  ===============================================  ===============  ======
+=====  ==============================  ==================================  ==================  ======
+Rail   Bump centres, x (um)            Straps fed, x (um), 6 um apart      Points, y (um)      Points
+=====  ==============================  ==================================  ==================  ======
+VDD    6.81, 48.81, 90.81, 132.81,     6.08 to 12.08, 42.08 to 54.08,      24.66, 30.66,       102
+       174.81, 216.81                  84.08 to 96.08, 126.08 to 138.08,   36.66 and 85.66,
+                                       168.08 to 180.08, 210.08 to 222.08  91.66, 97.66
+VSS    27.81, 69.81, 111.81, 153.81,   21.08 to 33.08, 63.08 to 75.08,     the same            108
+       195.81, 237.81                  105.08 to 117.08, 147.08 to
+                                       159.08, 189.08 to 201.08, 231.08
+                                       to 243.08
+=====  ==============================  ==================================  ==================  ======
 
 The westmost VDD bump lies over two straps only. With this feed the block's
 own static drop in the release run was:
 
-=====  ================  =====  ===================================  ===================
-Rail   Drop              Limit  Worst point                          Left to the parent
-=====  ================  =====  ===================================  ===================
-VDD    2.08% (14.6 mV)   3%     ``u_block_mem.u_bank1.u_macro``      0.92%, about 6.4 mV
-                                at (30.1, 16.08)
-VSS    2.18% (15.2 mV)   3%     the same                             0.82%, about 5.7 mV
-=====  ================  =====  ===================================  ===================
+=====  ==============  =====  ==============
+Rail   Drop            Limit  Worst point
+=====  ==============  =====  ==============
+VDD    IR_VDD          3%     IR_POINT
+VSS    IR_VSS          3%     IR_POINT
+=====  ==============  =====  ==============
 
-The percentages are of 0.7 V, with the power of the TT workload run (172 mW,
-127 mW of it in the memories). The parent's bumps and grid must keep their own
-drop to the feed points within the share left to them. A parent that feeds the
-block elsewhere, or more sparsely, must repeat the analysis with its own feed.
-The analysis adds each memory's specified power to its Liberty power, so the
-window and block memories draw about four times their specified power and the
-figures are conservative.
+The drops are given in percent of 0.7 V and in mV, with the power of the TT
+workload run (POWER_TT, POWER_MACROS of it in the memories). The parent's bumps
+and grid must keep their own drop to the feed points within what the block
+leaves of the 3%. A parent that feeds the block elsewhere, or more sparsely,
+must repeat the analysis with its own feed. The analysis adds each memory's
+specified power to its Liberty power, so the window and block memories draw
+about four times their specified power and the figures are conservative.
 
 Clocks and resets
 -----------------
@@ -235,17 +239,17 @@ clocks come from the tester at 10 ns, in phase.
 =======  =====  ==============  ==============  ==========================  ===============
 Clock    Pin    ``func``        ``shift``       Mean arrival, SS, TT, FF    Port registers
 =======  =====  ==============  ==============  ==========================  ===============
-clk      south  869 ps          10 ns           335.0, 235.8, 179.8 ps      239
-pclk     north  10 ns           10 ns           182.9, 127.5, 96.5 ps       80
+clk      south  869 ps          10 ns           326.6, 231.0, 177.1 ps      243
+pclk     north  10 ns           10 ns           206.0, 142.7, 107.6 ps      80
 =======  =====  ==============  ==============  ==========================  ===============
 
 The arrivals are the means over the registers at the ports, which are the
-reference of the port budgets, as the sign-off gives them for the record run
-of release 1.2 (sign-off run 11). Its port skew was 19.7 ps (limit
-43.45 ps). The ``clk`` tree starts at its pin and branches at 215 clock gates.
-It clocks the memories 70 ps ahead of the registers and the 131 pixel capture
-registers 10 ps ahead of the mean, and its skew over the registers was
-30.1 ps. The ``pclk`` tree serves the register block only.
+reference of the port budgets, as the sign-off gives them in the record run
+of release 1.3, on the layout measured above. Its port skew was 23.5 ps at SS
+(limit 43.45 ps). The ``clk`` tree starts at its pin and branches at 215 clock
+gates. It clocks the memories 70 ps ahead of the registers and the 131 pixel
+capture registers 10 ps ahead of the mean, and its skew over the registers
+was 36.9 ps. The ``pclk`` tree serves the register block only.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 asserted low and can be asserted and released at any time, because each pin
@@ -262,8 +266,10 @@ Handshake held low        ``s_axis_pix_tready`` and                 ``apb_pready
                           ``m_axis_vtx_tvalid``, from the third     edge
                           rising edge
 Leaves reset              fourth rising edge after the pin rises    fourth rising edge after the pin rises
-Cleared                   datapath, core registers and the core's   APB registers, back to their defaults
-                          copy of the configuration
+Cleared                   valid flags, counters, state machines,    APB registers, back to their defaults
+                          pointers and frame records, the core
+                          registers and the core's copy of the
+                          configuration
 After release             ``s_axis_pix_tready`` waits for a         the defaults reach the core with the
                           configuration snapshot, within 12         next snapshot
                           ``pclk`` cycles with ``CTRL.ENABLE`` set
@@ -278,29 +284,127 @@ core reset run asserts ``rst_n`` for 10 to 30 ``clk`` cycles (Latur-LME
 verification, section Runs). The reset pins are bounded to one core period
 from the pin to the synchronizers and have no hold check.
 
+State after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The datapath registers of release 1.3 have no reset, and neither have the
+memories. Both come up unknown at power-on, and a core reset alone leaves
+them as they were, holding the data of the interrupted work or, where nothing
+has written them since power-on, unknown values. The 14,160 flops of the block
+divide as follows (Latur-LME verification, section Core reset check):
+
+======================================  ====================  ==========================================
+State                                   Flops                 After a core reset alone
+======================================  ====================  ==========================================
+Core registers that keep their reset    1,731 (160            their reset values
+                                        registers)
+Core registers without reset            12,285 (359           unchanged
+                                        registers)
+APB registers                           124 (14 registers)    unchanged
+Synchronizers                           20                    the core's reset synchronizer and the
+                                                              ``pclk`` copy of the core state cleared
+                                                              by ``rst_n``
+Memory contents                         19 macros             unchanged
+======================================  ====================  ==========================================
+
+The registers without reset are those of the specification's table
+(Clocks, resets and crossings): the pixel capture and job registers, the
+matching columns' operand, difference and partial-sum stages, the block-row
+copies, the best tracker's merge tree and candidates, the queued vectors, the
+median's and divider's working registers, the vertex FIFO entries and most of
+the solver's pipeline (8,633 of the 12,285 flops are in the matching array).
+The specification allows a register without reset only where every read of
+it after a core reset is qualified by registers that keep their reset and
+imply a write since the reset. Valid flags, counters, state
+machines, pointers, credits, frame records, status, the interrupt state, the
+crossings and every register that drives a port keep their resets. The vertex
+port is driven by ``out_beat`` and ``apb_prdata`` by an APB register, both
+with reset, and every scan chain ends on a register that keeps its reset. No
+output port, no APB read and no vertex beat can therefore carry an unknown
+value after a reset, and ``scan_out`` is known in function mode too. The
+memories are read under the same rule. The search starts only for a good
+packet, whose window and block the pixel input has written, the median reads
+a block row of the vector buffer only once the row is complete, and the
+solver reads a frame's data terms and initial states only after the median
+has written them (specification, Pixel input, Mesh and median, Frame).
+
+These checks of ``make signoff`` bear on it:
+
+- ``make check-xprop`` releases both resets in a four-state simulation of the
+  RTL, with every register unknown at the start, and finds
+  ``s_axis_pix_tready``, ``m_axis_vtx_tvalid``, ``tlast`` and ``tuser``,
+  ``irq``, ``apb_pready`` and ``apb_pslverr`` known at every edge from the
+  first after release, for 3,000 ``clk`` cycles. It does not look at the data
+  outputs.
+- ``make check-reset`` resets the core on the RTL in 13 states, the first at
+  power-on and the others alone, and after each reset loads every register
+  without reset with zeros, ones, random bits or unknowns, one fill a run.
+  Every vertex beat and APB read must equal the reference model's, and every
+  register that keeps its reset must return to its reset value. With the
+  median's sort and confidence registers loaded too, every run fails, which
+  shows why those keep their resets.
+- ``make check-netlist-bench`` runs the whole bench in four states on the
+  synthesized netlist, every register and memory word unknown at power-on,
+  and compares every output with the model. It also passed on the routed
+  netlists of 1.2 and of the first 1.3 layout, in runs of their own
+  (Latur-LME verification, section Netlist runs).
+- ``make check-floorplan`` fails a chain that ends on a register without
+  reset.
+
+``make check-reset`` does not load the memories, which keep what the run
+wrote before the reset. It compares outputs only, so a stale read that
+reaches no output is not found, and it runs 64x48 frames at 24 columns with
+one seed.
+
+An integrator sees the following:
+
+- In a four-state gate-level simulation the block holds unknowns inside it
+  long after reset. In the workload run on the synthesized netlist 11,909 of
+  14,140 registers were unknown at 80 ns, 2,283 at 1 us and 2,075 at 10 us
+  (Latur-LME verification, section Netlist runs). Some memory write-data
+  pins carry unknowns while the write enable is low, which no check judges. An X
+  monitor inside the block will therefore fire. The checks above found no
+  unknown at the ports from the first edge after a power-on reset.
+- After a core reset alone the chains hold whatever the registers without
+  reset hold. A scan unload without a scan load before it shifts out their
+  contents, unknown in simulation and stale in silicon, among the known bits
+  of the flops that keep their reset. Test patterns must load the chains
+  before they compare an unload, or mask the flops without reset, which
+  ``scan_chains.txt`` names by their ``$_DFF_P_`` and ``$_DFFE_PP_`` cells
+  (12,294 flops, nine bits of ``apb_prdata`` among them, whose reset synthesis
+  merged into their logic).
+- ``make equiv`` compares the routed netlist with the RTL from free register
+  states, with the registers paired, so the missing resets do not affect it. A sequential equivalence or
+  property check that takes its initial state from a reset sequence must
+  leave the registers without reset and the memory contents free rather than
+  zero. The block's outputs hold under that caveat, but a property about an
+  internal datapath register can fail from such a state.
+
 Scan
 ----
 
 Full scan has 12 chains with 14,140 scan flops in all. Each chain runs from
-``scan_in[k]`` through a held buffer next to the pin to ``scan_out[k]``. Each
-flop passes its inverted output (QN) to the next, and a chain of odd length
-delivers the complement of what was shifted in. The flops on one clock net,
-behind one clock gate or on one clock root, follow one another in placement
-order, so a chain changes clock branch only from one such group to the next.
-A group is split only where one chain ends and the next begins, so that it
-ends the one chain and starts the other. Both ends of every chain lie near the
-south edge, where the scan pins stand. The flow lists the chains in
-``build/lme/scan_chains.txt`` and ``scan_inversions.txt``, which read as follows
-for the layout of commit c81264c (``runs/scan_stitching.rst``):
+``scan_in[k]`` through a buffer of its own (``scan_in_buffer_k``), which repair
+leaves in place, to ``scan_out[k]``. Each flop passes its inverted output (QN)
+to the next, and a chain of odd length delivers the complement of what was
+shifted in. The flops on one clock net, behind one clock gate or on one clock
+root, follow one another in placement order, so a chain changes clock branch
+only from one such group to the next. Where that order would end a chain on a
+register without reset, the stitching swaps the end with the nearest
+reset-keeping flop on the same clock. The chain ends and the input buffers
+are placed among the logic they serve, so a chain end can lie up to about
+166 um (Manhattan) from its scan pin. The flow lists the
+chains in ``build/lme/scan_chains.txt`` and ``scan_inversions.txt``, which
+read as follows for the 1.3 layout:
 
 ===============  ===========  =====================================  ===========
 Chains           Flops        Clock                                  ``scan_out``
 ===============  ===========  =====================================  ===========
 0 to 3           1,179 each   ``clk``                                inverted
 4 to 7, 9 to 11  1,178 each   ``clk``                                true
-8                1,178        ``clk`` flops, lockup latch, 124       true
-                              ``pclk`` flops, lockup latch, ``clk``
-                              flops
+8                1,178        937 ``clk`` flops, lockup latch, 124   true
+                              ``pclk`` flops, lockup latch, 117
+                              ``clk`` flops
 ===============  ===========  =====================================  ===========
 
 Chain 8 carries the ``pclk`` registers as one run inside the chain, so it
@@ -316,22 +420,18 @@ swap a latch for its LVT twin.
 every clock gate through its own buffer tree. It must be 0 in function, where
 the constraints hold it at 0, and 1 while shifting. In shift both resets must
 be held inactive. The shift clock is 100 MHz on both ``clk`` and ``pclk``
-(``lme_shift.sdc``), with every port budget at 4.5 ns, and the release run had
-+4.36 ns of setup slack at SS and +12.8 ps of hold slack at FF in shift. The
-project's scan check on the same layout shifted a 256-bit pattern through
-every chain.
+(``lme_shift.sdc``), with every port budget at 4.5 ns. ``make check-scan``
+shifts a 256-bit pattern through every chain of the routed netlist.
 
 The 20 flops of the synchronizers stay outside the chains. They are the two
 stages with asynchronous reset of the two reset synchronizers and of the five
 two-stage synchronizers (14 ``DFFASRHQNx1_ASAP7_75t_R``, for which the kit has
 no scan twin), and the three flops without reset that follow in each reset
 synchronizer (``hold1``, ``hold2`` and ``port_hold`` of ``u_core_reset_sync``
-and ``u_apb_reset_sync``). They keep loading while shifting, and the shift
-constraints bound the crossings into them to 5 ns.
-
-In function the scan ports carry nothing but are timed with 430 ps budgets on
-``clk``. The worst setup path of the release run (+31.2 ps at SS) starts at
-``scan_in[9]``.
+and ``u_apb_reset_sync``, six ``DFFHQNx1_ASAP7_75t_R``). They keep loading
+while shifting, and the shift constraints bound the crossings into them to
+5 ns. In function the scan ports carry nothing but are timed with 430 ps
+budgets on ``clk``.
 
 Port budgets
 ------------
@@ -375,7 +475,7 @@ first layouts, section First full layout). The build therefore uses a copy,
 made by ``scripts/platform.sh``, in which every bar runs from x 0.096 to 8.264
 um, as in the kit's ``fakeregfile_64x64``. The pins, the bars' heights and the
 obstructions are unchanged. Routing, DRC, LVS and sign-off all read this copy.
-In the released layout the block's M5 straps meet the bars no nearer than 0.56 um
+In the 1.3 layout the block's M5 straps meet the bars no nearer than 0.56 um
 to the pin edge.
 
 The memories have no layout of their own, and ``lme.gds`` holds their cells
@@ -407,5 +507,5 @@ Open items
   -ignore_clock_latency``) cannot be carried by a model, so the parent must
   keep its own bound on ``rst_n`` and ``presetn``. The view check compares the
   models with flat timing on every timed port arc and found them within
-  0.82 ps at each corner in the release run.
+  VIEW_ERR at each corner in the release run (0.98 ps in release 1.2).
 - No halo outside the outline and no minimum reset length are specified.
