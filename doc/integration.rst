@@ -6,9 +6,9 @@ without SLVT cells, with 19 memory macros inside it. It has a core clock
 ``clk`` at 1.15 GHz and an asynchronous APB clock ``pclk`` at 100 MHz. Its
 signals stay below M8, and it takes its supplies from an M8 and M9 mesh whose
 M9 straps are its supply pins. These notes describe release 1.3, whose RTL is
-frozen at commit 45f6a79. It was signed off by sign-off run RUN_RELEASE, the
-release run at commit COMMIT_RELEASE, and every figure below is from that run
-unless another source is named. Positions of pins and straps are those of the
+frozen at commit 45f6a79 and tagged ``v1.3``. Every figure below is from
+sign-off run 14, the record run of commit 2526bc1, unless another source is
+named, and the release run of the tagged commit builds the same layout. Positions of pins and straps are those of the
 routed DEF of the 1.3 layout. Unlike earlier releases, 1.3 leaves its datapath
 registers without reset (see State after a core reset).
 
@@ -49,7 +49,7 @@ TT       0.70 V, 25 C    typical, 10% derate                   power and IR drop
 FF       0.77 V, 0 C     typical, 10% derate                   hold
 =======  ==============  ====================================  ==================
 
-The release run timed both modes at all three corners. The cell libraries are
+The record run timed both modes at all three corners. The cell libraries are
 the kit's RVT and LVT libraries. The kit has a single extraction rule set, so
 the parasitics do not change with the corner. The parent's own drivers apply
 at the pins, because the timing models are written with the functional
@@ -96,14 +96,14 @@ the clock pin of the register nearest the mean once the clock tree is built.
 The generator runs the committed constraints in one OpenROAD session that
 holds all three corners, where the helper picks the register nearest the mean
 at every corner, and writes each port delay with that pin. The pin is picked
-afresh from every routed layout. In the release run ``lme_func.sdc`` counts
+afresh from every routed layout. In the record run ``lme_func.sdc`` and ``lme_shift.sdc`` count
 from these pins:
 
 =======  ====================================================================
 Clock    Reference pin
 =======  ====================================================================
-clk      REF_PIN_CLK
-pclk     REF_PIN_PCLK
+clk      ``u_match_array.g_column[2].u_column.difference[2]$_DFF_P_/CLK``
+pclk     ``u_config_crossing.request_data[7]$_SDFF_PP0_/CLK``
 =======  ====================================================================
 
 A reference pin was chosen over port delays resolved to numbers. The pin
@@ -117,7 +117,7 @@ would not follow the chip team's own corners.
 The sign-off times each corner in a session of its own, where the helper
 picks the register nearest the mean at that corner alone. Port slacks under
 the hand-off files therefore differ from the sign-off's, in either direction,
-by up to HANDOFF_ERR in the release run (3.9 ps at SS in release 1.1 and
+by up to 1.29 ps in the record run, at TT on ``s_axis_pix_tdata[103]`` (3.9 ps at SS in release 1.1 and
 0.7 ps in release 1.2). The view check times each mode at each corner under
 both and fails on a difference above 5 ps (Hand-off views, section Hand-off
 constraints).
@@ -211,17 +211,17 @@ VSS    27.81, 69.81, 111.81, 153.81,   21.08 to 33.08, 63.08 to 75.08,     the s
 =====  ==============================  ==================================  ==================  ======
 
 The westmost VDD bump lies over two straps only. With this feed the block's
-own static drop in the release run was:
+own static drop in the record run was:
 
-=====  ==============  =====  ==============
-Rail   Drop            Limit  Worst point
-=====  ==============  =====  ==============
-VDD    IR_VDD          3%     IR_POINT
-VSS    IR_VSS          3%     IR_POINT
-=====  ==============  =====  ==============
+=====  ================  =====  ================================================
+Rail   Drop              Limit  Worst point
+=====  ================  =====  ================================================
+VDD    2.12% (14.8 mV)   3%     ``u_block_mem.u_bank1.u_macro`` at (30.1, 16.08)
+VSS    2.24% (15.7 mV)   3%     the same
+=====  ================  =====  ================================================
 
 The drops are given in percent of 0.7 V and in mV, with the power of the TT
-workload run (POWER_TT, POWER_MACROS of it in the memories). The parent's bumps
+workload run (169.7 mW, 127.1 mW of it in the memories). The parent's bumps
 and grid must keep their own drop to the feed points within what the block
 leaves of the 3%. A parent that feeds the block elsewhere, or more sparsely,
 must repeat the analysis with its own feed. The analysis adds each memory's
@@ -491,7 +491,7 @@ Open items
 - The memories have typical timing views only, derated by 10% at every corner,
   so the block's timing models and the figures that rest on the memories are
   estimates.
-- The DRC of the release run saw no memory layout, because ``lme.gds`` holds
+- The DRC of the record run saw no memory layout, because ``lme.gds`` holds
   the memories as empty cells. The block has not been checked with real memory
   layouts merged in.
 - The drop was analysed for the block alone with the feed points above. The
@@ -507,5 +507,5 @@ Open items
   -ignore_clock_latency``) cannot be carried by a model, so the parent must
   keep its own bound on ``rst_n`` and ``presetn``. The view check compares the
   models with flat timing on every timed port arc and found them within
-  VIEW_ERR at each corner in the release run (0.98 ps in release 1.2).
+  0.99 ps at each corner in the record run (0.98 ps in release 1.2).
 - No halo outside the outline and no minimum reset length are specified.

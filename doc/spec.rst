@@ -638,13 +638,16 @@ Rows                             453
 Die                              244.62 x 122.31 um
 Core                             242.46 x 120.15 um
 Die area                         29,919.5 um2
+Die-area goal                    at most 29,920 um2
 Utilization after the floorplan  66 %
 ===============================  ==================
 
 After the floorplan, with the scan flops, taps and end caps in place, cells
 and macros fill 66.05% of the core, and ``make check-floorplan`` holds the row
-count and 66% within half a point. Releases 1.0 to 1.2 used 457 rows (246.78 x
-123.39 um), whose core the floorplan of 1.3 would fill to about 64.9%. The planned size of about
+count and 66% within half a point. The die-area goal of release 1.3, at most
+29,920 um2, is that of the 453 rows. Releases 1.0 to 1.2 used 457 rows (246.78
+x 123.39 um) under a goal of at most 30,451 um2, and the core of that outline
+would be filled to about 64.9% by the floorplan of 1.3. The planned size of about
 80,000 cells is corrected to the measured one: 50,704 synthesized cells at the
 freeze of 1.3, against 57,928 at 1.2.
 
