@@ -97,7 +97,7 @@ Records
   first passing run.
 - ``release_runs.rst``: runs 10 to 12, the clean rebuild, the first release
   attempt and the release run of 1.0, run 24, the release run of 1.1, and
-  run 35, the release run of 1.2.
+  run 35, the release run of 1.2, and run 41, the record run of 1.3.
 - ``signoff_release_excerpt.txt``, ``signoff_release_1_1_excerpt.txt`` and
   ``signoff_release_1_2_excerpt.txt``: the verdict lines and selected items
   of the release runs of 1.0, 1.1 and 1.2.

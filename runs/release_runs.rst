@@ -192,3 +192,61 @@ the verdict lines and selected items. The goals are ``bench_block_cycles``
 check compared the run's figures with ``runs/signoff.csv``, which the record
 run wrote from the same layout.
 
+
+Run 41: sign-off 14, the record run of 1.3 at 2526bc1
+-----------------------------------------------------
+
+The record run of 1.3 is one ``make signoff SIGNOFF_FLAGS=--record`` of
+commit 2526bc1, which removed the three record rows of ``signoff/pending``, in
+the working build. The flow started afresh from the synthesized netlist,
+because ``flow/config.mk`` had changed (the Vt guard of 22 ps), and the whole
+run took 22 minutes. The sign-off gave ``SIGNOFF PASS lme: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`` and wrote 15
+figures to ``runs/signoff.csv``. ``signoff_run14_excerpt.txt`` holds the
+verdict lines and selected items. Beside 1.2's release run:
+
+==================================  ======================  ======================
+Figure                              1.2, run 35 (sign-off   1.3, run 41 (sign-off
+                                    12)                     14)
+==================================  ======================  ======================
+Synthesized cells                   57,909                  50,685
+Placed cells                        64,596                  57,809
+``cell_area_um2``                   10,491.8                9,955.2
+Die area, um2                       30,450.2 (goal 30,451)  29,919.5 (goal 29,920)
+Wire length, um                     444,637                 417,382
+Setup at SS, ps                     +34.3                   +24.6
+Hold at FF, ps                      +14.3                   +12.7
+Hold buffers                        1,326                   1,705
+Clock skew, port skew at SS, ps     30.1, 19.7              36.9, 23.5
+Power at TT, total, mW              171.75                  169.74
+Standard cells at TT, mW            44.85                   42.63
+IR drop, VDD and VSS                2.08%, 2.18%            2.12%, 2.24%
+LVT cells                           3,310                   4,077
+Mutants, all and control            29 of 30, 19 of 20      29 of 30, 19 of 20
+Coverage, lines and branches        99.7%, 99.5%            99.7%, 99.4%
+==================================  ======================  ======================
+
+Every own check in the same run passed:
+
+======================  ================================================================
+Check                   Result
+======================  ================================================================
+views                   models within 0.99 ps (SS), 0.60 ps (TT), 0.53 ps (FF) of flat
+                        timing on 610 port arcs; hand-off constraints within 1.29 ps
+                        of the committed ones at every corner and mode
+check-floorplan         453 rows, 66.05% after the floorplan, feed points as derived
+check-xprop             control outputs known from the first edge after reset release
+check-memory            12 runs with the search read, solver schedule and solver loop
+                        probes; solve 64,522 cycles for 64 iterations at 41 x 24
+check-reset             four runs (zeros, ones, random, X), 13 core resets each, 359
+                        registers loaded and 160 kept-reset registers checked
+check-netlist-bench     12 runs of the bench on ``synth.v`` in four states
+check-scan              12 chains shifted 256 bits each
+check-vt                no SLVT instance among 122,185
+check-gds-vt            no SLVT cell in ``final.gds``
+check-clocks            14,162 register clock pins on a tree
+check-window-depth      at most 1 cell (limit 6) on every operand input
+equiv                   equivalent, 12 s
+risk-report             adder tree +24.6 ps, minimum +31.3 ps, solver loop +27.6 ps,
+                        window bus +440.5 ps; 1,705 hold buffers
+======================  ================================================================

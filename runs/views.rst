@@ -179,6 +179,39 @@ The port arcs are 610, one more than in 1.1, because ``scan_in[8]`` now has a
 hold check into a ``clk`` flop. The worst hand-off error is 0.67 ps, 13% of the
 5 ps limit, against 3.86 ps in 1.1.
 
+Release 1.3
+~~~~~~~~~~~
+
+The record run of 1.3 (sign-off run 14, commit 2526bc1) built the views of
+the 453-row layout inside ``make signoff``, and the check passed::
+
+    views: clk counts from u_match_array.g_column[2].u_column.difference[2]$_DFF_P_/CLK
+    views: pclk counts from u_config_crossing.request_data[7]$_SDFF_PP0_/CLK
+    views: clk counts from u_match_array.g_column[2].u_column.difference[2]$_DFF_P_/CLK
+    views: pclk counts from u_config_crossing.request_data[7]$_SDFF_PP0_/CLK
+    views: ss model against flat timing, 610 port arcs (8 untimed in both), worst error -0.99 ps at scan_out[1] max
+    views: tt model against flat timing, 610 port arcs (8 untimed in both), worst error -0.60 ps at s_axis_pix_tlast max
+    views: ff model against flat timing, 610 port arcs (8 untimed in both), worst error -0.53 ps at s_axis_pix_tready max
+    views: lme_func.sdc counts clk from u_match_array.g_column[2].u_column.difference[2]$_DFF_P_/CLK
+    views: lme_func.sdc counts pclk from u_config_crossing.request_data[7]$_SDFF_PP0_/CLK
+    views: ss func hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error -0.73 ps at apb_penable min
+    views: tt func hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error -1.29 ps at s_axis_pix_tdata[103] min
+    views: ff func hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error +0.39 ps at apb_penable max
+    views: lme_shift.sdc counts clk from u_match_array.g_column[2].u_column.difference[2]$_DFF_P_/CLK
+    views: lme_shift.sdc counts pclk from u_config_crossing.request_data[7]$_SDFF_PP0_/CLK
+    views: ss shift hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error -0.73 ps at apb_penable min
+    views: tt shift hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error -1.29 ps at s_axis_pix_tdata[103] min
+    views: ff shift hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error +0.39 ps at apb_penable max
+    views: PASS, 3 corners
+
+The outline in ``lme.lef`` is 244.62 x 122.31 um with the same 311 signal
+pins. The worst hand-off error is 1.29 ps (TT, ``s_axis_pix_tdata[103]``,
+minimum delay), 26% of the 5 ps limit, against 0.67 ps in 1.2, and the worst
+model error 0.99 ps (SS, ``scan_out[1]``). The worst setup slack at SS under
+the hand-off files equals the committed constraints' (+24.60 ps), and the
+worst hold slack at FF too (+12.67 ps). The reference pins moved with the new
+placement.
+
 Failing inputs
 --------------
 

@@ -82,6 +82,32 @@ is in the matcher (1,001 of its 6,497 um2), the solver and the best-match
 search (``u_best``). The clock tree is all RVT, and 669 of the 9,141 repair
 buffers are LVT.
 
+Release 1.3
+-----------
+
+On the record run of 1.3 (sign-off run 14, commit 2526bc1), with the Vt guard
+of 22 ps, ``make check-vt`` read the routed database and ``make check-gds-vt``
+the merged GDS:
+
+=====================  ========  ========  ====  =======
+Reading                RVT       LVT       SLVT  Macros
+=====================  ========  ========  ====  =======
+``6_final.odb``        118,089   4,077     0     19
+``final.gds``          118,089   4,077     0     n/a
+=====================  ========  ========  ====  =======
+
+.. code-block:: text
+
+    vt: RVT          118089      15756.5   60.6%
+    vt: LVT            4077        520.4    2.0%
+    vt: SLVT              0          0.0    0.0%
+    vt: macro            19       9737.7   37.4%
+    gds: PASS, no SLVT cell in build/lme/final.gds (top lme)
+
+LVT is 2.0% of all cell area, the macros' 37.4% included. The 4,077 LVT cells
+are those that the Vt stage keeps (``vt_guard_1_3.rst``). ``make check-vt``
+also gives the mix by unit in ``build/checks/vt.log``.
+
 Failing inputs
 --------------
 
