@@ -8,7 +8,8 @@ signals stay below M8, and it takes its supplies from an M8 and M9 mesh whose
 M9 straps are its supply pins. These notes describe release 1.3, whose RTL is
 frozen at commit 45f6a79 and tagged ``v1.3``. Every figure below is from
 sign-off run 14, the record run of commit 2526bc1, unless another source is
-named, and the release run of the tagged commit builds the same layout. Positions of pins and straps are those of the
+named. The release run of the tagged commit, sign-off run 15, rebuilt the
+same layout and gave the same figures. Positions of pins and straps are those of the
 routed DEF of the 1.3 layout. Unlike earlier releases, 1.3 leaves its datapath
 registers without reset (see State after a core reset).
 

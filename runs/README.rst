@@ -74,6 +74,8 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        Vt guard 22 ps               + trial
 41     routed, sign-off 14 with     2526bc1  +24.6    0       +12.7   0         0    57,809  9,955
        record (1.3), PASS
+42     release 1.3, sign-off 15,    523be33  +24.6    0       +12.7   0         0    57,809  9,955
+       PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -97,9 +99,10 @@ Records
   first passing run.
 - ``release_runs.rst``: runs 10 to 12, the clean rebuild, the first release
   attempt and the release run of 1.0, run 24, the release run of 1.1, and
-  run 35, the release run of 1.2, and run 41, the record run of 1.3.
+  run 35, the release run of 1.2, run 41, the record run of 1.3, and run 42, its release run.
 - ``signoff_release_excerpt.txt``, ``signoff_release_1_1_excerpt.txt`` and
-  ``signoff_release_1_2_excerpt.txt``: the verdict lines and selected items
+  ``signoff_release_1_2_excerpt.txt`` and
+  ``signoff_release_1_3_excerpt.txt``: the verdict lines and selected items
   of the release runs of 1.0, 1.1 and 1.2.
 - ``known_risk.rst``: the specification's known-risk paths, the functional
   headlines and the window-bus gate depth.
