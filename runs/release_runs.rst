@@ -281,7 +281,7 @@ items.
 
 The lock check had nothing to judge in this run. The clone lay in a folder
 beside which the specification's locked files were not found, and the report
-notes ``there is no ../shared/lock, so nothing was compared``. The record run
+notes that nothing was compared. The record run
 (run 41), in the project's own checkout, passed the lock check with 3 of 3
 items, and no file that the lock check compares changed between its commit
 and 523be33. The release run was not repeated from a folder where the lock
