@@ -277,7 +277,7 @@ most 29,920). Every own check in the same run passed with the results of run
 check-netlist-bench, check-scan, check-vt, check-gds-vt, check-clocks,
 check-window-depth, equiv and the known-risk report).
 ``signoff_release_1_3_excerpt.txt`` holds the verdict lines and selected
-items.
+items, with the lock line paraphrased from the command's note.
 
 The lock check had nothing to judge in this run. The clone lay in a folder
 beside which the specification's locked files were not found, and the report
