@@ -23,10 +23,13 @@ RESET_LISTS ?= tests/reset/unreset_registers.txt
 RESET_SEED ?= 1
 RESET_NETLIST ?= $(LME)/synth.v
 RESET_RTL_ROOT ?= .
+RESET_FILLS ?= zeros ones random x
+RESET_PLUSARGS ?=
 
 check-reset: $(RESET_NETLIST)
 	SIMULATOR="$(SIMULATOR)" TWO_STATE_SIMULATOR="$(TWO_STATE_SIMULATOR)" RESET_SEED=$(RESET_SEED) \
-	RESET_NETLIST=$(RESET_NETLIST) RESET_RTL_ROOT=$(RESET_RTL_ROOT) sh scripts/reset_check.sh $(CHECKS)/reset $(RESET_LISTS)
+	RESET_NETLIST=$(RESET_NETLIST) RESET_RTL_ROOT=$(RESET_RTL_ROOT) RESET_FILLS="$(RESET_FILLS)" \
+	RESET_PLUSARGS="$(RESET_PLUSARGS)" sh scripts/reset_check.sh $(CHECKS)/reset $(RESET_LISTS)
 
 # the bench on a synthesized or routed netlist, every register unknown at the start
 NETLIST ?= $(LME)/synth.v

@@ -8,11 +8,8 @@ module reset_tb;
   localparam real PCLK_HALF = 5.0;
   localparam real PCLK_PHASE = 3.217;
   localparam real SETTLE_NS = 400.0;
-  localparam int FRAME_WIDTH = 64;
-  localparam int FRAME_HEIGHT = 48;
-  localparam int FRAME_BLOCKS = 12;
   localparam longint WATCHDOG_CYCLES = 40000;
-  localparam longint CYCLE_LIMIT = 2000000;
+  localparam longint CYCLES_PER_BLOCK = 170000;
   localparam int APB_TIMEOUT = 300;
   localparam int READY_PCLK_CYCLES = 12;
   localparam int QUIET_CYCLES = 40;
@@ -110,6 +107,17 @@ module reset_tb;
   random_source traffic;
   random_source filler;
   pixel_input_model model;
+
+  // frame geometry
+  int frame_width;
+  int frame_height;
+  int block_cols;
+  int block_rows;
+  int frame_blocks;
+  int vertex_cols;
+  int vertex_rows;
+  int frame_vertices;
+  longint cycle_limit;
 
   // counts for the verdict
   int resets_seen;
@@ -413,9 +421,10 @@ module reset_tb;
       fail($sformatf("registers that keep their reset checked at %0d of %0d core reset ends and %0d APB reset ends",
                      core_kept_checks, loads_done, apb_kept_checks));
     end
-    $display("reset: %s, fill %s, seed %0d: %0d core resets, %0d registers loaded and %0d that keep their reset checked at each of %0d reset ends, %0d on pclk after the APB reset, %0d vertex beats in %0d frames and %0d APB accesses compared, %0d cycles%s",
-             failures == 0 ? "PASS" : "FAIL", fill_name, seed, resets_seen, UNRESET_REGISTERS, KEPT_CLK_REGISTERS,
-             loads_done, KEPT_PCLK_REGISTERS, vertices_compared, frames_compared, accesses_compared, cycle,
+    $display("reset: %s, fill %s, seed %0d, frame %0dx%0d: %0d core resets, %0d registers loaded and %0d that keep their reset checked at each of %0d reset ends, %0d on pclk after the APB reset, %0d vertex beats in %0d frames and %0d APB accesses compared, %0d cycles%s",
+             failures == 0 ? "PASS" : "FAIL", fill_name, seed, frame_width, frame_height, resets_seen,
+             UNRESET_REGISTERS, KEPT_CLK_REGISTERS, loads_done, KEPT_PCLK_REGISTERS, vertices_compared,
+             frames_compared, accesses_compared, cycle,
              failures == 0 ? "" : $sformatf(", %0d failures, first: %s", failures, first_failure));
     $finish;
   endfunction
@@ -626,8 +635,8 @@ module reset_tb;
       finish_run($sformatf("watchdog: nothing moved for %0d cycles (beats queued %0d, %0d vertices expected)",
                            WATCHDOG_CYCLES, beats.size(), model.vertices.size()));
     end
-    if (!finished && cycle > CYCLE_LIMIT) begin
-      finish_run($sformatf("run still going after %0d cycles", CYCLE_LIMIT));
+    if (!finished && cycle > cycle_limit) begin
+      finish_run($sformatf("run still going after %0d cycles", cycle_limit));
     end
   end
 
@@ -700,9 +709,12 @@ module reset_tb;
     end
   endfunction
 
-  function automatic void frame(int first_good = 0, int last_good = FRAME_BLOCKS - 1);
+  function automatic void frame(int first_good = 0, int last_good = -1);
     new_motion();
-    for (int index = 0; index < FRAME_BLOCKS; index++) begin
+    if (last_good < 0) begin
+      last_good = frame_blocks - 1;
+    end
+    for (int index = 0; index < frame_blocks; index++) begin
       if (index >= first_good && index <= last_good) begin
         good_packet(index == 0);
       end else begin
@@ -900,8 +912,8 @@ module reset_tb;
   endtask
 
   task automatic configure(int lambda, int iterations, int conf_shift);
-    write_register(WIDTH, 32'(FRAME_WIDTH));
-    write_register(HEIGHT, 32'(FRAME_HEIGHT));
+    write_register(WIDTH, 32'(frame_width));
+    write_register(HEIGHT, 32'(frame_height));
     write_register(LAMBDA, 32'(lambda));
     write_register(ITERATIONS, 32'(iterations));
     write_register(CONF_SHIFT, 32'(conf_shift));
@@ -1155,7 +1167,7 @@ module reset_tb;
     end
     clk_cycles(traffic.range(20, 600));
     core_reset("in mid-solve", traffic.range(4, 30));
-    expect_state(solver_at_reset && vertices_pending_at_reset == 6, "in mid-solve");
+    expect_state(solver_at_reset && vertices_pending_at_reset == frame_vertices, "in mid-solve");
     configure(10, 5, 1);
     frame();
     drain();
@@ -1170,7 +1182,8 @@ module reset_tb;
     end
     clk_cycles(traffic.range(0, 3));
     core_reset("during vertex output", traffic.range(4, 30), 0);
-    expect_state(vertices_pending_at_reset > 0 && vertices_pending_at_reset < 5, "during vertex output");
+    expect_state(vertices_pending_at_reset > 0 && vertices_pending_at_reset < frame_vertices - 1,
+                 "during vertex output");
     ready_percent = 100;
     frame();
     drain();
@@ -1244,6 +1257,17 @@ module reset_tb;
     void'($value$plusargs("seed=%d", seed));
     fill_name = "random";
     void'($value$plusargs("fill=%s", fill_name));
+    frame_width = 64;
+    frame_height = 48;
+    void'($value$plusargs("width=%d", frame_width));
+    void'($value$plusargs("height=%d", frame_height));
+    block_cols = frame_width / 16;
+    block_rows = (frame_height + 15) / 16;
+    frame_blocks = block_cols * block_rows;
+    vertex_cols = (frame_width + 47) / 48 + 1;
+    vertex_rows = (frame_height + 47) / 48 + 1;
+    frame_vertices = vertex_cols * vertex_rows;
+    cycle_limit = CYCLES_PER_BLOCK * frame_blocks;
 
     cycle = 0;
     progress_cycle = 0;
@@ -1314,6 +1338,10 @@ module reset_tb;
       "x": fill = FILL_X;
       default: finish_run($sformatf("unknown fill %s", fill_name));
     endcase
+    if (frame_width % 16 != 0 || frame_width < 64 || frame_width > 1920 || frame_height < 48 ||
+        frame_height > 1080) begin
+      finish_run($sformatf("frame %0dx%0d is not a size that WIDTH and HEIGHT store", frame_width, frame_height));
+    end
 
     // an unknown load is only meaningful where a variable can hold X
     load_value = 'x;
