@@ -14,6 +14,9 @@ module reset_tb;
   localparam int READY_PCLK_CYCLES = 12;
   localparam int QUIET_CYCLES = 40;
   localparam int FILL_BITS = 256;
+  localparam int MACROS = 19;
+  localparam int FIRST_GRID_MACRO = 13;
+  localparam int GRID_BANKS = 3;
 
   typedef struct packed {
     logic user;
@@ -192,6 +195,19 @@ module reset_tb;
   logic [31:0] apb_data_seen;
   event apb_done;
   event apb_idle;
+
+  // memory ports after each core reset
+  string macro_names[MACROS];
+  longint port_cycles[MACROS];
+  longint port_reads[MACROS];
+  longint port_writes[MACROS];
+  longint ports_checked;
+  int port_failures;
+
+  // bad input for the memory port check
+  string inject;
+  bit injected;
+  bit inject_released;
 
   // what the last core reset met
   bit pixel_waiting_at_reset;
@@ -399,7 +415,167 @@ module reset_tb;
     end
   endfunction
 
+  // memory macro pins, sampled at the rising edge at which the macro takes them
+
+  function automatic void port_fail(int macro, string message);
+    port_failures++;
+    fail($sformatf("memory port: %s %s", macro_names[macro], message));
+  endfunction
+
+  // the register files have a read port and a write port with a mask
+  function automatic void check_regfile(int macro, logic read_enable, logic [6:0] read_address,
+                                        logic write_enable, logic [6:0] write_address, logic [63:0] write_data,
+                                        logic [63:0] write_mask);
+    port_cycles[macro]++;
+    if ($isunknown(read_enable)) begin
+      port_fail(macro, $sformatf("read enable is %b", read_enable));
+    end else if (read_enable) begin
+      port_reads[macro]++;
+      if ($isunknown(read_address)) begin
+        port_fail(macro, $sformatf("read address is %h in an enabled read", read_address));
+      end
+    end
+    if ($isunknown(write_enable)) begin
+      port_fail(macro, $sformatf("write enable is %b", write_enable));
+    end else if (write_enable) begin
+      port_writes[macro]++;
+      if ($isunknown(write_address)) begin
+        port_fail(macro, $sformatf("write address is %h in an enabled write", write_address));
+      end
+      if ($isunknown(write_data)) begin
+        port_fail(macro, $sformatf("write data is %h in an enabled write to %h", write_data, write_address));
+      end
+      if ($isunknown(write_mask)) begin
+        port_fail(macro, $sformatf("write mask is %h in an enabled write to %h", write_mask, write_address));
+      end
+    end
+  endfunction
+
+  // the single-port macros read or write at one address while enabled
+  function automatic void check_ram(int macro, logic enable, logic write_enable, logic [7:0] address,
+                                    logic [127:0] write_data);
+    port_cycles[macro]++;
+    if ($isunknown(enable)) begin
+      port_fail(macro, $sformatf("chip enable is %b", enable));
+    end
+    if ($isunknown(write_enable)) begin
+      port_fail(macro, $sformatf("write enable is %b", write_enable));
+    end
+    if (enable !== 1'b1 || $isunknown(write_enable)) begin
+      return;
+    end
+    if ($isunknown(address)) begin
+      port_fail(macro, $sformatf("address is %h in an enabled %s", address, write_enable ? "write" : "read"));
+    end
+    if (write_enable) begin
+      port_writes[macro]++;
+      if ($isunknown(write_data)) begin
+        port_fail(macro, $sformatf("write data is %0h in an enabled write to %h", write_data, address));
+      end
+    end else begin
+      port_reads[macro]++;
+    end
+  endfunction
+
+  function automatic void check_ports();
+    ports_checked++;
+    check_regfile(0, dut.u_window_mem.u_bank0.u_macro.ren_in, dut.u_window_mem.u_bank0.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank0.u_macro.wen_in, dut.u_window_mem.u_bank0.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank0.u_macro.wdata_in, dut.u_window_mem.u_bank0.u_macro.wmask_in);
+    check_regfile(1, dut.u_window_mem.u_bank1.u_macro.ren_in, dut.u_window_mem.u_bank1.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank1.u_macro.wen_in, dut.u_window_mem.u_bank1.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank1.u_macro.wdata_in, dut.u_window_mem.u_bank1.u_macro.wmask_in);
+    check_regfile(2, dut.u_window_mem.u_bank2.u_macro.ren_in, dut.u_window_mem.u_bank2.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank2.u_macro.wen_in, dut.u_window_mem.u_bank2.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank2.u_macro.wdata_in, dut.u_window_mem.u_bank2.u_macro.wmask_in);
+    check_regfile(3, dut.u_window_mem.u_bank3.u_macro.ren_in, dut.u_window_mem.u_bank3.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank3.u_macro.wen_in, dut.u_window_mem.u_bank3.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank3.u_macro.wdata_in, dut.u_window_mem.u_bank3.u_macro.wmask_in);
+    check_regfile(4, dut.u_window_mem.u_bank4.u_macro.ren_in, dut.u_window_mem.u_bank4.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank4.u_macro.wen_in, dut.u_window_mem.u_bank4.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank4.u_macro.wdata_in, dut.u_window_mem.u_bank4.u_macro.wmask_in);
+    check_regfile(5, dut.u_window_mem.u_bank5.u_macro.ren_in, dut.u_window_mem.u_bank5.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank5.u_macro.wen_in, dut.u_window_mem.u_bank5.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank5.u_macro.wdata_in, dut.u_window_mem.u_bank5.u_macro.wmask_in);
+    check_regfile(6, dut.u_window_mem.u_bank6.u_macro.ren_in, dut.u_window_mem.u_bank6.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank6.u_macro.wen_in, dut.u_window_mem.u_bank6.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank6.u_macro.wdata_in, dut.u_window_mem.u_bank6.u_macro.wmask_in);
+    check_regfile(7, dut.u_window_mem.u_bank7.u_macro.ren_in, dut.u_window_mem.u_bank7.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank7.u_macro.wen_in, dut.u_window_mem.u_bank7.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank7.u_macro.wdata_in, dut.u_window_mem.u_bank7.u_macro.wmask_in);
+    check_regfile(8, dut.u_block_mem.u_bank0.u_macro.ren_in, 7'(dut.u_block_mem.u_bank0.u_macro.raddr_in),
+                  dut.u_block_mem.u_bank0.u_macro.wen_in, 7'(dut.u_block_mem.u_bank0.u_macro.waddr_in),
+                  dut.u_block_mem.u_bank0.u_macro.wdata_in, dut.u_block_mem.u_bank0.u_macro.wmask_in);
+    check_regfile(9, dut.u_block_mem.u_bank1.u_macro.ren_in, 7'(dut.u_block_mem.u_bank1.u_macro.raddr_in),
+                  dut.u_block_mem.u_bank1.u_macro.wen_in, 7'(dut.u_block_mem.u_bank1.u_macro.waddr_in),
+                  dut.u_block_mem.u_bank1.u_macro.wdata_in, dut.u_block_mem.u_bank1.u_macro.wmask_in);
+    check_ram(10, dut.u_vec_buf.u_bank0.u_macro.ce_in, dut.u_vec_buf.u_bank0.u_macro.we_in,
+              dut.u_vec_buf.u_bank0.u_macro.addr_in, 128'(dut.u_vec_buf.u_bank0.u_macro.wd_in));
+    check_ram(11, dut.u_vec_buf.u_bank1.u_macro.ce_in, dut.u_vec_buf.u_bank1.u_macro.we_in,
+              dut.u_vec_buf.u_bank1.u_macro.addr_in, 128'(dut.u_vec_buf.u_bank1.u_macro.wd_in));
+    check_ram(12, dut.u_term_mem.u_bank0.u_macro.ce_in, dut.u_term_mem.u_bank0.u_macro.we_in,
+              dut.u_term_mem.u_bank0.u_macro.addr_in, dut.u_term_mem.u_bank0.u_macro.wd_in);
+    check_ram(13, dut.u_state_mem.u_grid_a_bank0.u_macro.ce_in, dut.u_state_mem.u_grid_a_bank0.u_macro.we_in,
+              dut.u_state_mem.u_grid_a_bank0.u_macro.addr_in, 128'(dut.u_state_mem.u_grid_a_bank0.u_macro.wd_in));
+    check_ram(14, dut.u_state_mem.u_grid_a_bank1.u_macro.ce_in, dut.u_state_mem.u_grid_a_bank1.u_macro.we_in,
+              dut.u_state_mem.u_grid_a_bank1.u_macro.addr_in, 128'(dut.u_state_mem.u_grid_a_bank1.u_macro.wd_in));
+    check_ram(15, dut.u_state_mem.u_grid_a_bank2.u_macro.ce_in, dut.u_state_mem.u_grid_a_bank2.u_macro.we_in,
+              dut.u_state_mem.u_grid_a_bank2.u_macro.addr_in, 128'(dut.u_state_mem.u_grid_a_bank2.u_macro.wd_in));
+    check_ram(16, dut.u_state_mem.u_grid_b_bank0.u_macro.ce_in, dut.u_state_mem.u_grid_b_bank0.u_macro.we_in,
+              dut.u_state_mem.u_grid_b_bank0.u_macro.addr_in, 128'(dut.u_state_mem.u_grid_b_bank0.u_macro.wd_in));
+    check_ram(17, dut.u_state_mem.u_grid_b_bank1.u_macro.ce_in, dut.u_state_mem.u_grid_b_bank1.u_macro.we_in,
+              dut.u_state_mem.u_grid_b_bank1.u_macro.addr_in, 128'(dut.u_state_mem.u_grid_b_bank1.u_macro.wd_in));
+    check_ram(18, dut.u_state_mem.u_grid_b_bank2.u_macro.ce_in, dut.u_state_mem.u_grid_b_bank2.u_macro.we_in,
+              dut.u_state_mem.u_grid_b_bank2.u_macro.addr_in, 128'(dut.u_state_mem.u_grid_b_bank2.u_macro.wd_in));
+  endfunction
+
+  function automatic void name_macros();
+    for (int bank = 0; bank < 8; bank++) begin
+      macro_names[bank] = $sformatf("u_window_mem.u_bank%0d", bank);
+    end
+    macro_names[8] = "u_block_mem.u_bank0";
+    macro_names[9] = "u_block_mem.u_bank1";
+    macro_names[10] = "u_vec_buf.u_bank0";
+    macro_names[11] = "u_vec_buf.u_bank1";
+    macro_names[12] = "u_term_mem.u_bank0";
+    for (int bank = 0; bank < GRID_BANKS; bank++) begin
+      macro_names[FIRST_GRID_MACRO + bank] = $sformatf("u_state_mem.u_grid_a_bank%0d", bank);
+      macro_names[FIRST_GRID_MACRO + GRID_BANKS + bank] = $sformatf("u_state_mem.u_grid_b_bank%0d", bank);
+    end
+  endfunction
+
+  // a grid bank holds the vertex rows of its own row mod 3, so a mesh of fewer rows leaves it unused
+  function automatic bit macro_used(int macro);
+    return macro < FIRST_GRID_MACRO || (macro - FIRST_GRID_MACRO) % GRID_BANKS < vertex_rows;
+  endfunction
+
+  function automatic string port_summary();
+    longint reads;
+    longint writes;
+    if (fill != FILL_X) begin
+      return "";
+    end
+    reads = 0;
+    writes = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      $display("reset: memory %s: %0d cycles checked, %0d reads, %0d writes", macro_names[macro],
+               port_cycles[macro], port_reads[macro], port_writes[macro]);
+      reads += port_reads[macro];
+      writes += port_writes[macro];
+      if (macro_used(macro) && (port_reads[macro] == 0 || port_writes[macro] == 0)) begin
+        fail($sformatf("memory port: %s had %0d reads and %0d writes in the checked cycles", macro_names[macro],
+                       port_reads[macro], port_writes[macro]));
+      end
+    end
+    if (ports_checked == 0) begin
+      fail("memory port: no cycle was checked");
+    end
+    return $sformatf(", memory ports of %0d macros checked in %0d cycles with %0d reads and %0d writes, %0d unknown",
+                     MACROS, ports_checked, reads, writes, port_failures);
+  endfunction
+
   function automatic void finish_run(string reason);
+    string ports;
     if (finished) begin
       return;
     end
@@ -417,15 +593,23 @@ module reset_tb;
       fail($sformatf("%0d register loads at %0d reset ends, with %0d registers listed", registers_loaded, loads_done,
                      UNRESET_REGISTERS));
     end
+    if (inject != "" && !injected) begin
+      fail($sformatf("bench: %s was never forced", inject));
+    end
     if (core_kept_checks != loads_done || apb_kept_checks != 1) begin
       fail($sformatf("registers that keep their reset checked at %0d of %0d core reset ends and %0d APB reset ends",
                      core_kept_checks, loads_done, apb_kept_checks));
     end
-    $display("reset: %s, fill %s, seed %0d, frame %0dx%0d: %0d core resets, %0d registers loaded and %0d that keep their reset checked at each of %0d reset ends, %0d on pclk after the APB reset, %0d vertex beats in %0d frames and %0d APB accesses compared, %0d cycles%s",
+    ports = port_summary();
+    $display("reset: %s, fill %s, seed %0d, frame %0dx%0d: %0d core resets, %0d registers loaded and %0d that keep their reset checked at each of %0d reset ends, %0d on pclk after the APB reset, %0d vertex beats in %0d frames and %0d APB accesses compared%s, %0d cycles%s",
              failures == 0 ? "PASS" : "FAIL", fill_name, seed, frame_width, frame_height, resets_seen,
              UNRESET_REGISTERS, KEPT_CLK_REGISTERS, loads_done, KEPT_PCLK_REGISTERS, vertices_compared,
-             frames_compared, accesses_compared, cycle,
+             frames_compared, accesses_compared, ports, cycle,
              failures == 0 ? "" : $sformatf(", %0d failures, first: %s", failures, first_failure));
+    // a failed run ends with a nonzero exit status of its own
+    if (failures > 0) begin
+      $fatal(1, "reset: run failed");
+    end
     $finish;
   endfunction
 
@@ -507,6 +691,29 @@ module reset_tb;
       ready_pending = 0;
       if ($realtime - released_time > READY_PCLK_CYCLES * 2.0 * PCLK_HALF) begin
         fail($sformatf("s_axis_pix_tready rose %0.1f ns after rst_n rose", $realtime - released_time));
+      end
+    end
+  end
+
+  // memory ports in every cycle outside a core reset once the power-on reset has ended. The pins are read
+  // before the edge updates any register, as the macros take them. Two states cannot hold an unknown, so the
+  // two-state runs leave the ports out, which keeps them fast.
+  always @(posedge clk) begin
+    if (dut.core_reset === 1'b0 && loads_done > 0 && fill == FILL_X) begin
+      check_ports();
+    end
+  end
+
+  // bad input: unknown pixel data in an enabled window write after core reset 2
+  always @(negedge clk) begin
+    if (inject == "held_data") begin
+      if (injected && !inject_released) begin
+        release dut.u_pix_in.held_data;
+        inject_released = 1;
+      end else if (!injected && loads_done >= 2 && dut.core_reset === 1'b0 && dut.u_pix_in.window_write === 1'b1) begin
+        force dut.u_pix_in.held_data = 'x;
+        injected = 1;
+        $display("reset: held_data of the pixel input forced unknown at cycle %0d, in a window write", cycle);
       end
     end
   end
@@ -1261,6 +1468,8 @@ module reset_tb;
     frame_height = 48;
     void'($value$plusargs("width=%d", frame_width));
     void'($value$plusargs("height=%d", frame_height));
+    inject = "";
+    void'($value$plusargs("inject=%s", inject));
     block_cols = frame_width / 16;
     block_rows = (frame_height + 15) / 16;
     frame_blocks = block_cols * block_rows;
@@ -1268,6 +1477,7 @@ module reset_tb;
     vertex_rows = (frame_height + 47) / 48 + 1;
     frame_vertices = vertex_cols * vertex_rows;
     cycle_limit = CYCLES_PER_BLOCK * frame_blocks;
+    name_macros();
 
     cycle = 0;
     progress_cycle = 0;
@@ -1311,6 +1521,10 @@ module reset_tb;
     apb_busy = 0;
     apb_request = 0;
     apb_phase = 0;
+    ports_checked = 0;
+    port_failures = 0;
+    injected = 0;
+    inject_released = 0;
     model = new();
     stimulus = new(seed);
     traffic = new(seed * 7919 + 13);
@@ -1341,6 +1555,9 @@ module reset_tb;
     if (frame_width % 16 != 0 || frame_width < 64 || frame_width > 1920 || frame_height < 48 ||
         frame_height > 1080) begin
       finish_run($sformatf("frame %0dx%0d is not a size that WIDTH and HEIGHT store", frame_width, frame_height));
+    end
+    if (inject != "" && inject != "held_data") begin
+      finish_run($sformatf("unknown inject %s", inject));
     end
 
     // an unknown load is only meaningful where a variable can hold X
