@@ -217,7 +217,7 @@ $(VIEWS)/lme.v $(VIEWS)/lme.gds:
 # time once the layout is done, which is then taken as it stands.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := views check-floorplan check-xprop check-memory check-reset check-netlist-bench check-scan check-vt check-gds-vt check-clocks \
+SIGNOFF_CHECKS := views check-floorplan check-xprop check-memory check-reset check-reset-wide check-netlist-bench check-scan check-vt check-gds-vt check-clocks \
 	check-window-depth equiv
 
 signoff: final

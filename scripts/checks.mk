@@ -31,6 +31,20 @@ check-reset: $(RESET_NETLIST)
 	RESET_NETLIST=$(RESET_NETLIST) RESET_RTL_ROOT=$(RESET_RTL_ROOT) RESET_FILLS="$(RESET_FILLS)" \
 	RESET_PLUSARGS="$(RESET_PLUSARGS)" sh scripts/reset_check.sh $(CHECKS)/reset $(RESET_LISTS)
 
+# the same bench on a frame whose vector buffer wraps and whose grid banks hold two vertex rows each, in four
+# states only, one seed after another. It is too long for CI and runs in make signoff.
+RESET_WIDE_SEEDS ?= 1 2 3
+RESET_WIDE_FRAME ?= 256x208
+RESET_WIDE_TIME_LIMIT ?= 300
+
+.PHONY: check-reset-wide
+
+check-reset-wide: $(RESET_NETLIST)
+	SIMULATOR="$(SIMULATOR)" TWO_STATE_SIMULATOR="$(TWO_STATE_SIMULATOR)" RESET_WIDE_SEEDS="$(RESET_WIDE_SEEDS)" \
+	RESET_FRAME=$(RESET_WIDE_FRAME) RESET_TIME_LIMIT=$(RESET_WIDE_TIME_LIMIT) RESET_PLUSARGS="$(RESET_PLUSARGS)" \
+	RESET_NETLIST=$(RESET_NETLIST) RESET_RTL_ROOT=$(RESET_RTL_ROOT) \
+	sh scripts/reset_wide.sh $(CHECKS)/reset_wide $(RESET_LISTS)
+
 # the bench on a synthesized or routed netlist, every register unknown at the start
 NETLIST ?= $(LME)/synth.v
 NETLIST_BENCH_JOBS ?= 3

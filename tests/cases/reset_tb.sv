@@ -16,6 +16,8 @@ module reset_tb;
   localparam int FILL_BITS = 256;
   localparam int MACROS = 19;
   localparam int FIRST_GRID_MACRO = 13;
+  localparam int GROUP_WORDS = 21;
+  localparam int RING_ROWS = 8;
   localparam int GRID_BANKS = 3;
 
   typedef struct packed {
@@ -120,6 +122,7 @@ module reset_tb;
   int vertex_cols;
   int vertex_rows;
   int frame_vertices;
+  bit large_frame;
   longint cycle_limit;
 
   // counts for the verdict
@@ -204,6 +207,12 @@ module reset_tb;
   longint ports_checked;
   int port_failures;
 
+  // vector buffer rows of the current frame, and grid words beyond the first row group
+  int ring_row;
+  int ring_wraps;
+  longint grid_upper;
+  longint grid_upper_reads;
+
   // bad input for the memory port check
   string inject;
   bit injected;
@@ -219,6 +228,8 @@ module reset_tb;
   bit median_at_reset;
   bit solver_at_reset;
   bit closing_at_reset;
+  int ring_row_at_reset;
+  longint grid_upper_reads_at_reset;
   bit offered_at_rise;
   beat_t beat_at_rise;
   int accepted_since_reset;
@@ -466,6 +477,9 @@ module reset_tb;
     end
     if ($isunknown(address)) begin
       port_fail(macro, $sformatf("address is %h in an enabled %s", address, write_enable ? "write" : "read"));
+    end else if (macro >= FIRST_GRID_MACRO && address >= GROUP_WORDS) begin
+      grid_upper++;
+      grid_upper_reads += !write_enable;
     end
     if (write_enable) begin
       port_writes[macro]++;
@@ -600,11 +614,15 @@ module reset_tb;
       fail($sformatf("registers that keep their reset checked at %0d of %0d core reset ends and %0d APB reset ends",
                      core_kept_checks, loads_done, apb_kept_checks));
     end
+    if (large_frame && (ring_wraps == 0 || grid_upper == 0)) begin
+      fail($sformatf("large frame: %0d vector buffer rows past the eighth and %0d grid accesses beyond the first row group",
+                     ring_wraps, grid_upper));
+    end
     ports = port_summary();
-    $display("reset: %s, fill %s, seed %0d, frame %0dx%0d: %0d core resets, %0d registers loaded and %0d that keep their reset checked at each of %0d reset ends, %0d on pclk after the APB reset, %0d vertex beats in %0d frames and %0d APB accesses compared%s, %0d cycles%s",
+    $display("reset: %s, fill %s, seed %0d, frame %0dx%0d: %0d core resets, %0d registers loaded and %0d that keep their reset checked at each of %0d reset ends, %0d on pclk after the APB reset, %0d vertex beats in %0d frames and %0d APB accesses compared%s, %0d vector buffer rows past the eighth, %0d grid accesses beyond the first row group, %0d cycles%s",
              failures == 0 ? "PASS" : "FAIL", fill_name, seed, frame_width, frame_height, resets_seen,
              UNRESET_REGISTERS, KEPT_CLK_REGISTERS, loads_done, KEPT_PCLK_REGISTERS, vertices_compared,
-             frames_compared, accesses_compared, ports, cycle,
+             frames_compared, accesses_compared, ports, ring_wraps, grid_upper, cycle,
              failures == 0 ? "" : $sformatf(", %0d failures, first: %s", failures, first_failure));
     // a failed run ends with a nonzero exit status of its own
     if (failures > 0) begin
@@ -695,12 +713,32 @@ module reset_tb;
     end
   end
 
-  // memory ports in every cycle outside a core reset once the power-on reset has ended. The pins are read
-  // before the edge updates any register, as the macros take them. Two states cannot hold an unknown, so the
-  // two-state runs leave the ports out, which keeps them fast.
+  // memory ports and the vector buffer's rows, in every cycle outside a core reset once the power-on reset has
+  // ended. The pins are read before the edge updates any register, as the macros take them. Two states cannot
+  // hold an unknown, so the two-state runs leave the ports out, which keeps them fast, unless a large frame
+  // needs the grid counts.
   always @(posedge clk) begin
-    if (dut.core_reset === 1'b0 && loads_done > 0 && fill == FILL_X) begin
-      check_ports();
+    if (dut.core_reset !== 1'b0) begin
+      ring_row = 0;
+      grid_upper_reads = 0;
+    end else if (loads_done > 0) begin
+      if (dut.u_median.start_frame === 1'b1) begin
+        grid_upper_reads = 0;
+      end
+      if (fill == FILL_X || large_frame) begin
+        check_ports();
+      end
+      if (dut.u_vec_buf.take === 1'b1) begin
+        if (dut.u_vec_buf.head.first === 1'b1) begin
+          ring_row = 0;
+        end
+        if (dut.u_vec_buf.row_end === 1'b1) begin
+          if (ring_row >= RING_ROWS) begin
+            ring_wraps++;
+          end
+          ring_row++;
+        end
+      end
     end
   end
 
@@ -1176,10 +1214,12 @@ module reset_tb;
     median_at_reset = dut.u_median.state != 0;
     solver_at_reset = dut.solver_busy === 1'b1;
     closing_at_reset = dut.u_pix_in.closing === 1'b1;
-    $display("reset: core reset %0d %s at cycle %0d: frame open %0d with %0d jobs, beat %0d, search %b, median %0d, solver %b, closing %b, pixel beat waiting %0d, vertex beat waiting %0d, %0d vertices pending",
+    ring_row_at_reset = ring_row;
+    grid_upper_reads_at_reset = grid_upper_reads;
+    $display("reset: core reset %0d %s at cycle %0d: frame open %0d with %0d jobs, beat %0d, search %b, median %0d, solver %b, closing %b, pixel beat waiting %0d, vertex beat waiting %0d, %0d vertices pending, %0d block rows in the vector buffer, %0d grid reads beyond the first row group",
              resets_seen + 1, state, cycle, model.frame_open, model.jobs, model.beat_count, dut.search_busy,
              dut.u_median.state, dut.solver_busy, dut.u_pix_in.closing, pixel_waiting_at_reset,
-             vertex_waiting_at_reset, model.vertices.size());
+             vertex_waiting_at_reset, model.vertices.size(), ring_row_at_reset, grid_upper_reads_at_reset);
   endtask
 
   function automatic void expect_state(bit met, string state);
@@ -1338,13 +1378,21 @@ module reset_tb;
     frame();
     drain();
 
-    // mid-frame, with the stream cut off at the reset
+    // mid-frame, with the stream cut off at the reset. A frame of more block
+    // rows than the vector buffer holds is cut once a row has wrapped.
     frame();
-    wait_packets(7);
+    if (block_rows > RING_ROWS) begin
+      wait_packets(RING_ROWS * block_cols);
+      while (ring_row <= RING_ROWS) begin
+        @(posedge clk);
+      end
+    end else begin
+      wait_packets(7);
+    end
     clk_cycles(traffic.range(0, 1500));
     pixel_hold = 1;
     core_reset("in mid-frame", traffic.range(4, 30), 1, 1);
-    expect_state(frame_open_at_reset, "in mid-frame");
+    expect_state(frame_open_at_reset && (!large_frame || ring_row_at_reset > RING_ROWS), "in mid-frame");
     flush_stream();
     pixel_hold = 0;
     frame(0, 7);
@@ -1366,15 +1414,17 @@ module reset_tb;
     frame();
     drain();
 
-    // mid-solve, 64 iterations
+    // mid-solve, 64 iterations. On a mesh of more than three rows the reset
+    // comes after the solver has read a row beyond the first row group.
     configure(40, 64, 3);
     frame();
-    while (dut.solver_busy !== 1'b1) begin
+    while (dut.solver_busy !== 1'b1 || (vertex_rows > GRID_BANKS && grid_upper_reads == 0)) begin
       @(posedge clk);
     end
     clk_cycles(traffic.range(20, 600));
     core_reset("in mid-solve", traffic.range(4, 30));
-    expect_state(solver_at_reset && vertices_pending_at_reset == frame_vertices, "in mid-solve");
+    expect_state(solver_at_reset && vertices_pending_at_reset == frame_vertices &&
+                 (!large_frame || grid_upper_reads_at_reset > 0), "in mid-solve");
     configure(10, 5, 1);
     frame();
     drain();
@@ -1468,6 +1518,7 @@ module reset_tb;
     frame_height = 48;
     void'($value$plusargs("width=%d", frame_width));
     void'($value$plusargs("height=%d", frame_height));
+    large_frame = $test$plusargs("large");
     inject = "";
     void'($value$plusargs("inject=%s", inject));
     block_cols = frame_width / 16;
@@ -1523,6 +1574,10 @@ module reset_tb;
     apb_phase = 0;
     ports_checked = 0;
     port_failures = 0;
+    ring_row = 0;
+    ring_wraps = 0;
+    grid_upper = 0;
+    grid_upper_reads = 0;
     injected = 0;
     inject_released = 0;
     model = new();
