@@ -574,7 +574,8 @@ x       four-state   every bit unknown
 ======  ===========  =========================================
 
 The three two-state runs share one build. ``RESET_SEED`` (1 by default) sets
-the stimulus, which is the same in all four runs.
+the stimulus, which is the same in all four runs. ``RESET_FILLS`` picks the
+runs, and ``RESET_PLUSARGS`` adds plusargs to each of them.
 
 The registers that keep their reset are checked at the same falling edge,
 before the loads. At the end of the power-on reset every one of them must be
@@ -650,10 +651,19 @@ the value from before the reset.
 Resets
 ~~~~~~
 
-Frames are 64x48 (12 blocks, 3 x 2 vertices) with 4 to 64 iterations, so the
-run is short. A core reset lasts 4 to 40 ``clk`` cycles, longer where APB
-accesses are made during it. Each reset prints the state that it met, and a
-run fails where one of resets 2 to 10 misses its state.
+``make check-reset`` runs 64x48 frames (12 blocks, 3 x 2 vertices) with 4 to
+64 iterations, so the run is short. ``make check-reset-wide`` runs the x run
+alone on 256x208 frames (16 x 13 blocks, 7 x 6 vertices) with seeds 1, 2 and 3,
+one after another, each in a folder of its own under
+``build/checks/reset_wide``. There the vector buffer's eight block rows wrap
+in every whole frame, and every grid bank holds two vertex rows. It is not
+part of CI, and ``make signoff`` runs it. The plusargs ``+width`` and
+``+height`` set the frame, and ``+large`` makes the run require the wrap and
+the second row group (see Rules). A core reset lasts 4 to 40 ``clk`` cycles,
+longer where APB accesses are made during it. Each reset prints the state that
+it met, with the block rows of the frame that the vector buffer has written and
+the grid reads beyond the first row group since the median started the frame,
+and a run fails where one of resets 2 to 10 misses its state.
 
 ===  ==============================================  ==============================================
 No.  State at the reset                              Stream after the reset
@@ -666,11 +676,14 @@ No.  State at the reset                              Stream after the reset
      packet                                          next ``tuser``
 4    A pixel beat waiting with ``tready`` low,       The waiting beat and the rest of the cut
      after four packets                              frame, dropped
-5    Mid-frame, after seven packets                  Stream cut off, then a frame of 8 good and 4
-                                                     one-beat packets
+5    Mid-frame, after seven packets, or on a frame   Stream cut off, then a frame of 8 good
+     of more than eight block rows once the vector   packets, the others one beat long
+     buffer has written its ninth
 6    The median gathering its first vertex           Stream cut off, then a new frame
-7    Mid-solve, 64 iterations, no beat out yet       A new frame
-8    Vertex output, after two of six beats, with     A new frame
+7    Mid-solve, 64 iterations, no beat out yet, on   A new frame
+     a mesh of more than three rows once the
+     solver has read beyond the first row group
+8    Vertex output, after two beats, with            A new frame
      ``m_axis_vtx_tready`` high 25% of the cycles
 9    A vertex beat waiting with ``tready`` low       A new frame
 10   A frame closed by an early ``tuser`` emitting   The rest of the frame that the ``tuser``
@@ -695,8 +708,47 @@ for 12 ``pclk`` cycles and until the core is quiet, and ``IRQ_ENABLE``,
 ``IRQ_STATUS``, ``ERROR_COUNT``, ``FRAME_COUNT`` and ``LAMBDA`` are read.
 
 The bench reaches into the design to find the states of resets 6, 7 and 10, to
-see the end of the core reset and to read the core's configuration valid bit.
-It runs on the RTL only.
+see the end of the core reset, to read the core's configuration valid bit, to
+count the vector buffer's rows and to read the macro pins. It runs on the RTL
+only.
+
+Memory ports
+~~~~~~~~~~~~
+
+In the x run the bench reads the pins of the 19 macros by their hierarchical
+names (``dut.u_window_mem.u_bank0.u_macro`` and the like) at every rising edge
+of ``clk`` from the first after the power-on reset ends, and from the first
+after each core reset ends, up to the edge at which the next core reset is
+active. The pins are read before the edge updates any register, so they hold
+the values that the macro takes at that edge.
+
+===================================================  ================================================
+Pins                                                 Known
+===================================================  ================================================
+Chip enable and write enable (``ce_in``, ``we_in``)  In every checked cycle
+and the register files' ``ren_in`` and ``wen_in``
+Address (``addr_in``, ``raddr_in``, ``waddr_in``)    In every cycle in which its port is enabled
+Write data and mask (``wd_in``, ``wdata_in``,        In every enabled write
+``wmask_in``)
+===================================================  ================================================
+
+An address or data pin that is unknown while its port is disabled is allowed,
+because an address register without reset may drive it. No enabled write of the
+frozen RTL carries unknown data, so the check excepts no word. The run prints
+the cycles checked and the enabled reads and writes of each macro, and fails
+when a macro that the frame uses has no enabled read or no enabled write. The
+third bank of each grid holds rows 2, 5 and so on, so the 3 x 2 mesh of a 64x48
+frame leaves it unused. ``+inject=held_data`` forces the pixel input's
+``held_data`` unknown at the first window write after core reset 2 and releases
+it a cycle later, a bad input on which the check must fail. The two-state runs
+cannot hold an unknown and do not read the pins, except on a large frame, where
+the grid counts need them.
+
+The bench counts the block rows that the vector buffer writes in each frame,
+from the frame's first result, and calls the rows from the ninth on, which
+overwrite a ring slot of the same frame, rows past the eighth. It also counts
+the enabled grid accesses at address 21 or above, the second row group of a
+bank.
 
 Rules
 ~~~~~
@@ -732,31 +784,46 @@ Reset at power-on            In the x run, every register that keeps its reset i
 Reset kept                   At the end of every core reset after the first, every register on
                              ``clk`` that keeps its reset holds its value from the end of the
                              power-on reset
-Counts                       At least one vertex beat and one APB access are compared, and every
+Memory ports                 In the x run, the rules of the section Memory ports hold in every
+                             checked cycle
+Large frame                  With ``+large``, at least one vector buffer row past the eighth and
+                             one grid access beyond the first row group, reset 5 after the ninth
+                             row of its frame and reset 7 after a grid read beyond the first row
+                             group
+Counts                       At least one vertex beat and one APB access are compared, every
                              register that keeps its reset is checked at every end of a core reset
-                             and at the end of the APB reset
-Progress                     A run fails when nothing moves for 40,000 cycles or it passes
-                             2,000,000 cycles, and the script stops a run after 600 s
+                             and at the end of the APB reset, and in the x run every macro that the
+                             frame uses has an enabled read and an enabled write in the checked
+                             cycles
+Progress                     A run fails when nothing moves for 40,000 cycles or it passes 170,000
+                             cycles for each block of the frame (2,040,000 at 64x48), and the
+                             script stops a run after 600 s (300 s in ``make check-reset-wide``)
 ===========================  ======================================================================
 
-Each run ends with one line. A failed run prints its first 20 failures before
-it, and the script shows three of them. A reset end at which registers that
+Each run ends with one line, which the script follows with the run's time.
+A failed run prints its first 20 failures before it, the script shows three of
+them, and the simulation exits with a nonzero status. The x run prints a line
+for each macro before it. A reset end at which registers that
 keep their reset are wrong counts as one failure, and a line before it names
 each register or element with its value:
 
 .. code-block:: text
 
-   reset: PASS, fill random, seed 1: 13 core resets, 359 registers loaded and 160 that keep their reset checked at each of 13 reset ends, 14 on pclk after the APB reset, 74 vertex beats in 12 frames and 159 APB accesses compared, 333218 cycles
+   reset: PASS, fill x, seed 1, frame 64x48: 13 core resets, 359 registers loaded and 160 that keep their reset checked at each of 13 reset ends, 14 on pclk after the APB reset, 74 vertex beats in 12 frames and 159 APB accesses compared, memory ports of 19 macros checked in 331991 cycles with 2989889 reads and 110413 writes, 0 unknown, 0 vector buffer rows past the eighth, 0 grid accesses beyond the first row group, 333218 cycles (4 s)
 
 Results
 ~~~~~~~
 
 On the RTL frozen at 45f6a79, with the 359 registers of the default list and
-the 174 that keep their reset, every run passes with seed 1. ``make
-check-reset`` takes about 60 s on an idle machine (62 s, against 64 s for the
-check without the registers that keep their reset, run just before). The
-two-state runs take 50 to 60 s each side by side, and the four-state run
-about 7 s. A netlist older than the RTL adds synthesis, about 30 s. The bench
+the 174 that keep their reset, every run passes with seed 1, and the memory
+port check finds no unknown pin. ``make check-reset`` took 26 to 28 s in two
+runs, against 23 to 27 s for the check before the memory port check on the
+same machine. The two-state runs take 21 to 25 s each side by side, and the
+four-state run 4 to 5 s. A netlist older than the RTL adds synthesis, 8 s in
+the last run. ``make check-reset-wide`` passes its three runs of 34 to 44 s
+each in 116 s. The runs record Core reset check on a large frame gives the
+runs, the failures of the new checks on bad inputs and what they still leave
+out. The bench
 was first built on the RTL of release 1.2 with 120 of the column registers,
 where it also passed with seeds 2 to 7 in the x run and 2 to 4 in the random
 run. Verilator 5.046 as the two-state simulator gave the same 333,218 cycles
@@ -884,8 +951,9 @@ Limits
 - The core reset check compares outputs, and the registers that keep their
   reset at the ends of the resets. A register without reset that is read
   before it is written is found only where its value reaches an output, in
-  the four-state run as an unknown value. It covers 64x48 frames and 24
-  columns.
+  the four-state run as an unknown value, or where it drives an enabled
+  macro pin. ``make check-reset`` covers 64x48 frames, and ``make
+  check-reset-wide`` 256x208 frames in the x run only, all at 24 columns.
 - A register that keeps its reset is checked only where synthesis left at
   least one of its flops, and a generate instance whose flops were all removed
   is not checked. The registers on ``pclk`` are checked at power-on only,

@@ -112,3 +112,6 @@ Records
 - ``vt_recovery.rst``: the Vt recovery stage, its guard band from the gap
   between the flow's timing and the sign-off's, and its trials on the
   layout of release 1.1.
+- ``reset_check_1_3.rst``: the core reset check on a 256x208 frame and the
+  memory port check of its four-state runs, with their failures on bad
+  inputs and what they leave out.
