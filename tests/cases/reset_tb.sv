@@ -8,15 +8,17 @@ module reset_tb;
   localparam real PCLK_HALF = 5.0;
   localparam real PCLK_PHASE = 3.217;
   localparam real SETTLE_NS = 400.0;
-  localparam int FRAME_WIDTH = 64;
-  localparam int FRAME_HEIGHT = 48;
-  localparam int FRAME_BLOCKS = 12;
   localparam longint WATCHDOG_CYCLES = 40000;
-  localparam longint CYCLE_LIMIT = 2000000;
+  localparam longint CYCLES_PER_BLOCK = 170000;
   localparam int APB_TIMEOUT = 300;
   localparam int READY_PCLK_CYCLES = 12;
   localparam int QUIET_CYCLES = 40;
   localparam int FILL_BITS = 256;
+  localparam int MACROS = 19;
+  localparam int FIRST_GRID_MACRO = 13;
+  localparam int GROUP_WORDS = 21;
+  localparam int RING_ROWS = 8;
+  localparam int GRID_BANKS = 3;
 
   typedef struct packed {
     logic user;
@@ -111,6 +113,18 @@ module reset_tb;
   random_source filler;
   pixel_input_model model;
 
+  // frame geometry
+  int frame_width;
+  int frame_height;
+  int block_cols;
+  int block_rows;
+  int frame_blocks;
+  int vertex_cols;
+  int vertex_rows;
+  int frame_vertices;
+  bit large_frame;
+  longint cycle_limit;
+
   // counts for the verdict
   int resets_seen;
   int loads_done;
@@ -185,6 +199,25 @@ module reset_tb;
   event apb_done;
   event apb_idle;
 
+  // memory ports after each core reset
+  string macro_names[MACROS];
+  longint port_cycles[MACROS];
+  longint port_reads[MACROS];
+  longint port_writes[MACROS];
+  longint ports_checked;
+  int port_failures;
+
+  // vector buffer rows of the current frame, and grid words beyond the first row group
+  int ring_row;
+  int ring_wraps;
+  longint grid_upper;
+  longint grid_upper_reads;
+
+  // bad input for the memory port check
+  string inject;
+  bit injected;
+  bit inject_released;
+
   // what the last core reset met
   bit pixel_waiting_at_reset;
   bit vertex_waiting_at_reset;
@@ -195,6 +228,8 @@ module reset_tb;
   bit median_at_reset;
   bit solver_at_reset;
   bit closing_at_reset;
+  int ring_row_at_reset;
+  longint grid_upper_reads_at_reset;
   bit offered_at_rise;
   beat_t beat_at_rise;
   int accepted_since_reset;
@@ -391,7 +426,170 @@ module reset_tb;
     end
   endfunction
 
+  // memory macro pins, sampled at the rising edge at which the macro takes them
+
+  function automatic void port_fail(int macro, string message);
+    port_failures++;
+    fail($sformatf("memory port: %s %s", macro_names[macro], message));
+  endfunction
+
+  // the register files have a read port and a write port with a mask
+  function automatic void check_regfile(int macro, logic read_enable, logic [6:0] read_address,
+                                        logic write_enable, logic [6:0] write_address, logic [63:0] write_data,
+                                        logic [63:0] write_mask);
+    port_cycles[macro]++;
+    if ($isunknown(read_enable)) begin
+      port_fail(macro, $sformatf("read enable is %b", read_enable));
+    end else if (read_enable) begin
+      port_reads[macro]++;
+      if ($isunknown(read_address)) begin
+        port_fail(macro, $sformatf("read address is %h in an enabled read", read_address));
+      end
+    end
+    if ($isunknown(write_enable)) begin
+      port_fail(macro, $sformatf("write enable is %b", write_enable));
+    end else if (write_enable) begin
+      port_writes[macro]++;
+      if ($isunknown(write_address)) begin
+        port_fail(macro, $sformatf("write address is %h in an enabled write", write_address));
+      end
+      if ($isunknown(write_data)) begin
+        port_fail(macro, $sformatf("write data is %h in an enabled write to %h", write_data, write_address));
+      end
+      if ($isunknown(write_mask)) begin
+        port_fail(macro, $sformatf("write mask is %h in an enabled write to %h", write_mask, write_address));
+      end
+    end
+  endfunction
+
+  // the single-port macros read or write at one address while enabled
+  function automatic void check_ram(int macro, logic enable, logic write_enable, logic [7:0] address,
+                                    logic [127:0] write_data);
+    port_cycles[macro]++;
+    if ($isunknown(enable)) begin
+      port_fail(macro, $sformatf("chip enable is %b", enable));
+    end
+    if ($isunknown(write_enable)) begin
+      port_fail(macro, $sformatf("write enable is %b", write_enable));
+    end
+    if (enable !== 1'b1 || $isunknown(write_enable)) begin
+      return;
+    end
+    if ($isunknown(address)) begin
+      port_fail(macro, $sformatf("address is %h in an enabled %s", address, write_enable ? "write" : "read"));
+    end else if (macro >= FIRST_GRID_MACRO && address >= GROUP_WORDS) begin
+      grid_upper++;
+      grid_upper_reads += !write_enable;
+    end
+    if (write_enable) begin
+      port_writes[macro]++;
+      if ($isunknown(write_data)) begin
+        port_fail(macro, $sformatf("write data is %0h in an enabled write to %h", write_data, address));
+      end
+    end else begin
+      port_reads[macro]++;
+    end
+  endfunction
+
+  function automatic void check_ports();
+    ports_checked++;
+    check_regfile(0, dut.u_window_mem.u_bank0.u_macro.ren_in, dut.u_window_mem.u_bank0.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank0.u_macro.wen_in, dut.u_window_mem.u_bank0.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank0.u_macro.wdata_in, dut.u_window_mem.u_bank0.u_macro.wmask_in);
+    check_regfile(1, dut.u_window_mem.u_bank1.u_macro.ren_in, dut.u_window_mem.u_bank1.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank1.u_macro.wen_in, dut.u_window_mem.u_bank1.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank1.u_macro.wdata_in, dut.u_window_mem.u_bank1.u_macro.wmask_in);
+    check_regfile(2, dut.u_window_mem.u_bank2.u_macro.ren_in, dut.u_window_mem.u_bank2.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank2.u_macro.wen_in, dut.u_window_mem.u_bank2.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank2.u_macro.wdata_in, dut.u_window_mem.u_bank2.u_macro.wmask_in);
+    check_regfile(3, dut.u_window_mem.u_bank3.u_macro.ren_in, dut.u_window_mem.u_bank3.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank3.u_macro.wen_in, dut.u_window_mem.u_bank3.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank3.u_macro.wdata_in, dut.u_window_mem.u_bank3.u_macro.wmask_in);
+    check_regfile(4, dut.u_window_mem.u_bank4.u_macro.ren_in, dut.u_window_mem.u_bank4.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank4.u_macro.wen_in, dut.u_window_mem.u_bank4.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank4.u_macro.wdata_in, dut.u_window_mem.u_bank4.u_macro.wmask_in);
+    check_regfile(5, dut.u_window_mem.u_bank5.u_macro.ren_in, dut.u_window_mem.u_bank5.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank5.u_macro.wen_in, dut.u_window_mem.u_bank5.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank5.u_macro.wdata_in, dut.u_window_mem.u_bank5.u_macro.wmask_in);
+    check_regfile(6, dut.u_window_mem.u_bank6.u_macro.ren_in, dut.u_window_mem.u_bank6.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank6.u_macro.wen_in, dut.u_window_mem.u_bank6.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank6.u_macro.wdata_in, dut.u_window_mem.u_bank6.u_macro.wmask_in);
+    check_regfile(7, dut.u_window_mem.u_bank7.u_macro.ren_in, dut.u_window_mem.u_bank7.u_macro.raddr_in,
+                  dut.u_window_mem.u_bank7.u_macro.wen_in, dut.u_window_mem.u_bank7.u_macro.waddr_in,
+                  dut.u_window_mem.u_bank7.u_macro.wdata_in, dut.u_window_mem.u_bank7.u_macro.wmask_in);
+    check_regfile(8, dut.u_block_mem.u_bank0.u_macro.ren_in, 7'(dut.u_block_mem.u_bank0.u_macro.raddr_in),
+                  dut.u_block_mem.u_bank0.u_macro.wen_in, 7'(dut.u_block_mem.u_bank0.u_macro.waddr_in),
+                  dut.u_block_mem.u_bank0.u_macro.wdata_in, dut.u_block_mem.u_bank0.u_macro.wmask_in);
+    check_regfile(9, dut.u_block_mem.u_bank1.u_macro.ren_in, 7'(dut.u_block_mem.u_bank1.u_macro.raddr_in),
+                  dut.u_block_mem.u_bank1.u_macro.wen_in, 7'(dut.u_block_mem.u_bank1.u_macro.waddr_in),
+                  dut.u_block_mem.u_bank1.u_macro.wdata_in, dut.u_block_mem.u_bank1.u_macro.wmask_in);
+    check_ram(10, dut.u_vec_buf.u_bank0.u_macro.ce_in, dut.u_vec_buf.u_bank0.u_macro.we_in,
+              dut.u_vec_buf.u_bank0.u_macro.addr_in, 128'(dut.u_vec_buf.u_bank0.u_macro.wd_in));
+    check_ram(11, dut.u_vec_buf.u_bank1.u_macro.ce_in, dut.u_vec_buf.u_bank1.u_macro.we_in,
+              dut.u_vec_buf.u_bank1.u_macro.addr_in, 128'(dut.u_vec_buf.u_bank1.u_macro.wd_in));
+    check_ram(12, dut.u_term_mem.u_bank0.u_macro.ce_in, dut.u_term_mem.u_bank0.u_macro.we_in,
+              dut.u_term_mem.u_bank0.u_macro.addr_in, dut.u_term_mem.u_bank0.u_macro.wd_in);
+    check_ram(13, dut.u_state_mem.u_grid_a_bank0.u_macro.ce_in, dut.u_state_mem.u_grid_a_bank0.u_macro.we_in,
+              dut.u_state_mem.u_grid_a_bank0.u_macro.addr_in, 128'(dut.u_state_mem.u_grid_a_bank0.u_macro.wd_in));
+    check_ram(14, dut.u_state_mem.u_grid_a_bank1.u_macro.ce_in, dut.u_state_mem.u_grid_a_bank1.u_macro.we_in,
+              dut.u_state_mem.u_grid_a_bank1.u_macro.addr_in, 128'(dut.u_state_mem.u_grid_a_bank1.u_macro.wd_in));
+    check_ram(15, dut.u_state_mem.u_grid_a_bank2.u_macro.ce_in, dut.u_state_mem.u_grid_a_bank2.u_macro.we_in,
+              dut.u_state_mem.u_grid_a_bank2.u_macro.addr_in, 128'(dut.u_state_mem.u_grid_a_bank2.u_macro.wd_in));
+    check_ram(16, dut.u_state_mem.u_grid_b_bank0.u_macro.ce_in, dut.u_state_mem.u_grid_b_bank0.u_macro.we_in,
+              dut.u_state_mem.u_grid_b_bank0.u_macro.addr_in, 128'(dut.u_state_mem.u_grid_b_bank0.u_macro.wd_in));
+    check_ram(17, dut.u_state_mem.u_grid_b_bank1.u_macro.ce_in, dut.u_state_mem.u_grid_b_bank1.u_macro.we_in,
+              dut.u_state_mem.u_grid_b_bank1.u_macro.addr_in, 128'(dut.u_state_mem.u_grid_b_bank1.u_macro.wd_in));
+    check_ram(18, dut.u_state_mem.u_grid_b_bank2.u_macro.ce_in, dut.u_state_mem.u_grid_b_bank2.u_macro.we_in,
+              dut.u_state_mem.u_grid_b_bank2.u_macro.addr_in, 128'(dut.u_state_mem.u_grid_b_bank2.u_macro.wd_in));
+  endfunction
+
+  function automatic void name_macros();
+    for (int bank = 0; bank < 8; bank++) begin
+      macro_names[bank] = $sformatf("u_window_mem.u_bank%0d", bank);
+    end
+    macro_names[8] = "u_block_mem.u_bank0";
+    macro_names[9] = "u_block_mem.u_bank1";
+    macro_names[10] = "u_vec_buf.u_bank0";
+    macro_names[11] = "u_vec_buf.u_bank1";
+    macro_names[12] = "u_term_mem.u_bank0";
+    for (int bank = 0; bank < GRID_BANKS; bank++) begin
+      macro_names[FIRST_GRID_MACRO + bank] = $sformatf("u_state_mem.u_grid_a_bank%0d", bank);
+      macro_names[FIRST_GRID_MACRO + GRID_BANKS + bank] = $sformatf("u_state_mem.u_grid_b_bank%0d", bank);
+    end
+  endfunction
+
+  // a grid bank holds the vertex rows of its own row mod 3, so a mesh of fewer rows leaves it unused
+  function automatic bit macro_used(int macro);
+    return macro < FIRST_GRID_MACRO || (macro - FIRST_GRID_MACRO) % GRID_BANKS < vertex_rows;
+  endfunction
+
+  function automatic string port_summary();
+    longint reads;
+    longint writes;
+    if (fill != FILL_X) begin
+      return "";
+    end
+    reads = 0;
+    writes = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      $display("reset: memory %s: %0d cycles checked, %0d reads, %0d writes", macro_names[macro],
+               port_cycles[macro], port_reads[macro], port_writes[macro]);
+      reads += port_reads[macro];
+      writes += port_writes[macro];
+      if (macro_used(macro) && (port_reads[macro] == 0 || port_writes[macro] == 0)) begin
+        fail($sformatf("memory port: %s had %0d reads and %0d writes in the checked cycles", macro_names[macro],
+                       port_reads[macro], port_writes[macro]));
+      end
+    end
+    if (ports_checked == 0) begin
+      fail("memory port: no cycle was checked");
+    end
+    return $sformatf(", memory ports of %0d macros checked in %0d cycles with %0d reads and %0d writes, %0d unknown",
+                     MACROS, ports_checked, reads, writes, port_failures);
+  endfunction
+
   function automatic void finish_run(string reason);
+    string ports;
     if (finished) begin
       return;
     end
@@ -409,14 +607,27 @@ module reset_tb;
       fail($sformatf("%0d register loads at %0d reset ends, with %0d registers listed", registers_loaded, loads_done,
                      UNRESET_REGISTERS));
     end
+    if (inject != "" && !injected) begin
+      fail($sformatf("bench: %s was never forced", inject));
+    end
     if (core_kept_checks != loads_done || apb_kept_checks != 1) begin
       fail($sformatf("registers that keep their reset checked at %0d of %0d core reset ends and %0d APB reset ends",
                      core_kept_checks, loads_done, apb_kept_checks));
     end
-    $display("reset: %s, fill %s, seed %0d: %0d core resets, %0d registers loaded and %0d that keep their reset checked at each of %0d reset ends, %0d on pclk after the APB reset, %0d vertex beats in %0d frames and %0d APB accesses compared, %0d cycles%s",
-             failures == 0 ? "PASS" : "FAIL", fill_name, seed, resets_seen, UNRESET_REGISTERS, KEPT_CLK_REGISTERS,
-             loads_done, KEPT_PCLK_REGISTERS, vertices_compared, frames_compared, accesses_compared, cycle,
+    if (large_frame && (ring_wraps == 0 || grid_upper == 0)) begin
+      fail($sformatf("large frame: %0d vector buffer rows past the eighth and %0d grid accesses beyond the first row group",
+                     ring_wraps, grid_upper));
+    end
+    ports = port_summary();
+    $display("reset: %s, fill %s, seed %0d, frame %0dx%0d: %0d core resets, %0d registers loaded and %0d that keep their reset checked at each of %0d reset ends, %0d on pclk after the APB reset, %0d vertex beats in %0d frames and %0d APB accesses compared%s, %0d vector buffer rows past the eighth, %0d grid accesses beyond the first row group, %0d cycles%s",
+             failures == 0 ? "PASS" : "FAIL", fill_name, seed, frame_width, frame_height, resets_seen,
+             UNRESET_REGISTERS, KEPT_CLK_REGISTERS, loads_done, KEPT_PCLK_REGISTERS, vertices_compared,
+             frames_compared, accesses_compared, ports, ring_wraps, grid_upper, cycle,
              failures == 0 ? "" : $sformatf(", %0d failures, first: %s", failures, first_failure));
+    // a failed run ends with a nonzero exit status of its own
+    if (failures > 0) begin
+      $fatal(1, "reset: run failed");
+    end
     $finish;
   endfunction
 
@@ -498,6 +709,49 @@ module reset_tb;
       ready_pending = 0;
       if ($realtime - released_time > READY_PCLK_CYCLES * 2.0 * PCLK_HALF) begin
         fail($sformatf("s_axis_pix_tready rose %0.1f ns after rst_n rose", $realtime - released_time));
+      end
+    end
+  end
+
+  // memory ports and the vector buffer's rows, in every cycle outside a core reset once the power-on reset has
+  // ended. The pins are read before the edge updates any register, as the macros take them. Two states cannot
+  // hold an unknown, so the two-state runs leave the ports out, which keeps them fast, unless a large frame
+  // needs the grid counts.
+  always @(posedge clk) begin
+    if (dut.core_reset !== 1'b0) begin
+      ring_row = 0;
+      grid_upper_reads = 0;
+    end else if (loads_done > 0) begin
+      if (dut.u_median.start_frame === 1'b1) begin
+        grid_upper_reads = 0;
+      end
+      if (fill == FILL_X || large_frame) begin
+        check_ports();
+      end
+      if (dut.u_vec_buf.take === 1'b1) begin
+        if (dut.u_vec_buf.head.first === 1'b1) begin
+          ring_row = 0;
+        end
+        if (dut.u_vec_buf.row_end === 1'b1) begin
+          if (ring_row >= RING_ROWS) begin
+            ring_wraps++;
+          end
+          ring_row++;
+        end
+      end
+    end
+  end
+
+  // bad input: unknown pixel data in an enabled window write after core reset 2
+  always @(negedge clk) begin
+    if (inject == "held_data") begin
+      if (injected && !inject_released) begin
+        release dut.u_pix_in.held_data;
+        inject_released = 1;
+      end else if (!injected && loads_done >= 2 && dut.core_reset === 1'b0 && dut.u_pix_in.window_write === 1'b1) begin
+        force dut.u_pix_in.held_data = 'x;
+        injected = 1;
+        $display("reset: held_data of the pixel input forced unknown at cycle %0d, in a window write", cycle);
       end
     end
   end
@@ -626,8 +880,8 @@ module reset_tb;
       finish_run($sformatf("watchdog: nothing moved for %0d cycles (beats queued %0d, %0d vertices expected)",
                            WATCHDOG_CYCLES, beats.size(), model.vertices.size()));
     end
-    if (!finished && cycle > CYCLE_LIMIT) begin
-      finish_run($sformatf("run still going after %0d cycles", CYCLE_LIMIT));
+    if (!finished && cycle > cycle_limit) begin
+      finish_run($sformatf("run still going after %0d cycles", cycle_limit));
     end
   end
 
@@ -700,9 +954,12 @@ module reset_tb;
     end
   endfunction
 
-  function automatic void frame(int first_good = 0, int last_good = FRAME_BLOCKS - 1);
+  function automatic void frame(int first_good = 0, int last_good = -1);
     new_motion();
-    for (int index = 0; index < FRAME_BLOCKS; index++) begin
+    if (last_good < 0) begin
+      last_good = frame_blocks - 1;
+    end
+    for (int index = 0; index < frame_blocks; index++) begin
       if (index >= first_good && index <= last_good) begin
         good_packet(index == 0);
       end else begin
@@ -900,8 +1157,8 @@ module reset_tb;
   endtask
 
   task automatic configure(int lambda, int iterations, int conf_shift);
-    write_register(WIDTH, 32'(FRAME_WIDTH));
-    write_register(HEIGHT, 32'(FRAME_HEIGHT));
+    write_register(WIDTH, 32'(frame_width));
+    write_register(HEIGHT, 32'(frame_height));
     write_register(LAMBDA, 32'(lambda));
     write_register(ITERATIONS, 32'(iterations));
     write_register(CONF_SHIFT, 32'(conf_shift));
@@ -957,10 +1214,12 @@ module reset_tb;
     median_at_reset = dut.u_median.state != 0;
     solver_at_reset = dut.solver_busy === 1'b1;
     closing_at_reset = dut.u_pix_in.closing === 1'b1;
-    $display("reset: core reset %0d %s at cycle %0d: frame open %0d with %0d jobs, beat %0d, search %b, median %0d, solver %b, closing %b, pixel beat waiting %0d, vertex beat waiting %0d, %0d vertices pending",
+    ring_row_at_reset = ring_row;
+    grid_upper_reads_at_reset = grid_upper_reads;
+    $display("reset: core reset %0d %s at cycle %0d: frame open %0d with %0d jobs, beat %0d, search %b, median %0d, solver %b, closing %b, pixel beat waiting %0d, vertex beat waiting %0d, %0d vertices pending, %0d block rows in the vector buffer, %0d grid reads beyond the first row group",
              resets_seen + 1, state, cycle, model.frame_open, model.jobs, model.beat_count, dut.search_busy,
              dut.u_median.state, dut.solver_busy, dut.u_pix_in.closing, pixel_waiting_at_reset,
-             vertex_waiting_at_reset, model.vertices.size());
+             vertex_waiting_at_reset, model.vertices.size(), ring_row_at_reset, grid_upper_reads_at_reset);
   endtask
 
   function automatic void expect_state(bit met, string state);
@@ -1119,13 +1378,21 @@ module reset_tb;
     frame();
     drain();
 
-    // mid-frame, with the stream cut off at the reset
+    // mid-frame, with the stream cut off at the reset. A frame of more block
+    // rows than the vector buffer holds is cut once a row has wrapped.
     frame();
-    wait_packets(7);
+    if (block_rows > RING_ROWS) begin
+      wait_packets(RING_ROWS * block_cols);
+      while (ring_row <= RING_ROWS) begin
+        @(posedge clk);
+      end
+    end else begin
+      wait_packets(7);
+    end
     clk_cycles(traffic.range(0, 1500));
     pixel_hold = 1;
     core_reset("in mid-frame", traffic.range(4, 30), 1, 1);
-    expect_state(frame_open_at_reset, "in mid-frame");
+    expect_state(frame_open_at_reset && (!large_frame || ring_row_at_reset > RING_ROWS), "in mid-frame");
     flush_stream();
     pixel_hold = 0;
     frame(0, 7);
@@ -1147,15 +1414,17 @@ module reset_tb;
     frame();
     drain();
 
-    // mid-solve, 64 iterations
+    // mid-solve, 64 iterations. On a mesh of more than three rows the reset
+    // comes after the solver has read a row beyond the first row group.
     configure(40, 64, 3);
     frame();
-    while (dut.solver_busy !== 1'b1) begin
+    while (dut.solver_busy !== 1'b1 || (vertex_rows > GRID_BANKS && grid_upper_reads == 0)) begin
       @(posedge clk);
     end
     clk_cycles(traffic.range(20, 600));
     core_reset("in mid-solve", traffic.range(4, 30));
-    expect_state(solver_at_reset && vertices_pending_at_reset == 6, "in mid-solve");
+    expect_state(solver_at_reset && vertices_pending_at_reset == frame_vertices &&
+                 (!large_frame || grid_upper_reads_at_reset > 0), "in mid-solve");
     configure(10, 5, 1);
     frame();
     drain();
@@ -1170,7 +1439,8 @@ module reset_tb;
     end
     clk_cycles(traffic.range(0, 3));
     core_reset("during vertex output", traffic.range(4, 30), 0);
-    expect_state(vertices_pending_at_reset > 0 && vertices_pending_at_reset < 5, "during vertex output");
+    expect_state(vertices_pending_at_reset > 0 && vertices_pending_at_reset < frame_vertices - 1,
+                 "during vertex output");
     ready_percent = 100;
     frame();
     drain();
@@ -1244,6 +1514,21 @@ module reset_tb;
     void'($value$plusargs("seed=%d", seed));
     fill_name = "random";
     void'($value$plusargs("fill=%s", fill_name));
+    frame_width = 64;
+    frame_height = 48;
+    void'($value$plusargs("width=%d", frame_width));
+    void'($value$plusargs("height=%d", frame_height));
+    large_frame = $test$plusargs("large");
+    inject = "";
+    void'($value$plusargs("inject=%s", inject));
+    block_cols = frame_width / 16;
+    block_rows = (frame_height + 15) / 16;
+    frame_blocks = block_cols * block_rows;
+    vertex_cols = (frame_width + 47) / 48 + 1;
+    vertex_rows = (frame_height + 47) / 48 + 1;
+    frame_vertices = vertex_cols * vertex_rows;
+    cycle_limit = CYCLES_PER_BLOCK * frame_blocks;
+    name_macros();
 
     cycle = 0;
     progress_cycle = 0;
@@ -1287,6 +1572,14 @@ module reset_tb;
     apb_busy = 0;
     apb_request = 0;
     apb_phase = 0;
+    ports_checked = 0;
+    port_failures = 0;
+    ring_row = 0;
+    ring_wraps = 0;
+    grid_upper = 0;
+    grid_upper_reads = 0;
+    injected = 0;
+    inject_released = 0;
     model = new();
     stimulus = new(seed);
     traffic = new(seed * 7919 + 13);
@@ -1314,6 +1607,13 @@ module reset_tb;
       "x": fill = FILL_X;
       default: finish_run($sformatf("unknown fill %s", fill_name));
     endcase
+    if (frame_width % 16 != 0 || frame_width < 64 || frame_width > 1920 || frame_height < 48 ||
+        frame_height > 1080) begin
+      finish_run($sformatf("frame %0dx%0d is not a size that WIDTH and HEIGHT store", frame_width, frame_height));
+    end
+    if (inject != "" && inject != "held_data") begin
+      finish_run($sformatf("unknown inject %s", inject));
+    end
 
     // an unknown load is only meaningful where a variable can hold X
     load_value = 'x;
