@@ -65,6 +65,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/risk.mk
 include eco/layout.mk
+include tools/eco.mk
 
 ci:
 	BUILD_DIR=$(BUILD_DIR) bash scripts/ci.sh
