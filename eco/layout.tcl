@@ -72,17 +72,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# new cells and nets
+# new cells and nets. A cell and a net of one name would break the Verilog netlist for other readers.
 set added {}
 set touched {}
 proc add_cell {name master} {
-    if {[make_instance $name $master] eq ""} {
+    if {[$::block findNet $name] ne "NULL" || [make_instance $name $master] eq ""} {
         error "eco: $name could not be made"
     }
     lappend ::added $name
 }
 proc add_net {name} {
-    if {[make_net $name] eq ""} {
+    if {[$::block findInst $name] ne "NULL" || [make_net $name] eq ""} {
         error "eco: net $name could not be made"
     }
     lappend ::touched $name
@@ -94,7 +94,7 @@ proc add_net {name} {
 foreach axis {dx dy} {
     set sign [dict get $inverted $axis 5]
     lappend touched [get_full_name $sign]
-    set edge [add_net eco_${axis}_edge]
+    set edge [add_net eco_${axis}_on_edge]
     add_cell eco_${axis}_edge AND5x1_ASAP7_75t_R
     connect_pin $edge eco_${axis}_edge/Y
     foreach bit {4 3 2 1 0} input {A B C D E} {
@@ -104,16 +104,17 @@ foreach axis {dx dy} {
         add_cell $compare [expr {$bit == 3 ? "XNOR2x1_ASAP7_75t_R" : "XOR2x1_ASAP7_75t_R"}]
         connect_pin $sign $compare/A
         connect_pin $bit_net $compare/B
-        connect_pin [add_net $compare] $compare/Y
-        connect_pin $compare eco_${axis}_edge/$input
+        set match [add_net eco_${axis}_match$bit]
+        connect_pin $match $compare/Y
+        connect_pin $match eco_${axis}_edge/$input
     }
 }
 
 # confidence is kept while neither offset is on the edge
-set keep [add_net eco_keep_confidence]
+set keep [add_net eco_off_edge]
 add_cell eco_keep_confidence NOR2x1_ASAP7_75t_R
-connect_pin eco_dx_edge eco_keep_confidence/A
-connect_pin eco_dy_edge eco_keep_confidence/B
+connect_pin eco_dx_on_edge eco_keep_confidence/A
+connect_pin eco_dy_on_edge eco_keep_confidence/B
 connect_pin $keep eco_keep_confidence/Y
 
 # Each confidence bit ends in an OA21 whose B input clears it for a placeholder, and the new term joins that
@@ -132,7 +133,7 @@ if {[llength $clear] != 1} {
     error "eco: the confidence bits are cleared by [llength $clear] nets"
 }
 lappend touched $clear
-set gated [add_net eco_clear_confidence]
+set gated [add_net eco_confidence_enable]
 add_cell eco_clear_confidence AND2x2_ASAP7_75t_R
 connect_pin $clear eco_clear_confidence/A
 connect_pin $keep eco_clear_confidence/B
