@@ -7,27 +7,29 @@ VT_GDS ?= $(LME)/final.gds
 PYTHON_EXE ?= python3
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 SCAN_DB ?= $(RESULTS)/6_final.odb
+# the sources that the RTL checks read: the checkout, or a patched copy with its own design.json, bench and model
+SOURCE_ROOT ?= .
 
 .PHONY: check-xprop check-memory check-reset check-netlist-bench check-scan scan-links check-vt check-gds-vt check-clocks
 
 check-xprop:
-	SIMULATOR="$(SIMULATOR)" sh scripts/xprop_reset.sh $(CHECKS)/xprop
+	SIMULATOR="$(SIMULATOR)" sh scripts/xprop_reset.sh $(CHECKS)/xprop $(SOURCE_ROOT)
 
 # the bench with probes bound into the memory macros, which the sign-off bench may not hold
 check-memory:
-	SIMULATOR="$(SIMULATOR)" sh scripts/memory_checks.sh $(CHECKS)/memory
+	BENCH_ROOT=$(SOURCE_ROOT) SIMULATOR="$(SIMULATOR)" sh scripts/memory_checks.sh $(CHECKS)/memory $(SOURCE_ROOT)
 
 # the registers of the lists lose their core reset: each is loaded after the last edge of every core reset.
 # The netlist gives the registers that keep their reset, which are checked at the end of every reset.
 RESET_LISTS ?= tests/reset/unreset_registers.txt
 RESET_SEED ?= 1
 RESET_NETLIST ?= $(LME)/synth.v
-RESET_RTL_ROOT ?= .
+RESET_RTL_ROOT ?= $(SOURCE_ROOT)
 RESET_FILLS ?= zeros ones random x
 RESET_PLUSARGS ?=
 
 check-reset: $(RESET_NETLIST)
-	SIMULATOR="$(SIMULATOR)" TWO_STATE_SIMULATOR="$(TWO_STATE_SIMULATOR)" RESET_SEED=$(RESET_SEED) \
+	BENCH_ROOT=$(SOURCE_ROOT) SIMULATOR="$(SIMULATOR)" TWO_STATE_SIMULATOR="$(TWO_STATE_SIMULATOR)" RESET_SEED=$(RESET_SEED) \
 	RESET_NETLIST=$(RESET_NETLIST) RESET_RTL_ROOT=$(RESET_RTL_ROOT) RESET_FILLS="$(RESET_FILLS)" \
 	RESET_PLUSARGS="$(RESET_PLUSARGS)" sh scripts/reset_check.sh $(CHECKS)/reset $(RESET_LISTS)
 
@@ -40,7 +42,7 @@ RESET_WIDE_TIME_LIMIT ?= 300
 .PHONY: check-reset-wide
 
 check-reset-wide: $(RESET_NETLIST)
-	SIMULATOR="$(SIMULATOR)" TWO_STATE_SIMULATOR="$(TWO_STATE_SIMULATOR)" RESET_WIDE_SEEDS="$(RESET_WIDE_SEEDS)" \
+	BENCH_ROOT=$(SOURCE_ROOT) SIMULATOR="$(SIMULATOR)" TWO_STATE_SIMULATOR="$(TWO_STATE_SIMULATOR)" RESET_WIDE_SEEDS="$(RESET_WIDE_SEEDS)" \
 	RESET_FRAME=$(RESET_WIDE_FRAME) RESET_TIME_LIMIT=$(RESET_WIDE_TIME_LIMIT) RESET_PLUSARGS="$(RESET_PLUSARGS)" \
 	RESET_NETLIST=$(RESET_NETLIST) RESET_RTL_ROOT=$(RESET_RTL_ROOT) \
 	sh scripts/reset_wide.sh $(CHECKS)/reset_wide $(RESET_LISTS)
@@ -51,7 +53,7 @@ NETLIST_BENCH_JOBS ?= 3
 NETLIST_BENCH_SECONDS ?= 1800
 
 check-netlist-bench: $(NETLIST) $(PLATFORM_DIR)/config.mk
-	SIMULATOR="$(NETLIST_SIMULATOR)" PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_BENCH_JOBS=$(NETLIST_BENCH_JOBS) \
+	BENCH_ROOT=$(SOURCE_ROOT) SIMULATOR="$(NETLIST_SIMULATOR)" PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_BENCH_JOBS=$(NETLIST_BENCH_JOBS) \
 	NETLIST_BENCH_SECONDS=$(NETLIST_BENCH_SECONDS) bash scripts/netlist_bench.sh $(NETLIST) $(CHECKS)/netlist_bench/$(basename $(notdir $(NETLIST)))
 
 check-scan:

@@ -1,11 +1,13 @@
 #!/bin/sh
 # Usage: SIMULATOR="..." scripts/memory_checks.sh [WORK_DIR [RTL_ROOT]]
-# RTL_ROOT is where the RTL paths of design.json are resolved (default: the checkout).
+# RTL_ROOT is where the RTL paths of design.json are resolved (default: the checkout). BENCH_ROOT, if set,
+# holds the design.json, bench and runs.txt to use, as in a patched copy of the sources.
 set -u
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 work="${1:-$root/build/checks/memory}"
 rtl_root="${2:-$root}"
+bench_root="${BENCH_ROOT:-$root}"
 
 fail() {
     echo "memory: FAIL, $*"
@@ -16,6 +18,7 @@ fail() {
 mkdir -p "$work" || fail "cannot make $work"
 work="$(cd "$work" && pwd)"
 rtl_root="$(cd "$rtl_root" && pwd)" || fail "no folder $rtl_root"
+bench_root="$(cd "$bench_root" && pwd)" || fail "no folder $bench_root"
 
 # the macro models, the RTL, the bench of design.json and the memory probes
 list="$work/memory.f"
@@ -25,7 +28,7 @@ list="$work/memory.f"
     for model in "$root"/tb/models/*.v; do
         echo "$model"
     done
-    python3 - "$root/design.json" "$root" "$rtl_root" <<'EOF' || exit 1
+    python3 - "$bench_root/design.json" "$bench_root" "$rtl_root" <<'EOF' || exit 1
 import json, os, sys
 design = json.load(open(sys.argv[1]))
 paths = [os.path.join(sys.argv[3], name) for name in design["files"]]
@@ -60,7 +63,7 @@ while read -r test seed; do
     [ "$loop" -gt "$loop_largest" ] && loop_largest=$loop
     [ "$earliest" -gt "$earliest_largest" ] && earliest_largest=$earliest
     runs=$((runs + 1))
-done <"$root/tb/runs.txt"
+done <"$bench_root/tb/runs.txt"
 
 [ "$runs" -gt 0 ] || fail "no run in tb/runs.txt"
 echo "memory: solver updates written at most $loop_largest cycles after their last state read, $earliest_largest after their earliest"

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: SIMULATOR="..." PLATFORM_DIR=DIR scripts/netlist_bench.sh NETLIST [WORK_DIR]
-# NETLIST is a flat Verilog netlist of lme, synthesized or routed. Its registers start unknown.
+# NETLIST is a flat Verilog netlist of lme, synthesized or routed. Its registers start unknown. BENCH_ROOT, if
+# set, holds the design.json, bench and runs.txt to use, as in a patched copy of the sources.
 set -u
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -18,7 +19,9 @@ jobs="${NETLIST_BENCH_JOBS:-3}"
 limit="${NETLIST_BENCH_SECONDS:-1800}"
 [ -n "${SIMULATOR:-}" ] || fail "SIMULATOR is not set"
 [ -d "${PLATFORM_DIR:-}" ] || fail "PLATFORM_DIR is not a folder"
-[ -s "$root/tb/runs.txt" ] || fail "no tb/runs.txt"
+bench_root="${BENCH_ROOT:-$root}"
+bench_root="$(cd "$bench_root" && pwd)" || fail "no folder $bench_root"
+[ -s "$bench_root/tb/runs.txt" ] || fail "no tb/runs.txt in $bench_root"
 mkdir -p "$work" || fail "cannot make $work"
 work="$(cd "$work" && pwd)"
 rm -f "$work"/*.log "$work"/*.status
@@ -37,7 +40,7 @@ list="$work/bench.f"
     echo "$work/cells.v"
     ls "$root"/tb/models/*.v
     echo "$netlist"
-    python3 - "$root/design.json" "$root" <<'EOF' || exit 1
+    python3 - "$bench_root/design.json" "$bench_root" <<'EOF' || exit 1
 import json, os, sys
 for name in json.load(open(sys.argv[1]))["bench"]["files"]:
     path = os.path.join(sys.argv[2], name)
@@ -55,7 +58,7 @@ while read -r line; do
     seed=$(echo "$line" | sed -n 's/^.*+seed=\([0-9]*\).*$/\1/p')
     [ -n "$name" ] && [ -n "$seed" ] || fail "cannot read the run '$line' of tb/runs.txt"
     runs+=("$name $seed $line")
-done <"$root/tb/runs.txt"
+done <"$bench_root/tb/runs.txt"
 [ ${#runs[@]} -gt 0 ] || fail "no run in tb/runs.txt"
 
 # The bench goes on after a failure and can print without end, so each log is capped at 256 MiB.

@@ -22,6 +22,9 @@ lists="$*"
 [ -n "${RESET_NETLIST:-}" ] || fail "RESET_NETLIST is not set"
 rtl_root="${RESET_RTL_ROOT:-$root}"
 rtl_root="$(cd "$rtl_root" && pwd)" || fail "no folder $rtl_root"
+# a patched copy of the sources gives its own design.json and model
+bench_root="${BENCH_ROOT:-$root}"
+bench_root="$(cd "$bench_root" && pwd)" || fail "no folder $bench_root"
 seed="${RESET_SEED:-1}"
 limit="${RESET_TIME_LIMIT:-600}"
 fills="${RESET_FILLS:-zeros ones random x}"
@@ -64,11 +67,11 @@ list="$work/reset.f"
     for model in "$root"/tb/models/*.v; do
         echo "$model"
     done
-    python3 - "$root/design.json" "$rtl_root" "$root" <<'EOF' || exit 1
+    python3 - "$bench_root/design.json" "$rtl_root" "$bench_root" "$root" <<'EOF' || exit 1
 import json, os, sys
 design = json.load(open(sys.argv[1]))
 paths = [os.path.join(sys.argv[2], name) for name in design["files"]]
-paths += [os.path.join(sys.argv[3], name) for name in ("model/lme_model_pkg.sv", "tests/cases/reset_tb.sv")]
+paths += [os.path.join(sys.argv[3], "model/lme_model_pkg.sv"), os.path.join(sys.argv[4], "tests/cases/reset_tb.sv")]
 for path in paths:
     if not os.path.isfile(path):
         sys.exit(f"missing {path}")
