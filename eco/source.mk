@@ -28,3 +28,14 @@ $(ECO)/source.done: $(ECO_PATCH) $(ECO_INPUTS) eco/source.mk eco/design.py
 
 $(ECO_RTL) $(ECO_BENCH) $(ECO)/design.json: $(ECO)/source.done
 	@test -f $@
+
+# The patched extremes run must fail on release 1.3, on its RTL and on its routed netlist. Set
+# ECO_EXTREMES_RTL to the patched copy to see the check fail where the run passes.
+ECO_EXTREMES_RTL ?= .
+ECO_EXTREMES_NETLIST ?= $(LME)/final.v
+
+.PHONY: check-eco-extremes-1-3
+
+check-eco-extremes-1-3: $(ECO)/source.done $(ECO_EXTREMES_NETLIST) $(PLATFORM_DIR)/config.mk
+	SIMULATOR="$(SIMULATOR)" NETLIST_SIMULATOR="$(NETLIST_SIMULATOR)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	sh eco/extremes_1_3.sh $(ECO_SOURCE) $(ECO_EXTREMES_RTL) $(ECO_EXTREMES_NETLIST) $(CHECKS)/eco_extremes_1_3
