@@ -13,9 +13,9 @@ First review
 =====  ====================================================  ========  ==============================================================  ============================
 ID     Failing case                                          Severity  Fix                                                             Covered by
 =====  ====================================================  ========  ==============================================================  ============================
-DR-1   Weight 255 times median -48 needs 15 bits per         critical  The entry stores the factors (medians and the blend factor),    ``test=extremes``
-       product, so two products and a reciprocal do not fit            packed across row ends in 246 words and written as whole
-       the 32-bit vertex slot.                                         words.
+DR-1   Weight 255 times median -46 (every block at -23)      critical  The entry stores the factors (medians and the blend factor),    ``test=extremes``
+       needs 15 bits per product, so two products and a                packed across row ends in 246 words and written as whole
+       reciprocal do not fit the 32-bit vertex slot.                   words.
 DR-2   A gated bank with enable 0 gets no edge during a      critical  Every clock gate's enable includes the domain's synchronous     ``test=core_reset``,
        16-cycle reset, so ``m_axis_vtx_tvalid`` stays high             reset.                                                          ``test=apb_reset``,
        and stale vertices leave after it.                                                                                              four-state simulation
@@ -37,6 +37,12 @@ DR-8   At 16 columns a correct design misses a fixed goal    minor     The goal 
 DR-9   At 16 columns two columns span four window macros     minor     The plan says so, and those columns are centred over their      not built: 24 columns, three
        (about 45 um of select wiring).                                 span.                                                           macros a column
 =====  ====================================================  ========  ==============================================================  ============================
+
+From release 1.4 a vector on the edge of the range has confidence 0
+(specification, Ranking and confidence), so weight 255 needs blocks one pixel
+inside it, and the weight-255 corner of DR-1 lies at vectors -23 and +22
+(medians -46 and +44). Release 1.3 (tag v1.3) keeps the old rule, and its
+extremes run has that corner at vectors -24 and +23 (medians -48 and +46).
 
 Second review
 -------------
@@ -173,3 +179,22 @@ on every row edge, and the accumulator and the candidate gate read them only
 while ``stage_valid`` (the accumulate enable) is high. ``stage_valid`` keeps its
 reset and rises only one edge after the row gate has loaded fresh flags, so
 both flags lose their reset with the row gate's term.
+
+Edge-confidence ECO
+-------------------
+
+The ECO of release 1.4 (specification, Edge-confidence ECO) gives an edge
+vector confidence 0. The first row is the case that it addresses and the
+second the case that it puts at risk.
+
+=====  ====================================================  ========  ==============================================================  ============================
+ID     Failing case                                          Severity  Fix                                                             Covered by
+=====  ====================================================  ========  ==============================================================  ============================
+ECO-1  A block whose true minimum lies outside the window    major     An edge vector gets confidence 0 and keeps its vector. The      ``test=extremes`` (field
+       finds its best at dx = -24 with a SAD difference                median still takes it and the weight counts only the other      frame), ``make
+       that gives confidence 255, so its vertex is pulled              blocks: 9 blocks at -24 and 7 at -10, all of confidence 255     check-eco-extremes-1-3``
+       to the edge of the range with full weight.                      before the rule, give median -48 and weight 111, not 255.
+ECO-2  A region that moves beyond the range everywhere has   minor     None needed. Its vertices start at the same median and take     ``test=extremes`` (uniform
+       weight 0 at every vertex and could lose its motion.             the mean of their neighbours, so the output equals that of      frames at -24 and +23)
+                                                                       1.3.
+=====  ====================================================  ========  ==============================================================  ============================

@@ -122,6 +122,14 @@ to 1 to 64. Reads return the stored value.
 ``irq`` is the registered OR of the bits of ``IRQ_STATUS`` AND ``IRQ_ENABLE``. The core
 registers are cleared by a core reset only.
 
+``CONF_SHIFT`` scales the confidence of each block, and a vertex's weight in
+the solver is the mean confidence of its 16 blocks, rounded down
+(specification, Ranking and confidence). A block whose vector has ``dx`` or
+``dy`` at -24 or +23, the edge of the search range, gets confidence 0 whatever
+``CONF_SHIFT`` holds, and its vector still takes part in the vertex median.
+The rule comes with release 1.4. Release 1.3 (tag v1.3) gives such a block
+the confidence of its SAD difference.
+
 Where requests meet
 -------------------
 
