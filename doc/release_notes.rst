@@ -1,0 +1,506 @@
+Latur-LME release notes
+=======================
+
+Latur-LME is released as a tagged commit of the flat block ``lme``. A release
+is signed off by its release run, one ``make signoff SIGNOFF_FLAGS=--release``
+from a new clone of the tagged commit into an empty build folder. The run
+must end in ``SIGNOFF PASS`` at the release bars with every own check of the
+project passing. Its record check compares the run's figures with
+``runs/signoff.csv``, which the release's record run writes with
+``--record``.
+
+Sign-off runs are numbered in the order they were made. The runs table
+(Runs) numbers every flow run, and its row is given beside each sign-off run.
+A run named by its number alone is that row of the runs table.
+Slacks are at the stated corner with the sign-off extraction, 5% OCV and the
+specification's uncertainty.
+
+=======  =====  =======  ==========  =============================  ==============================
+Release  Tag    Commit   RTL frozen  Release run                    Record run
+=======  =====  =======  ==========  =============================  ==============================
+1.3      v1.3   523be33  45f6a79     sign-off 15, row 42, 21 min    sign-off 14, row 41, 2526bc1
+1.2      v1.2   e3e31ed  c9b0146     sign-off 12, row 35, 47 min    sign-off 11, row 34, 26ede51
+1.1      v1.1   6a5a5e7  c9b0146     sign-off 10, row 24, 52 min    none as a whole run (see 1.1)
+1.0      v1.0   58ced96  c9911da     sign-off 9, row 12, 46 min     sign-off 6, row 9, 70281ae
+=======  =====  =======  ==========  =============================  ==============================
+
+Each release was signed off under the die-area goal of its outline in the
+specification's limits, and each tag carries those limits:
+
+===========  =====  ==================  ===================  ============
+Releases     Rows   Die                 Die-area goal        Die area
+===========  =====  ==================  ===================  ============
+1.0 to 1.2   457    246.78 x 123.39 um  at most 30,451 um2   30,450.2 um2
+1.3          453    244.62 x 122.31 um  at most 29,920 um2   29,919.5 um2
+===========  =====  ==================  ===================  ============
+
+Release 1.3
+-----------
+
+Release 1.3 is tag ``v1.3``, commit 523be33. It removes the core reset from
+the datapath registers that no read after a reset can see, and is laid out
+on an outline of 453 rows derived at its RTL freeze (45f6a79).
+
+Runs
+~~~~
+
+==============  =========  =======  ==================================================
+Sign-off run    Runs row   Commit   Outcome
+==============  =========  =======  ==================================================
+15 (release)    42         523be33  ``SIGNOFF PASS lme: 28 passed; not applicable:
+                                    lock, frozen, antenna, rebuilt, levels, faults``,
+                                    record 17 of 17, 21 min
+14 (record)     41         2526bc1  ``SIGNOFF PASS lme: 28 passed``, lock 3 of 3, 15
+                                    figures written to ``runs/signoff.csv``, 22 min
+13              38         0c1307d  28 checks passed, record failed on cell area,
+                                    synthesized cells and wire length, 48 min
+==============  =========  =======  ==================================================
+
+The release run rebuilt the record run's layout byte for byte (``synth.v``
+and ``final.def``), every figure equals run 41's, and every own check passed
+with run 41's results. Sign-off run 13 was the first layout of the frozen RTL. Its
+three record misses were figures that fell below 1.2's record, and they stood
+in ``signoff/pending`` until commit 2526bc1 removed them for the record run.
+Runs 39 and 40 compared the Vt guards of 36 and 22 ps on one routed layout
+with the sign-off's timing and power groups only. The records are Clean
+rebuilds and the release run (Run 41, Run 42), Datapath resets of release 1.3
+and Vt guard of release 1.3.
+
+Changes
+~~~~~~~
+
+========  ==========================================  ==============================================
+Runs      Change                                      Gain and cost
+========  ==========================================  ==============================================
+36 to 38  12,285 datapath register bits lose the      synthesized cells 57,928 to 50,704, cell area
+          core reset and 161 clock gates drop it      10,491.8 to 9,955.2 um2, standard cells at TT
+          from their enables, where no read after a   44.85 to 42.66 mW (run 38). Cost: 379 more
+          reset sees them before a write              hold buffers (1,326 to 1,705), 6.8 ps more
+          (specification, Clocks, resets and          clock skew (30.1 to 36.9 ps), and setup at SS
+          crossings)                                  into the memories +45.7 to +41.6 ps while
+                                                      input ports went +34.3 to +49.5 ps
+36, 38    Outline of 453 rows, 244.62 x 122.31 um,    die 30,450.2 to 29,919.5 um2, wire length
+          derived at the freeze for 66% after the     444,637 to 417,382 um, 66.05% after the
+          floorplan                                   floorplan, 68.2% routed (68.8%)
+39, 40    Vt guard of 22 ps in place of 36 ps,        809 more LVT cells back to RVT (4,077 left),
+          because the flow is at most 1.41 ps         standard cells at TT 42.659 to 42.629 mW.
+          optimistic against sign-off on this         Cost: setup at SS +38.4 to +24.6 ps on
+          layout                                      register paths, +49.5 to +29.6 ps on input
+                                                      ports
+38        Every scan chain ends on a register that    nine chain ends swapped in from up to 39.8 um
+          keeps its reset, so that a chain end        away, one long shift hop in each of two chains
+          holds a known value after a core reset
+          (specification, Power, clock tree and
+          test)
+38, 41    Core reset check, ``make check-reset``,     catches sign-off survivor 111 and 1.2's
+          the core reset in 13 states with the        survivor 115, 1 min 27 s of CI
+          unreset registers loaded with zeros,
+          ones, random values and X
+41        Four-state bench on the synthesized         all 12 runs pass on the 1.3 synthesized
+          netlist, ``make check-netlist-bench``       netlist
+========  ==========================================  ==============================================
+
+The reset measurement on 1.2 expected 3,641 cells, 259.0 um2 and 1.32 mW at
+TT of reset logic to go. Synthesis at the freeze removed 7,224 cells and
+552.3 um2, twice the expectation, because the difference stage maps afresh
+once no reset merges into it. The cell-area target of 1.3 is 10,491.8 - 0.8
+x 259.0 = 10,284.6 um2.
+
+Figures
+~~~~~~~
+
+The first columns set the record run of 1.3 beside the release run of 1.2,
+as Clean rebuilds and the release run gives them for Run 41. The setup groups
+and the power split of 1.3 are from run 40, the guard of 22 ps on the same
+routed wires, and those of 1.2 from sign-off run 12's timing table
+(Datapath resets of release 1.3). The known-risk paths are from ``make
+risk-report`` in run 41.
+
+==================================  ======================  ======================
+Figure                              1.2, run 35 (sign-off   1.3, run 41 (sign-off
+                                    12)                     14)
+==================================  ======================  ======================
+Synthesized cells                   57,909                  50,685
+Placed cells                        64,596                  57,809
+``cell_area_um2``                   10,491.8                9,955.2
+Die area, um2                       30,450.2                29,919.5
+Wire length, um                     444,637                 417,382
+Setup at SS, ps                     +34.3                   +24.6
+Hold at FF, ps                      +14.3                   +12.7
+Hold buffers                        1,326                   1,705
+Clock skew, port skew at SS, ps     30.1, 19.7              36.9, 23.5
+Power at TT, total, mW              171.75                  169.74
+Standard cells at TT, mW            44.85                   42.63
+IR drop, VDD and VSS                2.08%, 2.18%            2.12%, 2.24%
+LVT cells                           3,310                   4,077
+Coverage, lines and branches        99.7%, 99.5%            99.7%, 99.4%
+Mutants, all and control            29 of 30, 19 of 20      29 of 30, 19 of 20
+Register paths at SS, ps            +37.5                   +24.6 (run 40)
+Input ports at SS, ps               +34.3                   +29.6 (run 40)
+Output ports at SS, ps              +87.1                   +71.9 (run 40)
+Into the memories at SS, ps         +45.7                   +36.7 (run 40)
+Shift mode at SS, ps                +52.9                   +50.3 (run 40)
+Clock power, mW                     8.991                   8.447 (run 40)
+Sequential power, mW                21.472                  21.615 (run 40)
+Combinational power, mW             14.387                  12.567 (run 40)
+Window bus, ps                      +438.9                  +440.5
+Column adder tree, ps               +39.7                   +24.6
+Cross-column minimum, ps            +42.0                   +31.3
+Solver loop, ps                     +39.9                   +27.6
+==================================  ======================  ======================
+
+The hand-off views of run 41 keep their port slacks within 1.29 ps of the
+committed constraints (0.67 ps in 1.2), and the timing models within 0.99 ps
+of flat timing at SS (Hand-off views, Release 1.3). ``make check-vt`` counts
+118,089 RVT and 4,077 LVT cells and no SLVT cell (Vt mix of the signed-off
+layout, Release 1.3).
+
+The Vt guard was set from the trade below (Vt guard of release 1.3). Both
+runs were judged by ``signoff run`` with ``--only timing,power``.
+
+==================================  ==============  ==============  ========
+Figure                              Guard 36 ps     Guard 22 ps     Change
+                                    (run 39)        (run 40)
+==================================  ==============  ==============  ========
+LVT cells kept (with timing)        4,886           4,077           -809
+Setup at SS, register paths, ps     +38.4           +24.6           -13.8
+Setup at SS, input ports, ps        +49.5           +29.6           -19.9
+Setup at SS, output ports, ps       +84.6           +71.9           -12.8
+Setup at SS, into the memories, ps  +41.6           +36.7           -5.0
+Standard cells at TT, mW            42.659          42.629          -0.030
+Total at TT, mW                     169.775         169.745         -0.030
+==================================  ==============  ==============  ========
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The lock check of the release run had nothing to compare. The clone lay in
+  a folder beside which the specification's locked files are not found, and
+  the report notes that nothing was compared. The record run (sign-off run
+  14) passed the lock check with 3 of 3 items in the project's own checkout,
+  and no file that the check compares changed between 2526bc1 and 523be33.
+  The release run was not repeated from a folder where the lock check can
+  run, so the lock check of the release commit rests on sign-off run 14.
+- The lock line of the release excerpt (``runs/signoff_release_1_3_excerpt.txt``)
+  is a paraphrase of the command's note that nothing was compared, not a line
+  that the command printed.
+- The core reset check was widened after the release run, on the same RTL, and
+  landed at 4db8827. Its four-state run now checks the enables, enabled
+  addresses and write data of all 19 macros after each reset, and ``make
+  check-reset-wide`` runs 256x208 frames with seeds 1 to 3 (Core reset check
+  on a large frame). Neither was part of the release run of 1.3. The check
+  runs on the RTL only, where an ``if`` or ``case`` on an unknown select takes
+  one branch and can show a known value at a macro pin, and a stale read that
+  reaches neither an output nor a macro pin is not found.
+- The Vt guard of 22 ps gives up 13.8 ps of setup margin on the register paths
+  and 19.9 ps on the input ports for 0.030 mW at TT (runs 39 and 40). The
+  register paths keep 4.6 ps above the setup target of +20 ps. The flow's
+  optimism that sets the guard was measured on the layout before the swaps
+  and is taken to hold after them, since no wire moves. The layout checks,
+  DRC and LVS of run 40 were left to the record run, and its known-risk
+  stages were not timed.
+- Two sign-off mutants survive. Survivor 15 holds a window macro's read
+  enable high outside reset, as in 1.2, and ``make check-memory`` catches it.
+  Survivor 111 (control) removes the core reset from the enable of a column's
+  accumulate gate. The accumulator keeps its reset because its stale value is
+  masked only by the unreset ``row_first``, but no output shows the
+  difference, so the locked bench cannot catch it. ``make check-reset``
+  catches it, and 1.2's survivor 115 (the median's frame-record gate) too.
+- Hold buffers rose from 1,326 to 1,705, against the 1 to 13 that the
+  measurement expected from pure copies. The reset cell had sat on every
+  register path of the banks that lost their reset, and register-data buffers
+  went from 654 to 998. Clock skew over the registers rose from 30.1 to
+  36.9 ps. Neither was worked on further.
+- Nine scan chains end on a reset-keeping flop swapped in from up to 39.8 um
+  away, which leaves one long shift hop in each of the two chains concerned.
+- Hold repair uses plain buffers. The kit's hold-delay cells (``HB1xp67`` to
+  ``HB4xp67``) stay barred by the platform's don't-use pattern, and no layout
+  was made with them, so whether they route DRC-clean and pass LVS here is
+  not known.
+- The flow repairs the reset inputs against shift mode's 500 ps and the scan
+  inputs with 15 ps of extra hold in a step of its own, because it times the
+  functional constraints only (Layout runs of release 1.1).
+- The memory probes follow the specification's read schedule exactly, so a
+  solver that makes the same reads in another order would fail them. The held
+  cycles at 41 x 23 and 41 x 16 are not run in the bench (meshes of 23 and 16
+  rows are), and the last iteration's updates are checked against the model
+  but not by the loop probe, since they are not written.
+- The hand-off SDC counts each port budget from the register picked with all
+  three corners loaded, while the sign-off picks one per corner, so hand-off
+  port slacks differ from the sign-off's by up to 1.29 ps. Only OpenSTA-based
+  timers have read the files.
+- The fakeregfile_128x64 abstract is read from a build copy whose supply bars
+  start 0.096 um in from the signal pins, as the kit's fakeregfile_64x64
+  abstract does, because the kit's copy left 2,670 M4 violations at its pins.
+  Sign-off reads the same copy, and the macro has no layout of its own.
+- Figures that rest on the macros are estimates, because the macros have
+  typical timing views only. The drop analysis adds each macro's specified
+  power to its Liberty power, so the drop figures are conservative.
+- The bench checks ties at the built 24 columns only, and data-term, grid and
+  vector-buffer words only through the vertex beats and the memory probes
+  (Latur-LME verification).
+
+Release 1.2
+-----------
+
+Release 1.2 is tag ``v1.2``, commit e3e31ed. It recovers area and power of
+release 1.1 in the layout alone. The RTL is that of 1.1 (frozen at c9b0146),
+``tb/`` and ``model/lme_model_pkg.sv`` equal the specification's locked copies
+of 1.1, and every layout run starts from 1.1's synthesized netlist, byte for
+byte.
+
+Runs
+~~~~
+
+==============  =========  =======  ==================================================
+Sign-off run    Runs row   Commit   Outcome
+==============  =========  =======  ==================================================
+12 (release)    35         e3e31ed  ``SIGNOFF PASS lme: 29 passed``, both goals, record
+                                    17 of 17, 47 min
+11 (record)     34         26ede51  ``SIGNOFF PASS`` with 28 checks, every own check
+                                    passed, ``runs/signoff.csv`` renewed, 40 min
+==============  =========  =======  ==================================================
+
+The release run rebuilt the record run's layout byte for byte. Runs 25 to 33
+were the layout trials (Layout runs of release 1.2, Scan chains by clock
+group, Vt recovery on the routed layout). Run 34, at eight threads, gave a
+``final.def`` equal to run 31's at four.
+
+Changes
+~~~~~~~
+
+========  ==========================================  ==============================================
+Runs      Change                                      Gain and cost
+========  ==========================================  ==============================================
+25 to 27  Scan chains stitched by clock gate, since   hold buffers 7,056 to 2,363 and cell area
+          three quarters of 1.1's 7,060 hold buffers  11,028 to 10,560 um2 in the flow. Flow setup
+          served scan links between flops on          +31.3 to +37.5 ps and hold +4.9 to +11.5 ps
+          different gate branches
+27, 34    The ``pclk`` registers sit inside chain 8   1.1's worst setup path (``scan_in[8]`` into an
+          between two lockup latches, and every       APB register, +35.6 ps) is now a ``clk`` path
+          chain starts and ends on a ``clk`` flop     at +156.6 ps in the flow (run 27). Cost: a
+                                                      second lockup latch
+29 to 34  Memories clocked 70 ps ahead of the         hold buffers 2,363 to 1,324 and cell area
+          registers and pixel capture registers       10,560 to 10,492 um2, window bus +371.9 to
+          10 ps ahead of the mean, because their      +438.9 ps. Cost: 195 clock tree buffers and
+          input hold took 853 and 433 buffers         0.58 mW
+28, 34    LVT cells back to RVT after routing where   LVT cells 19,745 to 3,310, standard-cell
+          setup at SS keeps a 36 ps guard, decap      leakage 17.9 to 10.5 uW at TT. Cost: register
+          and fill included                           paths +53.8 to +37.5 ps
+========  ==========================================  ==============================================
+
+Figures
+~~~~~~~
+
+Release 1.1 is sign-off run 10 and release 1.2 the record run, sign-off run
+11, whose figures the release run repeated (Layout runs of release 1.2,
+Record run).
+
+========================================  ============  ============
+Figure                                    1.1           1.2
+========================================  ============  ============
+Hold buffers                              7,060         1,326
+Placed cells                              71,012        64,596
+``cell_area_um2``                         11,028.2      10,491.8
+LVT cells (timing, fill and decap)        19,745        3,310
+Utilization (sign-off)                    70.6%         68.8%
+Routed wire, um                           449,002       444,637
+Standard cells at TT, mW                  45.622        44.849
+Clock, sequential, combinational, mW      8.409,        8.991,
+                                          21.361,       21.472,
+                                          15.852        14.387
+Total at TT, mW                           172.518       171.753
+Worst setup at SS, function mode, ps      +35.6         +34.3
+Register paths at SS, ps                  +53.8         +37.5
+Window bus, ps                            +371.9        +438.9
+Column adder tree, ps                     +68.1         +39.7
+Cross-column minimum, ps                  +53.8         +42.0
+Solver loop, ps                           +76.4         +39.9
+Into the memories, ps                     +61.3         +45.7
+Worst setup at SS, shift mode, ps         +77.8         +52.9
+Worst hold at FF, both modes, ps          +12.4         +14.3
+Clock skew, port skew, ps                 52.9, 21.3    30.1, 19.7
+========================================  ============  ============
+
+The hand-off constraints of the release run keep every port slack within
+0.67 ps of the committed constraints, against 3.86 ps in 1.1 (Hand-off views,
+Release 1.2). Power was measured by the sign-off on 1.1 and on the record run
+only, so the power of each change alone is not known. The flow's optimism
+against the sign-off was not measured again on 1.2's layout.
+
+Release 1.1
+-----------
+
+Release 1.1 is tag ``v1.1``, commit 6a5a5e7. It changes the solver to the row
+wavefront that the requirements ask for, settles how its loop is counted, and
+makes the hand-off constraints stand alone. Its RTL is frozen at c9b0146 and
+laid out on 1.0's outline of 457 rows, with 66.5% utilization after the
+floorplan.
+
+Runs
+~~~~
+
+Sign-off run 10 (runs row 24) is the release run, 52 minutes, ``SIGNOFF PASS
+lme: 29 passed`` with both goals and the record check at 17 of 17. Synthesis
+and the flow rebuilt the layout of run 23 exactly. No whole record run was
+made. The record check compared 15 figures with ``runs/signoff.csv``, whose
+timing figures came from sign-off runs of the same layout with ``--only``, and
+``bench_iteration_cycles`` (1,008), which a run of the design and bench checks
+with ``--record`` wrote. Runs 14 to 23 are the layouts of 1.1, each timed with
+``--only timing`` (Layout runs of release 1.1).
+
+Changes
+~~~~~~~
+
+=============  ==========================================  ==============================================
+Part           Change                                      Shown by
+=============  ==========================================  ==============================================
+Solver rate    The solver runs its iterations as a row     ``FIGURE iteration_cycles 1008`` in the
+               wavefront with no drain, one slot a cycle,  sign-off bench, and
+               1,008 cycles an iteration at 41 x 24,       ``FIGURE solve_cycles 64522`` at 64
+               where 1.0 took 1,066 and serialized the     iterations in ``make check-memory``
+               iterations (specification, Solver)
+Solver holds   A pair is held before its first read while  schedule run at 41 x 24, 5 x 23, 4 x 16 and
+               a write lands on its bank or a word that    3 x 2, and the memory probes (bank collision,
+               it reads is still to be written             stale read)
+Solver loop    The loop is counted from an update's last   memory probes on every update
+               state read, at most 10 cycles, 13 from the  (``FIGURE solver_loop_cycles 10``)
+               earliest read without holds
+               (specification, Solver loop)
+State memory   The state memory takes the write grid from  schedule run
+               each update, since two iterations are in
+               flight at each boundary
+Hand-off SDC   Generated with named reference pins, in     ``make views``, views check within 5 ps
+               place of files that sourced the sign-off
+               installation
+Bench          The APB master and random draws no longer   equal vertex and cycle counts in both
+               depend on simulator ordering                simulators in every run
+Outline        Fixed at 1.0's 457 rows, since the die      ``die_area_um2`` goal
+               grew by one row from the cell area
+Flow           20 ps setup margin, 15 ps more hold on      sign-off slack (runs 14 to 23)
+               scan inputs, reset inputs bounded as in
+               shift mode
+=============  ==========================================  ==============================================
+
+Figures
+~~~~~~~
+
+Release 1.0 is its release run, sign-off run 9, and release 1.1 sign-off run
+10. Slacks of the known-risk paths and register paths are from ``make
+risk-report`` (Known-risk paths, Release 1.1).
+
+===========================  =================  =================
+Figure                       1.0                1.1
+===========================  =================  =================
+Worst setup at SS            +31.2 ps           +35.6 ps
+                             (``scan_in[9]``)   (``scan_in[8]``)
+Register paths at SS, ps     +40.0              +53.8
+Hold at FF, ps               +12.8              +12.4
+Shift-mode setup at SS       +4.36 ns           +4.51 ns
+Shift-mode recovery, ps      +111.8             +77.8
+Window bus, ps               +366.4             +371.9
+Column adder tree, ps        +40.8              +68.1
+Cross-column minimum, ps     +62.3              +53.8
+Solver loop, ps              +40.0              +76.4
+Solver iteration, cycles     1,066              1,008
+Synthesized cells            56,918             57,909
+Placed cells                 67,976             71,012
+``cell_area_um2``            10,676             11,028
+Hold buffers                 6,270              7,060
+RVT, LVT cells               117,738, 17,700    116,585, 19,745
+Scan chain length, flops     1,160 or 1,161     1,178 or 1,179
+Utilization, placed, routed  67.3%, 69.4%       67.8%, 70.6%
+Port skew at SS, ps          12                 21.3
+IR drop, VDD and VSS         2.08%, 2.17%       2.09%, 2.18%
+Power at TT, mW              171.3              172.5
+Mutants in control logic     20 of 20           19 of 20
+===========================  =================  =================
+
+The hand-off constraints of 1.1 stay within 3.86 ps of the committed ones at
+every corner and mode (Hand-off views, Release 1.1). Mutant 115, which
+removes the core reset from the median's frame-record gate, survived in 1.1
+and 1.2, and no test caught it until the core reset check of 1.3.
+
+Release 1.0
+-----------
+
+Release 1.0 is tag ``v1.0``, commit 58ced96, the first release. Its RTL is
+frozen at c9911da, and its outline is 246.78 x 123.39 um (30,450 um2), core
+244.62 x 121.23 um, with 67.3% utilization after placement.
+
+Runs
+~~~~
+
+==============  =========  =======  ==================================================
+Sign-off run    Runs row   Commit   Outcome
+==============  =========  =======  ==================================================
+9 (release)     12         58ced96  ``SIGNOFF PASS lme: 29 passed``, record 16 of 16,
+                                    the layout of sign-off 6 again, 46 min
+8               11         835a697  release attempt, the design check failed because
+                                    the memory probes bound into a macro
+7               10         47cf48a  clean rebuild, ``SIGNOFF PASS``, the layout of run
+                                    6 exactly, 37 min
+6 (record)      9          70281ae  ``SIGNOFF PASS lme: 28 passed`` with ``--record``
+==============  =========  =======  ==================================================
+
+After sign-off run 8 the memory probes moved to the project's own ``make
+check-memory``, since the sign-off bench may not reach inside the design
+(Clean rebuilds and the release run).
+
+Changes
+~~~~~~~
+
+Sign-off runs 1 to 6 each found faults that the flow's reports did not show,
+and each fix went into the next layout (Whole sign-off runs):
+
+========  =======  ===============================================  ==============================================
+Sign-off  Layout   Miss                                             Fix
+========  =======  ===============================================  ==============================================
+1         c9911da  routed netlist unreadable (a buffer and its      names fixed, and the handshake captures carry
+                   net had one name), shift-mode hold               the bounded exception in shift mode too
+                   -0.10508 ns on 50 handshake captures
+2         3d0dec8  unlisted structure items, a chain ending on a    items listed with reasons, chains start with
+                   ``pclk`` flop into ``scan_out[9]``, feed points  their ``pclk`` flops
+                   on the wrong rail, mutants 25 of 30
+3         d0e5b88  ``scan_in[9]`` without a buffer, IR drop 7.1%    a held buffer behind every scan input, M8 and
+                   on VDD and 20.9% on VSS                          M9 straps widened
+4         d4cfdad  the scan input buffer removed by repair, record  scan input buffers held through the flow
+                   failed (setup +38.5 to +17.7 ps)
+5         50654e3  ``rst_n`` and ``s_axis_pix_tvalid`` without a    port buffers added and held after detailed
+                   port buffer                                      placement, M5 and M6 straps doubled
+6         70281ae  none                                             (the signed-off layout)
+========  =======  ===============================================  ==============================================
+
+==========================  ==========  ==========  ==========
+Figure                      Sign-off 4  Sign-off 5  Sign-off 6
+==========================  ==========  ==========  ==========
+IR drop VDD                 7.1%        2.59%       2.08%
+IR drop VSS                 20.9%       2.56%       2.17%
+Setup slack, func SS        +17.7 ps    +32.4 ps    +31.2 ps
+Hold slack, FF              +8.2 ps     +6.0 ps     +12.8 ps
+==========================  ==========  ==========  ==========
+
+Figures
+~~~~~~~
+
+The release run gave setup +31.2 ps at SS (``scan_in[9]``), +40.0 ps on
+register paths, hold +12.8 ps at FF, +4.36 ns of shift-mode setup and
++111.8 ps of ``rst_n`` recovery in shift mode. It synthesized 56,918 cells
+and placed 67,976 with 10,676 um2 of cell area, 6,270 of them hold buffers.
+Power at TT was 171.3 mW, of which 127 mW in macros, and the drop 2.08% on
+VDD and 2.17% on VSS. Coverage reached 99.7% of lines and 99.5% of branches,
+and the mutation check 29 of 30 and 20 of 20 in control logic. The hand-off
+models stayed within 0.82 ps (SS), 0.54 ps (TT) and 0.37 ps (FF) of flat
+timing.
+
+At release the requirements' solver loop, counted "from a vertex's state
+read", was met when counted from the last state read (10 cycles), and took 12
+cycles from the read of the pair's own word. Three quarters of the hold
+buffers served scan links between flops on different clock-gate branches. A
+trial that restitched the chains by clock gate cut the hold buffers by 71% but
+moved the worst setup and hold onto scan-input paths at +26.4 ps and +7.0 ps
+(run 13, Hold buffers of sign-off run 6), so it was not adopted. The hand-off
+SDC files sourced the sign-off installation, and the ``traffic`` and ``sizes``
+runs took different courses in the two simulators. Release 1.1 settled the
+loop count, the hand-off constraints and the simulator difference, and release
+1.2 the scan-link hold buffers.
