@@ -30,8 +30,10 @@ run_test() {
 
 # a sign-off run passes only with exit 0 and no failing verdict on its last line
 signoff_step() {
+    local config=$1
+    shift
     local output status
-    output=$(signoff run signoff/lme.toml -j 4 "$@" 2>&1)
+    output=$(signoff run "$config" -j 4 "$@" 2>&1)
     status=$?
     printf '%s\n' "$output"
     [ "$status" -eq 0 ] || return 1
@@ -46,10 +48,16 @@ flow_step() {
 # the sign-off configuration names a macro abstract from the technology copy
 make platform BUILD_DIR=build >"$logs/platform.log" 2>&1 || { echo "platform set-up failed, see $logs/platform.log"; exit 1; }
 
-run_test signoff signoff_step --only "$CI_SIGNOFF_ONLY" --out "$BUILD_DIR/signoff/lme"
+# the ECO's configuration reads the patched copy of the sources, which make builds first
+eco_signoff_step() {
+    make eco-source BUILD_DIR=build && signoff_step signoff/lme_eco.toml "$@"
+}
+
+run_test signoff signoff_step signoff/lme.toml --only "$CI_SIGNOFF_ONLY" --out "$BUILD_DIR/signoff/lme"
+run_test signoff-eco eco_signoff_step --only "$CI_SIGNOFF_ONLY" --out "$BUILD_DIR/signoff/lme_eco"
 run_test check-reset make check-reset BUILD_DIR="$BUILD_DIR"
 run_test flow flow_step
-run_test signoff-early signoff_step --early "$BUILD_DIR/lme/placed.def" --out "$BUILD_DIR/signoff/lme.early"
+run_test signoff-early signoff_step signoff/lme.toml --early "$BUILD_DIR/lme/placed.def" --out "$BUILD_DIR/signoff/lme.early"
 run_test check-floorplan make check-floorplan BUILD_DIR="$BUILD_DIR"
 run_test equiv make equiv BUILD_DIR="$BUILD_DIR"
 

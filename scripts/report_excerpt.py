@@ -15,6 +15,8 @@ if not any(line.startswith("SIGNOFF ") for line in summary):
 report = json.load(open(report_path))
 selected = {
     "goals": None,
+    "frozen": None,
+    "lock": None,
     "record": None,
     "slack": r"(setup|hold)/(func|shift)/(SS|FF)$",
     "ir": None,
