@@ -776,9 +776,21 @@ description of its own that the ECO's sign-off configuration reads.
 In ``lme_best`` the ``always_comb`` that builds the result vector compares
 the ``block_dx`` and ``block_dy`` registers with -24 and 23, and the eight
 confidence bits of ``result_vector`` take 0 when either component matches.
-In the netlist this is an edge compare of about 12 gates and a gate on the D
-input of each confidence flop, about 20 cells. No register, clock gate or
-scan flop is added, and every register keeps its name.
+No register, clock gate or scan flop is added, and every register keeps its
+name.
+
+In the routed netlist of 1.3 each confidence bit ends in an OA21 cell whose B
+input carries the placeholder clear, shared by all eight bits. The layout ECO
+(``make eco``, ``eco/layout.tcl``) builds the edge compare of each offset from
+the inverted outputs of its scan flops, one AND5 of four XOR and one XNOR
+gates, because -24 (101000) and +23 (010111) are complements: bit 3 equals the
+sign and the other four bits differ from it. A NOR2 of the two compares gives
+the keep term, and one AND2 joins it to the shared clear ahead of the eight B
+inputs. That is 14 cells, against about 20 for a gate in front of each D
+input. A gate in front of the D inputs was tried first: the D inputs start
+with 31.0 ps of setup slack at SS, and an RVT AND2x2 there left -1.3 ps, while
+the clear net has about 158 ps (Edge-confidence ECO of release 1.4: layout,
+section Where the gate goes).
 
 The ECO starts from the routed and filled final layout of release 1.3 (tag
 v1.3). These are held from it:
