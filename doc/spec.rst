@@ -776,9 +776,12 @@ description of its own that the ECO's sign-off configuration reads.
 In ``lme_best`` the ``always_comb`` that builds the result vector compares
 the ``block_dx`` and ``block_dy`` registers with -24 and 23, and the eight
 confidence bits of ``result_vector`` take 0 when either component matches.
-In the netlist this is an edge compare of about 12 gates and a gate on the D
-input of each confidence flop, about 20 cells. No register, clock gate or
-scan flop is added, and every register keeps its name.
+In the layout this is an edge compare of 12 gates, a NOR2 of the two compares
+and one AND2 into the net that clears the confidence bits for a placeholder,
+14 cells. A gate on the D input of each confidence flop would have cost those
+paths their setup margin (Edge-confidence ECO of release 1.4: layout, Where
+the gate goes). No register, clock gate or scan flop is added, and every
+register keeps its name.
 
 The ECO starts from the routed and filled final layout of release 1.3 (tag
 v1.3). These are held from it:
