@@ -5,19 +5,61 @@ Latur-LME is delivered as the hard block ``lme``, 244.62 x 122.31 um on ASAP7
 without SLVT cells, with 19 memory macros inside it. It has a core clock
 ``clk`` at 1.15 GHz and an asynchronous APB clock ``pclk`` at 100 MHz. Its
 signals stay below M8, and it takes its supplies from an M8 and M9 mesh whose
-M9 straps are its supply pins. These notes describe release 1.3, whose RTL is
-frozen at commit 45f6a79 and tagged ``v1.3``. Every figure below is from
-sign-off run 14, the record run of commit 2526bc1, unless another source is
-named. The release run of the tagged commit, sign-off run 15, rebuilt the
-same layout and gave the same figures. Positions of pins and straps are those of the
-routed DEF of the 1.3 layout. Unlike earlier releases, 1.3 leaves its datapath
-registers without reset (see State after a core reset).
+M9 straps are its supply pins. These notes describe release 1.4 (tag
+``v1.4``), which is release 1.3 (RTL frozen at commit 45f6a79, tag ``v1.3``)
+with one functional ECO on its routed layout (see Changes in release 1.4).
+Every figure below is from sign-off run 14, the record run of 1.3 at commit
+2526bc1, unless another source is named, and the ECO left each of them as it
+was unless that section says otherwise. Positions of pins and straps are
+those of the routed DEF of the 1.3 layout, which the ECO keeps. Unlike
+earlier releases, 1.3 leaves its datapath registers without reset (see State
+after a core reset).
+
+Changes in release 1.4
+----------------------
+
+A block whose best vector has a component on the edge of the search range
+(``dx`` or ``dy`` at -24 or +23) now gets confidence 0 and keeps its vector.
+A vertex whose blocks are partly on the edge gets the weight of its other
+blocks alone, and a region wholly on the edge gives the same vertex motion as
+in 1.3 (Latur-LME specification, Ranking and confidence). The change is 14
+cells added to 1.3's routed layout. For the chip nothing else changed:
+
+- the ports, pins, pin order, outline, supply straps and feed points are
+  those of 1.3 (the sign-off's frozen check of ports, pins, pin order,
+  outline, clock tree and placement passed in sign-off run 17),
+- the port budgets and the constraints by mode are 1.3's, and no supply or
+  power figure moved (standard cells 42.63 mW and the block 169.7 mW at TT,
+  drop 2.12% and 2.24%),
+- the clock tree and every register are 1.3's, so the clock latencies at the
+  pins are unchanged.
+
+The hand-off views of 1.4 come from the ECO's layout by ``make eco-views``
+into ``build/eco/views``, with the same files as below. These view figures
+moved:
+
+==========================================  ===========  ===========
+Figure                                      1.3          1.4
+==========================================  ===========  ===========
+Hand-off port slacks against the committed  1.29 ps      1.39 ps
+constraints, worst difference
+Timing models against flat timing, worst    0.99 ps      0.99 ps
+Input ports, setup at SS                    +29.6 ps     +31.1 ps
+Output ports, setup at SS                   +71.9 ps     +70.4 ps
+Cells in the routed netlist, RVT and LVT    118,089,     118,103,
+(with taps and fill)                        4,077        4,077
+==========================================  ===========  ===========
+
+The port slacks moved because the sign-off's port-budget helper picked
+another ``clk`` register as its reference in the ECO's layout. ``make
+eco-checks`` counts no SLVT cell in the ECO's database and GDS.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/lme/views`` from the
-routed layout that ``make final`` leaves. It then checks the netlist's ports,
+routed layout that ``make final`` leaves, and ``make eco-views`` writes those
+of 1.4 into ``build/eco/views`` from the ECO's layout. It then checks the netlist's ports,
 the abstract and the three timing models against each other, times the
 hand-off constraints against the committed ones, and fails on any warning or
 error. ``make signoff`` builds them as part of the whole sign-off.

@@ -18,6 +18,7 @@ specification's uncertainty.
 =======  =====  =======  ==========  =============================  ==============================
 Release  Tag    Commit   RTL frozen  Release run                    Record run
 =======  =====  =======  ==========  =============================  ==============================
+1.4      v1.4   (below)  45f6a79     see Release 1.4                sign-off 16 and 17, rows 43, 44
 1.3      v1.3   523be33  45f6a79     sign-off 15, row 42, 21 min    sign-off 14, row 41, 2526bc1
 1.2      v1.2   e3e31ed  c9b0146     sign-off 12, row 35, 47 min    sign-off 11, row 34, 26ede51
 1.1      v1.1   6a5a5e7  c9b0146     sign-off 10, row 24, 52 min    none as a whole run (see 1.1)
@@ -33,6 +34,121 @@ Releases     Rows   Die                 Die-area goal        Die area
 1.0 to 1.2   457    246.78 x 123.39 um  at most 30,451 um2   30,450.2 um2
 1.3          453    244.62 x 122.31 um  at most 29,920 um2   29,919.5 um2
 ===========  =====  ==================  ===================  ============
+
+Release 1.4
+-----------
+
+Release 1.4 is tag ``v1.4``. It adds one functional change to release 1.3 as
+an ECO on 1.3's routed and filled database: a block whose best vector has a
+component on the edge of the search range (``dx`` or ``dy`` at -24 or +23)
+gets confidence 0 and keeps its vector, because its true minimum can lie
+outside the window (specification, Ranking and confidence). The RTL, bench,
+model and scripts of 1.3 are unchanged in the checkout, and ``make final``
+rebuilds 1.3's layout byte for byte. The change is held as the patch
+``eco/edge_confidence.patch``, which ``make eco-source`` applies to a copy
+under the build folder, and the layout change is ``eco/layout.tcl``
+(specification, Edge-confidence ECO). The ECO has its own sign-off
+configuration, ``signoff/lme_eco.toml``, under locked limits equal to
+``lme``'s, with a ``[frozen]`` table on 1.3's final layout and the ECO's
+goals.
+
+Runs
+~~~~
+
+==============  =========  =======  ==================================================
+Sign-off run    Runs row   Commit   Outcome
+==============  =========  =======  ==================================================
+17 (record,     44         ce7d5bd  ``SIGNOFF PASS lme_eco: 29 passed``, lock 2 of 2,
+``lme_eco``)                        frozen 6 of 6, goals 5 of 5, 15 figures written
+                                    to ``runs/signoff.csv``, 11 min 27 s
+16 (record,     43         2785ed9  ``SIGNOFF PASS lme: 28 passed``, lock 2 of 2,
+``lme``)                            figures equal to 1.3's record, so
+                                    ``runs/signoff.csv`` did not change, 12 min 39 s
+==============  =========  =======  ==================================================
+
+The records are Edge-confidence ECO of release 1.4: function
+(``runs/eco_1_4_function.rst``), Edge-confidence ECO of release 1.4: layout
+(``runs/eco_1_4_layout.rst``) and Mutation survivors of release 1.3
+(``runs/survivors_1_4.rst``).
+
+Changes
+~~~~~~~
+
+=================================================  ==============================================
+Change                                             Gain and cost
+=================================================  ==============================================
+Edge rule in ``lme_best`` (patch of 6 lines) and   the extremes run fails on 1.3's RTL and
+the model, and the extremes run gains weight-255   routed netlist at frame 2, vertex (0, 0), and
+frames at -23 and +22 and a frame with one edge    passes on the ECO's RTL and netlists; twelve
+component in each corner block                     faults made by hand in the edge logic each
+                                                   fail it; extremes run 1.73 to 2.96 s
+Layout ECO: 14 RVT cells (8 XOR2, 2 XNOR2, 2       frozen ports, pins, pin order, outline, clock
+AND5, 1 NOR2, 1 AND2) on freed fill sites, the     tree and placement unchanged; 27 fill cells
+edge term joined to the shared placeholder clear   removed and put back; 28 nets rerouted, router
+of the eight confidence bits                       DRC 0; setup and hold unchanged
+No bench test for survivors 15 and 111             neither changes an output port with
+                                                   ``scan_en`` low; ``make check-memory`` and
+                                                   ``make check-reset`` catch them
+``make signoff`` on both configurations, the       the ECO's four-state, memory, core reset,
+project's checks on the patched copy and the       netlist bench, scan, Vt, clock, window-depth
+ECO's layout, CI on both configurations            checks and ``make equiv-eco`` pass
+=================================================  ==============================================
+
+Figures
+~~~~~~~
+
+Run 43 (sign-off 16) gave 1.3's figures again, and the ECO's are from run 44
+(sign-off 17). The setup groups come from each run's timing table at SS, the
+known-risk paths and hold buffers from ``make risk-report``, and the view
+errors from ``make views`` and ``make eco-views``.
+
+==================================  ======================  ======================
+Figure                              1.3, sign-off 16        1.4 ECO, sign-off 17
+==================================  ======================  ======================
+Cells added, nets rerouted          n/a                     14, 28
+Synthesized cells                   50,685                  50,351 (patched RTL)
+``cell_area_um2``                   9,955.2                 9,957.3
+Die area, um2                       29,919.5                29,919.5
+Wire length, um                     417,382                 417,503
+Setup at SS, ps                     +24.6                   +24.6
+Register paths at SS, ps            +24.6                   +24.6
+Input ports at SS, ps               +29.6                   +31.1
+Output ports at SS, ps              +71.9                   +70.4
+Into the memories at SS, ps         +36.7                   +36.7
+Confidence flops at SS, ps          +40.1                   +40.1
+Hold at FF, ps                      +12.7                   +12.7
+Hold buffers                        1,705                   1,705
+Power at TT, total, mW              169.74                  169.74
+Standard cells at TT, mW            42.629                  42.629
+IR drop, VDD and VSS                2.12%, 2.24%            2.12%, 2.24%
+RVT, LVT, SLVT cells                118,089, 4,077, 0       118,103, 4,077, 0
+Coverage, lines and branches        99.7%, 99.4%            99.7%, 99.4%
+Mutants, all and control            29 of 30, 19 of 20      29 of 30, 19 of 20
+Window bus, ps                      +440.5                  +440.5
+Column adder tree, ps               +24.6                   +24.6
+Cross-column minimum, ps            +31.3                   +31.2
+Solver loop, ps                     +27.6                   +27.6
+Hand-off port error, model error    1.29 ps, 0.99 ps        1.39 ps, 0.99 ps
+==================================  ======================  ======================
+
+The 14 cells draw 3.5 nW at TT in the workload, too little to move the
+standard cells' power. Input and output port slacks moved by up to 1.5 ps
+because the sign-off's port-budget helper picked another reference register
+for ``clk`` in the ECO's layout (``u_median.sort_x[7][1]`` in place of
+``u_match_array.g_column[3].u_column.difference[16]``). No path through the
+new cells is among the worst of any group.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The ECO's layout needs 1.3's final database, which CI does not build.
+  CI runs the ECO configuration's lock, design, bench, coverage and mutants,
+  and ``make signoff`` carries the rest.
+- The rtl check of the ECO rests 32 of 44,861 compare points in the best
+  tracker's merge tree on random cycles. The equiv check and ``make
+  equiv-eco`` prove the whole netlist.
+- The mutation draw put no fault in the edge logic. Twelve faults made by
+  hand were each caught by the extremes run (``runs/eco_1_4_function.rst``).
 
 Release 1.3
 -----------

@@ -541,6 +541,24 @@ reset by the specification's rule, but its stale value is masked by
 ``row_first`` on the first accumulate, so no output changes. The core reset
 check catches it in all four runs.
 
+Neither survivor changes an output port while ``scan_en`` is low, so the
+sign-off bench, which sees only the ports, has no test for them. The runs
+record Mutation survivors of release 1.3 gives the argument from the RTL, a
+comparison of each faulty copy with the RTL over the twelve runs and 33
+million random cycles, and the failing lines of ``make check-memory`` and
+``make check-reset`` on the faulty copies.
+
+The ECO of release 1.4 changes the bench through its patch
+(``eco/edge_confidence.patch``): the extremes run checks every vertex beat
+against the patched model and gains weight-255 frames at -23 and +22 and a
+frame with one edge component in each corner block. The ECO configuration's
+draw caught 29 of 30 and 19 of 20 in control logic in sign-off run 17, with
+the same two survivors. It drew no fault in the edge logic, and twelve faults
+made there by hand each fail the extremes run (runs record Edge-confidence
+ECO of release 1.4: function). ``make eco-checks`` runs the four-state,
+memory probe, core reset and netlist bench checks on the patched copy and
+the ECO's netlists.
+
 Core reset check
 ----------------
 

@@ -76,6 +76,11 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        record (1.3), PASS
 42     release 1.3, sign-off 15,    523be33  +24.6    0       +12.7   0         0    57,809  9,955
        PASS
+43     routed (1.3), sign-off 16    2785ed9  +24.6    0       +12.7   0         0    57,809  9,955
+       with record, PASS
+44     ECO of 1.4 on run 43's       ce7d5bd  +24.6    0       +12.7   0         0    57,823  9,957
+       layout, sign-off 17 with
+       record (lme_eco), PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -123,6 +128,14 @@ Records
 - ``vt_recovery.rst``: the Vt recovery stage, its guard band from the gap
   between the flow's timing and the sign-off's, and its trials on the
   layout of release 1.1.
+- ``eco_1_4_function.rst``: the ECO's patch and its extremes run, which
+  fails on 1.3's RTL and routed netlist and passes on the patched RTL.
+- ``eco_1_4_layout.rst``: the ECO's layout script on 1.3's database (run
+  44), where its gate goes, and its timing before and after.
+- ``survivors_1_4.rst``: why sign-off survivors 15 and 111 get no bench
+  test, and the project checks that catch them.
+- ``signoff_run16_excerpt.txt`` and ``signoff_run17_excerpt.txt``: the
+  verdict lines and selected items of the record runs of 1.4 (runs 43, 44).
 - ``reset_check_1_3.rst``: the core reset check on a 256x208 frame and the
   memory port check of its four-state runs, with their failures on bad
   inputs and what they leave out.
