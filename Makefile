@@ -243,7 +243,7 @@ eco-views:
 	$(MAKE) -o final -o eco LME=$(ECO) VIEWS_DB=$(ECO)/final.odb views
 
 # both configurations are run, each after the other, and either failing fails the target
-signoff: final eco
+signoff: final eco eco-synth
 	$(MAKE) -j4 -o final -o place $(SIGNOFF_CHECKS)
 	$(MAKE) eco-views
 	$(MAKE) eco-checks
