@@ -49,14 +49,14 @@ final: $(RESULTS)/1_2_yosys.v
 
 check-floorplan: place
 	FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb SPEC_FILE=doc/spec.rst $(LAYOUT_SCRIPT) scripts/check_outline.tcl
-	python3 scripts/feed_points.py --def $(LME)/placed.def --toml signoff/lme.toml
+	python3 scripts/feed_points.py --def $(LME)/placed.def --toml signoff/lme_implementation.toml
 	DEF_FILE=$(LME)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=flow/config.mk \
 	SCAN_CHAINS_FILE=$(LME)/scan_chains.txt SCAN_INVERSIONS_FILE=$(LME)/scan_inversions.txt \
 	$(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
 
 # sign-off's supply feed points under the bumps, derived from the grid of the placed layout
 feed-points: place
-	python3 scripts/feed_points.py --def $(LME)/placed.def --toml signoff/lme.toml --write
+	python3 scripts/feed_points.py --def $(LME)/placed.def --toml signoff/lme_implementation.toml --write
 
 signoff-early: place
 	signoff run signoff/lme.toml --early $(LME)/placed.def
