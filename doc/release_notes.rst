@@ -18,7 +18,8 @@ specification's uncertainty.
 =======  =====  =======  ==========  =============================  ==============================
 Release  Tag    Commit   RTL frozen  Release run                    Record run
 =======  =====  =======  ==========  =============================  ==============================
-1.4      v1.4   (below)  45f6a79     see Release 1.4                sign-off 16 and 17, rows 43, 44
+1.4      v1.4   4af4f41  45f6a79     sign-off 18 and 19, row 46,    sign-off 16 and 17, rows 43, 44
+                                     46 min
 1.3      v1.3   523be33  45f6a79     sign-off 15, row 42, 21 min    sign-off 14, row 41, 2526bc1
 1.2      v1.2   e3e31ed  c9b0146     sign-off 12, row 35, 47 min    sign-off 11, row 34, 26ede51
 1.1      v1.1   6a5a5e7  c9b0146     sign-off 10, row 24, 52 min    none as a whole run (see 1.1)
@@ -38,7 +39,7 @@ Releases     Rows   Die                 Die-area goal        Die area
 Release 1.4
 -----------
 
-Release 1.4 is tag ``v1.4``. It adds one functional change to release 1.3 as
+Release 1.4 is tag ``v1.4``, commit 4af4f41. It adds one functional change to release 1.3 as
 an ECO on 1.3's routed and filled database: a block whose best vector has a
 component on the edge of the search range (``dx`` or ``dy`` at -24 or +23)
 gets confidence 0 and keeps its vector, because its true minimum can lie
@@ -58,6 +59,12 @@ Runs
 ==============  =========  =======  ==================================================
 Sign-off run    Runs row   Commit   Outcome
 ==============  =========  =======  ==================================================
+18 and 19       46         4af4f41  ``SIGNOFF PASS lme: 29 passed`` and ``SIGNOFF PASS
+(release)                           lme_eco: 30 passed``, release true, lock 2 of 2
+                                    in each, frozen 6 of 6, record 17 of 17 in each,
+                                    every own check passing, 46 min
+none (attempt)  45         2eccfa2  stopped in ``make check-floorplan``, which still
+                                    read the feed points from ``signoff/lme.toml``
 17 (record,     44         ce7d5bd  ``SIGNOFF PASS lme_eco: 29 passed``, lock 2 of 2,
 ``lme_eco``)                        frozen 6 of 6, goals 5 of 5, 15 figures written
                                     to ``runs/signoff.csv``, 11 min 27 s
@@ -66,7 +73,13 @@ Sign-off run    Runs row   Commit   Outcome
                                     ``runs/signoff.csv`` did not change, 12 min 39 s
 ==============  =========  =======  ==================================================
 
-The records are Edge-confidence ECO of release 1.4: function
+The release run is one ``make signoff SIGNOFF_FLAGS=--release`` from a new
+clone of the tagged commit beside the specification's locked files, so its
+lock checks compared the locked limits, unlike 1.3's release run. It rebuilt
+the working build's ``synth.v`` and ``final.def`` of 1.3 and the ECO's
+``synth.v``, ``final.def`` and ``final.v`` byte for byte, and its figures lie
+within the record of runs 43 and 44 (Run 45 and Run 46 in
+``runs/release_runs.rst``). The records are Edge-confidence ECO of release 1.4: function
 (``runs/eco_1_4_function.rst``), Edge-confidence ECO of release 1.4: layout
 (``runs/eco_1_4_layout.rst``) and Mutation survivors of release 1.3
 (``runs/survivors_1_4.rst``).

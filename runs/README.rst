@@ -81,6 +81,11 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
 44     ECO of 1.4 on run 43's       ce7d5bd  +24.6    0       +12.7   0         0    57,823  9,957
        layout, sign-off 17 with
        record (lme_eco), PASS
+45     release attempt (1.4),       2eccfa2  n/a      n/a     n/a     n/a       n/a  n/a     n/a
+       check-floorplan failed
+46     release 1.4, sign-off 18     4af4f41  +24.6    0       +12.7   0         0    57,823  9,957
+       (lme) and 19 (lme_eco),
+       PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -136,6 +141,9 @@ Records
   test, and the project checks that catch them.
 - ``signoff_run16_excerpt.txt`` and ``signoff_run17_excerpt.txt``: the
   verdict lines and selected items of the record runs of 1.4 (runs 43, 44).
+- ``signoff_release_1_4_lme_excerpt.txt`` and
+  ``signoff_release_1_4_lme_eco_excerpt.txt``: the release run of 1.4 (run
+  46), recorded with run 45 in ``release_runs.rst``.
 - ``reset_check_1_3.rst``: the core reset check on a 256x208 frame and the
   memory port check of its four-state runs, with their failures on bad
   inputs and what they leave out.

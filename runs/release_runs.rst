@@ -287,3 +287,77 @@ items, and no file that the lock check compares changed between its commit
 and 523be33. The release run was not repeated from a folder where the lock
 check can run, for lack of time, so the lock check of the release commit
 rests on run 41.
+
+Run 45: release attempt of 1.4 at 2eccfa2
+-----------------------------------------
+
+The first ``make signoff SIGNOFF_FLAGS=--release`` of release 1.4, from a new
+clone of commit 2eccfa2 beside the specification's locked files, stopped
+before the sign-off command in ``make check-floorplan``:
+
+.. code-block:: text
+
+   feed points: FAIL, signoff/lme.toml has no single sources.VDD line
+
+The ``[power]`` table had moved from ``signoff/lme.toml`` to
+``signoff/lme_implementation.toml``, which both configurations include, and
+the feed-point check still read the first. Commit 4af4f41 points it at the
+second, and the tag ``v1.4`` moved to that commit. CI on 2eccfa2 was not run,
+and its floorplan test would have failed the same way.
+
+Run 46: sign-off 18 and 19, the release run of 1.4 at 4af4f41
+-------------------------------------------------------------
+
+The release run of 1.4 is one ``make signoff SIGNOFF_FLAGS=--release`` from a
+new clone of commit 4af4f41 (tagged ``v1.4``) at ``/work/release-1.4``,
+beside the specification's locked files, into an empty build folder. It took
+46 minutes. It rebuilt 1.3's layout and the ECO on it, ran the project's
+checks on both, the hand-off views of both, the command on ``lme`` (sign-off
+run 18) and on ``lme_eco`` (sign-off run 19), and both known-risk reports.
+``synth.v`` and ``final.def`` of 1.3 and ``synth.v``, ``final.def`` and
+``final.v`` of the ECO equal those of the working build byte for byte, and a
+``make final`` of tag ``v1.3`` in another clone gave the same ``synth.v`` and
+``final.def``. The command gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 121 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lme_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both reports give ``release: true``. The lock check compared both locked
+limits files this time, which closes 1.3's open point on it. The ECO's goals
+are ``cells_added`` 14 (at most 50), ``setup_slack_ns`` 0.024596 (at least
+0.020), ``hold_slack_ns`` 0.012674 (at least 0), ``bench_block_cycles`` 1,536
+and ``die_area_um2`` 29,919, and ``nets_rerouted`` is 28. Every figure of
+both runs lies within the record of runs 43 and 44.
+
+======================  ====================================================================
+Own check               Result, 1.3 layout and ECO
+======================  ====================================================================
+views                   PASS, 3 corners, both; ECO hand-off error 1.39 ps, model 0.99 ps
+check-floorplan         all passed (1.3's placed layout, which the ECO keeps)
+check-xprop             control outputs known after reset, both
+check-memory            12 runs with the probes pass, both
+check-reset             4 runs on a 64x48 frame pass, both
+check-reset-wide        3 runs on a 256x208 frame pass, both
+check-netlist-bench     12 runs pass on 1.3's ``synth.v`` and on the ECO's ``final.v``
+check-scan              12 chains shifted 256 bits each, both
+check-vt, check-gds-vt  no SLVT instance among 122,185 and 122,199, none in either GDS
+check-clocks            14,162 register clock pins on a tree, both
+check-window-depth      at most 1 cell (limit 6), both
+equiv, equiv-eco        equivalent (1.3's netlist to its RTL, the ECO's to the patched RTL)
+risk-report             adder tree +24.6 ps, minimum +31.3 and +31.2 ps, solver loop
+                        +27.6 ps, window bus +440.5 ps; 1,705 hold buffers, both
+======================  ====================================================================
+
+``signoff_release_1_4_lme_excerpt.txt`` and
+``signoff_release_1_4_lme_eco_excerpt.txt`` hold the verdict lines and
+selected items of the two runs, written by the excerpt script from the run's
+log with no line edited.

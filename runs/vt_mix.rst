@@ -129,6 +129,24 @@ gave::
     gds: FAIL, .../no_cells.gds holds no standard cell
     gds: FAIL, cannot read .../garbage.gds: Stream has unknown format: .../garbage.gds in Layout.read
 
+Release 1.4
+-----------
+
+``make eco-checks`` in the release run of 1.4 (run 46) counted the ECO's
+routed database and GDS:
+
+.. code-block:: text
+
+   vt: RVT          118103      15756.5   60.6%
+   vt: LVT            4077        520.4    2.0%
+   vt: SLVT              0          0.0    0.0%
+   vt: macro            19       9737.7   37.4%
+   vt: total        122199      26014.6
+   gds: PASS, no SLVT cell in build/eco/final.gds (top lme)
+
+The 14 cells of the ECO are RVT, so only the RVT count moved (118,089 in
+1.3).
+
 Not checked
 -----------
 
