@@ -254,8 +254,13 @@ signoff: final eco eco-synth
 	$(MAKE) -j2 risk-report
 	$(MAKE) -j2 $(ECO_CHECK_SETTINGS) risk-report
 
-# the README's picture, drawn from the routed layout and committed
-.PHONY: picture
+# the README's picture, drawn from the routed layout and committed. Release 1.4's is drawn from the ECO's
+# layout by make eco-picture.
+.PHONY: picture eco-picture
+
+eco-picture: eco
+	$(MAKE) -o $(ECO)/final.def LME=$(ECO) picture
+
 picture: $(LME)/final.def scripts/floorplan_picture.py
 	mkdir -p doc/images
 	klayout -zz -r scripts/floorplan_picture.py -rd def=$(LME)/final.def \
