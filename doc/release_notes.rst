@@ -151,6 +151,10 @@ for ``clk`` in the ECO's layout (``u_median.sort_x[7][1]`` in place of
 ``u_match_array.g_column[3].u_column.difference[16]``). No path through the
 new cells is among the worst of any group.
 
+CI on the release commit, ``.ci/run`` with an empty ``HOME`` on a clean
+clone of 4af4f41 beside the locked files, passed its seven tests in 18 min
+10 s, with both configurations' lock checks comparing.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
