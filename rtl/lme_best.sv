@@ -301,6 +301,7 @@ module lme_best
   // block result
   logic [15:0]   shifted;
   logic [7:0]    confidence;
+  logic          on_edge;
   block_vector_t vector;
   logic          result_clk;
   block_vector_t result_vector;
@@ -311,11 +312,14 @@ module lme_best
   assign shifted = block_difference >> head.record.config_fields.conf_shift;
   assign confidence = (shifted[15:8] != 8'd0) ? 8'hff : shifted[7:0];
 
+  // a best vector on the edge of the range may stand for a minimum outside the
+  // window, so it keeps its vector with confidence 0
   always_comb begin
+    on_edge = (block_dx == -6'sd24) | (block_dx == 6'sd23) | (block_dy == -6'sd24) | (block_dy == 6'sd23);
     if (head.placeholder) begin
       vector = '0;
     end else begin
-      vector = '{dx: block_dx, dy: block_dy, confidence: confidence};
+      vector = '{dx: block_dx, dy: block_dy, confidence: on_edge ? 8'd0 : confidence};
     end
   end
 
