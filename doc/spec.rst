@@ -718,9 +718,12 @@ capture registers of ``pix_in`` 10 ps ahead of the mean arrival, which lowers
 the hold repair on the stream inputs and keeps them within the port-register
 skew that sign-off allows. The ``pclk`` tree serves the register block alone.
 RVT cells are the rule. After routing, every LVT cell that the repairs chose
-goes back to RVT where setup at SS keeps 22 ps in the flow's timing. That is
-the 20 ps target and the flow's largest optimism against sign-off under
-200 ps, 1.41 ps on a port path of release 1.3's layout, rounded up. Full scan
+goes back to RVT where setup at SS keeps 36 ps in the flow's timing, as in
+releases 1.1 and 1.2. Release 1.3 lowered the guard to 22 ps, the 20 ps
+target plus the flow's largest optimism against sign-off on its layout. On
+that layout the lower guard saved 0.030 mW of the standard cells' 42.63 mW at
+TT and gave up 13.8 ps of register-path and 19.9 ps of input-port setup margin
+(Vt guard of release 1.3), so release 1.5 keeps the margin. Full scan
 uses 12 chains balanced to within one flop. Flops are swapped to the kit's scan flops after
 the floorplan. In each chain the flops on one clock net, behind one clock
 gate or on one root, follow one another. The chain that holds the ``pclk``

@@ -73,10 +73,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # final
-# LVT cells go back to RVT where setup at SS keeps the sign-off target of 20 ps plus the flow's most
-# optimistic endpoint against sign-off, 1.41 ps on the layout of release 1.3, rounded up
-export POST_DENSITY_FILL_TCL = $(flow_dir)/vt_recovery.tcl
-export VT_SETUP_GUARD ?= 22
+# LVT cells go back to RVT where setup at SS keeps 36 ps in the flow's timing, the guard of releases 1.1 and
+# 1.2. On the layout of release 1.3 a guard of 22 ps saved 0.030 mW of the standard cells' 42.63 mW at TT and
+# gave up 13.8 ps of register-path and 19.9 ps of input-port setup margin (Vt guard of release 1.3), so the
+# margin is worth more than the power
+export VT_SETUP_GUARD ?= 36
 export VT_HOLD_FLOOR = $(HOLD_SLACK_MARGIN)
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_report.tcl
 export GDS_ALLOW_EMPTY = fake.*
