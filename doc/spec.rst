@@ -177,9 +177,7 @@ difference that gives 255, has median x -48 (-24 pixels) and weight
 7 x 255 / 16 = 111 instead of 255. A region that lies wholly on the edge
 gives the same output as without the rule, because its vertices of weight 0
 take the mean of neighbours that start at the same median. A placeholder
-result keeps vector (0, 0) and confidence 0. The rule comes with the ECO of
-release 1.4 (see Edge-confidence ECO). Release 1.3 (tag v1.3) keeps the SAD
-confidence for edge vectors.
+result keeps vector (0, 0) and confidence 0.
 
 The best tracker reduces the ``COLUMNS`` held keys of a pass in a pipelined
 tree that finishes within the 16 cycles of the next pass and merges them into
@@ -764,69 +762,3 @@ Signal                     From, to               Meaning
 
 The search control takes a job only while it holds a credit. A placeholder
 job consumes a credit and produces its result behind any earlier result.
-
-Edge-confidence ECO
--------------------
-
-Release 1.4 adds the edge rule of Ranking and confidence to release 1.3 as a
-functional ECO. Ports, registers, timing budgets, throughput and the outline
-stay as they are. The RTL, scripts and testbench of 1.3 are not changed, so
-the 1.3 layout can still be built from them. The change is held as a patch of
-the RTL, the reference model and the testbench, and ``make eco-source``
-applies it to a copy of the sources in the build folder, with a design
-description of its own that the ECO's sign-off configuration reads.
-
-In ``lme_best`` the ``always_comb`` that builds the result vector compares
-the ``block_dx`` and ``block_dy`` registers with -24 and 23, and the eight
-confidence bits of ``result_vector`` take 0 when either component matches.
-No register, clock gate or scan flop is added, and every register keeps its
-name.
-
-In the routed netlist of 1.3 each confidence bit ends in an OA21 cell whose B
-input carries the placeholder clear, shared by all eight bits. The layout ECO
-(``make eco``, ``eco/layout.tcl``) builds the edge compare of each offset from
-the inverted outputs of its scan flops, one AND5 of four XOR and one XNOR
-gates, because -24 (101000) and +23 (010111) are complements: bit 3 equals the
-sign and the other four bits differ from it. A NOR2 of the two compares gives
-the keep term, and one AND2 joins it to the shared clear ahead of the eight B
-inputs. That is 14 cells, against about 20 for a gate in front of each D
-input. A gate in front of the D inputs was tried first: the D inputs start
-with 31.0 ps of setup slack at SS, and an RVT AND2x2 there left -1.3 ps, while
-the clear net has about 158 ps (Edge-confidence ECO of release 1.4: layout,
-section Where the gate goes).
-
-The ECO starts from the routed and filled final layout of release 1.3 (tag
-v1.3). These are held from it:
-
-- the ports, their pins and the pin order
-- the outline
-- the clock tree
-- the placement of every start cell, so new cells go on free sites
-
-=========================  ===================================================
-Figure                     Target
-=========================  ===================================================
-Logic cells added          at most 50
-Nets rerouted              reported as measured
-Setup at SS                at least +20 ps on every functional path group,
-                           input and output ports included
-Hold at FF                 not negative, in both modes
-Equivalence                the sign-off's equiv and rtl checks and the
-                           project's equivalence target for the ECO prove the
-                           ECO netlist equal to the patched RTL
-Testbench                  every run passes on the patched RTL and on the
-                           ECO's synthesized and routed netlists, and the
-                           extremes run fails on the RTL and routed netlist of
-                           1.3
-Mutation check             at least 29 of 30 mutants and 19 of 20 in control
-                           logic caught, as for 1.3
-=========================  ===================================================
-
-The patched extremes run keeps the edge frames of 1.3 at -24 and +23, which
-now have weight 0, and moves the weight-255 corner one pixel inside the range,
-to vectors -23 and +22 (medians -46 and +44). A further 64x48 frame puts one
-edge component in each corner block. Its vertex (0, 0) is the example of
-Ranking and confidence, with median x -48 and weight 111, and each of the
-four compares of the edge rule changes the weight of a corner vertex.
-``make check-eco-extremes-1-3`` runs the patched extremes run on the RTL and
-the routed netlist of 1.3 and passes only when both fail on a vertex beat.

@@ -19,3 +19,14 @@ if {[llength $capture_pins] != 131} {
 set_clock_latency [expr {-$::env(CAPTURE_CLOCK_ADVANCE)}] $capture_pins
 puts "clock targets: [llength $memory_pins] memory clock pins $::env(MEMORY_CLOCK_ADVANCE) ps and\
 [llength $capture_pins] capture registers $::env(CAPTURE_CLOCK_ADVANCE) ps ahead"
+
+# a spare flop held dont_touch stops the tree builder, so the spare flops are free while the tree is built and
+# held again after it (post_cts.tcl); the spare gates and tie cells stay held throughout
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        incr spare_flops
+    }
+}
+puts "clock targets: $spare_flops spare flops free for the tree"

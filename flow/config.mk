@@ -45,8 +45,12 @@ export PDN_TCL = $(flow_dir)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.70
 export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_release.tcl
+# spare islands: three rows each, every core site within 30 um (Manhattan) of an island centre, and a gap of up
+# to 20 um between two macros counts as a channel
+export SPARE_ISLAND_ROWS = 3
+export SPARE_REACH = 30
+export SPARE_CHANNEL_WIDTH = 20
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/write_placed.tcl
 export SCAN_CHAINS = 12
 export SCAN_CHAINS_FILE = $(LME_BUILD)/scan_chains.txt

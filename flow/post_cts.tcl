@@ -1,3 +1,10 @@
+# the spare flops are held again once the tree is built, so that no repair resizes or removes them
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

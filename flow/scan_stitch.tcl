@@ -349,16 +349,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $input connect $previous
     }
 
-    # every scan input gets a buffer of its own, since the port buffering
-    # before stitching saw these ports unconnected. global placement then
-    # moves it next to the pin.
+    # every scan input gets a buffer of its own beside its pin, since the port
+    # buffering before stitching saw these ports unconnected
     set core [$block getCoreArea]
     set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
-    $port_buffer setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [$core yMin]
+    set pin_box [$input getBBox]
+    $port_buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}] [$core yMin]
     $port_buffer setPlacementStatus PLACED
     [$port_buffer findITerm A] connect $previous
     set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
     [$port_buffer findITerm Y] connect $previous
+    # held, since repair would remove it as redundant
     $port_buffer setDoNotTouch 1
     set position 0
     set latches 0
@@ -485,9 +486,4 @@ while {[llength $readers] > 24} {
     }
     puts "scan: scan_en tree level $level has $index buffers"
     set readers $next
-}
-
-# global placement removes buffers that are not held
-foreach inst $tree {
-    $inst setDoNotTouch 1
 }

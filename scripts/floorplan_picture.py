@@ -50,6 +50,7 @@ macro_layer = layout.layer(3, 0)
 pin_layer = layout.layer(4, 0)
 strap_layer = layout.layer(5, 0)
 label_layer = layout.layer(6, 0)
+spare_layer = layout.layer(7, 0)
 register_layers = {}
 frame = 400
 for box in (db.Box(die[0], die[1], die[2], die[1] + frame), db.Box(die[0], die[3] - frame, die[2], die[3]),
@@ -67,7 +68,9 @@ for name, master, x, y, orient in placement.findall(components):
     x, y = int(x), int(y)
     box = db.Box(x, y, x + round(width * scale), y + round(height * scale))
     unit = name.split(".")[0]
-    if unit in memories and master.startswith("fake"):
+    if name.startswith("spare_"):
+        top.shapes(spare_layer).insert(box)
+    elif unit in memories and master.startswith("fake"):
         top.shapes(macro_layer).insert(box)
         top.shapes(label_layer).insert(db.Text(memories[unit], box.center().x, box.center().y))
     elif unit in units and re.match(r"(SDF|DFF|ASYNC_DFF)", master):
@@ -124,6 +127,7 @@ for label, layer in register_layers.items():
     colour = next(colour for name, colour in units.values() if name == label)
     style(layer, colour, colour, 0)
 style(macro_layer, "#9a9a9a", "#202020", 0, 2)
+style(spare_layer, "#c2185b", "#c2185b", 0, 3)
 style(strap_layer, "#c0392b", "#c0392b", 0)
 style(pin_layer, "#000000", "#000000", 0)
 style(outline, "#000000", "#000000", 0)
