@@ -655,14 +655,22 @@ Die-area goal                    at most 29,920 um2
 Utilization after the floorplan  66 %
 ===============================  ==================
 
-After the floorplan, with the scan flops, taps and end caps in place, cells
-and macros fill 66.05% of the core, and ``make check-floorplan`` holds the row
-count and 66% within half a point. The die-area goal of release 1.3, at most
-29,920 um2, is that of the 453 rows. Releases 1.0 to 1.2 used 457 rows (246.78
-x 123.39 um) under a goal of at most 30,451 um2, and the core of that outline
-would be filled to about 64.9% by the floorplan of 1.3. The planned size of about
-80,000 cells is corrected to the measured one: 50,704 synthesized cells at the
-freeze of 1.3, against 57,928 at 1.2.
+After the floorplan of 1.3, with the scan flops, taps and end caps in place,
+cells and macros filled 66.05% of the core. The die-area goal of release 1.3,
+at most 29,920 um2, is that of the 453 rows. Releases 1.0 to 1.2 used 457 rows
+(246.78 x 123.39 um) under a goal of at most 30,451 um2. The planned size of
+about 80,000 cells is corrected to the measured one: 50,704 synthesized cells
+at the freeze of 1.3, against 57,928 at 1.2.
+
+Release 1.5 declares a new RTL freeze at commit 4445d0b, because the edge rule
+of Ranking and confidence moved from release 1.4's ECO patch into the RTL. The
+freeze keeps the 453-row outline, since the die is the locked goal and the
+chip's abstract. On the netlist of that freeze (50,370 synthesized cells) the
+floorplan script reads 8,237.2 um2 of cells and 1,030.8 um2 more for the scan
+flops, and after the floorplan cells and macros fill 65.96% of the core.
+``make check-floorplan`` holds the row count and 66% within half a point. The
+spare cells are placed after global placement (see Spare cells) and are not
+counted here.
 
 The vector buffer does not fit between the matcher and the solver at
 mid-height, so it sits at the north edge beside grid B. The floorplan follows
@@ -731,6 +739,101 @@ which the stitching swaps in where the order would end on one without.
 ``scan_en``
 drives the clock gates' test enables and gets its own buffer tree. The scan
 ports stand in the RTL with ``scan_out`` tied low until stitching.
+
+Spare cells
+-----------
+
+The layout keeps islands of spare cells over the standard-cell area, so that a
+late fix can be made in the metal layers alone. A metal-only ECO routes on M2
+to M7 and reaches the cells' M1 pins through V1, so the cells, the M1 layer
+and the base layers keep their masks. Spares are layout cells outside the RTL.
+They serve the late-fix process, not the function or the size, and every cell
+figure of the documents gives them apart from the logic.
+
+The mix follows the fixes that a spare island must serve:
+
+=================================  ===========================================
+Late fix                           Spares used
+=================================  ===========================================
+Invert a control bit               INV, or XOR2 and XNOR2 for a bit inverted
+                                   under a condition
+Gate a control bit                 AND2, OR2, NAND2 or NOR2
+Qualify an enable                  AND2, or AOI21 and OAI21 for an enable with
+                                   a set or clear term
+Select between two register        AO22 with an INV on the select
+inputs
+Add one register stage             a scan flop, with an INV for its inverted
+                                   output and a BUF for hold or drive
+=================================  ===========================================
+
+Each island holds these cells, all RVT. Every gate input and each flop's D
+input is on one of the island's two tie cells, which drive nothing else, and
+no spare output is connected but a flop's scan output:
+
+.. spare mix begin
+
+======  ====================  =====  ======
+Cell    Master                Count  Inputs
+======  ====================  =====  ======
+flop    SDFHx1_ASAP7_75t_R    2      tielo
+xor     XOR2x1_ASAP7_75t_R    1      tielo
+xnor    XNOR2x1_ASAP7_75t_R   1      tielo
+ao      AO22x1_ASAP7_75t_R    1      tielo
+aoi     AOI21x1_ASAP7_75t_R   1      tiehi
+oai     OAI21x1_ASAP7_75t_R   1      tielo
+nand    NAND2x1_ASAP7_75t_R   2      tiehi
+nor     NOR2x1_ASAP7_75t_R    2      tielo
+and     AND2x2_ASAP7_75t_R    1      tiehi
+or      OR2x2_ASAP7_75t_R     1      tielo
+buf     BUFx2_ASAP7_75t_R     2      tielo
+inv     INVx1_ASAP7_75t_R     2      tiehi
+tiehi   TIEHIx1_ASAP7_75t_R   1      -
+tielo   TIELOx1_ASAP7_75t_R   1      -
+======  ====================  =====  ======
+
+.. spare mix end
+
+The 19 cells of an island take 157 sites, 2.29 um2, packed into three rows of
+53 sites (2.86 x 0.81 um). The spare flops are scan flops with D on the tie
+cell, the clock pin on the ``clk`` root and SE on ``scan_en``. They are
+created before the chains are stitched and are stitched with the other flops,
+so that a register added by an ECO is already scanned and already on the
+clock tree, which the ECO then leaves as it is. The 12 chains stay balanced
+within one flop.
+
+An island is named by its place and its cells by the island and the cell
+(``spare_x3y1_nand0``). Every logic cell must lie within 30 um, Manhattan
+from its centre to an island's centre, so that a fix reaches a spare with a
+short wire. The islands stand in three sets:
+
+- A grid over the core. A grid of pitches p and q keeps every point within
+  (p + q) / 2 of a grid point, and an island stands up to about 1.5 um from its
+  point, so the pitches add up to at most 56 um. The fewest points that do so
+  on the 242.46 x 120.15 um core are 8 x 5, at pitches of 30.31 and 24.03 um.
+  A point that falls on a macro or its halo moves to the nearest free place.
+- The far end of each channel between macros. A gap of up to 20 um between two
+  macros that face each other is a channel, and its far end is the end at the
+  core's edge. Each channel longer than 30 um gets an island at its far end.
+  Ten channels do: those between the window macros 0 and 1, 2 and 3, 4 and 5,
+  and 6 and 7, between window macro 7 and grid A's first macro, between grid
+  A's first two macros, between grid A and the data-term memory, between the
+  two vector-buffer macros, between the vector buffer and grid B, and between
+  grid B's first two macros.
+- One more island at each control unit, at the centre of its registers after
+  global placement: the APB registers, the search control, the best tracker,
+  the solver control (its visit position and pair plan) and the vertex output.
+
+That gives 55 islands, 1,045 cells and 125.9 um2, 1.3% of the logic cell area
+against the 2% allowed. The islands go in after global placement and before
+the chains are stitched, on sites outside the macros and their halos, and are
+held FIRM and dont_touch, so that no later legalization, repair or fill moves,
+resizes or removes them. The flops are free of dont_touch only while the clock
+tree is built. ``make check-spares`` reads the routed database and holds it
+to this section and the table below. The table is generated:
+
+.. spare islands begin
+
+.. spare islands end
 
 Unit interfaces
 ---------------
