@@ -122,3 +122,12 @@ reset-cost:
 	--copies $(CHECKS)/reset_copies.txt >$(CHECKS)/reset_cost.txt.tmp
 	mv $(CHECKS)/reset_cost.txt.tmp $(CHECKS)/reset_cost.txt
 	tail -4 $(CHECKS)/reset_cost.txt
+
+# the spare islands' table in the specification, from the routed layout
+SPARES_DB ?= $(RESULTS)/6_final.odb
+
+.PHONY: spare-table
+
+# the table between the island markers, and nothing else, is written again
+spare-table:
+	SPARES_DB=$(SPARES_DB) SPEC_FILE=doc/spec.rst $(LAYOUT_SCRIPT) scripts/spare_table.tcl
