@@ -123,10 +123,26 @@ reset-cost:
 	mv $(CHECKS)/reset_cost.txt.tmp $(CHECKS)/reset_cost.txt
 	tail -4 $(CHECKS)/reset_cost.txt
 
-# the spare islands' table in the specification, from the routed layout
+# spare islands of the routed layout against the specification's tables
 SPARES_DB ?= $(RESULTS)/6_final.odb
+SCAN_CHAINS_FILE ?= $(LME)/scan_chains.txt
+# the check takes reach, area share and chain count from the specification's text where it states them,
+# and from these only where it does not
+SPARE_REACH ?= 30
+SPARE_AREA_LIMIT ?= 2
+SCAN_CHAINS ?= 12
 
-.PHONY: spare-table
+.PHONY: check-spares spare-table
+
+spare_check = SPARES_DB=$(1) SPEC_FILE=doc/spec.rst SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE) SPARE_REACH=$(SPARE_REACH) \
+	SPARE_AREA_LIMIT=$(SPARE_AREA_LIMIT) SCAN_CHAINS=$(SCAN_CHAINS) $(LAYOUT_SCRIPT) scripts/check_spares.tcl >$(2) 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|spares): |^    ' $(2)
+
+check-spares:
+	mkdir -p $(CHECKS)/spares
+	$(call spare_check,$(SPARES_DB),$(CHECKS)/spares/check.log); \
+	test $$status -eq 0 && ! grep -q '^FAIL' $(CHECKS)/spares/check.log \
+	&& test "$$(grep '^spares: ' $(CHECKS)/spares/check.log | tail -1)" = "spares: PASS"
 
 # the table between the island markers, and nothing else, is written again
 spare-table:
