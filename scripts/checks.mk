@@ -131,8 +131,9 @@ SCAN_CHAINS_FILE ?= $(LME)/scan_chains.txt
 SPARE_REACH ?= 30
 SPARE_AREA_LIMIT ?= 2
 SCAN_CHAINS ?= 12
+SPARE_FAULTS := $(CHECKS)/spares/faults
 
-.PHONY: check-spares spare-table
+.PHONY: check-spares spare-table check-spares-faults
 
 spare_check = SPARES_DB=$(1) SPEC_FILE=doc/spec.rst SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE) SPARE_REACH=$(SPARE_REACH) \
 	SPARE_AREA_LIMIT=$(SPARE_AREA_LIMIT) SCAN_CHAINS=$(SCAN_CHAINS) $(LAYOUT_SCRIPT) scripts/check_spares.tcl >$(2) 2>&1; \
@@ -147,3 +148,19 @@ check-spares:
 # the table between the island markers, and nothing else, is written again
 spare-table:
 	SPARES_DB=$(SPARES_DB) SPEC_FILE=doc/spec.rst $(LAYOUT_SCRIPT) scripts/spare_table.tcl
+
+# a damaged copy of the layout passes only when the check fails on it with the item named
+define spare_fault
+SPARES_DB=$(SPARES_DB) SPARE_FAULT=$(1) SPARE_FAULT_NAME=$(2) FAULT_DB=$(SPARE_FAULTS)/$(3).odb \
+$(LAYOUT_SCRIPT) scripts/spare_faults.tcl >$(SPARE_FAULTS)/$(3)_write.log 2>&1 \
+|| { tail -20 $(SPARE_FAULTS)/$(3)_write.log; exit 1; }
+$(call spare_check,$(SPARE_FAULTS)/$(3).odb,$(SPARE_FAULTS)/$(3).log); \
+test $$status -ne 0 && grep -q '^spares: FAIL' $(SPARE_FAULTS)/$(3).log && grep -q '^FAIL: $(4)' $(SPARE_FAULTS)/$(3).log \
+|| { echo "spare faults: the check did not fail on $(3) with: $(4)"; exit 1; }
+@echo "spare faults: $(3) fails as expected"
+endef
+
+check-spares-faults:
+	mkdir -p $(SPARE_FAULTS)
+	$(call spare_fault,island,ch0,no_ch0,the layout holds the specification)
+	$(call spare_fault,cell,spare_x2y2_xor0,no_x2y2_xor0,every island holds the mix)
