@@ -51,6 +51,7 @@ make platform BUILD_DIR=build >"$logs/platform.log" 2>&1 || { echo "platform set
 run_test signoff signoff_step signoff/lme.toml --only "$CI_SIGNOFF_ONLY" --out "$BUILD_DIR/signoff/lme"
 run_test check-reset make check-reset BUILD_DIR="$BUILD_DIR"
 run_test flow flow_step
+run_test check-spares make check-spares BUILD_DIR="$BUILD_DIR" SPARES_DB="$BUILD_DIR/lme/flow/results/asap7/lme/base/5_route.odb"
 run_test signoff-early signoff_step signoff/lme.toml --early "$BUILD_DIR/lme/placed.def" --out "$BUILD_DIR/signoff/lme.early"
 run_test check-floorplan make check-floorplan BUILD_DIR="$BUILD_DIR"
 run_test equiv make equiv BUILD_DIR="$BUILD_DIR"
