@@ -118,13 +118,15 @@ foreach row $mix_rows {
     incr mix_cells $count
 }
 
-# a figure stated in the text, else the variable or its default
+# a figure stated in the text by one of the patterns, else the variable or its default
 set spec_text [regsub -all {\s+} [join $spec_lines " "] " "]
-proc figure {pattern variable default label} {
+proc figure {patterns variable default label} {
     global spec_text
-    if {[regexp -- $pattern $spec_text -> value]} {
-        puts "spares: $label $value from the specification"
-        return $value
+    foreach pattern $patterns {
+        if {[regexp -- $pattern $spec_text -> value]} {
+            puts "spares: $label $value from the specification"
+            return $value
+        }
     }
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {
         puts "spares: $label $::env($variable) from $variable, not found in the specification"
@@ -133,9 +135,12 @@ proc figure {pattern variable default label} {
     puts "spares: $label $default by default, not found in the specification or $variable"
     return $default
 }
-set reach [figure {within ([0-9.]+) um, Manhattan, of an island centre} SPARE_REACH 30 "reach (um)"]
-set area_limit [figure {at most ([0-9.]+) ?% of the logic cell area} SPARE_AREA_LIMIT 2 "area limit (%)"]
-set chain_count [figure {uses ([0-9]+) chains balanced to within one flop} SCAN_CHAINS 12 "scan chains"]
+set reach [figure {{logic cell must lie within ([0-9.]+) um, Manhattan} {within ([0-9.]+) um, Manhattan, of an island}} \
+    SPARE_REACH 30 "reach (um)"]
+set area_limit [figure {{logic cell area against the ([0-9.]+) ?% allowed} {at most ([0-9.]+) ?% of the logic cell area}} \
+    SPARE_AREA_LIMIT 2 "area limit (%)"]
+set chain_count [figure {{uses ([0-9]+) chains balanced to within one flop} {The ([0-9]+) chains stay balanced within one flop}} \
+    SCAN_CHAINS 12 "scan chains"]
 
 # spares of the layout, by island
 read_db $::env(SPARES_DB)
