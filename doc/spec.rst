@@ -787,8 +787,8 @@ and     AND2x2_ASAP7_75t_R    1      tiehi
 or      OR2x2_ASAP7_75t_R     1      tielo
 buf     BUFx2_ASAP7_75t_R     2      tielo
 inv     INVx1_ASAP7_75t_R     2      tiehi
-tiehi   TIEHIx1_ASAP7_75t_R   1      -
-tielo   TIELOx1_ASAP7_75t_R   1      -
+tiehi   TIEHIx1_ASAP7_75t_R   1      \-
+tielo   TIELOx1_ASAP7_75t_R   1      \-
 ======  ====================  =====  ======
 
 .. spare mix end
@@ -807,10 +807,13 @@ from its centre to an island's centre, so that a fix reaches a spare with a
 short wire. The islands stand in three sets:
 
 - A grid over the core. A grid of pitches p and q keeps every point within
-  (p + q) / 2 of a grid point, and an island stands up to about 1.5 um from its
-  point, so the pitches add up to at most 56 um. The fewest points that do so
-  on the 242.46 x 120.15 um core are 8 x 5, at pitches of 30.31 and 24.03 um.
+  (p + q) / 2 of a grid point. The pitches add up to at most 52 um, which
+  keeps 4 um of the reach for an island's snap to free sites and for the
+  cells beside a macro whose grid point moved. The fewest points that do so
+  on the 242.46 x 120.15 um core are 9 x 5, at pitches of 26.94 and 24.03 um.
   A point that falls on a macro or its halo moves to the nearest free place.
+  With pitches adding up to 56 um (8 x 5 points) the farthest cell stood
+  29.5 um from an island.
 - The far end of each channel between macros. A gap of up to 20 um between two
   macros that face each other is a channel, and its far end is the end at the
   core's edge. Each channel longer than 30 um gets an island at its far end.
@@ -823,7 +826,7 @@ short wire. The islands stand in three sets:
   global placement: the APB registers, the search control, the best tracker,
   the solver control (its visit position and pair plan) and the vertex output.
 
-That gives 55 islands, 1,045 cells and 125.9 um2, 1.3% of the logic cell area
+That gives 60 islands, 1,140 cells and 137.3 um2, 1.4% of the logic cell area
 against the 2% allowed. The islands go in after global placement and before
 the chains are stitched, on sites outside the macros and their halos, and are
 held FIRM and dont_touch, so that no later legalization, repair or fill moves,
@@ -839,45 +842,50 @@ to this section and the table below. The table is generated:
 Island  Kind     Centre x (um)  Centre y (um)
 ======  =======  =============  =============
 x0y0    grid     21.411         13.095
-x1y0    grid     46.521         13.095
-x2y0    grid     72.441         13.095
-x3y0    grid     97.497         13.095
-x4y0    grid     138.051        13.095
-x5y0    grid     172.773        13.095
-x6y0    grid     214.569        13.095
-x7y0    grid     239.301        13.095
-x0y1    grid     16.227         37.125
-x1y1    grid     46.521         37.125
-x2y1    grid     77.463         38.205
-x3y1    grid     107.163        38.205
-x4y1    grid     138.051        37.125
-x5y1    grid     172.773        37.125
-x6y1    grid     198.099        46.575
-x7y1    grid     239.301        37.125
-x0y2    grid     16.227         61.155
-x1y2    grid     46.521         61.155
-x2y2    grid     77.463         61.155
-x3y2    grid     107.163        61.155
-x4y2    grid     137.457        61.155
-x5y2    grid     167.751        61.155
-x6y2    grid     198.099        61.155
-x7y2    grid     239.301        61.155
-x0y3    grid     16.227         85.185
-x1y3    grid     46.521         85.185
-x2y3    grid     77.463         85.185
-x3y3    grid     99.225         85.185
-x4y3    grid     137.457        75.195
-x5y3    grid     172.773        85.185
-x6y3    grid     198.099        75.195
-x7y3    grid     228.393        88.695
-x0y4    grid     16.227         109.215
-x1y4    grid     46.521         109.215
-x2y4    grid     77.463         109.215
-x3y4    grid     99.225         109.215
-x4y4    grid     148.149        109.215
-x5y4    grid     172.773        109.215
-x6y4    grid     214.569        109.215
-x7y4    grid     228.393        109.215
+x1y0    grid     46.197         13.095
+x2y0    grid     71.253         13.095
+x3y0    grid     96.309         13.095
+x4y0    grid     122.337        13.095
+x5y0    grid     148.905        13.095
+x6y0    grid     173.961        13.095
+x7y0    grid     214.569        13.095
+x8y0    grid     239.301        13.095
+x0y1    grid     14.553         37.125
+x1y1    grid     41.499         38.205
+x2y1    grid     68.445         38.205
+x3y1    grid     96.309         37.125
+x4y1    grid     122.337        37.125
+x5y1    grid     148.905        37.125
+x6y1    grid     173.961        37.125
+x7y1    grid     203.121        46.575
+x8y1    grid     239.301        37.125
+x0y2    grid     14.553         61.155
+x1y2    grid     41.499         61.155
+x2y2    grid     68.445         61.155
+x3y2    grid     95.391         61.155
+x4y2    grid     122.337        61.155
+x5y2    grid     149.229        61.155
+x6y2    grid     177.255        61.155
+x7y2    grid     203.121        61.155
+x8y2    grid     239.301        61.155
+x0y3    grid     14.553         85.185
+x1y3    grid     41.499         85.185
+x2y3    grid     68.445         85.185
+x3y3    grid     95.391         85.185
+x4y3    grid     123.093        85.185
+x5y3    grid     148.905        85.185
+x6y3    grid     173.961        85.185
+x7y3    grid     203.121        75.195
+x8y3    grid     230.067        88.695
+x0y4    grid     14.553         109.215
+x1y4    grid     41.499         109.215
+x2y4    grid     68.445         109.215
+x3y4    grid     95.391         109.215
+x4y4    grid     123.093        109.215
+x5y4    grid     148.905        109.215
+x6y4    grid     173.961        109.215
+x7y4    grid     214.569        109.215
+x8y4    grid     230.067        109.215
 ch0     channel  46.791         2.025
 ch1     channel  71.847         2.025
 ch2     channel  96.903         2.025
@@ -889,7 +897,7 @@ ch7     channel  173.367        2.025
 ch8     channel  173.367        119.745
 ch9     channel  215.001        2.025
 apb     unit     77.463         118.395
-search  unit     79.137         39.015
+search  unit     79.137         38.205
 best    unit     89.127         88.425
 solver  unit     199.017        71.145
 vtx     unit     234.279        92.475

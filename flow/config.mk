@@ -45,10 +45,12 @@ export PDN_TCL = $(flow_dir)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.70
 export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
-# spare islands: three rows each, every core site within 30 um (Manhattan) of an island centre, and a gap of up
-# to 20 um between two macros counts as a channel
+# spare islands: three rows each, every logic cell within 30 um (Manhattan) of an island centre, and a gap of
+# up to 20 um between two macros counts as a channel. The grid keeps 4 um of the reach in hand: with 2 um a cell
+# beside the vector buffer's channel stood 29.5 um from its nearest island
 export SPARE_ISLAND_ROWS = 3
 export SPARE_REACH = 30
+export SPARE_GRID_MARGIN = 4
 export SPARE_CHANNEL_WIDTH = 20
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/write_placed.tcl

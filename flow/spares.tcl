@@ -259,12 +259,12 @@ proc place_island {name kind x y} {
         [um $centre_x] [um $centre_y] [um $asked_x] [um $asked_y]]
 }
 
-# grid: the fewest points over the core whose two pitches keep every site within the reach of a point, less
-# 2 um for the snap of an island to its window
+# grid: the fewest points over the core whose two pitches keep every site within the reach of a point, less a
+# margin for the snap of an island to its window and for the cells beside macros whose point moved
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-set budget [expr {2 * ($reach - 2.0)}]
+set budget [expr {2 * ($reach - $::env(SPARE_GRID_MARGIN))}]
 set grid ""
 for {set columns 1} {$columns <= 100} {incr columns} {
     set pitch_x [expr {$core_width / $columns}]
