@@ -218,12 +218,12 @@ $(VIEWS)/lme.v $(VIEWS)/lme.gds:
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := views check-floorplan check-xprop check-memory check-reset check-reset-wide check-netlist-bench check-scan check-vt check-gds-vt check-clocks \
-	check-window-depth equiv
+	check-window-depth check-spares check-spares-faults equiv
 
 signoff: final
 	$(MAKE) -j4 -o final -o place $(SIGNOFF_CHECKS)
 	signoff run signoff/lme.toml $(SIGNOFF_FLAGS)
-	$(MAKE) -j2 risk-report
+	$(MAKE) -j2 risk-report power-split
 
 # the README's picture, drawn from the routed layout and committed
 .PHONY: picture

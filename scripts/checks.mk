@@ -164,3 +164,16 @@ check-spares-faults:
 	mkdir -p $(SPARE_FAULTS)
 	$(call spare_fault,island,ch0,no_ch0,the layout holds the specification)
 	$(call spare_fault,cell,spare_x2y2_xor0,no_x2y2_xor0,every island holds the mix)
+
+# standard-cell power of the sign-off run at TT by clock network, sequential and combinational cells, with the
+# spares named apart, below release 1.2's 44.85 mW
+POWER_SIGNOFF ?= $(BUILD_DIR)/signoff/lme
+POWER_LIMIT_MW ?= 44.85
+
+.PHONY: power-split
+
+power-split:
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/power_split.py --report $(POWER_SIGNOFF)/report.json \
+	--instances $(POWER_SIGNOFF)/power/instances.tsv --limit-mw $(POWER_LIMIT_MW) >$(CHECKS)/power_split.txt; \
+	status=$$?; cat $(CHECKS)/power_split.txt; exit $$status
