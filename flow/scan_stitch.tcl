@@ -437,6 +437,26 @@ while {[llength $removed]} {
     odb::dbNet_destroy $net
 }
 
+# each scan output gets a buffer of its own beside its pin, on a net of the port's name, as the port buffering
+# gives the other outputs
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set end [$output getNet]
+    $output disconnect
+    if {[$block findNet "scan_out\[$chain\]"] ne "NULL"} {
+        error "scan: the net scan_out\[$chain\] is still in use"
+    }
+    set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    set pin_box [$output getBBox]
+    $port_buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}] [$core yMin]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $end
+    set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    [$port_buffer findITerm Y] connect $port_net
+    $output connect $port_net
+    $port_buffer setDoNotTouch 1
+}
+
 # scan_en fans out to every scan flop and clock gate: a tree of buffers, each driving one cluster of its readers
 proc clusters {items size} {
     if {[llength $items] <= $size} {
