@@ -74,6 +74,7 @@ export PRE_CTS_TCL = $(flow_dir)/clock_targets.tcl
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

@@ -21,6 +21,6 @@ set_input_delay -min -15 {*}[at_mean_arrival clk] [get_ports {scan_in[*]}]
 set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}[env_var_or_empty REPAIR_TIMING_ARGS]
 detailed_placement
 check_placement -verbose
