@@ -86,6 +86,22 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
 46     release 1.4, sign-off 18     4af4f41  +24.6    0       +12.7   0         0    57,823  9,957
        (lme) and 19 (lme_eco),
        PASS
+47     routed (flow report), spare  3badb6e  +33.0    0       +14.4   0         0    n/a     n/a
+       islands on the first         + trial
+       global placement
+48     routed, timing and power,    d8ce508  +38.2    0       +12.8   n/a       n/a  n/a     n/a
+       55 islands
+49     routed (flow report), 60     6a94ca7  +31.9    0       +11.5   0         0    n/a     n/a
+       islands
+50     routed (flow report), scan   4c1ebef  +43.4    0       +12.1   0         0    n/a     n/a
+       output buffers, 2,108 hold
+       buffers
+51     routed (flow report), hold   4c1ebef  +30.6    0       +10.6   0         0    n/a     n/a
+       margin 12 ps                 + trial
+52     routed (flow report), hold   4c1ebef  +38.9    0       +9.1    0         0    n/a     n/a
+       margin 10 ps                 + trial
+53     routed, timing and power,    760e455  +38.1    0       +11.9   n/a       n/a  n/a     n/a
+       hold repair of missed ends
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -144,6 +160,10 @@ Records
 - ``signoff_release_1_4_lme_excerpt.txt`` and
   ``signoff_release_1_4_lme_eco_excerpt.txt``: the release run of 1.4 (run
   46), recorded with run 45 in ``release_runs.rst``.
+- ``spares_check.rst``: the spare check on the routed layout and its
+  failures on a layout without a channel island and without one spare cell.
+- ``hold_buffers_1_5.rst``: runs 50 to 53, the hold buffers of the first
+  layouts of 1.5 and the repair of missed ends only.
 - ``reset_check_1_3.rst``: the core reset check on a 256x208 frame and the
   memory port check of its four-state runs, with their failures on bad
   inputs and what they leave out.
