@@ -102,6 +102,8 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        margin 10 ps                 + trial
 53     routed, timing and power,    760e455  +38.1    0       +11.9   n/a       n/a  n/a     n/a
        hold repair of missed ends
+54     routed (1.5), sign-off 20,   760e455  +38.1    0       +11.9   0         0    57,453  10,006
+       record run, PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
@@ -162,6 +164,8 @@ Records
   46), recorded with run 45 in ``release_runs.rst``.
 - ``spares_check.rst``: the spare check on the routed layout and its
   failures on a layout without a channel island and without one spare cell.
+- ``signoff_run20_excerpt.txt``: the verdict lines and selected items of
+  the record run of 1.5 (run 54).
 - ``hold_buffers_1_5.rst``: runs 50 to 53, the hold buffers of the first
   layouts of 1.5 and the repair of missed ends only.
 - ``reset_check_1_3.rst``: the core reset check on a 256x208 frame and the

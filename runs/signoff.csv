@@ -1,19 +1,19 @@
 name,figure,value
 lme,bench_block_cycles,1536
 lme,bench_iteration_cycles,1008
-lme,cell_area_um2,9955.15
+lme,cell_area_um2,10005.6
 lme,core_area_um2,29131.6
 lme,die_area_um2,29919.5
 lme,excepted_endpoints,348
 lme,exceptions,22
-lme,hold_slack_ns,0.012674
+lme,hold_slack_ns,0.011934
 lme,max_delays_ns,5.869
 lme,period_ns,0.869
-lme,power_mw,169.745
-lme,setup_slack_ns,0.024596
-lme,synth_cells,50685
-lme,timed_endpoints,60144
-lme,wire_length_um,417382
+lme,power_mw,170.609
+lme,setup_slack_ns,0.038126
+lme,synth_cells,50351
+lme,timed_endpoints,60384
+lme,wire_length_um,422165
 lme_eco,bench_block_cycles,1536
 lme_eco,bench_iteration_cycles,1008
 lme_eco,cell_area_um2,9957.31
