@@ -303,8 +303,9 @@ if {$role eq "fast"} {
             {^(rebuffer|remap|split|clone)\d+$} timing_repair
             {^clk(buf|load|inv)_} tree
             {^hold\d+$} hold_repair
-            {^((input|output)\d+|port_buffer_\d+|scan_in_buffer_\d+)$} port
+            {^((input|output)\d+|port_buffer_\d+|scan_(in|out)_buffer_\d+)$} port
             {^scan_en_tree_} scan_enable_tree
+            {^spare_} spare
         } {
             if {[regexp $pattern $leaf]} {
                 return $origin
