@@ -84,6 +84,7 @@ export MAX_ROUTING_LAYER = M7
 # 1.2. On the layout of release 1.3 a guard of 22 ps saved 0.030 mW of the standard cells' 42.63 mW at TT and
 # gave up 13.8 ps of register-path and 19.9 ps of input-port setup margin (Vt guard of release 1.3), so the
 # margin is worth more than the power
+export POST_DENSITY_FILL_TCL = $(flow_dir)/vt_recovery.tcl
 export VT_SETUP_GUARD ?= 36
 export VT_HOLD_FLOOR = $(HOLD_SLACK_MARGIN)
 export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_report.tcl
