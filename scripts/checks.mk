@@ -68,9 +68,11 @@ scan-links:
 	test $$status -eq 0 && ! grep -q '^links: FAIL' $(CHECKS)/scan_links.log
 
 # the layout tool prints much, so only the report lines are shown
+VT_RECOVERY_REPORT ?= $(LME)/flow/reports/asap7/lme/base/vt_recovery.rpt
+
 check-vt:
 	mkdir -p $(CHECKS)
-	ODB_FILE=$(VT_DB) $(LAYOUT_SCRIPT) scripts/vt_mix.tcl >$(CHECKS)/vt.log 2>&1; \
+	ODB_FILE=$(VT_DB) VT_RECOVERY_REPORT=$(VT_RECOVERY_REPORT) $(LAYOUT_SCRIPT) scripts/vt_mix.tcl >$(CHECKS)/vt.log 2>&1; \
 	status=$$?; grep 'vt: ' $(CHECKS)/vt.log; \
 	test $$status -eq 0 && grep -q '^vt: PASS' $(CHECKS)/vt.log
 

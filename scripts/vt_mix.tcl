@@ -159,4 +159,38 @@ foreach entry [lrange $slvt 0 9] {
 if {[llength $slvt]} {
     fail "[llength $slvt] SLVT instances in $database"
 }
+# every LVT cell outside fill and taps is one that the Vt recovery stage kept, so a layout that skipped the stage
+# fails here
+set report $::env(VT_RECOVERY_REPORT)
+if {![file isfile $report]} {
+    fail "no Vt recovery report $report"
+}
+set kept {}
+set listing 0
+set stream [open $report]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^instance\s+master\s} $line]} {
+        set listing 1
+    } elseif {$listing && [regexp {^(\S+)\s+\S+_ASAP7_75t_L\s} $line -> name]} {
+        dict set kept $name 1
+    } elseif {$listing && [string trim $line] ne ""} {
+        close $stream
+        fail "cannot read this line of $report: $line"
+    }
+}
+close $stream
+if {!$listing} {
+    fail "$report lists no kept cells"
+}
+set unlisted {}
+foreach inst [$block getInsts] {
+    if {[dict get $flavour_of $inst] eq "LVT" && [[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}
+        && ![dict exists $kept [$inst getName]]} {
+        lappend unlisted [$inst getName]
+    }
+}
+if {[llength $unlisted]} {
+    fail "[llength $unlisted] LVT cells that the Vt recovery did not keep, such as [lindex $unlisted 0] ($report)"
+}
+puts "vt: every LVT cell outside fill and taps is one of the [dict size $kept] that the Vt recovery kept"
 puts "vt: PASS, no SLVT instance among $instances in $database"
