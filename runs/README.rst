@@ -103,8 +103,13 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
 53     routed, timing and power,    760e455  +38.1    0       +11.9   n/a       n/a  n/a     n/a
        hold repair of missed ends
 54     routed (1.5), sign-off 20,   760e455  +38.1    0       +11.9   0         0    57,453  10,006
-       record run, PASS
+       record run, PASS, without
+       the Vt stage
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
+
+Runs 47 to 54 were laid out without the Vt recovery stage, whose hook line
+commit fe0808b dropped from the flow settings, so they kept every LVT cell
+that the repairs chose. Commit a3d9079 put the stage back.
 
 WNS and TNS are setup slack in ps at SS, hold the worst hold slack in ps at
 FF over both modes; ``e`` marks the synthesis estimate and ``s`` a shift-mode

@@ -50,5 +50,8 @@ Every layout was built by ``make final`` at eight threads. The flow hold is
 the worst hold slack of the flow's final report, and the sign-off figures come
 from ``signoff run signoff/lme.toml --only timing,power`` (runs table rows 48
 and 53). The hold buffers are counted by instance name in the final database.
-The fix gave up 0.9 ps of sign-off hold margin against the 40-island layout
+These layouts were built without the Vt recovery stage (runs table, note
+under the table). That stage runs after routing and the hold repairs, so it
+adds no hold buffer and can only slow a path down, and the counts stand. The
+fix gave up 0.9 ps of sign-off hold margin against the 40-island layout
 and 0.8 ps against release 1.4's +12.7 ps.
