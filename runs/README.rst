@@ -105,6 +105,8 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
 54     routed (1.5), sign-off 20,   760e455  +38.1    0       +11.9   0         0    57,453  10,006
        record run, PASS, without
        the Vt stage
+55     routed (1.5), sign-off 21,   a3d9079  +38.6    0       +11.7   0         0    57,453  10,006
+       record run, PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 Runs 47 to 54 were laid out without the Vt recovery stage, whose hook line
@@ -170,7 +172,10 @@ Records
 - ``spares_check.rst``: the spare check on the routed layout and its
   failures on a layout without a channel island and without one spare cell.
 - ``signoff_run20_excerpt.txt``: the verdict lines and selected items of
-  the record run of 1.5 (run 54).
+  sign-off run 20 (run 54), on a layout without the Vt stage.
+- ``signoff_run21_excerpt.txt``: the same for sign-off run 21 (run 55), the
+  record run of 1.5 with the Vt stage back, whose figures
+  ``signoff.csv`` holds.
 - ``hold_buffers_1_5.rst``: runs 50 to 53, the hold buffers of the first
   layouts of 1.5 and the repair of missed ends only.
 - ``reset_check_1_3.rst``: the core reset check on a 256x208 frame and the

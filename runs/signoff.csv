@@ -6,11 +6,11 @@ lme,core_area_um2,29131.6
 lme,die_area_um2,29919.5
 lme,excepted_endpoints,348
 lme,exceptions,22
-lme,hold_slack_ns,0.011934
+lme,hold_slack_ns,0.011744
 lme,max_delays_ns,5.869
 lme,period_ns,0.869
-lme,power_mw,170.609
-lme,setup_slack_ns,0.038126
+lme,power_mw,170.398
+lme,setup_slack_ns,0.038646
 lme,synth_cells,50351
 lme,timed_endpoints,60384
 lme,wire_length_um,422165
