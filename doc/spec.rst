@@ -729,16 +729,21 @@ releases 1.1 and 1.2. Release 1.3 lowered the guard to 22 ps, the 20 ps
 target plus the flow's largest optimism against sign-off on its layout. On
 that layout the lower guard saved 0.030 mW of the standard cells' 42.63 mW at
 TT and gave up 13.8 ps of register-path and 19.9 ps of input-port setup margin
-(Vt guard of release 1.3), so release 1.5 keeps the margin. Full scan
-uses 12 chains balanced to within one flop. Flops are swapped to the kit's scan flops after
-the floorplan. In each chain the flops on one clock net, behind one clock
+(Vt guard of release 1.3), so release 1.5 keeps the margin.
+
+Full scan uses 12 chains balanced to within one flop. Flops are swapped to
+the kit's scan flops after the floorplan and stitched by their places after
+global placement, which detailed placement then only legalizes. Until
+release 1.4 the chains were stitched on the first global placement, which
+places no pins. In each chain the flops on one clock net, behind one clock
 gate or on one root, follow one another. The chain that holds the ``pclk``
 registers carries them as one run between two lockup latches, and starts and
 ends on ``clk`` flops. Every chain ends on a register that keeps its reset,
 which the stitching swaps in where the order would end on one without.
 ``scan_en``
 drives the clock gates' test enables and gets its own buffer tree. The scan
-ports stand in the RTL with ``scan_out`` tied low until stitching.
+ports stand in the RTL with ``scan_out`` tied low until stitching, and each
+scan input and output gets a buffer beside its pin.
 
 Spare cells
 -----------
