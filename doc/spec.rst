@@ -806,6 +806,18 @@ so that a register added by an ECO is already scanned and already on the
 clock tree, which the ECO then leaves as it is. The 12 chains stay balanced
 within one flop.
 
+A metal-only ECO takes its cells from the island nearest the logic that it
+changes. It moves each input that it uses from the tie net to its new source,
+connects the output, and leaves the unused cells on their ties. A gate's
+inputs and output are then rewired on M2 and up, and the tie net keeps its
+remaining loads. A register stage takes a spare flop's D and its QN, through
+one of the island's inverters where the true value is needed. The flop's clock
+and scan connections stay as they are, so its QN keeps driving the next scan
+link as well, and the chains, the tree and the scan test keep their length and
+order. The ECO is then checked as any layout change is: equivalence of the
+routed netlist with the changed RTL, the testbench on the netlist, and the
+sign-off run.
+
 An island is named by its place and its cells by the island and the cell
 (``spare_x3y1_nand0``). Every logic cell must lie within 30 um, Manhattan
 from its centre to an island's centre, so that a fix reaches a spare with a
