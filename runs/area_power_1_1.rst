@@ -9,9 +9,10 @@ gives 172.5 mW at TT on the workload run (``test=workload,seed=1``, mode
 of the next release, which changes the layout only.
 
 The tables were written by ``scripts/recovery_report.py`` from the build of
-that run, read in place and not changed::
+that run, read in place and not changed, with ``RECOVERY_BUILD`` naming that
+build folder::
 
-    make recovery-report RECOVERY_BUILD=/var/cache/lme-release11-build
+    make recovery-report RECOVERY_BUILD=<build folder of run 24>
 
 The script reads the sign-off's ``report.json``, its TT power session
 (``power/instances.tsv``, the power of every leaf instance), the FF log of
@@ -352,7 +353,7 @@ decap, tap and the macros. ``placed_cells`` (71,012) counts the same cells.
 Failing inputs
 --------------
 
-The script was run through its make target on bad copies under ``/tmp``,
+The script was run through its make target on bad copies outside the build folder,
 and it exited non-zero each time with a message:
 
 - ``instances.tsv`` cut after 3,000,000 bytes, in the middle of a line
@@ -371,7 +372,7 @@ and it exited non-zero each time with a message:
 
 - a build folder that does not exist::
 
-      recovery: FAIL, no folder /tmp/recovery_none/platform/asap7/lef
+      recovery: FAIL, no folder .../recovery_none/platform/asap7/lef
 
 Not checked
 -----------

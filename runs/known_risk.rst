@@ -256,7 +256,7 @@ two passes::
 
     window-depth: 3072 of 9216 operand register inputs are reached from the macros
     window-depth:   3072 inputs at 1 cells
-    window-depth: PASS, at most 1 cells (limit 6) in /var/cache/run6/final.v
+    window-depth: PASS, at most 1 cells (limit 6) in .../run6/final.v
 
 A copy of that netlist with seven ``BUFx2_ASAP7_75t_R`` between
 ``u_window_mem.u_bank0.u_macro/rdata_out[0]`` and its ``AO32x1`` made it

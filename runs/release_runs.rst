@@ -309,8 +309,7 @@ Run 46: sign-off 18 and 19, the release run of 1.4 at 4af4f41
 -------------------------------------------------------------
 
 The release run of 1.4 is one ``make signoff SIGNOFF_FLAGS=--release`` from a
-new clone of commit 4af4f41 (tagged ``v1.4``) at ``/work/release-1.4``,
-beside the specification's locked files, into an empty build folder. It took
+new clone of commit 4af4f41 (tagged ``v1.4``) beside the specification's locked files, into an empty build folder. It took
 46 minutes. It rebuilt 1.3's layout and the ECO on it, ran the project's
 checks on both, the hand-off views of both, the command on ``lme`` (sign-off
 run 18) and on ``lme_eco`` (sign-off run 19), and both known-risk reports.

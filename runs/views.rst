@@ -231,9 +231,9 @@ views`` exited with an error each time:
   +11.02 and +6.25 ps at SS, TT and FF, the worst setup and hold slack 8.77
   and -10.69 ps off at SS, and ``views: FAIL, 8 problems``, while the
   unchanged ``lme_shift.sdc`` still agreed;
-- a ``lme_shift.sdc`` with ``source /opt/signoff/sdc.tcl`` added: the SS
+- a ``lme_shift.sdc`` that sources the sign-off installation's ``sdc.tcl``: the SS
   session stopped with ``views: FAIL, the sign-off helper reached this session
-  (/opt/signoff/sdc.tcl, at_mean_arrival, mean_clock_arrival,
+  (.../sdc.tcl, at_mean_arrival, mean_clock_arrival,
   ::clock_arrival)`` and the target failed.
 
 Not checked
