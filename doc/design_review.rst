@@ -4,8 +4,8 @@ Design review
 The plan was reviewed twice before design work, by reviewers who had only the
 requirements and the plan. Each row below is a fault that they showed with a
 failing case, the fix now in the specification, and the bench run or flow run
-that covers it. Bench runs are named by their plusargs (see
-``doc/verification.rst``).
+that covers it. Bench runs are named by their plusargs (Latur-LME
+verification, section Runs).
 
 First review
 ------------
@@ -38,11 +38,12 @@ DR-9   At 16 columns two columns span four window macros     minor     The plan 
        (about 45 um of select wiring).                                 span.                                                           macros a column
 =====  ====================================================  ========  ==============================================================  ============================
 
-From release 1.4 a vector on the edge of the range has confidence 0
-(specification, Ranking and confidence), so weight 255 needs blocks one pixel
-inside it, and the weight-255 corner of DR-1 lies at vectors -23 and +22
-(medians -46 and +44). Release 1.3 (tag v1.3) keeps the old rule, and its
-extremes run has that corner at vectors -24 and +23 (medians -48 and +46).
+A vector on the edge of the range has confidence 0 (specification, Ranking
+and confidence), so weight 255 needs blocks one pixel inside it, and the
+weight-255 corner of DR-1 lies at vectors -23 and +22 (medians -46 and +44).
+The extremes run keeps its frames at -24 and +23, which now have weight 0.
+Releases up to 1.3 have no edge rule, and their extremes run has the
+weight-255 corner at -24 and +23 (medians -48 and +46).
 
 Second review
 -------------
@@ -180,21 +181,59 @@ while ``stage_valid`` (the accumulate enable) is high. ``stage_valid`` keeps its
 reset and rises only one edge after the row gate has loaded fresh flags, so
 both flags lose their reset with the row gate's term.
 
-Edge-confidence ECO
--------------------
+Edge confidence
+---------------
 
-The ECO of release 1.4 (specification, Edge-confidence ECO) gives an edge
-vector confidence 0. The first row is the case that it addresses and the
+An edge vector gets confidence 0 (specification, Ranking and confidence).
+Release 1.4 brought the rule as an ECO on the layout of 1.3, and release 1.5
+has it in the RTL. The first row is the case that the rule addresses and the
 second the case that it puts at risk.
 
 =====  ====================================================  ========  ==============================================================  ============================
 ID     Failing case                                          Severity  Fix                                                             Covered by
 =====  ====================================================  ========  ==============================================================  ============================
 ECO-1  A block whose true minimum lies outside the window    major     An edge vector gets confidence 0 and keeps its vector. The      ``test=extremes`` (field
-       finds its best at dx = -24 with a SAD difference                median still takes it and the weight counts only the other      frame), ``make
-       that gives confidence 255, so its vertex is pulled              blocks: 9 blocks at -24 and 7 at -10, all of confidence 255     check-eco-extremes-1-3``
+       finds its best at dx = -24 with a SAD difference                median still takes it and the weight counts only the other      frame) on the RTL and the
+       that gives confidence 255, so its vertex is pulled              blocks: 9 blocks at -24 and 7 at -10, all of confidence 255     netlists
        to the edge of the range with full weight.                      before the rule, give median -48 and weight 111, not 255.
 ECO-2  A region that moves beyond the range everywhere has   minor     None needed. Its vertices start at the same median and take     ``test=extremes`` (uniform
        weight 0 at every vertex and could lose its motion.             the mean of their neighbours, so the output equals that of      frames at -24 and +23)
                                                                        1.3.
+=====  ====================================================  ========  ==============================================================  ============================
+
+Spare cells
+-----------
+
+The spare islands of release 1.5 (specification, Spare cells) guard against
+the failing cases below. Each case was shown on a layout of this block, the
+first by the ECO of release 1.4 and the others on the first layout with
+spare islands and on damaged copies of it (runs record Spare-cell check).
+
+=====  ====================================================  ========  ==============================================================  ============================
+ID     Failing case                                          Severity  Fix                                                             Covered by
+=====  ====================================================  ========  ==============================================================  ============================
+SP-1   A late fix needs a gate that the layout lacks. The    major     Islands of 19 RVT spare cells (15 gates, two scan flops and     ``make check-spares``
+       ECO of release 1.4 put 14 new cells on freed fill               two tie cells) stand over the standard-cell area,               (island list, mix, FIRM and
+       sites, which changes the base layers, so a fix                  FIRM and dont_touch, so that a fix is routed on M2 to M7 and    dont_touch, RVT, reach)
+       made that way after tape-out needs a full mask                  reaches the cells' M1 pins through V1.
+       set.
+SP-2   An island lacks one kind of cell                      minor     Every island holds the whole mix, which follows from the late   ``make check-spares`` (mix),
+       (``spare_x2y2_xor0`` removed), so a fix that needs              fixes, and the check compares each island with the mix table.   ``make
+       an XOR2 there has to reach a farther island.                                                                                    check-spares-faults``
+SP-3   A channel between macros has no island at its far     minor     Every channel longer than 30 um gets an island at its far end,  ``make check-spares``
+       end (island ch0 removed from the routed layout).                and the check compares the islands with the specification's     (island list), ``make
+                                                                       table. Without ch0 the reach still holds on this floorplan,     check-spares-faults``
+                                                                       because the cells near it have another island within 30 um.
+SP-4   A spare flop outside the scan chains is an unscanned  minor     The spare flops are created before the chains are stitched and  ``make check-spares``
+       register once an ECO uses it, and one stitched in               are stitched with the other flops, so an ECO leaves the chains  (chain list, scan inputs),
+       later changes the chains and their balance. The                 and the clock tree as they are. The check holds every spare     ``make
+       copy without ch0 leaves its two flops in the chain              flop to the chain list and every spare scan input to a driver.  check-spares-faults``,
+       list and the scan input of ``spare_ch1_flop0``                                                                                  ``make check-scan``
+       floating.
+SP-5   The unit islands are placed after the global          minor     The islands and the scan stitching follow the global placement  ``make check-spares``
+       placement that ignores the pins, before the units               with the pins, so each unit island stands at the centre of its  (island centres)
+       have settled. In an earlier layout the APB island               unit's registers as placed.
+       stood at (146.529, 9.855) um by the south edge, far
+       from the APB registers under their pins at the
+       north edge (77.463, 118.395 um).
 =====  ====================================================  ========  ==============================================================  ============================
