@@ -310,9 +310,16 @@ Run                          Frames  Content                                    
                                      ``ENABLE`` is set again
 ``test=ties +seed=9``        2       An 80x48 frame of flat blocks and a 96x48 frame of planted     DR-7
                                      ties, with confidence shift 0
-``test=extremes +seed=10``   7       Weight 255 and 0, medians -48 and +46 in one mesh, lambda 0,   DR-1, R2-1
-                                     1 and 255, and a frame that puts an n = 3 neighbour sum on
-                                     +16,384 and -16,384, where the mean rounds on an exact half
+``test=extremes +seed=10``   12      Edge vectors at -24 and +23, which have confidence 0, so       DR-1, R2-1,
+                                     their meshes keep medians -48 and +46 with weight 0, alone     ECO-1, ECO-2
+                                     and in one mesh. The weight-255 corner one pixel inside the
+                                     edge, at -23 and +22 (medians -46 and +44), alone and in one
+                                     mesh. Lambda 0, 1 and 255. A field frame with one edge
+                                     component in each corner block, whose block results must be
+                                     the planted vectors with confidence 0 on the edge and 255 off
+                                     it, and whose vertex (0, 0) gets median -48 and weight 111.
+                                     A frame that puts an n = 3 neighbour sum on +16,384 and
+                                     -16,384, where the mean rounds on an exact half
 ``test=registers +seed=11``  2       Reset values, read and write, clamping, ``ID``, read-only and  register map
                                      unmapped addresses, address bits 1:0, ``STATUS`` with a frame
                                      open, ``IRQ_STATUS`` write-one-to-clear under every
@@ -386,6 +393,11 @@ Run                          Cycles    Seconds  Result
 ``test=registers +seed=11``  27,723    0.5      pass
 ``test=schedule +seed=12``   218,746   2.6      pass, ``FIGURE iteration_cycles 1008``
 ===========================  ========  =======  ==========================================
+
+The extremes run of the table is that of releases up to 1.4's RTL, with 7
+frames. With the edge rule it has 12 frames and 72 vertices in 243,275
+cycles, 2.96 s in the sign-off's build (runs record Edge-confidence ECO of
+release 1.4: function, on the same RTL and bench).
 
 All runs together took about 23 s. With the memory probes the schedule run
 takes 2 to 4 s in the four-state simulator. It prints ``FIGURE solve_cycles``
@@ -548,16 +560,15 @@ comparison of each faulty copy with the RTL over the twelve runs and 33
 million random cycles, and the failing lines of ``make check-memory`` and
 ``make check-reset`` on the faulty copies.
 
-The ECO of release 1.4 changes the bench through its patch
-(``eco/edge_confidence.patch``): the extremes run checks every vertex beat
-against the patched model and gains weight-255 frames at -23 and +22 and a
-frame with one edge component in each corner block. The ECO configuration's
-draw caught 29 of 30 and 19 of 20 in control logic in sign-off run 17, with
-the same two survivors. It drew no fault in the edge logic, and twelve faults
-made there by hand each fail the extremes run (runs record Edge-confidence
-ECO of release 1.4: function). ``make eco-checks`` runs the four-state,
-memory probe, core reset and netlist bench checks on the patched copy and
-the ECO's netlists.
+The edge rule of release 1.5 is in the RTL, and the extremes run tests it as
+plain function on the RTL and on the netlists. Release 1.4 carried the same
+rule and run as a patch on 1.3's sources. Its draw caught 29 of 30 and 19 of
+20 in control logic in sign-off run 17, with the same two survivors, and put
+no fault in the edge logic. Twelve faults made there by hand each failed the
+extremes run (runs record Edge-confidence ECO of release 1.4: function). The
+draw on the RTL of release 1.5 caught [[F:mutants all]] and
+[[F:mutants control]] in control logic in [[F:record sign-off run]],
+[[F:mutant survivors]].
 
 Core reset check
 ----------------
@@ -929,6 +940,105 @@ The zeros run of the second fault prints, among others:
 
    reset: u_median.block_cols is 4 at the end of core reset 2, 0 at the end of the power-on reset
    reset: error at cycle 20554 (17881980): u_median.block_cols and 5 more of the 160 registers on clk that keep their reset differ from the power-on reset at the end of core reset 2
+
+Spare-cell check
+----------------
+
+``make check-spares`` holds the routed layout to the specification's section
+Spare cells. It reads the database named by ``SPARES_DB`` (the flow's
+``6_final.odb`` by default, ``5_route.odb`` in CI) and the chain list that
+the stitching wrote in the same flow run (``build/lme/scan_chains.txt``).
+The mix and island tables are read from between their markers in the
+specification, and the reach of 30 um, the area share of 2% and the count of
+12 chains from the section's text. Where the text does not state one of
+these, the check takes ``SPARE_REACH``, ``SPARE_AREA_LIMIT`` or
+``SCAN_CHAINS`` and prints which source it used. A missing table, or a line
+between the markers that cannot be read, fails the check.
+
+==============  ==========================================================================
+Item            Rule
+==============  ==========================================================================
+Islands         The spare cells, grouped by the island in their names, form exactly the
+                islands of the table, each centre within 0.01 um of the table's
+Mix             Every island holds the cells of the mix table by count and master, and
+                every spare is FIRM and dont_touch
+Tie nets        Each tie net drives only its own island's spare inputs, and every spare
+                input is on the tie net that the mix names, except a flop's clock, scan
+                enable and scan input
+Spare flops     The clock traces to ``clk`` and the scan enable through buffers to
+                ``scan_en``, the scan input is driven, the output drives scan links
+                only, and every spare flop stands in the chain list
+Chains          12 chains, balanced within one flop
+Gate outputs    Every spare gate output is unconnected
+Vt              Every spare is RVT, so none is SLVT
+Area            The spare cell area is at most 2% of the logic cell area, which counts
+                every standard cell but the spares, fill, decaps, taps and end caps
+Reach           Every logic cell's centre lies within 30 um, Manhattan, of an island's
+                centre
+==============  ==========================================================================
+
+Each item prints a ``pass:`` or ``FAIL:`` line, a failing item with its first
+problems below it, and the check ends with ``spares: PASS`` or ``spares:
+FAIL``. The make target fails on a nonzero exit, on any ``FAIL:`` line and on
+a last verdict other than ``spares: PASS``. The check takes under a second.
+It runs in CI on the routed database of the flow test and in ``make signoff``
+on the final one.
+
+``make check-spares-faults`` writes two damaged copies of the routed layout
+under ``build/checks/spares/faults`` and runs the check on each. It passes
+only when the check fails on each copy with the item below:
+
+======================================  ===========  ===============================================
+Copy                                    Item         Other items that failed on the first layout
+======================================  ===========  ===============================================
+Channel island ch0 removed, with its    Islands      spare scan input (``spare_ch1_flop0`` followed
+19 cells and its two tie nets           (count)      a flop of ch0), chain list
+``spare_x2y2_xor0`` removed             Mix          none
+======================================  ===========  ===============================================
+
+On the first layout with spare islands (55 islands) the copies printed these
+lines. Without ch0 the reach item still passed, since the cells near ch0 have
+another island within 30 um (runs record Spare-cell check):
+
+.. code-block:: text
+
+   FAIL: the layout holds the specification's 55 islands (54 found) (1 problem)
+       missing from the layout: ch0
+   FAIL: every island holds the mix of 19 cells, by count and master (1 problem)
+       x2y2 has 0 xor, the mix gives 1
+
+``make spare-table`` writes the island table of the specification from the
+routed layout, between its markers and nothing else. A change of the hook or
+of the floorplan that moves an island therefore fails ``make check-spares``
+until the table is written again and committed with the change.
+
+On the layout of release 1.5 the check passes with 60 islands, 1,140 spare
+cells and 137.3 um2, 1.385% of 9,918.8 um2 of logic cells. The farthest
+logic cell lies 28.458 um from an island, and the 12 chains hold 1,188 or
+1,189 flops with the 120 spare flops among them ([[F:spare check run]]).
+
+The check reads connectivity, masters, placement status and positions. It
+does not time the spare flops, check that the tie nets are routed, or check
+an island's shape beyond its centre, and the order of the chains is left to
+``make check-scan``. No metal-only ECO has been made with the spares.
+
+Power split
+-----------
+
+``make power-split`` reads the figures and the power of every instance from
+the sign-off run (``build/signoff/lme/report.json`` and
+``power/instances.tsv``, the workload run at TT) and prints the standard-cell
+power by clock network, sequential and combinational cells, with the spare
+flops, the spare gates and the tie cells named apart. The spare flops draw
+power at their clock pins only, because D is tied and the output feeds a scan
+link, and the gates and ties, whose inputs are tied, draw only leakage.
+``make signoff`` runs the split after the sign-off command.
+
+It fails when a figure is missing, when the instance table has another
+header, a line that cannot be read or no spare flop, when the clock,
+sequential, combinational and macro power do not add up to the total within
+0.01 mW, and when the standard cells reach ``POWER_LIMIT_MW`` (44.85 mW, the
+standard-cell power of release 1.2).
 
 Limits
 ------
