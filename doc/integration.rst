@@ -5,61 +5,67 @@ Latur-LME is delivered as the hard block ``lme``, 244.62 x 122.31 um on ASAP7
 without SLVT cells, with 19 memory macros inside it. It has a core clock
 ``clk`` at 1.15 GHz and an asynchronous APB clock ``pclk`` at 100 MHz. Its
 signals stay below M8, and it takes its supplies from an M8 and M9 mesh whose
-M9 straps are its supply pins. These notes describe release 1.4 (tag
-``v1.4``), which is release 1.3 (RTL frozen at commit 45f6a79, tag ``v1.3``)
-with one functional ECO on its routed layout (see Changes in release 1.4).
-Every figure below is from sign-off run 14, the record run of 1.3 at commit
-2526bc1, unless another source is named, and the ECO left each of them as it
-was unless that section says otherwise. Positions of pins and straps are
-those of the routed DEF of the 1.3 layout, which the ECO keeps. Unlike
-earlier releases, 1.3 leaves its datapath registers without reset (see State
-after a core reset).
+M9 straps are its supply pins. These notes describe release 1.5, commit
+[[F:release commit]], a new layout of the RTL frozen at commit 4445d0b on the
+outline of release 1.3 (see Changes in release 1.5). Every figure below is
+from [[F:record sign-off run]], the record run of 1.5 at commit
+[[F:record commit]], unless another source is named, and positions of pins
+and straps are those of its routed DEF. As since release 1.3, the datapath
+registers have no reset (see State after a core reset).
 
-Changes in release 1.4
+Changes in release 1.5
 ----------------------
 
-A block whose best vector has a component on the edge of the search range
-(``dx`` or ``dy`` at -24 or +23) now gets confidence 0 and keeps its vector.
-A vertex whose blocks are partly on the edge gets the weight of its other
-blocks alone, and a region wholly on the edge gives the same vertex motion as
-in 1.3 (Latur-LME specification, Ranking and confidence). The change is 14
-cells added to 1.3's routed layout. For the chip nothing else changed:
+The function is that of release 1.4. A block whose best vector has a
+component on the edge of the search range (``dx`` or ``dy`` at -24 or +23)
+gets confidence 0 and keeps its vector, so a vertex whose blocks are partly on
+the edge gets the weight of its other blocks alone (Latur-LME specification,
+Ranking and confidence). Release 1.4 made the change as an ECO of 14 cells on
+the layout of 1.3, and release 1.5 has it in the RTL. For the chip:
 
 - the ports, pins, pin order, outline, supply straps and feed points are
-  those of 1.3 (the sign-off's frozen check of ports, pins, pin order,
-  outline, clock tree and placement passed in sign-off run 17),
-- the port budgets and the constraints by mode are 1.3's, and no supply or
-  power figure moved (standard cells 42.63 mW and the block 169.7 mW at TT,
-  drop 2.12% and 2.24%),
-- the clock tree and every register are 1.3's, so the clock latencies at the
-  pins are unchanged.
+  those of 1.3 and 1.4, because the scripts that place them did not change,
+- the port budgets and the constraints by mode are unchanged,
+- the layout holds 60 islands of spare cells for later metal-only fixes
+  (see Spare cells),
+- the spare flops stand in the scan chains, which now hold 1,188 or 1,189
+  flops instead of 1,178 or 1,179, and every scan port has a buffer beside
+  its pin (see Scan),
+- the placement, clock tree and routing are new, and the Vt stage keeps
+  36 ps of setup at SS again, as in releases 1.1 and 1.2, instead of 22 ps.
 
-The hand-off views of 1.4 come from the ECO's layout by ``make eco-views``
-into ``build/eco/views``, with the same files as below. These view figures
-moved:
+The hand-off views of 1.5 come from its routed layout by ``make views``, with
+the same files as before. These view figures moved:
 
-==========================================  ===========  ===========
-Figure                                      1.3          1.4
-==========================================  ===========  ===========
-Hand-off port slacks against the committed  1.29 ps      1.39 ps
+==========================================  ===========  =========================
+Figure                                      1.4          1.5
+==========================================  ===========  =========================
+Hand-off port slacks against the committed  1.39 ps      [[F:handoff error]]
 constraints, worst difference
-Timing models against flat timing, worst    0.99 ps      0.99 ps
-Input ports, setup at SS                    +29.6 ps     +31.1 ps
-Output ports, setup at SS                   +71.9 ps     +70.4 ps
-Cells in the routed netlist, RVT and LVT    118,089,     118,103,
-(with taps and fill)                        4,077        4,077
-==========================================  ===========  ===========
+Timing models against flat timing, worst    0.99 ps      [[F:model error]]
+Register paths, setup at SS                 +24.6 ps     [[F:setup register]]
+Input ports, setup at SS                    +31.1 ps     [[F:setup inputs]]
+Output ports, setup at SS                   +70.4 ps     [[F:setup outputs]]
+Into the memories, setup at SS              +36.7 ps     [[F:setup memories]]
+Hold at FF                                  +12.7 ps     [[F:hold FF]]
+Standard cells at TT                        42.63 mW     [[F:standard cells TT]]
+Block at TT                                 169.7 mW     [[F:power total]]
+Static drop, VDD                            2.12%        [[F:drop VDD]]
+Static drop, VSS                            2.24%        [[F:drop VSS]]
+Cells in the routed netlist, RVT and LVT    118,103,     [[F:RVT LVT]]
+(with taps and fill)                        4,077
+Spare cells                                 none         1,140 in 60 islands
+Scan flops in each chain                    1,178 or     1,188 or 1,189
+                                            1,179
+==========================================  ===========  =========================
 
-The port slacks moved because the sign-off's port-budget helper picked
-another ``clk`` register as its reference in the ECO's layout. ``make
-eco-checks`` counts no SLVT cell in the ECO's database and GDS.
+No cell of the layout is SLVT, in the database or in the GDS.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/lme/views`` from the
-routed layout that ``make final`` leaves, and ``make eco-views`` writes those
-of 1.4 into ``build/eco/views`` from the ECO's layout. It then checks the netlist's ports,
+routed layout that ``make final`` leaves. It then checks the netlist's ports,
 the abstract and the three timing models against each other, times the
 hand-off constraints against the committed ones, and fails on any warning or
 error. ``make signoff`` builds them as part of the whole sign-off.
@@ -139,14 +145,14 @@ the clock pin of the register nearest the mean once the clock tree is built.
 The generator runs the committed constraints in one OpenROAD session that
 holds all three corners, where the helper picks the register nearest the mean
 at every corner, and writes each port delay with that pin. The pin is picked
-afresh from every routed layout. In the record run ``lme_func.sdc`` and ``lme_shift.sdc`` count
-from these pins:
+afresh from every routed layout. In the record run ``lme_func.sdc`` and
+``lme_shift.sdc`` count from these pins:
 
 =======  ====================================================================
 Clock    Reference pin
 =======  ====================================================================
-clk      ``u_match_array.g_column[2].u_column.difference[2]$_DFF_P_/CLK``
-pclk     ``u_config_crossing.request_data[7]$_SDFF_PP0_/CLK``
+clk      [[F:clk reference pin]]
+pclk     [[F:pclk reference pin]]
 =======  ====================================================================
 
 A reference pin was chosen over port delays resolved to numbers. The pin
@@ -160,8 +166,9 @@ would not follow the chip team's own corners.
 The sign-off times each corner in a session of its own, where the helper
 picks the register nearest the mean at that corner alone. Port slacks under
 the hand-off files therefore differ from the sign-off's, in either direction,
-by up to 1.29 ps in the record run, at TT on ``s_axis_pix_tdata[103]`` (3.9 ps at SS in release 1.1 and
-0.7 ps in release 1.2). The view check times each mode at each corner under
+by up to [[F:handoff error]] in the record run, [[F:handoff error place]]
+(3.9 ps at SS in release 1.1, 0.7 ps in release 1.2 and 1.29 ps in release
+1.3). The view check times each mode at each corner under
 both and fails on a difference above 5 ps (Hand-off views, section Hand-off
 constraints).
 
@@ -259,12 +266,12 @@ own static drop in the record run was:
 =====  ================  =====  ================================================
 Rail   Drop              Limit  Worst point
 =====  ================  =====  ================================================
-VDD    2.12% (14.8 mV)   3%     ``u_block_mem.u_bank1.u_macro`` at (30.1, 16.08)
-VSS    2.24% (15.7 mV)   3%     the same
+VDD    [[F:drop VDD]]    3%     [[F:drop worst point VDD]]
+VSS    [[F:drop VSS]]    3%     [[F:drop worst point VSS]]
 =====  ================  =====  ================================================
 
 The drops are given in percent of 0.7 V and in mV, with the power of the TT
-workload run (169.7 mW, 127.1 mW of it in the memories). The parent's bumps
+workload run ([[F:power total]], [[F:power memories]] of it in the memories). The parent's bumps
 and grid must keep their own drop to the feed points within what the block
 leaves of the 3%. A parent that feeds the block elsewhere, or more sparsely,
 must repeat the analysis with its own feed. The analysis adds each memory's
@@ -279,20 +286,21 @@ relation between them. Every crossing lands on a two-stage synchronizer or on
 data that a handshake holds, and is bounded to one core period. In shift both
 clocks come from the tester at 10 ns, in phase.
 
-=======  =====  ==============  ==============  ==========================  ===============
+=======  =====  ==============  ==============  ==========================  ========================
 Clock    Pin    ``func``        ``shift``       Mean arrival, SS, TT, FF    Port registers
-=======  =====  ==============  ==============  ==========================  ===============
-clk      south  869 ps          10 ns           326.6, 231.0, 177.1 ps      243
-pclk     north  10 ns           10 ns           206.0, 142.7, 107.6 ps      80
-=======  =====  ==============  ==============  ==========================  ===============
+=======  =====  ==============  ==============  ==========================  ========================
+clk      south  869 ps          10 ns           [[F:clk arrivals]]          [[F:clk port registers]]
+pclk     north  10 ns           10 ns           [[F:pclk arrivals]]         [[F:pclk port registers]]
+=======  =====  ==============  ==============  ==========================  ========================
 
 The arrivals are the means over the registers at the ports, which are the
-reference of the port budgets, as the sign-off gives them in the record run
-of release 1.3, on the layout measured above. Its port skew was 23.5 ps at SS
-(limit 43.45 ps). The ``clk`` tree starts at its pin and branches at 215 clock
-gates. It clocks the memories 70 ps ahead of the registers and the 131 pixel
-capture registers 10 ps ahead of the mean, and its skew over the registers
-was 36.9 ps. The ``pclk`` tree serves the register block only.
+reference of the port budgets, as the sign-off gives them in the record run.
+Its port skew was [[F:port skew]] at SS (limit 43.45 ps). The ``clk`` tree
+starts at its pin and branches at [[F:clock gates]] clock gates. It clocks
+the memories 70 ps ahead of the registers and the 131 pixel capture registers
+10 ps ahead of the mean, and its skew over the registers was
+[[F:clock skew]]. The spare flops are clocked from the same tree as the other
+registers. The ``pclk`` tree serves the register block only.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 asserted low and can be asserted and released at any time, because each pin
@@ -330,11 +338,13 @@ from the pin to the synchronizers and have no hold check.
 State after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The datapath registers of release 1.3 have no reset, and neither have the
+The datapath registers have no reset since release 1.3, and neither have the
 memories. Both come up unknown at power-on, and a core reset alone leaves
 them as they were, holding the data of the interrupted work or, where nothing
-has written them since power-on, unknown values. The 14,160 flops of the block
-divide as follows (Latur-LME verification, section Core reset check):
+has written them since power-on, unknown values. The 14,160 flops of the RTL
+divide as follows (Latur-LME verification, section Core reset check), and the
+120 spare flops of the layout load 0 from their tied D input at every ``clk``
+edge in function:
 
 ======================================  ====================  ==========================================
 State                                   Flops                 After a core reset alone
@@ -402,11 +412,11 @@ one seed.
 An integrator sees the following:
 
 - In a four-state gate-level simulation the block holds unknowns inside it
-  long after reset. In the workload run on the synthesized netlist 11,909 of
-  14,140 registers were unknown at 80 ns, 2,283 at 1 us and 2,075 at 10 us
-  (Latur-LME verification, section Netlist runs). Some memory write-data
-  pins carry unknowns while the write enable is low, which no check judges. An X
-  monitor inside the block will therefore fire. The checks above found no
+  long after reset. In the workload run on the synthesized netlist of release
+  1.3, 11,909 of 14,140 registers were unknown at 80 ns, 2,283 at 1 us and
+  2,075 at 10 us (Latur-LME verification, section Netlist runs). Some memory
+  write-data pins carry unknowns while the write enable is low, which no
+  check judges. An X monitor inside the block will therefore fire. The checks above found no
   unknown at the ports from the first edge after a power-on reset.
 - After a core reset alone the chains hold whatever the registers without
   reset hold. A scan unload without a scan load before it shifts out their
@@ -426,34 +436,34 @@ An integrator sees the following:
 Scan
 ----
 
-Full scan has 12 chains with 14,140 scan flops in all. Each chain runs from
-``scan_in[k]`` through a buffer of its own (``scan_in_buffer_k``), which repair
-leaves in place, to ``scan_out[k]``. Each flop passes its inverted output (QN)
-to the next, and a chain of odd length delivers the complement of what was
-shifted in. The flops on one clock net, behind one clock gate or on one clock
-root, follow one another in placement order, so a chain changes clock branch
-only from one such group to the next. Where that order would end a chain on a
-register without reset, the stitching swaps the end with the nearest
-reset-keeping flop on the same clock. The chain ends and the input buffers
-are placed among the logic they serve, so a chain end can lie up to about
-166 um (Manhattan) from its scan pin. The flow lists the
-chains in ``build/lme/scan_chains.txt`` and ``scan_inversions.txt``, which
-read as follows for the 1.3 layout:
+Full scan has 12 chains with [[F:scan flops]] scan flops in all, the 120
+spare flops among them. Each chain runs from ``scan_in[k]`` through a buffer
+of its own beside the pin (``scan_in_buffer_k``), which repair leaves in
+place, to a buffer beside ``scan_out[k]`` (``scan_out_buffer_k``). Each flop
+passes its inverted output (QN) to the next, and a chain of odd length
+delivers the complement of what was shifted in. The flops on one clock net,
+behind one clock gate or on one clock root, follow one another in placement
+order, so a chain changes clock branch only from one such group to the next.
+The spare flops sit on the ``clk`` root and are stitched with its other
+flops. Where that order would end a chain on a register without reset, the
+stitching swaps the end with the nearest reset-keeping flop on the same clock.
+The stitching follows global placement, so the chains are ordered by the
+places where the flops end. The flow lists the chains in
+``build/lme/scan_chains.txt`` and ``scan_inversions.txt``, which read as
+follows for the 1.5 layout:
 
-===============  ===========  =====================================  ===========
-Chains           Flops        Clock                                  ``scan_out``
-===============  ===========  =====================================  ===========
-0 to 3           1,179 each   ``clk``                                inverted
-4 to 7, 9 to 11  1,178 each   ``clk``                                true
-8                1,178        937 ``clk`` flops, lockup latch, 124   true
-                              ``pclk`` flops, lockup latch, 117
-                              ``clk`` flops
-===============  ===========  =====================================  ===========
+===========================  ===========  ============
+Chains                       Flops        ``scan_out``
+===========================  ===========  ============
+[[F:chains of 1,189]]        1,189 each   inverted
+[[F:chains of 1,188]]        1,188 each   true
+===========================  ===========  ============
 
-Chain 8 carries the ``pclk`` registers as one run inside the chain, so it
+Every flop of the chains is clocked by ``clk`` except the 124 ``pclk`` flops,
+which chain [[F:pclk chain]] carries as one run inside it, so that the chain
 starts and ends on ``clk`` flops and its scan ports are timed against ``clk``
 alone. Each step between the two domains passes a lockup latch,
-``scan_lockup_8_0`` into the ``pclk`` flops and ``scan_lockup_8_1`` out of
+``scan_lockup_k_0`` into the ``pclk`` flops and ``scan_lockup_k_1`` out of
 them. Each latch is clocked by the flop ahead of it and is open while that
 clock is low, which holds the bit for half a period across the skew between
 the two trees. The stitching inserts ``DLLx1_ASAP7_75t_R``, and repair may
@@ -475,6 +485,51 @@ and ``u_apb_reset_sync``, six ``DFFHQNx1_ASAP7_75t_R``). They keep loading
 while shifting, and the shift constraints bound the crossings into them to
 5 ns. In function the scan ports carry nothing but are timed with 430 ps
 budgets on ``clk``.
+
+Spare cells
+-----------
+
+The layout holds 60 islands of 19 spare cells each, 1,140 cells and
+137.3 um2 in all, 1.385% of the 9,918.8 um2 of logic cells. An island holds
+15 gates, two scan flops and two tie cells, all RVT. The islands stand on a
+9 x 5 grid over the core, at the far ends of ten channels between macros and
+at five control units, so that every logic cell lies within 30 um (Manhattan)
+of an island. The specification (Spare cells) gives the mix and the place of
+every island, and ``make check-spares`` holds the layout to it.
+
+The spares are layout cells outside the RTL. They are not in the synthesized
+netlist and are counted apart from the logic in every cell figure of these
+notes. The routed netlists ``lme.v`` and ``lme_physical.v`` hold them, named
+by island and cell (``spare_x3y1_nand0``), with their tie nets
+``spare_x3y1_hi`` and ``spare_x3y1_lo``:
+
+============  ================================================================
+Spare         Connections in the hand-off netlists
+============  ================================================================
+Gates         every input on a tie cell of its own island, the output open
+Tie cells     drive only the spare inputs of their own island
+Scan flops    D on the island's low tie, the clock on the ``clk`` tree, SE on
+              ``scan_en``, SI and QN in a scan chain
+============  ================================================================
+
+In function the spare gates hold constant outputs and the spare flops hold 0
+from the first ``clk`` edge, so the block's function does not see them. ``make equiv`` proves the routed
+netlist with the spares equal to the RTL. An equivalence check at the chip
+level must leave the spare flops unpaired, since the RTL has no register for
+them, and take ``scan_en`` as 0. In shift the spare flops are bits of the
+chains like any other, so test patterns for 1.5 must be generated from its
+routed netlist. The spare flops draw [[F:spare flop power]] at TT, the clock
+power of their clock pins, and the spare gates and tie cells
+[[F:spare gate power]].
+
+A later fix is made in the metal layers alone. It reconnects a spare's inputs
+from the tie net to the logic that the fix needs and routes its output to the
+pin that the fix changes, on M2 to M7 and down to the cells' M1 pins through
+V1, so that the base layers and M1 keep their masks. A spare flop used as an
+added register keeps its clock, scan enable and scan links, so the clock tree
+and the chains stay as they are and the new register is scanned. Such a fix
+changes the hand-off netlists, parasitics and GDS of the block, and is
+released with views of its own.
 
 Port budgets
 ------------
@@ -518,8 +573,8 @@ first layouts, section First full layout). The build therefore uses a copy,
 made by ``scripts/platform.sh``, in which every bar runs from x 0.096 to 8.264
 um, as in the kit's ``fakeregfile_64x64``. The pins, the bars' heights and the
 obstructions are unchanged. Routing, DRC, LVS and sign-off all read this copy.
-In the 1.3 layout the block's M5 straps meet the bars no nearer than 0.56 um
-to the pin edge.
+In the 1.3 layout, whose grid and macro places 1.4 and 1.5 keep, the block's
+M5 straps meet the bars no nearer than 0.56 um to the pin edge.
 
 The memories have no layout of their own, and ``lme.gds`` holds their cells
 empty. The memory layout that the chip merges in, and any memory abstract the
@@ -550,5 +605,10 @@ Open items
   -ignore_clock_latency``) cannot be carried by a model, so the parent must
   keep its own bound on ``rst_n`` and ``presetn``. The view check compares the
   models with flat timing on every timed port arc and found them within
-  0.99 ps at each corner in the record run (0.98 ps in release 1.2).
+  [[F:model error]] at each corner in the record run (0.99 ps in releases 1.3
+  and 1.4).
 - No halo outside the outline and no minimum reset length are specified.
+- No metal-only fix has been made with the spare cells yet, so the routing of
+  such a fix to an island has not been tried. ``make check-spares`` reads the
+  spares' connections and places but does not time the spare flops or check
+  that the tie nets are routed.
