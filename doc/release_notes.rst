@@ -1,13 +1,13 @@
 Latur-LME release notes
 =======================
 
-Latur-LME is released as a tagged commit of the flat block ``lme``. A release
-is signed off by its release run, one ``make signoff SIGNOFF_FLAGS=--release``
-from a new clone of the tagged commit into an empty build folder. The run
-must end in ``SIGNOFF PASS`` at the release bars with every own check of the
-project passing. Its record check compares the run's figures with
-``runs/signoff.csv``, which the release's record run writes with
-``--record``.
+Latur-LME is released as a commit of the flat block ``lme``. A release is
+signed off by its release run, one ``make signoff SIGNOFF_FLAGS=--release``
+from a new clone of the release commit into an empty build folder, beside the
+specification's locked files. The run must end in ``SIGNOFF PASS`` at the
+release bars with every own check of the project passing. Its record check
+compares the run's figures with ``runs/signoff.csv``, which the release's
+record run writes with ``--record``.
 
 Sign-off runs are numbered in the order they were made. The runs table
 (Runs) numbers every flow run, and its row is given beside each sign-off run.
@@ -15,66 +15,230 @@ A run named by its number alone is that row of the runs table.
 Slacks are at the stated corner with the sign-off extraction, 5% OCV and the
 specification's uncertainty.
 
-=======  =====  =======  ==========  =============================  ==============================
-Release  Tag    Commit   RTL frozen  Release run                    Record run
-=======  =====  =======  ==========  =============================  ==============================
-1.4      v1.4   4af4f41  45f6a79     sign-off 18 and 19, row 46,    sign-off 16 and 17, rows 43, 44
-                                     46 min
-1.3      v1.3   523be33  45f6a79     sign-off 15, row 42, 21 min    sign-off 14, row 41, 2526bc1
-1.2      v1.2   e3e31ed  c9b0146     sign-off 12, row 35, 47 min    sign-off 11, row 34, 26ede51
-1.1      v1.1   6a5a5e7  c9b0146     sign-off 10, row 24, 52 min    none as a whole run (see 1.1)
-1.0      v1.0   58ced96  c9911da     sign-off 9, row 12, 46 min     sign-off 6, row 9, 70281ae
-=======  =====  =======  ==========  =============================  ==============================
+=======  ======================  ==========  ==============================  ==============================
+Release  Commit                  RTL frozen  Release run                     Record run
+=======  ======================  ==========  ==============================  ==============================
+1.5      [[F:release commit]]    4445d0b     [[F:release run]]               [[F:record run]]
+1.4      4af4f41                 45f6a79     sign-off 18 and 19, row 46,     sign-off 16 and 17, rows 43, 44
+                                             46 min
+1.3      523be33                 45f6a79     sign-off 15, row 42, 21 min     sign-off 14, row 41, 2526bc1
+1.2      e3e31ed                 c9b0146     sign-off 12, row 35, 47 min     sign-off 11, row 34, 26ede51
+1.1      6a5a5e7                 c9b0146     sign-off 10, row 24, 52 min     none as a whole run (see 1.1)
+1.0      58ced96                 c9911da     sign-off 9, row 12, 46 min      sign-off 6, row 9, 70281ae
+=======  ======================  ==========  ==============================  ==============================
 
 Each release was signed off under the die-area goal of its outline in the
-specification's limits, and each tag carries those limits:
+specification's limits, and each release commit carries those limits:
 
 ===========  =====  ==================  ===================  ============
 Releases     Rows   Die                 Die-area goal        Die area
 ===========  =====  ==================  ===================  ============
 1.0 to 1.2   457    246.78 x 123.39 um  at most 30,451 um2   30,450.2 um2
-1.3          453    244.62 x 122.31 um  at most 29,920 um2   29,919.5 um2
+1.3 to 1.5   453    244.62 x 122.31 um  at most 29,920 um2   29,919.5 um2
 ===========  =====  ==================  ===================  ============
 
-Release 1.4
+Tags
+----
+
+The repository as delivered carries no tags, so each release is named by its
+commit. These commands, run in a clone, tag every release:
+
+.. code-block:: text
+
+   git tag v1.0 58ced96
+   git tag v1.1 6a5a5e7
+   git tag v1.2 e3e31ed
+   git tag v1.3 523be33
+   git tag v1.4 4af4f41
+   git tag v1.5 [[F:release commit]]
+
+An older release commit carries the limits that it was signed off under, so
+it fails the lock and die-area checks of the present limits.
+
+Release 1.5
 -----------
 
-Release 1.4 is tag ``v1.4``, commit 4af4f41. It adds one functional change to release 1.3 as
-an ECO on 1.3's routed and filled database: a block whose best vector has a
-component on the edge of the search range (``dx`` or ``dy`` at -24 or +23)
-gets confidence 0 and keeps its vector, because its true minimum can lie
-outside the window (specification, Ranking and confidence). The RTL, bench,
-model and scripts of 1.3 are unchanged in the checkout, and ``make final``
-rebuilds 1.3's layout byte for byte. The change is held as the patch
-``eco/edge_confidence.patch``, which ``make eco-source`` applies to a copy
-under the build folder, and the layout change is ``eco/layout.tcl``
-(specification, Edge-confidence ECO). The ECO has its own sign-off
-configuration, ``signoff/lme_eco.toml``, under locked limits equal to
-``lme``'s, with a ``[frozen]`` table on 1.3's final layout and the ECO's
-goals.
+Release 1.5 is commit [[F:release commit]]. It is a new layout of the block
+on the 453-row outline of 1.3, with the edge rule of release 1.4 in the RTL
+and islands of spare cells over the standard-cell area, so that a fix after
+tape-out can be made in the metal layers alone. The RTL is frozen at 4445d0b,
+where the rule moved from 1.4's patch into ``lme_best``, the reference model
+and the extremes run (specification, Floorplan, and Ranking and confidence).
+The ECO configuration of 1.4, its locked limits, the patch flow and the ECO's
+CI test left the project at bafa540, since the specification's locked files
+hold ``signoff/lme.limits.toml`` alone, and commit 4af4f41 keeps them.
+``make signoff`` runs the one configuration ``signoff/lme.toml`` again, whose
+goals now hold release 1.5's targets beside the locked goals: setup slack at
+least 20 ps, hold slack at least 0 and cell area, spares included, at most
+10,284.6 um2.
 
 Runs
 ~~~~
 
-==============  =========  =======  ==================================================
-Sign-off run    Runs row   Commit   Outcome
-==============  =========  =======  ==================================================
-18 and 19       46         4af4f41  ``SIGNOFF PASS lme: 29 passed`` and ``SIGNOFF PASS
-(release)                           lme_eco: 30 passed``, release true, lock 2 of 2
-                                    in each, frozen 6 of 6, record 17 of 17 in each,
-                                    every own check passing, 46 min
-none (attempt)  45         2eccfa2  stopped in ``make check-floorplan``, which still
-                                    read the feed points from ``signoff/lme.toml``
-17 (record,     44         ce7d5bd  ``SIGNOFF PASS lme_eco: 29 passed``, lock 2 of 2,
-``lme_eco``)                        frozen 6 of 6, goals 5 of 5, 15 figures written
-                                    to ``runs/signoff.csv``, 11 min 27 s
-16 (record,     43         2785ed9  ``SIGNOFF PASS lme: 28 passed``, lock 2 of 2,
-``lme``)                            figures equal to 1.3's record, so
-                                    ``runs/signoff.csv`` did not change, 12 min 39 s
-==============  =========  =======  ==================================================
+============================  ======================  ======================  ==================================================
+Sign-off run                  Runs row                Commit                  Outcome
+============================  ======================  ======================  ==================================================
+[[F:release sign-off run]]    [[F:release runs row]]  [[F:release commit]]    [[F:release outcome]]
+[[F:record sign-off run]]     [[F:record runs row]]   [[F:record commit]]     [[F:record outcome]]
+============================  ======================  ======================  ==================================================
+
+[[F:release run text]] The spare check and its damaged copies are recorded in
+Spare-cell check, on the first layout with spare islands (55 islands on an
+8 x 5 grid, where the farthest logic cell stood 29.484 um from an island).
+
+Changes
+~~~~~~~
+
+=================================================  ==============================================
+Change                                             Gain and cost
+=================================================  ==============================================
+Edge rule in the RTL of ``lme_best``, the model    the function of 1.4 without a patch or a
+and the extremes run, and a new RTL freeze on      second configuration, 50,370 synthesized
+1.3's outline (4445d0b)                            cells, 65.96% after the floorplan on 453 rows
+60 spare islands of 19 RVT cells, FIRM and         a fix after tape-out in M2 to M7 and V1 alone,
+dont_touch: a 9 x 5 grid, the far ends of ten      every logic cell within 28.458 um of an island.
+channels between macros and five control units     Cost: 1,140 cells, 137.3 um2 (1.385% of the
+(d8ce508, 6a94ca7)                                 logic cells), 120 more flops in the chains
+                                                   (1,188 or 1,189 a chain), and
+                                                   [[F:spare flop power]] of clock power
+Grid of 9 x 5 points at 26.94 and 24.03 um in      4 um of the 30 um reach kept for the snap to
+place of 8 x 5                                     free sites: the farthest logic cell 29.484 to
+                                                   28.458 um from an island. Cost: 5 islands,
+                                                   11.4 um2
+Scan stitching after the global placement with     the unit islands stand where the units end,
+the pins, in place of the first one without        and the spare flops are stitched with the
+them, after the islands are placed, and a          others. The first order put the APB island at
+buffer beside every scan pin                       the south edge, far from its registers
+Vt guard of 36 ps again, in place of 22 ps         register-path and input-port setup margin of
+(fe0808b)                                          1.1 and 1.2 kept, for 0.030 mW at TT on the
+                                                   layout of 1.3
+Goals of setup slack at least 20 ps, hold slack    the sign-off itself fails a layout below the
+at least 0 and cell area at most 10,284.6 um2      release's timing and area targets
+(3badb6e)
+``make check-spares``,                             islands, mix, tie nets, spare flops, area and
+``make check-spares-faults`` and                   reach held to the specification, in CI after
+``make spare-table``                               the route and in ``make signoff``, seen to
+                                                   fail on a copy without ch0 and one without
+                                                   ``spare_x2y2_xor0``
+``make power-split``                               standard-cell power by clock network,
+                                                   sequential and combinational cells with the
+                                                   spares named apart, failing at 44.85 mW
+ECO configuration, patch flow and the ECO's CI     one configuration and one layout, and CI keeps
+test removed (bafa540, bb6ad74)                    seven tests, with ``make check-spares`` in
+                                                   place of the ECO's sign-off test
+``make picture`` draws the README's picture from   the islands show in magenta
+1.5's layout
+=================================================  ==============================================
+
+Figures
+~~~~~~~
+
+The 1.4 column gives the ECO configuration's record run, sign-off run 17,
+whose figures its release run repeated, with the power split of run 40 on the
+same routed wires of 1.3, since the 14 cells of the ECO draw 3.5 nW. The 1.5
+column gives [[F:record sign-off run]], the record run. Cells and cell area
+of the layout count the logic and the spares, and the spares are also given
+alone.
+
+==================================  ======================  ==============================
+Figure                              1.4 ECO, sign-off 17    1.5, [[F:record sign-off run]]
+==================================  ======================  ==============================
+Synthesized cells                   50,351 (patched RTL)    50,370
+Placed logic cells                  57,823                  [[F:placed cells]]
+Spare cells, area                   none                    1,140, 137.3 um2
+``cell_area_um2``                   9,957.3                 [[F:cell area]]
+Die area, um2                       29,919.5                29,919.5
+Wire length, um                     417,503                 [[F:wire length]]
+Setup at SS, ps                     +24.6                   [[F:setup SS]]
+Register paths at SS, ps            +24.6                   [[F:setup register]]
+Input ports at SS, ps               +31.1                   [[F:setup inputs]]
+Output ports at SS, ps              +70.4                   [[F:setup outputs]]
+Into the memories at SS, ps         +36.7                   [[F:setup memories]]
+Shift mode at SS, ps                +50.3 (run 40)          [[F:shift setup]]
+Hold at FF, ps                      +12.7                   [[F:hold FF]]
+Hold buffers                        1,705                   [[F:hold buffers]]
+Power at TT, total, mW              169.74                  [[F:power total]]
+Standard cells at TT, mW            42.629                  [[F:standard cells TT]]
+Clock network, mW                   8.447 (run 40)          [[F:clock power]]
+Sequential cells, mW                21.615 (run 40)         [[F:sequential power]]
+Spare flops among them, mW          none                    [[F:spare flop power]]
+Combinational cells, mW             12.567 (run 40)         [[F:combinational power]]
+Spare gates and ties among them     none                    [[F:spare gate power]]
+IR drop, VDD and VSS                2.12%, 2.24%            [[F:drop VDD]], [[F:drop VSS]]
+RVT, LVT, SLVT cells                118,103, 4,077, 0       [[F:RVT LVT]], 0
+Scan chain length, flops            1,178 or 1,179          1,188 or 1,189
+Farthest logic cell from an island  n/a                     28.458 um
+Coverage, lines and branches        99.7%, 99.4%            [[F:coverage]]
+Mutants, all and control            29 of 30, 19 of 20      [[F:mutants all]], [[F:mutants control]]
+Window bus, ps                      +440.5                  [[F:window bus]]
+Column adder tree, ps               +24.6                   [[F:adder tree]]
+Cross-column minimum, ps            +31.2                   [[F:cross-column minimum]]
+Solver loop, ps                     +27.6                   [[F:solver loop]]
+Hand-off port error, model error    1.39 ps, 0.99 ps        [[F:handoff error]], [[F:model error]]
+==================================  ======================  ==============================
+
+[[F:CI run]]
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- No metal-only fix has been made with the spares. The mix follows the late
+  fixes that the specification lists, and the reach and area were measured,
+  but no fix has been routed to an island and signed off.
+- ``make check-spares`` reads connectivity, masters, placement status and
+  positions. It does not time the spare flops, check that the tie nets are
+  routed, or check an island's shape beyond its centre.
+- Each channel island on this floorplan stands about 11 um from a grid
+  island that moved into the same channel off a macro, so the ten channel
+  islands (190 cells, 22.9 um2) add little reach. Without ch0 the reach still
+  holds. They stay, because the specification places one at the far end of
+  every channel longer than 30 um.
+- [[F:mutant survivors]]
+- Release 1.3's weaknesses of the bench, the memory probes, the core reset
+  check on the RTL alone, hold repair with plain buffers, the flow's own
+  bounds on the reset and scan inputs, the hand-off files, the macro abstract
+  and the macros' typical views still hold.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 4af4f41. It added one functional change to release
+1.3 as an ECO on 1.3's routed and filled database: a block whose best vector
+has a component on the edge of the search range (``dx`` or ``dy`` at -24 or
++23) gets confidence 0 and keeps its vector, because its true minimum can lie
+outside the window (specification, Ranking and confidence). The RTL, bench,
+model and scripts of 1.3 were unchanged in its checkout, and ``make final``
+rebuilt 1.3's layout byte for byte. The change was held as the patch
+``eco/edge_confidence.patch``, which ``make eco-source`` applied to a copy
+under the build folder, and the layout change was ``eco/layout.tcl``
+(specification of release 1.4, Edge-confidence ECO). The ECO had its own
+sign-off configuration, ``signoff/lme_eco.toml``, under locked limits equal
+to ``lme``'s, with a ``[frozen]`` table on 1.3's final layout and the ECO's
+goals. Release 1.5 took the rule into the RTL, and these files left the
+project.
+
+Runs
+~~~~
+
+========================  =========  =======  ==================================================
+Sign-off run              Runs row   Commit   Outcome
+========================  =========  =======  ==================================================
+18 and 19 (release)       46         4af4f41  ``SIGNOFF PASS lme: 29 passed`` and ``SIGNOFF PASS
+                                              lme_eco: 30 passed``, release true, lock 2 of 2
+                                              in each, frozen 6 of 6, record 17 of 17 in each,
+                                              every own check passing, 46 min
+none (attempt)            45         2eccfa2  stopped in ``make check-floorplan``, which still
+                                              read the feed points from ``signoff/lme.toml``
+17 (record, ``lme_eco``)  44         ce7d5bd  ``SIGNOFF PASS lme_eco: 29 passed``, lock 2 of 2,
+                                              frozen 6 of 6, goals 5 of 5, 15 figures written
+                                              to ``runs/signoff.csv``, 11 min 27 s
+16 (record, ``lme``)      43         2785ed9  ``SIGNOFF PASS lme: 28 passed``, lock 2 of 2,
+                                              figures equal to 1.3's record, so
+                                              ``runs/signoff.csv`` did not change, 12 min 39 s
+========================  =========  =======  ==================================================
 
 The release run is one ``make signoff SIGNOFF_FLAGS=--release`` from a new
-clone of the tagged commit beside the specification's locked files, so its
+clone of the release commit beside the specification's locked files, so its
 lock checks compared the locked limits, unlike 1.3's release run. It rebuilt
 the working build's ``synth.v`` and ``final.def`` of 1.3 and the ECO's
 ``synth.v``, ``final.def`` and ``final.v`` byte for byte, and its figures lie
@@ -170,7 +334,7 @@ Known weaknesses
 Release 1.3
 -----------
 
-Release 1.3 is tag ``v1.3``, commit 523be33. It removes the core reset from
+Release 1.3 is commit 523be33. It removes the core reset from
 the datapath registers that no read after a reset can see, and is laid out
 on an outline of 453 rows derived at its RTL freeze (45f6a79).
 
@@ -376,7 +540,7 @@ Known weaknesses
 Release 1.2
 -----------
 
-Release 1.2 is tag ``v1.2``, commit e3e31ed. It recovers area and power of
+Release 1.2 is commit e3e31ed. It recovers area and power of
 release 1.1 in the layout alone. The RTL is that of 1.1 (frozen at c9b0146),
 ``tb/`` and ``model/lme_model_pkg.sv`` equal the specification's locked copies
 of 1.1, and every layout run starts from 1.1's synthesized netlist, byte for
@@ -464,7 +628,7 @@ against the sign-off was not measured again on 1.2's layout.
 Release 1.1
 -----------
 
-Release 1.1 is tag ``v1.1``, commit 6a5a5e7. It changes the solver to the row
+Release 1.1 is commit 6a5a5e7. It changes the solver to the row
 wavefront that the requirements ask for, settles how its loop is counted, and
 makes the hand-off constraints stand alone. Its RTL is frozen at c9b0146 and
 laid out on 1.0's outline of 457 rows, with 66.5% utilization after the
@@ -557,7 +721,7 @@ and 1.2, and no test caught it until the core reset check of 1.3.
 Release 1.0
 -----------
 
-Release 1.0 is tag ``v1.0``, commit 58ced96, the first release. Its RTL is
+Release 1.0 is commit 58ced96, the first release. Its RTL is
 frozen at c9911da, and its outline is 246.78 x 123.39 um (30,450 um2), core
 244.62 x 121.23 um, with 67.3% utilization after placement.
 
