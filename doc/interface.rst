@@ -127,8 +127,9 @@ the solver is the mean confidence of its 16 blocks, rounded down
 (specification, Ranking and confidence). A block whose vector has ``dx`` or
 ``dy`` at -24 or +23, the edge of the search range, gets confidence 0 whatever
 ``CONF_SHIFT`` holds, and its vector still takes part in the vertex median.
-The rule comes with release 1.4. Release 1.3 (tag v1.3) gives such a block
-the confidence of its SAD difference.
+The rule came with release 1.4, as an ECO, and is in the RTL from release
+1.5. Releases up to 1.3 give such a block the confidence of its SAD
+difference.
 
 Where requests meet
 -------------------
