@@ -566,9 +566,8 @@ rule and run as a patch on 1.3's sources. Its draw caught 29 of 30 and 19 of
 20 in control logic in sign-off run 17, with the same two survivors, and put
 no fault in the edge logic. Twelve faults made there by hand each failed the
 extremes run (runs record Edge-confidence ECO of release 1.4: function). The
-draw on the RTL of release 1.5 caught [[F:mutants all]] and
-[[F:mutants control]] in control logic in [[F:record sign-off run]],
-[[F:mutant survivors]].
+draw on the RTL of release 1.5 caught 29 of 30 and 19 of 20 in control logic
+in sign-off run 21, and survivors 15 and 111 are those of 1.3 again.
 
 Core reset check
 ----------------
@@ -1012,10 +1011,12 @@ routed layout, between its markers and nothing else. A change of the hook or
 of the floorplan that moves an island therefore fails ``make check-spares``
 until the table is written again and committed with the change.
 
-On the layout of release 1.5 the check passes with 60 islands, 1,140 spare
-cells and 137.3 um2, 1.385% of 9,918.8 um2 of logic cells. The farthest
-logic cell lies 28.458 um from an island, and the 12 chains hold 1,188 or
-1,189 flops with the 120 spare flops among them ([[F:spare check run]]).
+On the layout of the record run of release 1.5 (sign-off run 21, runs table
+row 55) the check passes with 60 islands, 1,140 spare cells and 137.3 um2,
+1.392% of the 9,868.3 um2 of 56,313 logic cells. The farthest logic cell lies
+28.62 um from island x0y1, and the 12 chains hold 1,188 or 1,189 flops with
+the 120 spare flops among them. On both damaged copies of that layout the
+check fails with the expected items, so ``make check-spares-faults`` passes.
 
 The check reads connectivity, masters, placement status and positions. It
 does not time the spare flops, check that the tie nets are routed, or check
