@@ -8,8 +8,8 @@ signals stay below M8, and it takes its supplies from an M8 and M9 mesh whose
 M9 straps are its supply pins. These notes describe release 1.5, commit
 [[F:release commit]], a new layout of the RTL frozen at commit 4445d0b on the
 outline of release 1.3 (see Changes in release 1.5). Every figure below is
-from [[F:record sign-off run]], the record run of 1.5 at commit
-[[F:record commit]], unless another source is named, and positions of pins
+from sign-off run 21, the record run of 1.5 on the layout of commit a3d9079,
+unless another source is named, and positions of pins
 and straps are those of its routed DEF. As since release 1.3, the datapath
 registers have no reset (see State after a core reset).
 
@@ -40,20 +40,20 @@ the same files as before. These view figures moved:
 ==========================================  ===========  =========================
 Figure                                      1.4          1.5
 ==========================================  ===========  =========================
-Hand-off port slacks against the committed  1.39 ps      [[F:handoff error]]
+Hand-off port slacks against the committed  1.39 ps      1.86 ps
 constraints, worst difference
-Timing models against flat timing, worst    0.99 ps      [[F:model error]]
-Register paths, setup at SS                 +24.6 ps     [[F:setup register]]
-Input ports, setup at SS                    +31.1 ps     [[F:setup inputs]]
-Output ports, setup at SS                   +70.4 ps     [[F:setup outputs]]
-Into the memories, setup at SS              +36.7 ps     [[F:setup memories]]
-Hold at FF                                  +12.7 ps     [[F:hold FF]]
-Standard cells at TT                        42.63 mW     [[F:standard cells TT]]
-Block at TT                                 169.7 mW     [[F:power total]]
-Static drop, VDD                            2.12%        [[F:drop VDD]]
-Static drop, VSS                            2.24%        [[F:drop VSS]]
-Cells in the routed netlist, RVT and LVT    118,103,     [[F:RVT LVT]]
-(with taps and fill)                        4,077
+Timing models against flat timing, worst    0.99 ps      0.87 ps
+Register paths, setup at SS                 +24.6 ps     +38.6 ps
+Input ports, setup at SS                    +31.1 ps     +43.1 ps
+Output ports, setup at SS                   +70.4 ps     +99.1 ps
+Into the memories, setup at SS              +36.7 ps     +39.8 ps
+Hold at FF                                  +12.7 ps     +11.7 ps
+Standard cells at TT                        42.63 mW     43.23 mW
+Block at TT                                 169.7 mW     170.4 mW
+Static drop, VDD                            2.12%        2.13%
+Static drop, VSS                            2.24%        2.26%
+Cells in the routed netlist, RVT and LVT    118,103,     115,455,
+(with taps and fill)                        4,077        4,996
 Spare cells                                 none         1,140 in 60 islands
 Scan flops in each chain                    1,178 or     1,188 or 1,189
                                             1,179
@@ -145,15 +145,8 @@ the clock pin of the register nearest the mean once the clock tree is built.
 The generator runs the committed constraints in one OpenROAD session that
 holds all three corners, where the helper picks the register nearest the mean
 at every corner, and writes each port delay with that pin. The pin is picked
-afresh from every routed layout. In the record run ``lme_func.sdc`` and
-``lme_shift.sdc`` count from these pins:
-
-=======  ====================================================================
-Clock    Reference pin
-=======  ====================================================================
-clk      [[F:clk reference pin]]
-pclk     [[F:pclk reference pin]]
-=======  ====================================================================
+afresh from every routed layout, and every port delay of ``lme_func.sdc``
+and ``lme_shift.sdc`` names it.
 
 A reference pin was chosen over port delays resolved to numbers. The pin
 carries the latency of the block's own clock tree into every corner, derate
@@ -166,11 +159,11 @@ would not follow the chip team's own corners.
 The sign-off times each corner in a session of its own, where the helper
 picks the register nearest the mean at that corner alone. Port slacks under
 the hand-off files therefore differ from the sign-off's, in either direction,
-by up to [[F:handoff error]] in the record run, [[F:handoff error place]]
-(3.9 ps at SS in release 1.1, 0.7 ps in release 1.2 and 1.29 ps in release
-1.3). The view check times each mode at each corner under
-both and fails on a difference above 5 ps (Hand-off views, section Hand-off
-constraints).
+by up to 1.86 ps in the record run, on the maximum delay of ``apb_pwrite``
+at SS in ``func`` (3.9 ps at SS in release 1.1, 0.7 ps in release 1.2,
+1.29 ps in release 1.3 and 1.39 ps in 1.4). The view check times each mode at
+each corner under both and fails on a difference above 5 ps (Hand-off views,
+section Hand-off constraints).
 
 A chip team that times the block flat, with ``lme.v`` and its parasitics,
 reads the file of the mode as it stands. The bounds on ``rst_n``, ``presetn``
@@ -266,12 +259,13 @@ own static drop in the record run was:
 =====  ================  =====  ================================================
 Rail   Drop              Limit  Worst point
 =====  ================  =====  ================================================
-VDD    [[F:drop VDD]]    3%     [[F:drop worst point VDD]]
-VSS    [[F:drop VSS]]    3%     [[F:drop worst point VSS]]
+VDD    2.13% (14.9 mV)   3%     ``u_block_mem.u_bank1.u_macro`` at (30.1, 16.08)
+VSS    2.26% (15.8 mV)   3%     the same
 =====  ================  =====  ================================================
 
 The drops are given in percent of 0.7 V and in mV, with the power of the TT
-workload run ([[F:power total]], [[F:power memories]] of it in the memories). The parent's bumps
+workload run (170.4 mW, of which the standard cells take 43.2 mW and the
+memories the rest). The parent's bumps
 and grid must keep their own drop to the feed points within what the block
 leaves of the 3%. A parent that feeds the block elsewhere, or more sparsely,
 must repeat the analysis with its own feed. The analysis adds each memory's
@@ -286,21 +280,21 @@ relation between them. Every crossing lands on a two-stage synchronizer or on
 data that a handshake holds, and is bounded to one core period. In shift both
 clocks come from the tester at 10 ns, in phase.
 
-=======  =====  ==============  ==============  ==========================  ========================
-Clock    Pin    ``func``        ``shift``       Mean arrival, SS, TT, FF    Port registers
-=======  =====  ==============  ==============  ==========================  ========================
-clk      south  869 ps          10 ns           [[F:clk arrivals]]          [[F:clk port registers]]
-pclk     north  10 ns           10 ns           [[F:pclk arrivals]]         [[F:pclk port registers]]
-=======  =====  ==============  ==============  ==========================  ========================
+=======  =====  ==============  ==============
+Clock    Pin    ``func``        ``shift``
+=======  =====  ==============  ==============
+clk      south  869 ps          10 ns
+pclk     north  10 ns           10 ns
+=======  =====  ==============  ==============
 
-The arrivals are the means over the registers at the ports, which are the
-reference of the port budgets, as the sign-off gives them in the record run.
-Its port skew was [[F:port skew]] at SS (limit 43.45 ps). The ``clk`` tree
-starts at its pin and branches at [[F:clock gates]] clock gates. It clocks
-the memories 70 ps ahead of the registers and the 131 pixel capture registers
-10 ps ahead of the mean, and its skew over the registers was
-[[F:clock skew]]. The spare flops are clocked from the same tree as the other
-registers. The ``pclk`` tree serves the register block only.
+The port budgets count from the mean clock arrival at the registers at the
+ports. In the record run the sign-off gives that mean as 333.2 ps at SS over
+the 246 ``clk`` port registers, with a port skew of 18.3 ps (limit
+43.45 ps). The ``clk`` tree starts at its pin and branches at the clock
+gates. It clocks the memories 70 ps ahead of the registers and the 131 pixel
+capture registers 10 ps ahead of the mean, and the spare flops from the same
+tree as the other registers. The ``pclk`` tree serves the register block
+only.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 asserted low and can be asserted and released at any time, because each pin
@@ -436,8 +430,8 @@ An integrator sees the following:
 Scan
 ----
 
-Full scan has 12 chains with [[F:scan flops]] scan flops in all, the 120
-spare flops among them. Each chain runs from ``scan_in[k]`` through a buffer
+Full scan has 12 chains with 14,260 scan flops in all, the 120 spare flops
+among them. Each chain runs from ``scan_in[k]`` through a buffer
 of its own beside the pin (``scan_in_buffer_k``), which repair leaves in
 place, to a buffer beside ``scan_out[k]`` (``scan_out_buffer_k``). Each flop
 passes its inverted output (QN) to the next, and a chain of odd length
@@ -448,21 +442,14 @@ The spare flops sit on the ``clk`` root and are stitched with its other
 flops. Where that order would end a chain on a register without reset, the
 stitching swaps the end with the nearest reset-keeping flop on the same clock.
 The stitching follows global placement, so the chains are ordered by the
-places where the flops end. The flow lists the chains in
-``build/lme/scan_chains.txt`` and ``scan_inversions.txt``, which read as
-follows for the 1.5 layout:
-
-===========================  ===========  ============
-Chains                       Flops        ``scan_out``
-===========================  ===========  ============
-[[F:chains of 1,189]]        1,189 each   inverted
-[[F:chains of 1,188]]        1,188 each   true
-===========================  ===========  ============
+places where the flops end. Each chain holds 1,188 or 1,189 flops, and the
+flow lists them in ``build/lme/scan_chains.txt`` and, with the chains whose
+``scan_out`` is inverted, in ``scan_inversions.txt``.
 
 Every flop of the chains is clocked by ``clk`` except the 124 ``pclk`` flops,
-which chain [[F:pclk chain]] carries as one run inside it, so that the chain
-starts and ends on ``clk`` flops and its scan ports are timed against ``clk``
-alone. Each step between the two domains passes a lockup latch,
+which one chain (chain 5 in the record run) carries as one run inside it, so
+that the chain starts and ends on ``clk`` flops and its scan ports are timed
+against ``clk`` alone. Each step between the two domains passes a lockup latch,
 ``scan_lockup_k_0`` into the ``pclk`` flops and ``scan_lockup_k_1`` out of
 them. Each latch is clocked by the flop ahead of it and is open while that
 clock is low, which holds the bit for half a period across the skew between
@@ -490,7 +477,7 @@ Spare cells
 -----------
 
 The layout holds 60 islands of 19 spare cells each, 1,140 cells and
-137.3 um2 in all, 1.385% of the 9,918.8 um2 of logic cells. An island holds
+137.3 um2 in all, 1.392% of the 9,868.3 um2 of logic cells. An island holds
 15 gates, two scan flops and two tie cells, all RVT. The islands stand on a
 9 x 5 grid over the core, at the far ends of ten channels between macros and
 at five control units, so that every logic cell lies within 30 um (Manhattan)
@@ -518,9 +505,8 @@ netlist with the spares equal to the RTL. An equivalence check at the chip
 level must leave the spare flops unpaired, since the RTL has no register for
 them, and take ``scan_en`` as 0. In shift the spare flops are bits of the
 chains like any other, so test patterns for 1.5 must be generated from its
-routed netlist. The spare flops draw [[F:spare flop power]] at TT, the clock
-power of their clock pins, and the spare gates and tie cells
-[[F:spare gate power]].
+routed netlist. The spare flops draw 0.168 mW at TT, the power of their clock
+pins, and the spare gates and tie cells under 0.001 mW.
 
 A later fix is made in the metal layers alone. It reconnects a spare's inputs
 from the tie net to the logic that the fix needs and routes its output to the
@@ -605,8 +591,8 @@ Open items
   -ignore_clock_latency``) cannot be carried by a model, so the parent must
   keep its own bound on ``rst_n`` and ``presetn``. The view check compares the
   models with flat timing on every timed port arc and found them within
-  [[F:model error]] at each corner in the record run (0.99 ps in releases 1.3
-  and 1.4).
+  0.87 ps at each corner in the record run, at SS on ``scan_out[1]`` (0.99 ps
+  in releases 1.3 and 1.4).
 - No halo outside the outline and no minimum reset length are specified.
 - No metal-only fix has been made with the spare cells yet, so the routing of
   such a fix to an island has not been tried. ``make check-spares`` reads the
