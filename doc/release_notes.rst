@@ -15,17 +15,19 @@ A run named by its number alone is that row of the runs table.
 Slacks are at the stated corner with the sign-off extraction, 5% OCV and the
 specification's uncertainty.
 
-=======  ======================  ==========  ==============================  ==============================
-Release  Commit                  RTL frozen  Release run                     Record run
-=======  ======================  ==========  ==============================  ==============================
-1.5      [[F:release commit]]    4445d0b     [[F:release run]]               [[F:record run]]
-1.4      4af4f41                 45f6a79     sign-off 18 and 19, row 46,     sign-off 16 and 17, rows 43, 44
+=======  ======================  ==========  ===================================  ===============================
+Release  Commit                  RTL frozen  Release run                          Record run
+=======  ======================  ==========  ===================================  ===============================
+1.5      [[F:release commit]]    4445d0b     sign-off [[F:release signoff run]],  sign-off 21, row 55, a3d9079
+                                             row [[F:release row]],
+                                             [[F:release minutes]] min
+1.4      4af4f41                 45f6a79     sign-off 18 and 19, row 46,          sign-off 16 and 17, rows 43, 44
                                              46 min
-1.3      523be33                 45f6a79     sign-off 15, row 42, 21 min     sign-off 14, row 41, 2526bc1
-1.2      e3e31ed                 c9b0146     sign-off 12, row 35, 47 min     sign-off 11, row 34, 26ede51
-1.1      6a5a5e7                 c9b0146     sign-off 10, row 24, 52 min     none as a whole run (see 1.1)
-1.0      58ced96                 c9911da     sign-off 9, row 12, 46 min      sign-off 6, row 9, 70281ae
-=======  ======================  ==========  ==============================  ==============================
+1.3      523be33                 45f6a79     sign-off 15, row 42, 21 min          sign-off 14, row 41, 2526bc1
+1.2      e3e31ed                 c9b0146     sign-off 12, row 35, 47 min          sign-off 11, row 34, 26ede51
+1.1      6a5a5e7                 c9b0146     sign-off 10, row 24, 52 min          none as a whole run (see 1.1)
+1.0      58ced96                 c9911da     sign-off 9, row 12, 46 min           sign-off 6, row 9, 70281ae
+=======  ======================  ==========  ===================================  ===============================
 
 Each release was signed off under the die-area goal of its outline in the
 specification's limits, and each release commit carries those limits:
@@ -75,15 +77,30 @@ least 20 ps, hold slack at least 0 and cell area, spares included, at most
 Runs
 ~~~~
 
-============================  ======================  ======================  ==================================================
-Sign-off run                  Runs row                Commit                  Outcome
-============================  ======================  ======================  ==================================================
-[[F:release sign-off run]]    [[F:release runs row]]  [[F:release commit]]    [[F:release outcome]]
-[[F:record sign-off run]]     [[F:record runs row]]   [[F:record commit]]     [[F:record outcome]]
-============================  ======================  ======================  ==================================================
+===================================  =================  ====================  ==================================================
+Sign-off run                         Runs row           Commit                Outcome
+===================================  =================  ====================  ==================================================
+[[F:release signoff run]] (release)  [[F:release row]]  [[F:release commit]]  ``SIGNOFF PASS`` at the release bars with the lock
+                                                                              check comparing, every own check passing,
+                                                                              [[F:release minutes]] min
+21 (record)                          55                 a3d9079               ``SIGNOFF PASS lme: 28 passed``, lock 2 of 2,
+                                                                              goals 5 of 5, 15 figures written to
+                                                                              ``runs/signoff.csv``
+20                                   54                 760e455               ``SIGNOFF PASS lme: 28 passed``, on a layout
+                                                                              without the Vt stage
+===================================  =================  ====================  ==================================================
 
-[[F:release run text]] The spare check and its damaged copies are recorded in
-Spare-cell check, on the first layout with spare islands (55 islands on an
+The release run is one ``make signoff SIGNOFF_FLAGS=--release`` from a new
+clone of the release commit beside the specification's locked files into an
+empty build folder. The record run, sign-off run 21, is the layout of
+a3d9079 with the project's own checks on it. Commit fe0808b, which set the
+Vt guard back to 36 ps, also dropped the Vt stage's hook from the flow
+settings by mistake, so the layouts of runs 47 to 54, sign-off run 20 among
+them, kept 12,004 LVT cells with timing. Commit a3d9079 restored the stage,
+and since 3755cb4 ``make check-vt`` fails a layout whose LVT cells are not on
+the stage's list of kept cells. Runs 50 to 53 settled the hold repair (Hold
+buffers of release 1.5). The spare check and its damaged copies are recorded
+in Spare-cell check, on the first layout with spare islands (55 islands on an
 8 x 5 grid, where the farthest logic cell stood 29.484 um from an island).
 
 Changes
@@ -93,25 +110,28 @@ Changes
 Change                                             Gain and cost
 =================================================  ==============================================
 Edge rule in the RTL of ``lme_best``, the model    the function of 1.4 without a patch or a
-and the extremes run, and a new RTL freeze on      second configuration, 50,370 synthesized
+and the extremes run, and a new RTL freeze on      second configuration, 50,351 synthesized
 1.3's outline (4445d0b)                            cells, 65.96% after the floorplan on 453 rows
 60 spare islands of 19 RVT cells, FIRM and         a fix after tape-out in M2 to M7 and V1 alone,
-dont_touch: a 9 x 5 grid, the far ends of ten      every logic cell within 28.458 um of an island.
-channels between macros and five control units     Cost: 1,140 cells, 137.3 um2 (1.385% of the
+dont_touch: a 9 x 5 grid, the far ends of ten      every logic cell within 28.62 um of an island.
+channels between macros and five control units     Cost: 1,140 cells, 137.3 um2 (1.392% of the
 (d8ce508, 6a94ca7)                                 logic cells), 120 more flops in the chains
-                                                   (1,188 or 1,189 a chain), and
-                                                   [[F:spare flop power]] of clock power
+                                                   (1,188 or 1,189 a chain) and 0.168 mW of
+                                                   clock power at TT
 Grid of 9 x 5 points at 26.94 and 24.03 um in      4 um of the 30 um reach kept for the snap to
-place of 8 x 5                                     free sites: the farthest logic cell 29.484 to
-                                                   28.458 um from an island. Cost: 5 islands,
-                                                   11.4 um2
+place of 8 x 5                                     free sites: the farthest logic cell 29.484 um
+                                                   from an island on 8 x 5 (817588e), 28.62 um
+                                                   in the record run. Cost: 5 islands, 11.4 um2
 Scan stitching after the global placement with     the unit islands stand where the units end,
 the pins, in place of the first one without        and the spare flops are stitched with the
 them, after the islands are placed, and a          others. The first order put the APB island at
 buffer beside every scan pin                       the south edge, far from its registers
+Hold repair mends only the ends that miss          hold buffers 2,108 to 1,012 (run 50 against
+(760e455)                                          the record run), sign-off hold +11.7 ps
 Vt guard of 36 ps again, in place of 22 ps         register-path and input-port setup margin of
-(fe0808b)                                          1.1 and 1.2 kept, for 0.030 mW at TT on the
-                                                   layout of 1.3
+(fe0808b), with the Vt stage's hook restored       1.1 and 1.2 kept, 4,996 LVT cells left. Cost:
+(a3d9079) and ``make check-vt`` holding every      0.030 mW at TT on the layout of 1.3
+LVT cell to the stage's list (3755cb4)
 Goals of setup slack at least 20 ps, hold slack    the sign-off itself fails a layout below the
 at least 0 and cell area at most 10,284.6 um2      release's timing and area targets
 (3badb6e)
@@ -136,48 +156,57 @@ Figures
 The 1.4 column gives the ECO configuration's record run, sign-off run 17,
 whose figures its release run repeated, with the power split of run 40 on the
 same routed wires of 1.3, since the 14 cells of the ECO draw 3.5 nW. The 1.5
-column gives [[F:record sign-off run]], the record run. Cells and cell area
-of the layout count the logic and the spares, and the spares are also given
-alone.
+column gives the record run, sign-off run 21, with the project's checks on
+its layout: the setup groups from its timing table at SS, the known-risk
+paths and hold buffers from ``make risk-report``, the power split from
+``make power-split`` and the view errors from ``make views``. Placed cells
+and cell area count the logic and the spares.
 
-==================================  ======================  ==============================
-Figure                              1.4 ECO, sign-off 17    1.5, [[F:record sign-off run]]
-==================================  ======================  ==============================
-Synthesized cells                   50,351 (patched RTL)    50,370
-Placed logic cells                  57,823                  [[F:placed cells]]
+==================================  ======================  ======================
+Figure                              1.4 ECO, sign-off 17    1.5, sign-off 21
+==================================  ======================  ======================
+Synthesized cells                   50,351 (patched RTL)    50,351
+Placed cells                        57,823                  57,453
 Spare cells, area                   none                    1,140, 137.3 um2
-``cell_area_um2``                   9,957.3                 [[F:cell area]]
+``cell_area_um2``                   9,957.3                 10,005.6
 Die area, um2                       29,919.5                29,919.5
-Wire length, um                     417,503                 [[F:wire length]]
-Setup at SS, ps                     +24.6                   [[F:setup SS]]
-Register paths at SS, ps            +24.6                   [[F:setup register]]
-Input ports at SS, ps               +31.1                   [[F:setup inputs]]
-Output ports at SS, ps              +70.4                   [[F:setup outputs]]
-Into the memories at SS, ps         +36.7                   [[F:setup memories]]
-Shift mode at SS, ps                +50.3 (run 40)          [[F:shift setup]]
-Hold at FF, ps                      +12.7                   [[F:hold FF]]
-Hold buffers                        1,705                   [[F:hold buffers]]
-Power at TT, total, mW              169.74                  [[F:power total]]
-Standard cells at TT, mW            42.629                  [[F:standard cells TT]]
-Clock network, mW                   8.447 (run 40)          [[F:clock power]]
-Sequential cells, mW                21.615 (run 40)         [[F:sequential power]]
-Spare flops among them, mW          none                    [[F:spare flop power]]
-Combinational cells, mW             12.567 (run 40)         [[F:combinational power]]
-Spare gates and ties among them     none                    [[F:spare gate power]]
-IR drop, VDD and VSS                2.12%, 2.24%            [[F:drop VDD]], [[F:drop VSS]]
-RVT, LVT, SLVT cells                118,103, 4,077, 0       [[F:RVT LVT]], 0
+Utilization, routed                 68.2%                   68.4%
+Wire length, um                     417,503                 422,165
+Setup at SS, ps                     +24.6                   +38.6
+Register paths at SS, ps            +24.6                   +38.6
+Input ports at SS, ps               +31.1                   +43.1
+Output ports at SS, ps              +70.4                   +99.1
+Into the memories at SS, ps         +36.7                   +39.8
+Scan shift setup at SS, ns          +4.43                   +4.39
+Hold at FF, ps                      +12.7                   +11.7
+Hold buffers                        1,705                   1,012
+Power at TT, total, mW              169.74                  170.40
+Standard cells at TT, mW            42.629                  43.23
+Clock network, mW                   8.447 (run 40)          9.14
+Sequential cells, mW                21.615 (run 40)         21.84
+Spare flops among them, mW          none                    0.168
+Combinational cells, mW             12.567 (run 40)         12.25
+Spare gates and ties among them     none                    under 0.001 mW
+IR drop, VDD and VSS                2.12%, 2.24%            2.13%, 2.26%
+RVT, LVT, SLVT cells                118,103, 4,077, 0       115,455, 4,996, 0
 Scan chain length, flops            1,178 or 1,179          1,188 or 1,189
-Farthest logic cell from an island  n/a                     28.458 um
-Coverage, lines and branches        99.7%, 99.4%            [[F:coverage]]
-Mutants, all and control            29 of 30, 19 of 20      [[F:mutants all]], [[F:mutants control]]
-Window bus, ps                      +440.5                  [[F:window bus]]
-Column adder tree, ps               +24.6                   [[F:adder tree]]
-Cross-column minimum, ps            +31.2                   [[F:cross-column minimum]]
-Solver loop, ps                     +27.6                   [[F:solver loop]]
-Hand-off port error, model error    1.39 ps, 0.99 ps        [[F:handoff error]], [[F:model error]]
-==================================  ======================  ==============================
+Farthest logic cell from an island  n/a                     28.62 um
+Coverage, lines and branches        99.7%, 99.4%            99.7%, 99.4%
+Mutants, all and control            29 of 30, 19 of 20      29 of 30, 19 of 20
+Window bus, ps                      +440.5                  +461.1
+Column adder tree, ps               +24.6                   +39.6
+Cross-column minimum, ps            +31.2                   +42.3
+Solver loop, ps                     +27.6                   +41.0
+Hand-off port error, model error    1.39 ps, 0.99 ps        1.86 ps, 0.87 ps
+==================================  ======================  ======================
 
-[[F:CI run]]
+The setup margin grew with the Vt guard of 36 ps, by 14.0 ps on the register
+paths and 12.0 ps on the input ports against 1.4, and the standard cells draw
+0.60 mW more at TT, of which 0.168 mW in the spare flops' clock pins. The
+worst hold path runs from ``scan_in[8]`` to a scan input in the solver at
++11.7 ps. ``make equiv`` proved ``final.v`` equal to the RTL in 12 s, and
+every own check passed on the layout of the record run. The quoted CI run on
+the release commit is [[F:CI on release]].
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -193,7 +222,11 @@ Known weaknesses
   islands (190 cells, 22.9 um2) add little reach. Without ch0 the reach still
   holds. They stay, because the specification places one at the far end of
   every channel longer than 30 um.
-- [[F:mutant survivors]]
+- Sign-off survivors 15 and 111 survive the draw of 1.5 again. Neither
+  changes an output port while ``scan_en`` is low, so the bench has no test
+  for them, and ``make check-memory`` and ``make check-reset`` catch them.
+- The sign-off's rtl check rests 32 of 44,895 compare points on random
+  cycles, not on a proof. ``make equiv`` proves the whole netlist.
 - Release 1.3's weaknesses of the bench, the memory probes, the core reset
   check on the RTL alone, hold repair with plain buffers, the flow's own
   bounds on the reset and scan inputs, the hand-off files, the macro abstract
