@@ -1039,7 +1039,11 @@ It fails when a figure is missing, when the instance table has another
 header, a line that cannot be read or no spare flop, when the clock,
 sequential, combinational and macro power do not add up to the total within
 0.01 mW, and when the standard cells reach ``POWER_LIMIT_MW`` (44.85 mW, the
-standard-cell power of release 1.2).
+standard-cell power of release 1.2). Run by hand on the report of runs table
+row 48 with ``/dev/null`` as the instance table, it stopped with ``power
+split: FAIL, /dev/null does not begin with the expected header``, and on the
+record run's report with a limit of 43.0 mW it ended with ``power split:
+standard cells 43.227 mW, below 43.00 mW: FAIL`` and exit 1.
 
 Limits
 ------
