@@ -5,7 +5,7 @@ Latur-LME is delivered as the hard block ``lme``, 244.62 x 122.31 um on ASAP7
 without SLVT cells, with 19 memory macros inside it. It has a core clock
 ``clk`` at 1.15 GHz and an asynchronous APB clock ``pclk`` at 100 MHz. Its
 signals stay below M8, and it takes its supplies from an M8 and M9 mesh whose
-M9 straps are its supply pins. These notes describe release 1.5, a new layout of the RTL frozen at commit 4445d0b on the
+M9 straps are its supply pins. These notes describe release 1.5, commit d6184f3, a new layout of the RTL frozen at commit 4445d0b on the
 outline of release 1.3 (see Changes in release 1.5). Every figure below is
 from sign-off run 21, the record run of 1.5 on the layout of commit a3d9079,
 unless another source is named, and positions of pins

@@ -18,7 +18,7 @@ specification's uncertainty.
 =======  ======================  ==========  ===================================  ===============================
 Release  Commit                  RTL frozen  Release run                          Record run
 =======  ======================  ==========  ===================================  ===============================
-1.5      see Release 1.5         4445d0b     see Release 1.5                      sign-off 21, row 55, a3d9079
+1.5      d6184f3                 4445d0b     sign-off 22, row 56, 22 min          sign-off 21, row 55, a3d9079
 1.4      4af4f41                 45f6a79     sign-off 18 and 19, row 46,          sign-off 16 and 17, rows 43, 44
                                              46 min
 1.3      523be33                 45f6a79     sign-off 15, row 42, 21 min          sign-off 14, row 41, 2526bc1
@@ -50,16 +50,15 @@ commit. These commands, run in a clone, tag every release:
    git tag v1.2 e3e31ed
    git tag v1.3 523be33
    git tag v1.4 4af4f41
+   git tag v1.5 d6184f3
 
-Release 1.5 is tagged the same way at its release commit, which the record
-of its release run names. An older release commit carries the limits that it
-was signed off under, so it fails the lock and die-area checks of the present
-limits.
+An older release commit carries the limits that it was signed off under, so
+it fails the lock and die-area checks of the present limits.
 
 Release 1.5
 -----------
 
-Release 1.5 is a new layout of the block
+Release 1.5 is commit d6184f3. It is a new layout of the block
 on the 453-row outline of 1.3, with the edge rule of release 1.4 in the RTL
 and islands of spare cells over the standard-cell area, so that a fix after
 tape-out can be made in the metal layers alone. The RTL is frozen at 4445d0b,
@@ -79,6 +78,9 @@ Runs
 ===================================  =================  ====================  ==================================================
 Sign-off run                         Runs row           Commit                Outcome
 ===================================  =================  ====================  ==================================================
+22 (release)                         56                 d6184f3               ``SIGNOFF PASS lme: 29 passed`` at the release
+                                                                              bars, lock 2 of 2, record 17 of 17, every own
+                                                                              check passing, 22 min
 21 (record)                          55                 a3d9079               ``SIGNOFF PASS lme: 28 passed``, lock 2 of 2,
                                                                               goals 5 of 5, 15 figures written to
                                                                               ``runs/signoff.csv``

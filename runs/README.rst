@@ -107,6 +107,8 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        the Vt stage
 55     routed (1.5), sign-off 21,   a3d9079  +38.6    0       +11.7   0         0    57,453  10,006
        record run, PASS
+56     release 1.5, sign-off 22,    d6184f3  +38.6    0       +11.7   0         0    57,453  10,006
+       PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 Runs 47 to 54 were laid out without the Vt recovery stage, whose hook line
@@ -134,7 +136,8 @@ Records
   first passing run.
 - ``release_runs.rst``: runs 10 to 12, the clean rebuild, the first release
   attempt and the release run of 1.0, run 24, the release run of 1.1, and
-  run 35, the release run of 1.2, run 41, the record run of 1.3, and run 42, its release run.
+  run 35, the release run of 1.2, run 41, the record run of 1.3, run 42, its
+  release run, runs 45 and 46 of 1.4, and run 56, the release run of 1.5.
 - ``signoff_release_excerpt.txt``, ``signoff_release_1_1_excerpt.txt`` and
   ``signoff_release_1_2_excerpt.txt`` and
   ``signoff_release_1_3_excerpt.txt``: the verdict lines and selected items
@@ -176,6 +179,8 @@ Records
 - ``signoff_run21_excerpt.txt``: the same for sign-off run 21 (run 55), the
   record run of 1.5 with the Vt stage back, whose figures
   ``signoff.csv`` holds.
+- ``signoff_release_1_5_excerpt.txt``: the release run of 1.5 (run 56),
+  recorded in ``release_runs.rst``.
 - ``hold_buffers_1_5.rst``: runs 50 to 53, the hold buffers of the first
   layouts of 1.5 and the repair of missed ends only.
 - ``reset_check_1_3.rst``: the core reset check on a 256x208 frame and the

@@ -360,3 +360,55 @@ risk-report             adder tree +24.6 ps, minimum +31.3 and +31.2 ps, solver 
 ``signoff_release_1_4_lme_eco_excerpt.txt`` hold the verdict lines and
 selected items of the two runs, written by the excerpt script from the run's
 log with no line edited.
+
+Run 56: sign-off 22, the release run of 1.5 at d6184f3
+-------------------------------------------------------
+
+The release run of 1.5 is one ``make signoff SIGNOFF_FLAGS=--release`` from a
+new clone of commit d6184f3, beside the
+specification's locked files, into an empty build folder linked from the
+clone's ``build``. It took 22 minutes 14 seconds. It built the layout from
+the RTL, ran the project's checks and the hand-off views on it, the command
+(sign-off run 22), the known-risk reports and the power split. ``synth.v``,
+``final.def`` and ``final.v`` equal those of the working build of the record
+run (sign-off run 21, run 55) byte for byte. The command gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report gives ``release: true``, and the lock check compared the locked
+limits file. The goals are ``setup_slack_ns`` 0.038646 (at least 0.020),
+``hold_slack_ns`` 0.011744 (at least 0), ``cell_area_um2`` 10,006 (at most
+10,284.6), ``bench_block_cycles`` 1,536 and ``die_area_um2`` 29,919. Every
+figure lies within the record of run 55.
+
+======================  ====================================================================
+Own check               Result
+======================  ====================================================================
+views                   PASS, 3 corners; hand-off error 1.86 ps, model error 0.87 ps
+check-floorplan         all passed, 65.96% after the floorplan
+check-xprop             control outputs known after reset
+check-memory            12 runs with the probes pass
+check-reset             4 runs on a 64x48 frame pass
+check-reset-wide        3 runs on a 256x208 frame pass
+check-netlist-bench     12 runs pass on ``synth.v``, the extremes run among them
+check-scan              12 chains shifted 256 bits each
+check-vt, check-gds-vt  no SLVT instance among 120,470, none in the GDS; the 4,996 LVT cells
+                        are those that the Vt stage kept
+check-clocks            14,282 register clock pins on a tree
+check-window-depth      at most 1 cell (limit 6)
+check-spares            60 islands as specified, farthest logic cell 28.62 um
+check-spares-faults     the copies without ch0 and without ``spare_x2y2_xor0`` fail
+equiv                   equivalent, ``final.v`` to the RTL
+risk-report             adder tree +39.6 ps, minimum +42.3 ps, solver loop +41.0 ps, window
+                        bus +461.1 ps; 1,012 hold buffers
+power-split             43.227 mW of standard cells (spare flops 0.168 mW), below 44.85 mW
+======================  ====================================================================
+
+``signoff_release_1_5_excerpt.txt`` holds the verdict lines and selected
+items of the run, written by the excerpt script from the run's log with no
+line edited.
