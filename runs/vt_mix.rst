@@ -147,6 +147,30 @@ routed database and GDS:
 The 14 cells of the ECO are RVT, so only the RVT count moved (118,089 in
 1.3).
 
+Release 1.5
+-----------
+
+The release run of 1.5 (run 56) counted the routed database and the GDS of
+its layout, the layout of the record run:
+
+.. code-block:: text
+
+   vt: RVT          115455      15628.9   60.1%
+   vt: LVT            4996        648.0    2.5%
+   vt: SLVT              0          0.0    0.0%
+   vt: macro            19       9737.7   37.4%
+   vt: total        120470      26014.6
+   vt: every LVT cell outside fill and taps is one of the 4996 that the Vt recovery kept
+   gds: RVT     93 cells,  115455 placements
+   gds: LVT     66 cells,    4996 placements
+   gds: SLVT     0 cells,       0 placements
+   gds: PASS, no SLVT cell in build/lme/final.gds (top lme)
+
+The 4,996 LVT cells are those that the Vt stage kept at its guard of 36 ps,
+against 4,077 at 22 ps in 1.3 and 1.4. The 1,140 spare cells are RVT. The
+layouts of runs 47 to 54, laid out without the Vt stage, kept 12,004 LVT
+cells with timing, and ``check-vt`` now fails such a layout.
+
 Not checked
 -----------
 
