@@ -203,9 +203,9 @@ paths and 12.0 ps on the input ports against 1.4, and the standard cells draw
 0.60 mW more at TT, of which 0.168 mW in the spare flops' clock pins. The
 worst hold path runs from ``scan_in[8]`` to a scan input in the solver at
 +11.7 ps. ``make equiv`` proved ``final.v`` equal to the RTL in 12 s, and
-every own check passed on the layout of the record run. CI on commit
-b8f751f, a clean clone with an empty ``HOME``, passed all seven tests in
-12 min 55 s.
+every own check passed on the layout of the record run. CI on the release
+commit d6184f3, a clean clone with an empty ``HOME`` beside the
+specification's locked files, passed all seven tests in 12 min 6 s.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
