@@ -90,6 +90,89 @@ with the hook)
 ``make check-spares`` took 0.5 to 0.6 s, ``make check-spares-faults`` 1.5 s
 with both copies, and ``make spare-table`` 0.4 s.
 
+Taken spares
+------------
+
+Release 1.6 takes eight cells of island x3y4 in a metal-only ECO, listed
+with their connections in ``eco/spares_taken.txt``. Given that list in
+``SPARES_TAKEN``, ``make check-spares`` holds a taken gate to having no
+input on a tie net and an output that drives a load, and a taken flop to a
+D input off the tie, its clock and scan enable, and the scan input and scan
+link of its place in the chain list, with more loads allowed on its QN. The
+other spares keep the rules of release 1.5, and a used spare that the list
+does not name fails. Without a list the check adds an item that no spare is
+taken, and the final database of release 1.5 passes it (1,020 gates and
+flops, ties aside).
+
+The check was first run on a test copy of release 1.5's final database with
+the eight cells rewired as the list describes and the B pins of the seven
+confidence OA21 gates moved from ``_021392_`` to the AND2's output (net
+names of the copy, ``eco_ao0_y`` and the like). It passed and named each
+taken cell:
+
+.. code-block:: text
+
+   taken: spare_x3y4_ao0 (1.6) drives spare_x3y4_flop0/D on eco_ao0_y, from A1 eco_or0_y, A2 eco_inv1_y, B1 eco_inv0_y, B2 _014097_
+   taken: spare_x3y4_flop0 (1.6) drives u_best.merge_offset\[0\]$_SDFFE_PP0P_/SI, spare_x3y4_inv0/A, spare_x3y4_and0/B on scan_chain_7_718, from D eco_ao0_y
+   pass: every taken spare is used, inputs on logic and a gate's output loaded (8 cells)
+   pass: taken spare flops keep their chain places (1 flop)
+   pass: every spare off the taken list is unused (1012 cells)
+   spares: PASS
+
+``make check-spares-eco-faults`` runs the check on the ECO's database with
+the list, which must pass, and then with two copies of the list, which must
+fail. The first keeps only the comments and the second lacks its last
+entry, ``spare_x3y4_and0``. On the test copy both failed as expected in
+1.4 s for the three runs:
+
+.. code-block:: text
+
+   FAIL: no spare taken, every spare unused (1020 cells) (8 problems)
+       spare_x3y4_nand0 is used (A on _002792_, B on _002791_, Y drives eco_nand0_y)
+   spare faults: taken_none fails as expected
+   FAIL: every spare off the taken list is unused (1013 cells) (1 problem)
+       spare_x3y4_and0 is used (A on _021392_, B on scan_chain_7_718, Y drives eco_and0_y)
+   spare faults: taken_short fails as expected
+
+========================  ==============  =================================  =======
+Database                  Taken list      Failed items                       Verdict
+========================  ==============  =================================  =======
+release 1.5               none            none                               PASS
+release 1.5               the list        taken spares used                  FAIL
+ECO test copy             the list        none                               PASS
+ECO test copy             none            island table, tie inputs, flop     FAIL
+                                          outputs, gate outputs, no spare
+                                          taken
+ECO test copy             without and0    island table, tie inputs, gate     FAIL
+                                          outputs, unused spares
+ECO test copy, AND2       the list        taken spares used                  FAIL
+output left open
+ECO test copy, flop's     the list        chain places                       FAIL
+scan link moved
+========================  ==============  =================================  =======
+
+On the ECO's own database (``build/eco/final.odb`` of the ECO's layout
+stage) the check passed with the list, and ``make check-spares-eco-faults``
+failed on both copies of the list as expected:
+
+.. code-block:: text
+
+   taken: spare_x3y4_ao0 (1.6) drives spare_x3y4_flop0/D on eco_poor_next, from A1 eco_poor_sad, A2 eco_block_done, B1 eco_poor_match, B2 _014097_
+   taken: spare_x3y4_and0 (1.6) drives _063167_/B, _063165_/B, _063163_/B, _063161_/B, _063159_/A3, _063159_/A2 and 4 more on eco_confidence_keep, from A _021392_, B scan_chain_7_718
+   pass: every taken spare is used, inputs on logic and a gate's output loaded (8 cells)
+   pass: taken spare flops keep their chain places (1 flop)
+   pass: every spare off the taken list is unused (1012 cells)
+   spares: PASS
+   spare faults: taken_none fails as expected
+   spare faults: taken_short fails as expected
+
+On the two damaged copies of release 1.5's final database the check gave
+the same lines as its form of release 1.5, with the item that no spare is
+taken passing as well. ``make check-scan``
+on the test copy's netlist shifted 256 bits through each of the 12 chains
+without error. With the flop's scan link moved it failed on chain 7, with
+195 of 256 bits wrong.
+
 Not checked
 -----------
 
@@ -98,3 +181,8 @@ It does not time the spare flops, check that the tie nets are routed, or
 check the shape of an island beyond its centre. A spare flop's scan input
 must be driven by a cell other than a tie cell, and the order of the chains
 is left to ``make check-scan``.
+
+It reads whether a taken cell is connected, not what it computes, which is left to the
+equivalence check. A taken flop's scan link may pass through inverters, so
+an inverter added on the link passes this check and fails only in the scan
+shift.
