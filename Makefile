@@ -64,6 +64,7 @@ signoff-early: place
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/risk.mk
+include eco/layout.mk
 
 ci:
 	BUILD_DIR=$(BUILD_DIR) bash scripts/ci.sh
