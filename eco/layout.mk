@@ -122,3 +122,11 @@ $(ECO_WORK)/masks.txt: $(ECO)/final.gds eco/mask_diff.py
 eco-masks-fault: $(ECO)/final.gds eco/mask_diff.py
 	! python3 eco/mask_diff.py $(LME)/final.gds $(ECO)/final.gds V1,V2,V3,M2,M3 >$(ECO_WORK)/masks_fault.txt
 	grep 'masks: FAIL' $(ECO_WORK)/masks_fault.txt
+
+# the run record's picture of the changed area, drawn from both GDS files and committed
+.PHONY: eco-picture
+
+eco-picture: $(ECO)/final.gds $(ECO)/final.def eco/eco_picture.py $(ECO_SPARES)
+	mkdir -p doc/images
+	klayout -zz -r eco/eco_picture.py -rd before=$(LME)/final.gds -rd after=$(ECO)/final.gds -rd def=$(ECO)/final.def \
+	-rd lefs="$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef)" -rd image=doc/images/eco_1_6.png
