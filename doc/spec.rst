@@ -176,8 +176,16 @@ that median with the weight of its other blocks. For example, a vertex whose
 difference that gives 255, has median x -48 (-24 pixels) and weight
 7 x 255 / 16 = 111 instead of 255. A region that lies wholly on the edge
 gives the same output as without the rule, because its vertices of weight 0
-take the mean of neighbours that start at the same median. A placeholder
-result keeps vector (0, 0) and confidence 0.
+take the mean of neighbours that start at the same median. 
+
+A block whose best SAD is 4,096 or more, a mean absolute difference of 16 or
+more over its 256 pixels, also gets confidence 0 and keeps its vector. Such a
+block matched nothing well (an occlusion, a change of lighting, motion blur),
+so the SAD difference to its runner-up says nothing of the match. The
+threshold is fixed. A best SAD of 4,095 keeps the confidence of the formula.
+This rule was added in release 1.6 as a metal-only change (Poor-match ECO).
+
+A placeholder result keeps vector (0, 0) and confidence 0.
 
 The best tracker reduces the ``COLUMNS`` held keys of a pass in a pipelined
 tree that finishes within the 16 cycles of the next pass and merges them into
@@ -474,7 +482,7 @@ each column        ``candidate_sad``                           ``candidate_valid
                    ``best_offset``, ``best_code``,             block takes the new candidate whatever is
                    ``best_second``                             stored
 ``u_best``         ``block_difference``, ``block_dx``,         ``block_pending``, set by the edge that
-                   ``block_dy``                                loads them
+                   ``block_dy``, ``poor_match`` (from 1.6)     loads them
 ``u_best``         queue entries' placeholder, first and last  the queue pointers, and ``result_valid``
                    flags; the result's vector, first and last  loaded with the result
 ``u_vec_buf``      queued vectors and first flags              ``queue_count``
@@ -518,7 +526,10 @@ Every register bank with an enable is clocked through ``lme_clock_gate``, and
 ``scan_en`` drives every gate's test enable. Where a bank keeps its reset, the
 gate's enable includes the domain's synchronous reset, so the bank is clocked
 during reset. A gate whose registers all go without reset has no reset term,
-and its registers hold their values through a reset.
+and its registers hold their values through a reset. The best tracker's ``poor_match`` flag is the
+one register with an enable that has no gate: it is clocked by ``clk`` and
+holds its value through a feedback select, because the layout builds it from
+a spare flop on the ``clk`` root (Poor-match ECO).
 
 A core reset alone returns every core register that keeps a reset to its
 reset value (valid flags, counters, state machines, pointers, frame records,
@@ -849,7 +860,12 @@ the chains are stitched, on sites outside the macros and their halos, and are
 held FIRM and dont_touch, so that no later legalization, repair or fill moves,
 resizes or removes them. The flops are free of dont_touch only while the clock
 tree is built. ``make check-spares`` reads the routed database and holds it
-to this section and the table below. The table is generated:
+to this section and the table below. The spares that an ECO has taken are
+listed in ``eco/spares_taken.txt``, and the table's Taken column counts them by
+island. Given that list, the check holds each taken gate to inputs off the tie
+nets and a loaded output, and a taken flop to its clock, scan enable and chain
+place, and every other spare to the rules above. Without it, every spare must
+be unused. The table is generated:
 
 .. spare islands begin
 
@@ -921,6 +937,68 @@ vtx     unit     234.279        92.475         none
 ======  =======  =============  =============  ======
 
 .. spare islands end
+
+
+Poor-match ECO
+--------------
+
+Release 1.6 adds the poor-match rule (Ranking and confidence) to the routed
+and filled layout of release 1.5 by rewiring spare cells in the metal layers.
+Every cell of 1.5, fill included, keeps its master and place, so the base
+layers and M1 keep their masks, and the change is the one that a block owner
+makes after tape-out. The RTL of the checkout stays that of release 1.5, and
+the change is kept as a patch of the RTL, the model and the testbench, from
+which the ECO's sign-off configuration takes its sources.
+
+In the RTL the rule is one register and one term. ``poor_match`` is loaded
+with the OR of ``best_sad[15:12]`` when ``block_done`` is set, as
+``block_difference`` is, so it belongs to the same block whatever the result
+queue holds, and the confidence is cleared when ``on_edge`` or ``poor_match``
+is set. In the netlist of 1.5 every confidence bit ends in a gate whose output
+is low whenever one net, the keep term, is low. That net is gated with the
+inverse of the flag.
+
+The cells come from island x3y4, the nearest to the ``best_sad`` registers,
+and are listed with their connections in ``eco/spares_taken.txt``, which the
+island table shows. The scan flops have only QN, so the ``best_sad`` and
+``block_done`` registers are read inverted and the flag is held as its own
+inverse:
+
+=============  =========  =====================================================
+Cell           Master     Connections
+=============  =========  =====================================================
+nand0, nand1   NAND2x1    QN of ``best_sad[15]`` and ``[14]``, of ``[13]`` and
+                          ``[12]``, so each gives the OR of two bits
+or0            OR2x2      the two ORs, high for a best SAD of 4,096 or more
+inv1           INVx1      QN of ``block_done``, giving ``block_done``
+ao0            AO22x1     the new value while ``block_done``, else the held
+                          flag
+flop0          SDFHx1     D from ao0. Its clock, scan input and scan enable stay
+                          as they are, and QN, the inverse of the flag, keeps
+                          driving the next scan input
+inv0           INVx1      QN, giving the held flag to ao0
+and0           AND2x2     the keep term and QN, driving the eight confidence
+                          gates in place of the keep term
+=============  =========  =====================================================
+
+Each input that is used moves from its island's tie net to its new source,
+and the other spares of the island stay on their ties. The 16 nets whose pins
+change, the seven new ones among them, are routed afresh on M2 to M4 in a
+scratch session from the DEF of release 1.5 in which every other net is held
+as special wiring, so that the router can neither move nor reroute it. Their
+wiring is then copied into the routed database, and the flow's report, netlist
+and GDS steps run on it.
+
+The change is frozen against the final DEF of release 1.5: ports, pins and
+their order, outline, clock tree, placement and the base layers are kept, no
+cell is added, removed, moved or resized, and V4 to V9 and M5 to M9 keep every
+shape. The new wiring is on M2 to M4, so at most six masks change (V1 to V3,
+M2 to M4). A comparison of the two GDS files must find no other layer
+changed. The freeze counts the M1 enclosure of each new V1 via as a change of
+M1, so M1 is left out of its layers, and the GDS comparison holds it instead.
+The targets are those of release 1.5: setup at SS of at least +20 ps on every
+functional path group, hold at FF not negative in both modes, and every other
+target as measured there.
 
 Unit interfaces
 ---------------

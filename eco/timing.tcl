@@ -80,15 +80,16 @@ foreach clock [all_clocks] {
 dict set groups inputs [worst -from $inputs]
 dict set groups outputs [worst -to [all_outputs]]
 
-# the paths through the tapped nets: from the best_sad and block_done registers, into and out of the spare
-# register, and into the confidence bits
+# the paths through the tapped nets: the QN nets of the best_sad and block_done registers and of the spare
+# register, which drive the added loads, the spare register's D, and the keep term, whose paths end at the
+# confidence bits
 set taps {}
 foreach bit {12 13 14 15} {
-    dict set taps "from best_sad\[$bit\]" [list -from [register_pin u_best.best_sad $bit CLK]]
+    dict set taps "through best_sad\[$bit\] QN" [list -through [register_pin u_best.best_sad $bit QN]]
 }
-dict set taps "from block_done" [list -from [register_pin u_best.block_done "" CLK]]
+dict set taps "through block_done QN" [list -through [register_pin u_best.block_done "" QN]]
+dict set taps "through $::env(SPARE_REGISTER) QN" [list -through [register_pin $::env(SPARE_REGISTER) "" QN]]
 dict set taps "into $::env(SPARE_REGISTER)" [list -to [register_pin $::env(SPARE_REGISTER) "" D]]
-dict set taps "from $::env(SPARE_REGISTER)" [list -from [register_pin $::env(SPARE_REGISTER) "" CLK]]
 set confidence {}
 foreach bit {0 1 2 3 4 5 6 7} {
     lappend confidence [register_pin u_best.result_vector $bit D]
@@ -101,14 +102,14 @@ dict for {tap arguments} $taps {
 set failed 0
 dict for {group slack} $groups {
     if {$slack eq ""} {
-        puts [format "timing: %-5s %-2s %-5s %-28s no paths" $mode $corner $check $group]
+        puts [format "timing: %-5s %-2s %-5s %-34s no paths" $mode $corner $check $group]
         continue
     }
     set verdict [expr {$slack >= $limit ? "met" : "MISSED"}]
     if {$slack < $limit} {
         incr failed
     }
-    puts [format "timing: %-5s %-2s %-5s %-28s %8.1f ps  %s (at least %s ps)" $mode $corner $check $group $slack \
+    puts [format "timing: %-5s %-2s %-5s %-34s %8.1f ps  %s (at least %s ps)" $mode $corner $check $group $slack \
         $verdict $limit]
 }
 if {$failed} {
