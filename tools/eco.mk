@@ -7,11 +7,15 @@ ECO_FAULT := $(ECO)/equiv_fault
 # ECO_RTL comes from eco/source.mk, which the Makefile includes ahead of this file.
 eco-synth: $(ECO)/synth.v
 
+# the views of the ECO's layout are made with LME set to the ECO's folder, where the Makefile's own synthesis
+# rule names the same file
+ifneq ($(abspath $(ECO)),$(abspath $(LME)))
 $(ECO)/synth.v: $(ECO_RTL) constraints/func.sdc tools/synth.tcl $(PLATFORM_DIR)/config.mk
 	mkdir -p $(ECO)
 	gatesyn tools/synth.tcl $(PLATFORM_DIR) $(ECO) constraints/func.sdc $(ECO_RTL) >$(ECO)/synth.log 2>&1 \
 	|| { tail -20 $(ECO)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area) ' $(ECO)/synth.log
+endif
 
 # the ECO's routed netlist against the patched RTL, guided by the stages of its synthesis, with the spare flop
 # under the name of the register that it implements
