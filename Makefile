@@ -242,7 +242,7 @@ eco-checks:
 
 # the hand-off views of the ECO's layout
 eco-views:
-	$(MAKE) -o final -o eco LME=$(ECO) VIEWS_DB=$(ECO)/final.odb views
+	$(MAKE) -o final -o eco -o $(ECO)/synth.v LME=$(ECO) VIEWS_DB=$(ECO)/final.odb views
 
 # both configurations are run, each after the other, and either failing fails the target
 signoff: final eco eco-synth
