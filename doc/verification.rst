@@ -336,6 +336,44 @@ Run                          Frames  Content                                    
                                      (3 x 2, 6 iterations)
 ===========================  ======  =============================================================  ==============
 
+Poor-match frames
+~~~~~~~~~~~~~~~~~
+
+Release 1.6 keeps its bench changes in the ECO's patch (specification,
+Poor-match ECO). The patched extremes run ends with two 64x48 frames, at
+``CONF_SHIFT`` 0 and 6, of bright blocks copied into dark window texture at
+vectors off the edge of the range. Blocks 0, 3, 5, 8 and 11 have a best SAD
+of exactly 4,095, 4,096, 8,192, 16,384 and 32,768, each pixel of the copy
+darker by the sum spread over the 256 pixels. For each of them the bench
+checks with a second matcher that the best SAD is the planted sum at the
+planted vector and that the runner-up gives a confidence other than 0 without
+the rule, and after the frame that the model's vertex beats change when that
+block's confidence is switched, so that a wrong confidence changes a beat.
+Every vertex beat is compared with the patched model. ``+poor_match_sad=N``
+keeps the block of best SAD N alone, the others becoming copies, and
+``make check-poor-match-1-5`` runs each block alone:
+
+==========  ===========  ===============  ===========  ==================
+Best SAD    1.5's RTL    1.5's routed     Patched RTL  Copy with
+                         netlist                       threshold 4,095
+==========  ===========  ===============  ===========  ==================
+4,095       pass         pass             pass         fails
+4,096       fails        fails            pass         pass
+8,192       fails        fails            pass         pass
+16,384      fails        fails            pass         pass
+32,768      fails        fails            pass         pass
+==========  ===========  ===============  ===========  ==================
+
+A failing run fails five or six vertex beats of each of the two frames and
+nothing else (runs record Poor-match rule of release 1.6). The frames add
+39,218 cycles, 3.0%, to the bench's 1,325,377, and the run count stays at 12.
+The ECO's routed netlist passes all five blocks. No other run holds a block
+that the rule changes, and the enable of ``poor_match`` is not visible at
+the ports, because a block's result is taken in the cycle after
+``block_done``, before ``best_sad`` can change. A copy that loads the flag in
+every cycle passes the bench, so that shape is held by the equivalence of the
+ECO's netlist with the patched RTL alone.
+
 Throughput figure
 -----------------
 

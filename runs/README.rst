@@ -109,6 +109,12 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        record run, PASS
 56     release 1.5, sign-off 22,    d6184f3  +38.6    0       +11.7   0         0    57,453  10,006
        PASS
+57     ECO of 1.6 on run 56's       7ab42cd  +37.4    0       +11.7   0         0    57,453  10,006
+       layout, freeze, timing,
+       routing and decks only
+58     routed (1.5) and ECO (1.6),  aaf123e  +38.6,   0       +11.7   0         0    57,453  10,006
+       sign-off 23 with record      (both)   +37.4
+       (lme and lme_eco), PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 Runs 47 to 54 were laid out without the Vt recovery stage, whose hook line
@@ -177,12 +183,22 @@ Records
 - ``signoff_run20_excerpt.txt``: the verdict lines and selected items of
   sign-off run 20 (run 54), on a layout without the Vt stage.
 - ``signoff_run21_excerpt.txt``: the same for sign-off run 21 (run 55), the
-  record run of 1.5 with the Vt stage back, whose figures
-  ``signoff.csv`` holds.
+  record run of 1.5 with the Vt stage back.
 - ``signoff_release_1_5_excerpt.txt``: the release run of 1.5 (run 56),
   recorded in ``release_runs.rst``.
 - ``hold_buffers_1_5.rst``: runs 50 to 53, the hold buffers of the first
   layouts of 1.5 and the repair of missed ends only.
+- ``poor_match_1_5.rst``: the poor-match frames of the patched bench, which
+  fail on 1.5's RTL and routed netlist from a best SAD of 4,096 and pass at
+  4,095, and the copy with threshold 4,095 that fails at 4,095.
+- ``eco_1_6_layout.rst``: the ECO of 1.6 on 1.5's layout (runs 57 and 58),
+  the spares taken, the rerouted nets and their layers, the masks, the
+  timing through the tapped nets and a picture of the changed area.
+- ``equiv_eco.rst``: the equivalence of the ECO's routed netlist with the
+  patched RTL, the pairing of the spare flop, and the swapped select.
+- ``signoff_run23_lme_excerpt.txt`` and ``signoff_run23_lme_eco_excerpt.txt``:
+  the record run of 1.6 (run 58), whose figures ``signoff.csv`` holds for
+  both configurations.
 - ``reset_check_1_3.rst``: the core reset check on a 256x208 frame and the
   memory port check of its four-state runs, with their failures on bad
   inputs and what they leave out.
