@@ -5,12 +5,60 @@ Latur-LME is delivered as the hard block ``lme``, 244.62 x 122.31 um on ASAP7
 without SLVT cells, with 19 memory macros inside it. It has a core clock
 ``clk`` at 1.15 GHz and an asynchronous APB clock ``pclk`` at 100 MHz. Its
 signals stay below M8, and it takes its supplies from an M8 and M9 mesh whose
-M9 straps are its supply pins. These notes describe release 1.5, commit d6184f3, a new layout of the RTL frozen at commit 4445d0b on the
-outline of release 1.3 (see Changes in release 1.5). Every figure below is
-from sign-off run 21, the record run of 1.5 on the layout of commit a3d9079,
-unless another source is named, and positions of pins
-and straps are those of its routed DEF. As since release 1.3, the datapath
-registers have no reset (see State after a core reset).
+M9 straps are its supply pins. These notes describe release 1.6, a
+metal-only ECO on the routed layout of release 1.5 (commit d6184f3), whose
+RTL is frozen at commit 4445d0b on the outline of release 1.3 (see Changes in
+release 1.6 and Changes in release 1.5). Every figure below is from sign-off
+run 23, the record run of 1.6, which signed off 1.5's layout (``lme``) and the
+ECO on it (``lme_eco``), unless another source is named, and positions of
+pins and straps are those of its routed DEF. As since release 1.3, the
+datapath registers have no reset (see State after a core reset).
+
+Changes in release 1.6
+----------------------
+
+A block whose best SAD is 4,096 or more gets confidence 0 and keeps its
+vector, so a vertex whose blocks matched nothing well gets the weight of its
+other blocks alone (Latur-LME specification, Ranking and confidence).
+Placeholder results, the edge rule, the register map, the port budgets,
+throughput and the outline are those of 1.5. The change was made as after
+tape-out, in the metal layers alone, on 1.5's routed and filled layout
+(specification, Poor-match ECO). For the chip:
+
+- every cell of 1.5, fill included, keeps its master and place, and the
+  ports, pins, pin order, outline, supply straps, feed points and clock tree
+  are those of 1.5,
+- six masks differ from 1.5's: V1, M2, V2, M3, V3 and M4, inside a box of
+  9.1 x 17.0 um from (91.39, 92.79) to (100.48, 109.76) um. The base layers,
+  M1 and V4 to M9 are unchanged in the GDS,
+- eight spare cells of island x3y4 are taken, and the spare flop
+  ``spare_x3y4_flop0`` is now the best tracker's ``poor_match`` register,
+  held inverted at its QN (see Spare cells),
+- the scan chains keep their length and order, and the flag's flop shifts in
+  its old place in chain 7,
+- the hand-off netlists, parasitics, timing models and GDS are new, and
+  ``make eco-views`` writes them from the ECO's layout with the same files as
+  before.
+
+These view figures of 1.6 moved or were measured again:
+
+==========================================  ===========  =========================
+Figure                                      1.5          1.6
+==========================================  ===========  =========================
+Register paths, setup at SS                 +38.6 ps     +37.4 ps
+Input ports, setup at SS                    +43.1 ps     +43.3 ps
+Output ports, setup at SS                   +99.1 ps     +98.9 ps
+Into the memories, setup at SS              +39.8 ps     +39.8 ps
+Hold at FF                                  +11.7 ps     +11.7 ps
+Hand-off port slacks against the committed  1.86 ps      1.86 ps
+constraints, worst difference
+Timing models against flat timing, worst    0.87 ps      0.87 ps
+Block at TT                                 170.4 mW     170.4 mW
+Spare cells taken                           none         8 of 1,140
+==========================================  ===========  =========================
+
+No cell of the ECO's layout is SLVT, in the database or in the GDS: RVT
+115,455 and LVT 4,996 instances, as in 1.5.
 
 Changes in release 1.5
 ----------------------
@@ -498,14 +546,16 @@ Scan flops    D on the island's low tie, the clock on the ``clk`` tree, SE on
               ``scan_en``, SI and QN in a scan chain
 ============  ================================================================
 
-In function the spare gates hold constant outputs and the spare flops hold 0
-from the first ``clk`` edge, so the block's function does not see them. ``make equiv`` proves the routed
-netlist with the spares equal to the RTL. An equivalence check at the chip
-level must leave the spare flops unpaired, since the RTL has no register for
-them, and take ``scan_en`` as 0. In shift the spare flops are bits of the
-chains like any other, so test patterns for 1.5 must be generated from its
-routed netlist. The spare flops draw 0.168 mW at TT, the power of their clock
-pins, and the spare gates and tie cells under 0.001 mW.
+In function the unused spare gates hold constant outputs and the unused
+spare flops hold 0 from the first ``clk`` edge, so the block's function does
+not see them. An equivalence check at the chip level must leave the unused
+spare flops unpaired, since the RTL has no register for them, pair
+``spare_x3y4_flop0`` with ``u_best.poor_match`` inverted (its QN carries the
+flag's inverse), and take ``scan_en`` as 0. ``make equiv-eco`` proves the
+ECO's routed netlist equal to the patched RTL. In shift the spare flops are
+bits of the chains like any other, so test patterns for 1.6 must be generated
+from its routed netlist. The spare flops draw 0.168 mW at TT, the power of
+their clock pins, and the spare gates and tie cells under 0.001 mW.
 
 A later fix is made in the metal layers alone. It reconnects a spare's inputs
 from the tie net to the logic that the fix needs and routes its output to the
@@ -514,7 +564,21 @@ V1, so that the base layers and M1 keep their masks. A spare flop used as an
 added register keeps its clock, scan enable and scan links, so the clock tree
 and the chains stay as they are and the new register is scanned. Such a fix
 changes the hand-off netlists, parasitics and GDS of the block, and is
-released with views of its own.
+released with views of its own. Release 1.6 is such a fix. Its eight cells
+are listed in ``eco/spares_taken.txt``:
+
+=============  =================================================================
+Taken spare    Connections in the hand-off netlists of 1.6
+=============  =================================================================
+nand0, nand1   QN of ``best_sad[15]`` and ``[14]``, of ``[13]`` and ``[12]``
+or0            the two NAND2 outputs, high for a best SAD of 4,096 or more
+inv1           QN of ``block_done``, giving ``block_done``
+ao0            the new value while ``block_done``, else the held flag
+flop0          D from ao0, clock, scan enable and scan links as in 1.5
+inv0           the flop's QN, giving the flag to ao0
+and0           the keep term ``_021392_`` and the flop's QN, driving the eight
+               confidence gates
+=============  =================================================================
 
 Port budgets
 ------------
@@ -593,7 +657,8 @@ Open items
   0.87 ps at each corner in the record run, at SS on ``scan_out[1]`` (0.99 ps
   in releases 1.3 and 1.4).
 - No halo outside the outline and no minimum reset length are specified.
-- No metal-only fix has been made with the spare cells yet, so the routing of
-  such a fix to an island has not been tried. ``make check-spares`` reads the
-  spares' connections and places but does not time the spare flops or check
-  that the tie nets are routed.
+- ``make check-spares`` reads the spares' connections and places but does not
+  time the spare flops or check that the tie nets are routed. The ECO's
+  timing through its spares comes from ``make eco-timing`` and the sign-off.
+- The sign-off's DRC deck checked 65 of 325 windows of the ECO's layout, and
+  three of them cover most of the changed area but not the island's strip.

@@ -18,6 +18,8 @@ specification's uncertainty.
 =======  ======================  ==========  ===================================  ===============================
 Release  Commit                  RTL frozen  Release run                          Record run
 =======  ======================  ==========  ===================================  ===============================
+1.6      see Release 1.6         4445d0b     see Release 1.6                      sign-off 23, row 58, aaf123e
+         (ECO on 1.5's layout)
 1.5      d6184f3                 4445d0b     sign-off 22, row 56, 22 min          sign-off 21, row 55, a3d9079
 1.4      4af4f41                 45f6a79     sign-off 18 and 19, row 46,          sign-off 16 and 17, rows 43, 44
                                              46 min
@@ -34,7 +36,7 @@ specification's limits, and each release commit carries those limits:
 Releases     Rows   Die                 Die-area goal        Die area
 ===========  =====  ==================  ===================  ============
 1.0 to 1.2   457    246.78 x 123.39 um  at most 30,451 um2   30,450.2 um2
-1.3 to 1.5   453    244.62 x 122.31 um  at most 29,920 um2   29,919.5 um2
+1.3 to 1.6   453    244.62 x 122.31 um  at most 29,920 um2   29,919.5 um2
 ===========  =====  ==================  ===================  ============
 
 Tags
@@ -54,6 +56,169 @@ commit. These commands, run in a clone, tag every release:
 
 An older release commit carries the limits that it was signed off under, so
 it fails the lock and die-area checks of the present limits.
+
+Release 1.6
+-----------
+
+Release 1.6 adds the poor-match rule to the routed and filled layout of
+release 1.5 as a metal-only ECO: a block whose best SAD is 4,096 or more gets
+confidence 0 and keeps its vector (specification, Ranking and confidence, and
+Poor-match ECO). The checkout's RTL stays that of 1.5, frozen at 4445d0b, and
+``make final`` rebuilds 1.5's ``synth.v``, ``final.def``, ``final.v`` and
+final database byte for byte. The change to the RTL, the model, the bench and
+the reset list is ``eco/poor_match.patch``, applied to a copy under the build
+folder, from which the ECO's configuration ``signoff/lme_eco.toml`` takes its
+design and synthesized netlist. The specification's locked files hold
+``signoff/lme_eco.limits.toml`` again, equal to ``lme``'s limits, taken in
+5a343c5. ``make signoff`` builds 1.5's layout and the ECO on it and runs the
+views, the own checks and the sign-off of both configurations.
+
+Runs
+~~~~
+
+===================================  =================  ====================  ==================================================
+Sign-off run                         Runs row           Commit                Outcome
+===================================  =================  ====================  ==================================================
+23 (record)                          58                 aaf123e               ``SIGNOFF PASS lme: 28 passed`` and
+                                                                              ``SIGNOFF PASS lme_eco: 29 passed``, lock 2 of 2,
+                                                                              15 figures of each written to
+                                                                              ``runs/signoff.csv``, every own check passing,
+                                                                              34 min
+partial runs of ``lme_eco``          57                 7ab42cd               freeze, slack, routing, decks, timing and power
+                                                                              checks on the ECO's layout, all passing but the
+                                                                              freeze of M1 (see Masks)
+===================================  =================  ====================  ==================================================
+
+The release run, one ``make signoff SIGNOFF_FLAGS=--release`` of the release
+commit from a new clone beside the specification's locked files into an
+empty build folder, is recorded in ``runs/release_runs.rst``.
+
+The ECO
+~~~~~~~
+
+Eight cells of island x3y4, the nearest to the ``best_sad`` registers
+(4.43 um), were taken: two NAND2 and an OR2 form the OR of
+``best_sad[15:12]`` from the registers' QN, an INV gives ``block_done``, an
+AO22 selects the new value or the held one, a spare scan flop holds the flag,
+an INV gives it back to the AO22, and an AND2 gates the keep term of 1.5's
+eight confidence gates (``_021392_``) with the flag's inverse. The flop keeps
+its clock, scan enable and chain place, so its QN also drives the next scan
+input. The list is ``eco/spares_taken.txt``, and the island table shows it.
+
+The 16 nets whose pins changed, seven of them new, were routed in a scratch
+session from 1.5's DEF in which every other net was held as special wiring,
+on M2 to M4 alone: 92 um of wire and 203 vias, with no violation. Every
+touched net of 1.5 used only M2 to M4 and V1 to V3, so each was rerouted
+whole. The ECO's database took the wiring net by net, and the flow's report,
+netlist and GDS steps ran on it (runs record Poor-match ECO of release 1.6:
+layout).
+
+Masks
+~~~~~
+
+Six masks changed: V1, M2, V2, M3, V3 and M4, inside a box of 9.1 x 17.0 um
+around the island. ``make eco-masks`` compares every layer of the two GDS
+files and found the base layers, M1, and V4 to M9 unchanged. The sign-off's
+freeze counts the M1 enclosure of each new V1 via as a change of M1 (16
+changes, one on each rerouted net), so ``signoff/lme_eco.toml`` freezes V4
+to V9 and M5 to M9 with ports, pins, pin order, outline, clock tree,
+placement and base layers, and the GDS comparison holds M1.
+
+Changes
+~~~~~~~
+
+=================================================  ==============================================
+Change                                             Gain and cost
+=================================================  ==============================================
+Poor-match rule as a patch of the RTL, model,      the function of 1.6 beside 1.5's checkout;
+bench and reset list (6ecac28), with two frames    the blocks from 4,096 fail on 1.5's RTL and
+of blocks of best SAD 4,095 to 32,768 in the       netlist, and 4,095 fails only on a copy with
+extremes run                                       threshold 4,095. Cost: 39,218 bench cycles
+                                                   (3.0%)
+The ECO's layout stages (7ab42cd): connections by  eight spares used, no cell added, 16 nets
+query, a scratch route with the other nets held,   rerouted on M2 to M4, six masks changed
+the wiring copied into the routed database
+``make eco-timing``, ``make eco-masks`` and        setup and hold before and after through the
+``make eco-picture``                               tapped nets, every mask compared, the changed
+                                                   area drawn
+``make check-spares`` with the list of taken       the taken cells held to their use and the flop
+spares, and ``check-spares-eco-faults``            to its chain place, every other spare to the
+                                                   1.5 rules; fails with the list emptied or short
+``make equiv-eco`` and ``equiv-eco-fault``         the ECO's netlist proved equal to the patched
+                                                   RTL in 11 s, the spare flop renamed to the
+                                                   flag's register in the tool's copy; the copy
+                                                   with the AO22's select swapped is not proved
+``make check-poor-match-1-5``                      the three cases of the poor-match blocks on
+                                                   every sign-off
+Second configuration in ``make signoff`` and CI    both configurations signed off in one run; CI
+                                                   counts eight tests
+=================================================  ==============================================
+
+Figures
+~~~~~~~
+
+Both columns come from the record run, sign-off run 23, with the own checks
+on its layouts. Placed cells and cell area count the logic and the spares.
+
+==================================  ======================  ======================
+Figure                              1.5, sign-off 23        1.6 ECO, sign-off 23
+==================================  ======================  ======================
+Synthesized cells                   50,351                  50,753 (patched RTL)
+Placed cells                        57,453                  57,453
+Spare cells taken                   none                    8 of 1,140
+``cell_area_um2``                   10,005.6                10,005.6
+Wire length, um                     422,165                 422,213
+Nets rerouted                       n/a                     16
+Setup at SS, ps                     +38.6                   +37.4
+Register paths at SS, ps            +38.6                   +37.4
+Input ports at SS, ps               +43.1                   +43.3
+Output ports at SS, ps              +99.1                   +98.9
+Into the memories at SS, ps         +39.8                   +39.8
+Into the confidence bits at SS, ps  +55.0                   +54.4
+Scan shift setup at SS, ns          +4.39                   +4.39
+Hold at FF, ps                      +11.7                   +11.7
+Hold buffers                        1,012                   1,012
+Power at TT, total, mW              170.40                  170.40
+Standard cells at TT, mW            43.23                   43.23
+IR drop, VDD and VSS                2.13%, 2.26%            2.13%, 2.26%
+RVT, LVT, SLVT cells                115,455, 4,996, 0       115,455, 4,996, 0
+Coverage, lines and branches        99.7%, 99.4%            99.7%, 99.4%
+Mutants, all and control            29 of 30, 19 of 20      29 of 30, 19 of 20
+Cross-column minimum, ps            +42.3                   +42.3
+Running-best compare, ps            +43.7                   +43.1
+Hand-off port error, model error    1.86 ps, 0.87 ps        1.86 ps, 0.87 ps
+==================================  ======================  ======================
+
+The worst setup path at SS runs from ``best_second[0]`` through the block
+difference's adder to ``block_difference[14]`` in both layouts. It touches no
+tapped net and lost 1.2 ps in two adder cells and a hold buffer beside the
+new wiring. The running-best compare, which the ``best_sad`` nets feed, lost
+0.6 ps. The ECO's power at TT equals 1.5's to 0.01 mW, and the power split
+is 1.5's: clock network 9.14 mW, sequential 21.84 mW and combinational
+12.25 mW.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The sign-off's freeze cannot hold M1 in a metal-only change that adds V1
+  vias, so M1 rests on the GDS comparison.
+- ``make equiv-eco`` proves the ECO only with the spare flop renamed to the
+  flag's register in its copy of the netlist. On the copy with the AO22's
+  select swapped the equivalence tool ends with no answer (exit 2), not with
+  a named difference, so the fault target shows a refused proof. The
+  sign-off's equiv and rtl checks prove the ECO's netlist without a setting.
+- The enable of ``poor_match`` is not visible at the ports: a copy that loads
+  the flag in every cycle passes the bench, and a mutant of that enable would
+  survive. Only the two new frames hold blocks that the rule changes.
+- The sign-off's DRC deck checks 65 of 325 windows. In the record run three
+  of them cover most of the changed area, from y 61 to 108.3 um, but not the
+  strip of the island itself.
+- ``make check-spares`` reads connectivity, so what a taken cell computes is
+  left to the equivalence checks.
+- Release 1.5's weaknesses hold: survivors 15 and 111, the rtl check's 32
+  compare points on random cycles, the channel islands' reach, and the older
+  weaknesses of the bench, the reset checks, hold repair, the hand-off files
+  and the macros.
 
 Release 1.5
 -----------

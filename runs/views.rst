@@ -236,6 +236,28 @@ views`` exited with an error each time:
   (.../sdc.tcl, at_mean_arrival, mean_clock_arrival,
   ::clock_arrival)`` and the target failed.
 
+Release 1.6
+-----------
+
+``make eco-views`` writes the views of the ECO's layout into
+``build/eco/views`` with the same targets, from the ECO's final database and
+DEF. On the ECO's layout of the record run of 1.6, sign-off run 23, the
+views and their check gave:
+
+.. code-block:: text
+
+   views: ss model against flat timing, 610 port arcs (8 untimed in both), worst error -0.87 ps at scan_out[1] max
+   views: tt model against flat timing, 610 port arcs (8 untimed in both), worst error -0.46 ps at m_axis_vtx_tdata[57] max
+   views: ff model against flat timing, 610 port arcs (8 untimed in both), worst error -0.56 ps at scan_out[0] max
+   views: ss func hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error +1.86 ps at apb_paddr[10] max
+   views: ss func worst setup slack 37.39 ps, +0.00 ps from the committed constraints
+   views: ff func worst hold slack 11.93 ps, +0.19 ps from the committed constraints
+   views: PASS, 3 corners
+
+The hand-off port slacks lie within 1.86 ps of the committed constraints'
+and the models within 0.87 ps of flat timing, as on 1.5's layout, against
+the limit of 5 ps.
+
 Not checked
 -----------
 

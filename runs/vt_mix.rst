@@ -171,6 +171,23 @@ against 4,077 at 22 ps in 1.3 and 1.4. The 1,140 spare cells are RVT. The
 layouts of runs 47 to 54, laid out without the Vt stage, kept 12,004 LVT
 cells with timing, and ``check-vt`` now fails such a layout.
 
+Release 1.6
+-----------
+
+The ECO of 1.6 changes no cell, so ``make check-vt`` and ``make
+check-gds-vt`` on its database and GDS (``build/eco/final.odb`` and
+``final.gds``, in the ECO's checks of the record run, sign-off run 23) gave
+the mix of 1.5 exactly:
+
+.. code-block:: text
+
+   vt: RVT          115455      15628.9   60.1%
+   vt: LVT            4996        648.0    2.5%
+   vt: SLVT              0          0.0    0.0%
+   vt: PASS, no SLVT instance among 120470 in build/eco/final.odb
+   gds: SLVT     0 cells,       0 placements
+   gds: PASS, no SLVT cell in build/eco/final.gds (top lme)
+
 Not checked
 -----------
 
