@@ -5,14 +5,14 @@ Latur-LME is delivered as the hard block ``lme``, 244.62 x 122.31 um on ASAP7
 without SLVT cells, with 19 memory macros inside it. It has a core clock
 ``clk`` at 1.15 GHz and an asynchronous APB clock ``pclk`` at 100 MHz. Its
 signals stay below M8, and it takes its supplies from an M8 and M9 mesh whose
-M9 straps are its supply pins. These notes describe release 1.6, a
-metal-only ECO on the routed layout of release 1.5 (commit d6184f3), whose
-RTL is frozen at commit 4445d0b on the outline of release 1.3 (see Changes in
-release 1.6 and Changes in release 1.5). Every figure below is from sign-off
-run 23, the record run of 1.6, which signed off 1.5's layout (``lme``) and the
-ECO on it (``lme_eco``), unless another source is named, and positions of
-pins and straps are those of its routed DEF. As since release 1.3, the
-datapath registers have no reset (see State after a core reset).
+M9 straps are its supply pins. These notes describe release 1.6, commit
+edc494c, a metal-only ECO on the routed layout of release 1.5 (commit
+d6184f3), whose RTL is frozen at commit 4445d0b on the outline of release 1.3
+(see Changes in release 1.6 and Changes in release 1.5). Every figure below is
+from sign-off run 23, the record run of 1.6, which signed off 1.5's layout
+(``lme``) and the ECO on it (``lme_eco``), unless another source is named, and
+positions of pins and straps are those of its routed DEF. As since release
+1.3, the datapath registers have no reset (see State after a core reset).
 
 Changes in release 1.6
 ----------------------

@@ -18,7 +18,7 @@ specification's uncertainty.
 =======  ======================  ==========  ===================================  ===============================
 Release  Commit                  RTL frozen  Release run                          Record run
 =======  ======================  ==========  ===================================  ===============================
-1.6      see Release 1.6         4445d0b     see Release 1.6                      sign-off 23, row 58, aaf123e
+1.6      edc494c                 4445d0b     sign-off 24, row 59, 51 min          sign-off 23, row 58, aaf123e
          (ECO on 1.5's layout)
 1.5      d6184f3                 4445d0b     sign-off 22, row 56, 22 min          sign-off 21, row 55, a3d9079
 1.4      4af4f41                 45f6a79     sign-off 18 and 19, row 46,          sign-off 16 and 17, rows 43, 44
@@ -53,6 +53,7 @@ commit. These commands, run in a clone, tag every release:
    git tag v1.3 523be33
    git tag v1.4 4af4f41
    git tag v1.5 d6184f3
+   git tag v1.6 edc494c
 
 An older release commit carries the limits that it was signed off under, so
 it fails the lock and die-area checks of the present limits.
@@ -60,18 +61,19 @@ it fails the lock and die-area checks of the present limits.
 Release 1.6
 -----------
 
-Release 1.6 adds the poor-match rule to the routed and filled layout of
-release 1.5 as a metal-only ECO: a block whose best SAD is 4,096 or more gets
-confidence 0 and keeps its vector (specification, Ranking and confidence, and
-Poor-match ECO). The checkout's RTL stays that of 1.5, frozen at 4445d0b, and
-``make final`` rebuilds 1.5's ``synth.v``, ``final.def``, ``final.v`` and
-final database byte for byte. The change to the RTL, the model, the bench and
-the reset list is ``eco/poor_match.patch``, applied to a copy under the build
-folder, from which the ECO's configuration ``signoff/lme_eco.toml`` takes its
-design and synthesized netlist. The specification's locked files hold
-``signoff/lme_eco.limits.toml`` again, equal to ``lme``'s limits, taken in
-5a343c5. ``make signoff`` builds 1.5's layout and the ECO on it and runs the
-views, the own checks and the sign-off of both configurations.
+Release 1.6 is commit edc494c. It adds the poor-match rule to the routed and
+filled layout of release 1.5 as a metal-only ECO: a block whose best SAD is
+4,096 or more gets confidence 0 and keeps its vector (specification, Ranking
+and confidence, and Poor-match ECO). The checkout's RTL stays that of 1.5,
+frozen at 4445d0b, and ``make final`` rebuilds 1.5's ``synth.v``,
+``final.def``, ``final.v`` and final database byte for byte. The change to the
+RTL, the model, the bench and the reset list is ``eco/poor_match.patch``,
+applied to a copy under the build folder, from which the ECO's configuration
+``signoff/lme_eco.toml`` takes its design and synthesized netlist. The
+specification's locked files hold ``signoff/lme_eco.limits.toml`` again, equal
+to ``lme``'s limits, taken in 5a343c5. ``make signoff`` builds 1.5's layout
+and the ECO on it and runs the views, the own checks and the sign-off of both
+configurations.
 
 Runs
 ~~~~
@@ -79,6 +81,10 @@ Runs
 ===================================  =================  ====================  ==================================================
 Sign-off run                         Runs row           Commit                Outcome
 ===================================  =================  ====================  ==================================================
+24 (release)                         59                 edc494c               ``SIGNOFF PASS lme: 29 passed`` and
+                                                                              ``SIGNOFF PASS lme_eco: 30 passed`` at the release
+                                                                              bars, lock 2 of 2, record 17 of 17 for each, every
+                                                                              own check passing, 51 min
 23 (record)                          58                 aaf123e               ``SIGNOFF PASS lme: 28 passed`` and
                                                                               ``SIGNOFF PASS lme_eco: 29 passed``, lock 2 of 2,
                                                                               15 figures of each written to
@@ -89,9 +95,10 @@ partial runs of ``lme_eco``          57                 7ab42cd               fr
                                                                               freeze of M1 (see Masks)
 ===================================  =================  ====================  ==================================================
 
-The release run, one ``make signoff SIGNOFF_FLAGS=--release`` of the release
-commit from a new clone beside the specification's locked files into an
-empty build folder, is recorded in ``runs/release_runs.rst``.
+The release run is one ``make signoff SIGNOFF_FLAGS=--release`` from a new
+clone of the release commit beside the specification's locked files into an
+empty build folder (``runs/release_runs.rst``). It rebuilt the layouts of the
+record run, 1.5's and the ECO's, byte for byte.
 
 The ECO
 ~~~~~~~

@@ -115,6 +115,8 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
 58     routed (1.5) and ECO (1.6),  aaf123e  +38.6,   0       +11.7   0         0    57,453  10,006
        sign-off 23 with record      (both)   +37.4
        (lme and lme_eco), PASS
+59     release 1.6, sign-off 24     edc494c  +38.6,   0       +11.7   0         0    57,453  10,006
+       (lme and lme_eco), PASS               +37.4
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 Runs 47 to 54 were laid out without the Vt recovery stage, whose hook line
@@ -199,6 +201,9 @@ Records
 - ``signoff_run23_lme_excerpt.txt`` and ``signoff_run23_lme_eco_excerpt.txt``:
   the record run of 1.6 (run 58), whose figures ``signoff.csv`` holds for
   both configurations.
+- ``signoff_release_1_6_lme_excerpt.txt`` and
+  ``signoff_release_1_6_lme_eco_excerpt.txt``: the release run of 1.6 (run
+  59), recorded in ``release_runs.rst``.
 - ``reset_check_1_3.rst``: the core reset check on a 256x208 frame and the
   memory port check of its four-state runs, with their failures on bad
   inputs and what they leave out.

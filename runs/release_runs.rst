@@ -412,3 +412,68 @@ power-split             43.227 mW of standard cells (spare flops 0.168 mW), belo
 ``signoff_release_1_5_excerpt.txt`` holds the verdict lines and selected
 items of the run, written by the excerpt script from the run's log with no
 line edited.
+
+Release 1.6: release run (sign-off run 24, run 59)
+--------------------------------------------------
+
+The release run of 1.6 is one ``make signoff SIGNOFF_FLAGS=--release`` from a
+new clone of commit edc494c, beside the specification's locked files, into an
+empty build folder linked from the clone's ``build``. It took 50 minutes 58
+seconds. It built release 1.5's layout from the RTL and the ECO on it, ran
+the project's checks and the hand-off views on both, the command on both
+configurations (sign-off run 24), the known-risk reports and the power split
+of both. ``synth.v``, ``final.def`` and ``final.v`` of 1.5, and the ECO's
+``synth.v``, ``final.def``, ``final.v`` and routed wiring, equal those of the
+working build of the record run (sign-off run 23, run 58) byte for byte. The
+command gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       18 of 18 items passed, 131 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lme_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both reports give ``release: true``, and the lock check compared both locked
+limits files. The goals of ``lme_eco`` are ``cells_added`` 0 (at most 0),
+``setup_slack_ns`` 0.037391 (at least 0.020), ``hold_slack_ns`` 0.011744 (at
+least 0), ``cell_area_um2`` 10,006 (at most 10,284.6), ``bench_block_cycles``
+1,536 and ``die_area_um2`` 29,919, and those of ``lme`` are as in the release
+run of 1.5. Every figure lies within the record of run 58.
+
+========================  ====================================================================
+Own check of the ECO      Result
+========================  ====================================================================
+views (``eco-views``)     PASS, 3 corners; hand-off error 1.86 ps, model error 0.87 ps
+check-xprop               control outputs known after reset, patched RTL
+check-memory              12 runs with the probes pass, patched RTL and bench
+check-reset               4 runs on a 64x48 frame pass, with ``poor_match`` on the patched list
+check-reset-wide          3 runs on a 256x208 frame pass
+check-netlist-bench       12 runs pass on the ECO's ``final.v``, the poor-match frames among
+                          them
+check-scan                12 chains shifted 256 bits each on the ECO's ``final.v``
+check-vt, check-gds-vt    no SLVT instance among 120,470, none in the GDS
+check-clocks              14,282 register clock pins on a tree
+check-window-depth        at most 1 cell (limit 6)
+check-spares              the eight listed spares taken, every other spare unused
+check-spares-eco-faults   the list emptied and the list without its last entry fail
+equiv-eco                 equivalent, the ECO's ``final.v`` to the patched RTL
+equiv-eco-fault           the copy with the AO22's select swapped is not proved
+eco-masks                 six masks changed, V1 to V3 and M2 to M4; with M4 not allowed it fails
+eco-timing                setup at SS and hold at FF met in both modes, before and after
+check-poor-match-1-5      the three cases of the poor-match blocks as recorded
+risk-report               adder tree +39.6 ps, minimum +42.3 ps, solver loop +41.0 ps, window
+                          bus +461.1 ps; 1,012 hold buffers
+power-split               43.227 mW of standard cells, below 44.85 mW
+========================  ====================================================================
+
+The checks of 1.5's layout passed as in the release run of 1.5, with
+``make check-spares`` finding no spare taken. ``signoff_release_1_6_lme_excerpt.txt``
+and ``signoff_release_1_6_lme_eco_excerpt.txt`` hold the verdict lines and
+selected items of the run, written by the excerpt script from the run's log
+with no line edited.
