@@ -202,7 +202,9 @@ tapped net and lost 1.2 ps in two adder cells and a hold buffer beside the
 new wiring. The running-best compare, which the ``best_sad`` nets feed, lost
 0.6 ps. The ECO's power at TT equals 1.5's to 0.01 mW, and the power split
 is 1.5's: clock network 9.14 mW, sequential 21.84 mW and combinational
-12.25 mW.
+12.25 mW. CI on the release commit edc494c, a clean clone with an empty
+``HOME`` beside the specification's locked files, passed all eight tests in
+19 min 23 s.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
