@@ -660,5 +660,6 @@ Open items
 - ``make check-spares`` reads the spares' connections and places but does not
   time the spare flops or check that the tie nets are routed. The ECO's
   timing through its spares comes from ``make eco-timing`` and the sign-off.
-- The sign-off's DRC deck checked 65 of 325 windows of the ECO's layout, and
-  three of them cover most of the changed area but not the island's strip.
+- The sign-off's DRC deck checks 65 of 325 windows of the ECO's layout. Its
+  default windows miss part of the changed area, which two further draws of
+  the deck, outside ``make signoff``, covered and passed.

@@ -219,9 +219,11 @@ Known weaknesses
 - The enable of ``poor_match`` is not visible at the ports: a copy that loads
   the flag in every cycle passes the bench, and a mutant of that enable would
   survive. Only the two new frames hold blocks that the rule changes.
-- The sign-off's DRC deck checks 65 of 325 windows. In the record run three
-  of them cover most of the changed area, from y 61 to 108.3 um, but not the
-  strip of the island itself.
+- The sign-off's DRC deck checks 65 of 325 windows. In the record and
+  release runs three of them cover most of the changed area, but not the
+  island's strip and the confidence gates' column. Two runs of the drc check
+  alone with seeds 2 and 3, outside ``make signoff``, covered the rest and
+  passed (runs record Poor-match ECO of release 1.6: layout).
 - ``make check-spares`` reads connectivity, so what a taken cell computes is
   left to the equivalence checks.
 - Release 1.5's weaknesses hold: survivors 15 and 111, the rtl check's 32

@@ -151,12 +151,30 @@ orange.
    :width: 450
    :alt: changed area of the poor-match ECO
 
+DRC of the changed area
+-----------------------
+
+The sign-off's DRC deck checks 65 of the die's 325 windows, drawn by the
+run's seed. In the record run three windows held shapes of the changed box
+(x 91.4 to 100.5 um, y 92.8 to 109.8 um): x 87.5 to 98.4 um from y 80.3 to
+108.3 um, and two east of x 97.2 um up to y 98.1 um, which left the island's
+strip and the confidence gates' column uncovered. Two more runs of the drc
+check alone on the ECO's layout, ``signoff run signoff/lme_eco.toml --only
+drc --seed 2`` and ``--seed 3`` with outputs of their own, passed, and their
+windows cover the rest: x 87.5 to 98.4 um from y 91.0 to 116.2 um (seed 2)
+and x 97.2 to 102.2 um from y 91.6 to 116.8 um (seed 3).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 857 s
+   PASS  drc          3 of 3 items passed, 785 s
+
 Not checked
 -----------
 
 The scratch session holds other nets by converting their wiring to special
 boxes. The conversion was judged by the result, a freeze that found no
 change from V4 up and a GDS comparison that found none on M1, M5 and above.
-The sign-off's DRC deck ran on 65 of 325 windows, so a fault of the new
-wiring outside those windows would rest on the router's own check, which
-found none.
+The windows were read off the deck's window files by their M3 shapes, and
+the extra seeds ran outside ``make signoff``, so the release run's DRC keeps
+the default windows.
