@@ -52,9 +52,10 @@ the script stops before the tool:
 
 .. code-block:: text
 
-   equiv: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; ...
-   equiv: eqcheck exit 2 after 88 s, logs in /var/cache/lme-build/eco/equiv_fault/proof
    equiv: the swapped select is not proved, as it must not be
+
+The tool's own verdict lines of every job above are kept in
+``tools/equiv_eco_excerpt.txt``.
 
 A first form of the target required exit 1, a named difference, and failed on
 this copy. So the fault shows that the project's target refuses the swapped
