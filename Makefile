@@ -64,9 +64,6 @@ signoff-early: place
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/risk.mk
-include eco/source.mk
-include eco/layout.mk
-include tools/eco.mk
 
 ci:
 	BUILD_DIR=$(BUILD_DIR) bash scripts/ci.sh
@@ -215,46 +212,18 @@ $(VIEWS)/lme.v $(VIEWS)/lme.gds:
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# the whole sign-off: release 1.5's layout and the ECO on it, the hand-off views and the project's own checks of
-# both, the command on both configurations, then the known-risk reports from the parasitics that the command
-# extracted. The views and checks run four at a time once the layouts are done, which are then taken as they
-# stand.
+# the whole sign-off: the layout, the hand-off views and the project's own checks, the command, then the
+# known-risk reports from the parasitics that the command extracted. The views and checks run four at a time
+# once the layout is done, which is then taken as it stands.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := views check-floorplan check-xprop check-memory check-reset check-reset-wide check-netlist-bench check-scan check-vt check-gds-vt check-clocks \
 	check-window-depth check-spares check-spares-faults equiv
 
-# the ECO's checks read its patched sources, netlists and layout, with results under checks_eco
-ECO_CHECK_SETTINGS := CHECKS=$(BUILD_DIR)/checks_eco SOURCE_ROOT=$(ECO)/src \
-	RESET_NETLIST=$(ECO)/synth.v NETLIST=$(ECO)/final.v WINDOW_NETLIST=$(ECO)/final.v \
-	SCAN_NETLIST=$(ECO)/final.v SCAN_DB=$(ECO)/final.odb VT_DB=$(ECO)/final.odb VT_GDS=$(ECO)/final.gds \
-	CLOCK_DB=$(ECO)/final.odb RISK=$(BUILD_DIR)/checks_eco/risk RISK_DEF=$(ECO)/final.def \
-	RISK_SPEF_DIR=$(BUILD_DIR)/signoff/lme_eco/parasitics RESET_LISTS=$(ECO)/src/tests/reset/unreset_registers.txt SPARES_DB=$(ECO)/final.odb SPARES_TAKEN=$(ECO_SPARES) \
-	SPARES_ECO_DB=$(ECO)/final.odb POWER_SIGNOFF=$(BUILD_DIR)/signoff/lme_eco
-ECO_SIGNOFF_CHECKS := check-xprop check-memory check-reset check-reset-wide check-netlist-bench check-scan check-vt \
-	check-gds-vt check-clocks check-window-depth check-spares check-spares-eco-faults equiv-eco equiv-eco-fault \
-	eco-masks eco-masks-fault eco-timing check-poor-match-1-5
-
-.PHONY: eco-checks eco-views
-
-eco-checks:
-	$(MAKE) -j4 -o final -o place -o eco -o eco-source -o eco-synth $(ECO_CHECK_SETTINGS) $(ECO_SIGNOFF_CHECKS)
-
-# the hand-off views of the ECO's layout
-eco-views:
-	$(MAKE) -o final -o eco -o $(ECO)/synth.v LME=$(ECO) VIEWS_DB=$(ECO)/final.odb views
-
-# both configurations are run, each after the other, and either failing fails the target
-signoff: final eco eco-synth
+signoff: final
 	$(MAKE) -j4 -o final -o place $(SIGNOFF_CHECKS)
-	$(MAKE) eco-views
-	$(MAKE) eco-checks
-	status=0; \
-	signoff run signoff/lme.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lme_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	test $$status -eq 0
+	signoff run signoff/lme.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -j2 risk-report power-split
-	$(MAKE) -j2 $(ECO_CHECK_SETTINGS) risk-report power-split
 
 # the README's picture, drawn from the routed layout and committed
 .PHONY: picture

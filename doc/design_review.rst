@@ -242,22 +242,22 @@ Poor-match confidence
 ---------------------
 
 A block whose best SAD is 4,096 or more gets confidence 0 (specification,
-Ranking and confidence). Release 1.6 brings the rule as a metal-only ECO on
-the layout of 1.5 (specification, Poor-match ECO). The first row is the case
-that the rule addresses and the second the boundary that it must keep, each
-shown on release 1.5 by the extremes run with that block alone (runs record
-Poor-match rule of release 1.6).
+Ranking and confidence). Release 1.6 brought the rule as a metal-only ECO on
+the layout of 1.5, and release 1.7 has it in the RTL. The first row is the
+case that the rule addresses and the second the boundary that it must keep,
+each shown on release 1.5 by the extremes run with that block alone (runs
+record Poor-match rule of release 1.6).
 
 =====  ====================================================  ========  ==============================================================  ============================
 ID     Failing case                                          Severity  Fix                                                             Covered by
 =====  ====================================================  ========  ==============================================================  ============================
 PM-1   A block of best SAD 4,096 (16 a pixel) gets           major     A best SAD of 4,096 or more gives confidence 0 and keeps the    ``test=extremes`` (frames 12
-       confidence 255 at CONF_SHIFT 0 (runner-up 13,746)               vector. On 1.5's RTL and routed netlist the block fails six     and 13) on the patched RTL
-       and 166 at CONF_SHIFT 6 (runner-up 14,765), so a                vertex beats of each frame, on the ECO's RTL and netlist it     and the ECO's netlist,
-       vertex takes a match that fits nothing with full                passes. The blocks of 8,192, 16,384 and 32,768 fail and pass    ``make
-       weight.                                                         alike.                                                          check-poor-match-1-5``
-PM-2   A rule that cut at 4,095 would clear a block of best  minor     The threshold is 4,096 exactly, the OR of ``best_sad[15:12]``.  ``test=extremes``, ``make
-       SAD 4,095 (runner-up 13,898, confidence 255), whose             The 4,095 block passes on 1.5 and on the patched RTL, and       check-poor-match-1-5``
-       mean difference is just under 16.                               fails five vertex beats of each frame on a copy whose register
+       confidence 255 at CONF_SHIFT 0 (runner-up 13,746)               vector. On 1.5's RTL and routed netlist the block fails six     and 13) on the RTL and the
+       and 166 at CONF_SHIFT 6 (runner-up 14,765), so a                vertex beats of each frame, and with the rule it passes. The    netlists
+       vertex takes a match that fits nothing with full                blocks of 8,192, 16,384 and 32,768 fail and pass alike.
+       weight.
+PM-2   A rule that cut at 4,095 would clear a block of best  minor     The threshold is 4,096 exactly, the OR of ``best_sad[15:12]``.  ``test=extremes`` (frames 12
+       SAD 4,095 (runner-up 13,898, confidence 255), whose             The 4,095 block passes on 1.5 and with the rule, and fails      and 13) on the RTL and the
+       mean difference is just under 16.                               five vertex beats of each frame on a copy whose register        netlists
                                                                        loads ``best_sad >= 4095``.
 =====  ====================================================  ========  ==============================================================  ============================

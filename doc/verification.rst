@@ -310,16 +310,17 @@ Run                          Frames  Content                                    
                                      ``ENABLE`` is set again
 ``test=ties +seed=9``        2       An 80x48 frame of flat blocks and a 96x48 frame of planted     DR-7
                                      ties, with confidence shift 0
-``test=extremes +seed=10``   12      Edge vectors at -24 and +23, which have confidence 0, so       DR-1, R2-1,
-                                     their meshes keep medians -48 and +46 with weight 0, alone     ECO-1, ECO-2
-                                     and in one mesh. The weight-255 corner one pixel inside the
+``test=extremes +seed=10``   14      Edge vectors at -24 and +23, which have confidence 0, so       DR-1, R2-1,
+                                     their meshes keep medians -48 and +46 with weight 0, alone     ECO-1, ECO-2,
+                                     and in one mesh. The weight-255 corner one pixel inside the    PM-1, PM-2
                                      edge, at -23 and +22 (medians -46 and +44), alone and in one
                                      mesh. Lambda 0, 1 and 255. A field frame with one edge
                                      component in each corner block, whose block results must be
                                      the planted vectors with confidence 0 on the edge and 255 off
                                      it, and whose vertex (0, 0) gets median -48 and weight 111.
                                      A frame that puts an n = 3 neighbour sum on +16,384 and
-                                     -16,384, where the mean rounds on an exact half
+                                     -16,384, where the mean rounds on an exact half. Two frames
+                                     of poor matches (Poor-match frames)
 ``test=registers +seed=11``  2       Reset values, read and write, clamping, ``ID``, read-only and  register map
                                      unmapped addresses, address bits 1:0, ``STATUS`` with a frame
                                      open, ``IRQ_STATUS`` write-one-to-clear under every
@@ -339,40 +340,30 @@ Run                          Frames  Content                                    
 Poor-match frames
 ~~~~~~~~~~~~~~~~~
 
-Release 1.6 keeps its bench changes in the ECO's patch (specification,
-Poor-match ECO). The patched extremes run ends with two 64x48 frames, at
-``CONF_SHIFT`` 0 and 6, of bright blocks copied into dark window texture at
-vectors off the edge of the range. Blocks 0, 3, 5, 8 and 11 have a best SAD
-of exactly 4,095, 4,096, 8,192, 16,384 and 32,768, each pixel of the copy
-darker by the sum spread over the 256 pixels. For each of them the bench
-checks with a second matcher that the best SAD is the planted sum at the
-planted vector and that the runner-up gives a confidence other than 0 without
-the rule, and after the frame that the model's vertex beats change when that
-block's confidence is switched, so that a wrong confidence changes a beat.
-Every vertex beat is compared with the patched model. ``+poor_match_sad=N``
-keeps the block of best SAD N alone, the others becoming copies, and
-``make check-poor-match-1-5`` runs each block alone:
+The extremes run ends with two 64x48 frames, at ``CONF_SHIFT`` 0 and 6, that
+check the poor-match rule of the specification (Ranking and confidence). They
+run on the RTL and the model as they stand, with no patch. Each frame is made
+of bright blocks copied into dark window texture at vectors clear of the edge
+of the range. Blocks 0, 3, 5, 8 and 11 have a best SAD of exactly 4,095,
+4,096, 8,192, 16,384 and 32,768, each pixel of the copy darker by the sum
+spread over the 256 pixels. For each of them the bench checks with a second
+matcher that the best SAD is the planted sum at the planted vector and that
+the runner-up gives a confidence other than 0 without the rule. After the
+frame it checks that the model's vertex beats change when that block's
+confidence is switched, so that a wrong confidence changes a beat. Every
+vertex beat is compared with the model. ``+poor_match_sad=N`` keeps the block
+of best SAD N alone, the others becoming copies.
 
-==========  ===========  ===============  ===========  ==================
-Best SAD    1.5's RTL    1.5's routed     Patched RTL  Copy with
-                         netlist                       threshold 4,095
-==========  ===========  ===============  ===========  ==================
-4,095       pass         pass             pass         fails
-4,096       fails        fails            pass         pass
-8,192       fails        fails            pass         pass
-16,384      fails        fails            pass         pass
-32,768      fails        fails            pass         pass
-==========  ===========  ===============  ===========  ==================
-
-A failing run fails five or six vertex beats of each of the two frames and
-nothing else (runs record Poor-match rule of release 1.6). The frames add
-39,218 cycles, 3.0%, to the bench's 1,325,377, and the run count stays at 12.
-The ECO's routed netlist passes all five blocks. No other run holds a block
-that the rule changes, and the enable of ``poor_match`` is not visible at
-the ports, because a block's result is taken in the cycle after
-``block_done``, before ``best_sad`` can change. A copy that loads the flag in
-every cycle passes the bench, so that shape is held by the equivalence of the
-ECO's netlist with the patched RTL alone.
+On release 1.5's RTL and routed netlist, which lack the rule, each block from
+4,096 on fails five or six vertex beats of each of the two frames and nothing
+else, and the 4,095 block passes. A copy whose threshold is 4,095 fails the
+4,095 block in the same way (runs record Poor-match rule of release 1.6). The
+frames add 39,218 cycles to the extremes run, and the run count stays at 12.
+No other run holds a block that the rule changes. The enable of
+``poor_match`` is not visible at the ports, because a block's result is taken
+in the cycle after ``block_done``, before ``best_sad`` can change. A copy that
+loads the flag in every cycle passes the bench, so that shape is held by the
+equivalence of the routed netlist with the RTL alone.
 
 Throughput figure
 -----------------
@@ -435,7 +426,8 @@ Run                          Cycles    Seconds  Result
 The extremes run of the table is that of releases up to 1.4's RTL, with 7
 frames. With the edge rule it has 12 frames and 72 vertices in 243,275
 cycles, 2.96 s in the sign-off's build (runs record Edge-confidence ECO of
-release 1.4: function, on the same RTL and bench).
+release 1.4: function, on the same RTL and bench). With the poor-match frames
+it has 14 frames and 84 vertices in 282,493 cycles.
 
 All runs together took about 23 s. With the memory probes the schedule run
 takes 2 to 4 s in the four-state simulator. It prints ``FIGURE solve_cycles``
@@ -1055,11 +1047,19 @@ row 55) the check passes with 60 islands, 1,140 spare cells and 137.3 um2,
 28.62 um from island x0y1, and the 12 chains hold 1,188 or 1,189 flops with
 the 120 spare flops among them. On both damaged copies of that layout the
 check fails with the expected items, so ``make check-spares-faults`` passes.
+The routed database of release 1.6's ECO, in which eight spares of island
+x3y4 are rewired, fails three items and passes the others:
+
+.. code-block:: text
+
+   FAIL: every spare input is on its island's tie net by the mix (1920 inputs) (15 problems)
+   FAIL: spare flop outputs drive scan links alone (2 problems)
+   FAIL: every spare gate output is unconnected (7 problems)
 
 The check reads connectivity, masters, placement status and positions. It
 does not time the spare flops, check that the tie nets are routed, or check
 an island's shape beyond its centre, and the order of the chains is left to
-``make check-scan``. No metal-only ECO has been made with the spares.
+``make check-scan``.
 
 Power split
 -----------

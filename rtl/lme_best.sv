@@ -219,6 +219,7 @@ module lme_best
   logic signed [5:0] block_dy;
   logic              block_pending;
   logic              block_clk;
+  logic              poor_match;
 
   lme_clock_gate u_block_gate (
     .clk         (clk),
@@ -231,6 +232,8 @@ module lme_best
     block_difference <= best_second - best_sad;
     block_dx <= best_code[0] ? 6'(best_code[5:1]) : -6'(best_code[5:1]);
     block_dy <= best_offset - 6'd24;
+    // a best SAD of 4,096 or more, a mean difference of 16 a pixel, is a poor match
+    poor_match <= |best_sad[15:12];
   end
 
   // jobs in order of take
@@ -313,13 +316,13 @@ module lme_best
   assign confidence = (shifted[15:8] != 8'd0) ? 8'hff : shifted[7:0];
 
   // a best vector on the edge of the range may stand for a minimum outside the
-  // window, so it keeps its vector with confidence 0
+  // window, so it keeps its vector with confidence 0, as a poor match does
   always_comb begin
     on_edge = (block_dx == -6'sd24) | (block_dx == 6'sd23) | (block_dy == -6'sd24) | (block_dy == 6'sd23);
     if (head.placeholder) begin
       vector = '0;
     end else begin
-      vector = '{dx: block_dx, dy: block_dy, confidence: on_edge ? 8'd0 : confidence};
+      vector = '{dx: block_dx, dy: block_dy, confidence: (on_edge | poor_match) ? 8'd0 : confidence};
     end
   end
 

@@ -44,37 +44,6 @@ foreach name {SPARES_DB SPEC_FILE SCAN_CHAINS_FILE} {
     }
 }
 
-# taken list
-set taken {}
-set taken_list [expr {[info exists ::env(SPARES_TAKEN)] ? $::env(SPARES_TAKEN) : ""}]
-if {$taken_list ne ""} {
-    if {![file readable $taken_list]} {
-        check 0 "SPARES_TAKEN names a readable file"
-        finish
-    }
-    set problems {}
-    set file [open $taken_list]
-    set number 0
-    while {[gets $file line] >= 0} {
-        incr number
-        if {[string trim $line] eq "" || [string match "#*" $line]} {
-            continue
-        }
-        if {![regexp {^(\S+)\s+(\d+\.\d+)\s+(\S.*)$} $line -> name release text]} {
-            lappend problems "line $number not parsed: $line"
-        } elseif {[dict exists $taken $name]} {
-            lappend problems "line $number repeats $name"
-        } else {
-            dict set taken $name [list $release [string trim $text]]
-        }
-    }
-    close $file
-    report "the taken list $taken_list reads ([dict size $taken] cells)" $problems
-    if {[llength $problems]} {
-        finish
-    }
-}
-
 # specification tables
 set spec [open $::env(SPEC_FILE)]
 set spec_lines [split [read $spec] "\n"]
@@ -126,9 +95,8 @@ proc marked_table {lines marker pattern} {
     list $rows $problems
 }
 
-set island_pattern [string map {TAKEN {none|\d+, \d+\.\d+(?: and \d+, \d+\.\d+)*}} \
-    {^(\S+)\s+(grid|channel|unit)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(TAKEN)\s*$}]
-lassign [marked_table $spec_lines "spare islands" $island_pattern] island_rows problems
+lassign [marked_table $spec_lines "spare islands" {^(\S+)\s+(grid|channel|unit)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s*$}] \
+    island_rows problems
 report "the specification's island table reads ([llength $island_rows] islands)" $problems
 set table_ok [expr {[llength $problems] == 0}]
 lassign [marked_table $spec_lines "spare mix" {^([a-z]+)\s+(\S+)\s+(\d+)\s+(tiehi|tielo|\\?-)\s*$}] mix_rows problems
@@ -139,8 +107,8 @@ if {!$table_ok || [llength $problems]} {
 
 set spec_islands {}
 foreach row $island_rows {
-    lassign $row id kind x y taken_column
-    dict set spec_islands $id [list $kind $x $y $taken_column]
+    lassign $row id kind x y
+    dict set spec_islands $id [list $kind $x $y]
 }
 set mix {}
 set mix_cells 0
@@ -207,37 +175,6 @@ foreach inst [$block getInsts] {
     dict set cells $name [list $id $kind $number $inst]
 }
 report "every spare instance is named by island and cell ([dict size $cells] cells)" $unnamed
-
-# taken cells against the layout and the island table
-if {$taken_list ne ""} {
-    set problems {}
-    set counts {}
-    dict for {name entry} $taken {
-        if {![dict exists $cells $name]} {
-            lappend problems "$name is no spare cell of the layout"
-            continue
-        }
-        lassign [dict get $cells $name] id kind
-        if {$kind in {tiehi tielo}} {
-            lappend problems "$name is a tie cell"
-        }
-        dict incr counts $id,[lindex $entry 0]
-    }
-    report "the taken list names spare cells of the layout ([dict size $taken] cells)" $problems
-
-    set problems {}
-    dict for {id entry} $spec_islands {
-        set parts {}
-        foreach key [lsort -dictionary [dict keys $counts $id,*]] {
-            lappend parts "[dict get $counts $key], [lindex [split $key ,] 1]"
-        }
-        set wanted [expr {[llength $parts] ? [join $parts " and "] : "none"}]
-        if {[lindex $entry 3] ne $wanted} {
-            lappend problems "$id shows '[lindex $entry 3]' taken, the list gives '$wanted'"
-        }
-    }
-    report "the island table shows the taken list" $problems
-}
 
 # islands against the table
 set missing [lmap id [dict keys $spec_islands] { if {[dict exists $islands $id]} continue; set id }]
@@ -379,13 +316,11 @@ dict for {id insts} $islands {
 }
 report "each tie net drives its own island's spare inputs alone" $problems
 
-# a spare with an input off its tie or an output that drives a load is used, and only taken cells may be
-set used {}
 set problems {}
 set inputs 0
 dict for {name entry} $cells {
     lassign $entry id kind number inst
-    if {![dict exists $mix $kind] || [dict exists $taken $name]} {
+    if {![dict exists $mix $kind]} {
         continue
     }
     set tie [lindex [dict get $mix $kind] 2]
@@ -401,12 +336,10 @@ dict for {name entry} $cells {
         incr inputs
         if {$wanted eq "NULL" || [$iterm getNet] ne $wanted} {
             lappend problems "$name/$pin_name is on [net_name [$iterm getNet]], not the island's $tie net"
-            dict lappend used $name "$pin_name on [net_name [$iterm getNet]]"
         }
     }
 }
-set scope [expr {[dict size $taken] ? "spare input off the taken list" : "spare input"}]
-report "every $scope is on its island's tie net by the mix ($inputs inputs)" $problems
+report "every spare input is on its island's tie net by the mix ($inputs inputs)" $problems
 
 # spare flops
 proc driver_of {net} {
@@ -423,8 +356,7 @@ proc driver_of {net} {
     return {}
 }
 
-# the input port behind a net, through the cells whose masters match and the pin named for each, or else the
-# cell where the trace stopped
+# the input port behind a net, through the cells whose masters match and the pin named for each
 proc trace {net passes} {
     if {$net eq "NULL"} {
         return [list "" "no net"]
@@ -449,7 +381,7 @@ proc trace {net passes} {
             }
         }
         if {$next eq ""} {
-            return [list "" "[$net getName] is driven by [$inst getName] ($master)" [$inst getName]]
+            return [list "" "[$net getName] is driven by [$inst getName] ($master)"]
         }
         lappend path $master
         set net [[$inst findITerm $next] getNet]
@@ -458,14 +390,12 @@ proc trace {net passes} {
 }
 
 set clock_passes {BUF* A HB* A INV* A CKINV* A ICG* CLK}
-set link_passes {BUF* A HB* A INV* A}
 set buffer_passes {BUF* A HB* A}
 
-# every reader of a flop's inverted output, and of buffers and inverters after it, is a scan link. The walk
-# returns its problems and the links that it reached.
+# every reader of a flop's inverted output, and of buffers and inverters after it, is a scan link
 proc scan_links {net} {
     set problems {}
-    set links {}
+    set links 0
     set queue [list $net]
     set seen {}
     while {[llength $queue]} {
@@ -479,7 +409,7 @@ proc scan_links {net} {
         foreach bterm [$net getBTerms] {
             incr readers
             if {[string match {scan_out\[*\]} [$bterm getName]]} {
-                lappend links "port [$bterm getName]"
+                incr links
             } else {
                 lappend problems "[$net getName] reaches port [$bterm getName]"
             }
@@ -493,7 +423,7 @@ proc scan_links {net} {
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
-                lappend links [$inst getName]/$pin
+                incr links
             } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
                 set output [$inst getFirstOutput]
                 if {$output eq "NULL" || [$output getNet] eq "NULL"} {
@@ -509,10 +439,10 @@ proc scan_links {net} {
             lappend problems "[$net getName] has no reader"
         }
     }
-    if {[llength $links] == 0} {
+    if {$links == 0} {
         lappend problems "no scan link"
     }
-    list $problems $links
+    return $problems
 }
 
 set flops [dict filter $cells script {name entry} { expr {[lindex $entry 1] eq "flop"} }]
@@ -537,18 +467,12 @@ dict for {name entry} $flops {
     } elseif {[lindex $driver 0] eq "pin" && [string match TIE* [[[[lindex $driver 1] getInst] getMaster] getName]]} {
         lappend input_problems "$name/SI is tied by [[[lindex $driver 1] getInst] getName]"
     }
-    if {[dict exists $taken $name]} {
-        continue
-    }
     set output [[$inst findITerm QN] getNet]
     if {$output eq "NULL"} {
         lappend link_problems "$name/QN has no net"
-        continue
-    }
-    foreach problem [lindex [scan_links $output] 0] {
-        lappend link_problems "$name/QN: $problem"
-        if {[string match "* reaches *" $problem]} {
-            dict lappend used $name "QN: $problem"
+    } else {
+        foreach problem [scan_links $output] {
+            lappend link_problems "$name/QN: $problem"
         }
     }
 }
@@ -556,14 +480,11 @@ set flop_count [dict size $flops]
 report "spare flop clocks trace to port clk ($flop_count flops)" $clock_problems
 report "spare flop scan enables trace through buffers to port scan_en" $enable_problems
 report "spare flop scan inputs are driven" $input_problems
-set scope [expr {[dict size $taken] ? "spare flop outputs off the taken list" : "spare flop outputs"}]
-report "$scope drive scan links alone" $link_problems
+report "spare flop outputs drive scan links alone" $link_problems
 
 # chain list
 set chains {}
 set listed {}
-set members {}
-set places {}
 set problems {}
 set file [open $::env(SCAN_CHAINS_FILE)]
 set header [gets $file]
@@ -579,8 +500,6 @@ while {[gets $file line] >= 0} {
         continue
     }
     lassign $fields chain position kind clock instance
-    dict set members $chain $position [list $kind $instance]
-    dict set places $instance [list $chain $position]
     if {$kind eq "flop"} {
         dict incr chains $chain
         dict set listed $instance $chain
@@ -617,7 +536,7 @@ report "$chain_count chains balanced within one flop ($range flops)" $problems
 set problems {}
 dict for {name entry} $cells {
     lassign $entry id kind number inst
-    if {$kind in {flop tiehi tielo} || [dict exists $taken $name]} {
+    if {$kind in {flop tiehi tielo}} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -627,122 +546,10 @@ dict for {name entry} $cells {
         }
         if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
             lappend problems "$name/[[$iterm getMTerm] getName] drives [$net getName]"
-            dict lappend used $name "[[$iterm getMTerm] getName] drives [$net getName]"
         }
     }
 }
-set scope [expr {[dict size $taken] ? "spare gate output off the taken list" : "spare gate output"}]
-report "every $scope is unconnected" $problems
-
-# taken cells
-set use_problems {}
-set place_problems {}
-set taken_flops 0
-dict for {name entry} $taken {
-    if {![dict exists $cells $name]} {
-        continue
-    }
-    lassign [dict get $cells $name] id kind number inst
-    if {$kind in {tiehi tielo}} {
-        continue
-    }
-    set sources {}
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-        set pin_name [[$iterm getMTerm] getName]
-        set net [$iterm getNet]
-        if {[$iterm isInputSignal] && ![is_flop_scan_pin $kind $pin_name]} {
-            lappend sources "$pin_name [net_name $net]"
-            set driver [expr {$net eq "NULL" ? {} : [driver_of $net]}]
-            if {[llength $driver] == 0} {
-                lappend use_problems "$name/$pin_name on [net_name $net] has no driver"
-            } elseif {[lindex $driver 0] eq "pin"
-                    && [string match TIE* [[[[lindex $driver 1] getInst] getMaster] getName]]} {
-                lappend use_problems "$name/$pin_name is on tie net [$net getName]"
-            }
-        } elseif {[$iterm isOutputSignal]} {
-            if {$net eq "NULL"} {
-                lappend outputs "nothing from $pin_name"
-                if {$kind ne "flop"} {
-                    lappend use_problems "$name/$pin_name has no net"
-                }
-                continue
-            }
-            set readers {}
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] ne "INPUT"} {
-                    lappend readers "port [$bterm getName]"
-                }
-            }
-            foreach other [$net getITerms] {
-                if {[$other isInputSignal] && [$other getInst] ne $inst} {
-                    lappend readers [[$other getInst] getName]/[[$other getMTerm] getName]
-                } elseif {[$other isOutputSignal] && $other ne $iterm} {
-                    lappend use_problems "[$net getName] of $name/$pin_name is also driven by [[$other getInst] getName]"
-                }
-            }
-            set shown [expr {[llength $readers] ? [join [lrange $readers 0 5] ", "] : "nothing"}]
-            if {[llength $readers] > 6} {
-                append shown " and [expr {[llength $readers] - 6}] more"
-            }
-            lappend outputs "$shown on [$net getName]"
-            if {$kind ne "flop" && [llength $readers] == 0} {
-                lappend use_problems "$name/$pin_name drives no load on [$net getName]"
-            }
-        }
-    }
-    puts "taken: $name ([lindex $entry 0]) drives [join $outputs ", "], from [join $sources ", "]"
-    if {$kind ne "flop"} {
-        continue
-    }
-
-    # a taken flop keeps the scan input and the scan link of its chain place
-    incr taken_flops
-    if {![dict exists $places $name]} {
-        lappend place_problems "$name is in no chain"
-        continue
-    }
-    lassign [dict get $places $name] chain position
-    set before [expr {$position > 0 ? [lindex [dict get $members $chain [expr {$position - 1}]] 1] : "scan_in\[$chain\]"}]
-    if {[dict exists $members $chain [expr {$position + 1}]]} {
-        lassign [dict get $members $chain [expr {$position + 1}]] next_kind next
-        set after [expr {$next_kind eq "latch" ? "$next/D" : "$next/SI"}]
-    } else {
-        set after "port scan_out\[$chain\]"
-    }
-    lassign [trace [[$inst findITerm SI] getNet] $link_passes] port path source
-    if {($position == 0 && $port ne $before) || ($position > 0 && $source ne $before)} {
-        lappend place_problems "$name/SI: $path, chain $chain place $position follows $before"
-    }
-    set output [[$inst findITerm QN] getNet]
-    set links [expr {$output eq "NULL" ? {} : [lindex [scan_links $output] 1]}]
-    if {[llength $links] != 1 || [lindex $links 0] ne $after} {
-        lappend place_problems "$name/QN reaches scan links [expr {[llength $links] ? [join $links ", "] : "none"}],\
-            chain $chain place $position leads to $after"
-    }
-}
-if {[dict size $taken]} {
-    report "every taken spare is used, inputs on logic and a gate's output loaded ([dict size $taken] cells)" $use_problems
-    report "taken spare flops keep their chain places ($taken_flops [expr {$taken_flops == 1 ? "flop" : "flops"}])" \
-        $place_problems
-}
-
-set problems {}
-set unused 0
-dict for {name entry} $cells {
-    if {[lindex $entry 1] in {tiehi tielo} || [dict exists $taken $name]} {
-        continue
-    }
-    incr unused
-    if {[dict exists $used $name]} {
-        lappend problems "$name is used ([join [dict get $used $name] ", "])"
-    }
-}
-if {[dict size $taken]} {
-    report "every spare off the taken list is unused ($unused cells)" $problems
-} else {
-    report "no spare taken, every spare unused ($unused cells)" $problems
-}
+report "every spare gate output is unconnected" $problems
 
 # threshold voltage
 set fast {}

@@ -7,7 +7,7 @@ VT_GDS ?= $(LME)/final.gds
 PYTHON_EXE ?= python3
 CLOCK_DB ?= $(RESULTS)/6_final.odb
 SCAN_DB ?= $(RESULTS)/6_final.odb
-# the stitching lists of the run that a layout came from, which an ECO on that layout keeps
+# the stitching lists of the layout's run
 SCAN_CHAINS_FILE ?= $(LME)/scan_chains.txt
 SCAN_INVERSIONS_FILE ?= $(LME)/scan_inversions.txt
 # the sources that the RTL checks read: the checkout, or a patched copy with its own design.json, bench and model
@@ -128,12 +128,8 @@ reset-cost:
 	mv $(CHECKS)/reset_cost.txt.tmp $(CHECKS)/reset_cost.txt
 	tail -4 $(CHECKS)/reset_cost.txt
 
-# spare islands of the routed layout against the specification's tables. SPARES_TAKEN names the list of
-# spares that an ECO took, and is left empty for a layout that took none.
+# spare islands of the routed layout against the specification's tables
 SPARES_DB ?= $(RESULTS)/6_final.odb
-SPARES_TAKEN ?=
-SPARES_TAKEN_LIST := eco/spares_taken.txt
-SPARES_ECO_DB ?= $(BUILD_DIR)/eco/final.odb
 # the check takes reach, area share and chain count from the specification's text where it states them,
 # and from these only where it does not
 SPARE_REACH ?= 30
@@ -141,29 +137,28 @@ SPARE_AREA_LIMIT ?= 2
 SCAN_CHAINS ?= 12
 SPARE_FAULTS := $(CHECKS)/spares/faults
 
-.PHONY: check-spares spare-table check-spares-faults check-spares-eco-faults
+.PHONY: check-spares spare-table check-spares-faults
 
-spare_check = SPARES_DB=$(1) SPARES_TAKEN=$(3) SPEC_FILE=doc/spec.rst SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE) \
-	SPARE_REACH=$(SPARE_REACH) SPARE_AREA_LIMIT=$(SPARE_AREA_LIMIT) SCAN_CHAINS=$(SCAN_CHAINS) \
-	$(LAYOUT_SCRIPT) scripts/check_spares.tcl >$(2) 2>&1; \
-	status=$$?; grep -E '^(pass|FAIL|spares|taken): |^    ' $(2)
+spare_check = SPARES_DB=$(1) SPEC_FILE=doc/spec.rst SCAN_CHAINS_FILE=$(SCAN_CHAINS_FILE) SPARE_REACH=$(SPARE_REACH) \
+	SPARE_AREA_LIMIT=$(SPARE_AREA_LIMIT) SCAN_CHAINS=$(SCAN_CHAINS) $(LAYOUT_SCRIPT) scripts/check_spares.tcl >$(2) 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|spares): |^    ' $(2)
 
 check-spares:
 	mkdir -p $(CHECKS)/spares
-	$(call spare_check,$(SPARES_DB),$(CHECKS)/spares/check.log,$(SPARES_TAKEN)); \
+	$(call spare_check,$(SPARES_DB),$(CHECKS)/spares/check.log); \
 	test $$status -eq 0 && ! grep -q '^FAIL' $(CHECKS)/spares/check.log \
 	&& test "$$(grep '^spares: ' $(CHECKS)/spares/check.log | tail -1)" = "spares: PASS"
 
 # the table between the island markers, and nothing else, is written again
 spare-table:
-	SPARES_DB=$(SPARES_DB) SPARES_TAKEN=$(SPARES_TAKEN_LIST) SPEC_FILE=doc/spec.rst $(LAYOUT_SCRIPT) scripts/spare_table.tcl
+	SPARES_DB=$(SPARES_DB) SPEC_FILE=doc/spec.rst $(LAYOUT_SCRIPT) scripts/spare_table.tcl
 
 # a damaged copy of the layout passes only when the check fails on it with the item named
 define spare_fault
 SPARES_DB=$(SPARES_DB) SPARE_FAULT=$(1) SPARE_FAULT_NAME=$(2) FAULT_DB=$(SPARE_FAULTS)/$(3).odb \
 $(LAYOUT_SCRIPT) scripts/spare_faults.tcl >$(SPARE_FAULTS)/$(3)_write.log 2>&1 \
 || { tail -20 $(SPARE_FAULTS)/$(3)_write.log; exit 1; }
-$(call spare_check,$(SPARE_FAULTS)/$(3).odb,$(SPARE_FAULTS)/$(3).log,); \
+$(call spare_check,$(SPARE_FAULTS)/$(3).odb,$(SPARE_FAULTS)/$(3).log); \
 test $$status -ne 0 && grep -q '^spares: FAIL' $(SPARE_FAULTS)/$(3).log && grep -q '^FAIL: $(4)' $(SPARE_FAULTS)/$(3).log \
 || { echo "spare faults: the check did not fail on $(3) with: $(4)"; exit 1; }
 @echo "spare faults: $(3) fails as expected"
@@ -173,26 +168,6 @@ check-spares-faults:
 	mkdir -p $(SPARE_FAULTS)
 	$(call spare_fault,island,ch0,no_ch0,the layout holds the specification)
 	$(call spare_fault,cell,spare_x2y2_xor0,no_x2y2_xor0,every island holds the mix)
-
-# the ECO's layout passes with its list and must fail on a copy of the list without its entries, and on one
-# without its last entry
-define spare_list_fault
-$(call spare_check,$(SPARES_ECO_DB),$(SPARE_FAULTS)/$(1).log,$(SPARE_FAULTS)/$(1).txt); \
-test $$status -ne 0 && grep -q '^spares: FAIL' $(SPARE_FAULTS)/$(1).log && grep -q '^FAIL: $(2)' $(SPARE_FAULTS)/$(1).log \
-|| { echo "spare faults: the check did not fail on $(1) with: $(2)"; exit 1; }
-@echo "spare faults: $(1) fails as expected"
-endef
-
-check-spares-eco-faults:
-	mkdir -p $(SPARE_FAULTS)
-	test -s $(SPARES_ECO_DB) || { echo "spare faults: no ECO database $(SPARES_ECO_DB)"; exit 1; }
-	$(call spare_check,$(SPARES_ECO_DB),$(SPARE_FAULTS)/taken.log,$(SPARES_TAKEN_LIST)); \
-	test $$status -eq 0 && test "$$(grep '^spares: ' $(SPARE_FAULTS)/taken.log | tail -1)" = "spares: PASS" \
-	|| { echo "spare faults: the ECO's layout fails with its own list"; exit 1; }
-	sed -n '/^#/p' $(SPARES_TAKEN_LIST) >$(SPARE_FAULTS)/taken_none.txt
-	$(call spare_list_fault,taken_none,no spare taken)
-	{ sed -n '/^#/p' $(SPARES_TAKEN_LIST); grep -v '^#' $(SPARES_TAKEN_LIST) | grep . | sed '$$d'; } >$(SPARE_FAULTS)/taken_short.txt
-	$(call spare_list_fault,taken_short,every spare off the taken list is unused)
 
 # standard-cell power of the sign-off run at TT by clock network, sequential and combinational cells, with the
 # spares named apart, below release 1.2's 44.85 mW

@@ -45,16 +45,10 @@ flow_step() {
         python3 scripts/flow_gate.py "$BUILD_DIR/lme/flow/logs/asap7/lme/base"
 }
 
-# the ECO's configuration reads the patched copy of the sources, which make builds first
-eco_signoff_step() {
-    make eco-source BUILD_DIR="$BUILD_DIR" && signoff_step signoff/lme_eco.toml "$@"
-}
-
 # the sign-off configuration names a macro abstract from the technology copy
 make platform BUILD_DIR=build >"$logs/platform.log" 2>&1 || { echo "platform set-up failed, see $logs/platform.log"; exit 1; }
 
 run_test signoff signoff_step signoff/lme.toml --only "$CI_SIGNOFF_ONLY" --out "$BUILD_DIR/signoff/lme"
-run_test signoff-eco eco_signoff_step --only "$CI_SIGNOFF_ONLY" --out "$BUILD_DIR/signoff/lme_eco"
 run_test check-reset make check-reset BUILD_DIR="$BUILD_DIR"
 run_test flow flow_step
 run_test check-spares make check-spares BUILD_DIR="$BUILD_DIR" SPARES_DB="$BUILD_DIR/lme/flow/results/asap7/lme/base/5_route.odb"
