@@ -44,27 +44,6 @@ if grep -q 'output.*scan_out' "$work/in/net.v"; then
     exit 1
 fi
 
-# An ECO's spare flop takes the instance name that the synthesis record gives its register, since the stages
-# guide the search only where every register of the record is found by name. Each line of EQUIV_RENAMES holds
-# the instance, then that name.
-if [ -n "${EQUIV_RENAMES:-}" ]; then
-    perl -e '
-        open(my $list, "<", shift) or die "equiv: cannot read the renames\n";
-        my @netlist = <STDIN>;
-        while (<$list>) {
-            next if /^\s*(#|$)/;
-            my ($instance, $register) = split;
-            my @lines = grep { $netlist[$_] =~ /^[ \t]*\w+[ \t]+\Q$instance\E[ \t]*\(/ } 0 .. $#netlist;
-            @lines == 1 or die "equiv: $instance is not one instance of the netlist\n";
-            grep { index($_, "\\$register ") >= 0 } @netlist and die "equiv: $register is already in the netlist\n";
-            $netlist[$lines[0]] =~ s/^([ \t]*\w+[ \t]+)\Q$instance\E/$1\\$register /;
-            print STDERR "equiv: $instance taken as $register\n";
-        }
-        print @netlist;
-    ' "$EQUIV_RENAMES" <"$work/in/net.v" >"$work/in/net.renamed.v" && mv "$work/in/net.renamed.v" "$work/in/net.v" ||
-        exit 1
-fi
-
 quoted() {
     printf "'%s'\n" "$@" | paste -sd, - | sed 's/,/, /g'
 }

@@ -22,7 +22,3 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.sdc
 
 LAYOUT_SCRIPT = laypnr -exit -no_init
-
-# the ECO's router adds no cell: antenna repair, which may insert repeaters, is left out (the kit has no
-# antenna rules)
-ECO_ROUTE_ARGS = -skip_antennas
