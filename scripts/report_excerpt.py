@@ -39,7 +39,9 @@ selected = {
     "power": r"total",
 }
 
-print(f"{title} (excerpt of the command's output, written by scripts/report_excerpt.py)")
+# the phrase is written once, also for a title that already carries it
+phrase = "(excerpt of the command's output, written by scripts/report_excerpt.py)"
+print(title if phrase in title else f"{title} {phrase}")
 print()
 print("\n".join(summary))
 print(f"release: {report['release']}")
