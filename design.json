@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.869,
-      "target_ns": 0.869
+      "period_ns": 0.800,
+      "target_ns": 0.800
     },
     {
       "port": "pclk",

@@ -1,5 +1,6 @@
-# core clock
-create_clock -name clk -period 869 [get_ports clk]
+# core clock period in ps, the one figure that the bounds below follow
+set clk_period 800
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -71,20 +72,20 @@ set_input_delay {*}$apb -max 0 [get_ports presetn]
 set_input_delay {*}$apb -min 0 [get_ports presetn]
 
 # rst_n is asserted asynchronously and reaches only reset pins of synchronizers, so one core period bounds it
-set_max_delay 869 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizers take rst_n at any time, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn is asserted asynchronously and reaches only reset pins of synchronizers, so one core period bounds it
-set_max_delay 869 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports presetn]
 # the synchronizers take presetn at any time, so it has no hold check
 set_false_path -hold -from [get_ports presetn]
 
 # clk and pclk are asynchronous. Every crossing lands on a two-stage synchronizer or on data that a handshake
 # holds until after its request is synchronized, so one core period bounds the path.
-set_max_delay 869 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # the same crossings, from the core to the register block
-set_max_delay 869 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # the crossings have no common edge, so they have no hold check
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # the same, from the core to the register block

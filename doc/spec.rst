@@ -7,7 +7,7 @@ finds one motion vector and one confidence per block by full search,
 reduces the block vectors to a vertex mesh by median filtering, smooths the
 mesh with a Jacobi solver and streams the vertex motion to the warp engine.
 It is one flat level named ``lme`` on ASAP7 without SLVT cells, clocked at
-1.15 GHz (869 ps) at SS, 0.63 V, 100 C.
+1.25 GHz (800 ps) at SS, 0.63 V, 100 C.
 
 This document is the plan of record with its numeric formats, floorplan and
 clocking. Ports, registers and the outcome of every conflict at a port or
@@ -58,9 +58,10 @@ minimum search runs behind the array, so blocks follow each other without
 idle cycles while the input keeps up. A 272-beat packet takes 272 cycles, far
 less than a block's search.
 
-A 1920x1080 frame has 120 x 68 = 8,160 blocks, so the frame rate at 1.15 GHz
-is 1.15e9 / (8,160 x 1,536) = 91.8 frames/s at 24 columns, 61.2 at 16 and
-45.9 at 12. The median, divider and solver work of a frame overlaps the
+A 1920x1080 frame has 120 x 68 = 8,160 blocks, so the frame rate at 1.25 GHz
+is 1.25e9 / (8,160 x 1,536) = 99.7 frames/s at 24 columns, 66.5 at 16 and
+49.9 at 12. At the 1.15 GHz of releases 1.0 to 1.6 it is 91.8 frames/s at 24
+columns. The median, divider and solver work of a frame overlaps the
 matching of the next one. The sustained-workload run of the testbench prints
 ``FIGURE block_cycles N``, where N is the mean number of cycles between
 consecutive block results with the input never stalled. The goal is N at most
@@ -424,9 +425,23 @@ Clocks, resets and crossings
 =======  ======  ================================  =============
 Clock    Port    Mode ``func``                     Mode ``shift``
 =======  ======  ================================  =============
-clk      clk     0.869 ns                          10 ns
+clk      clk     0.800 ns                          10 ns
 pclk     pclk    10 ns, asynchronous to ``clk``    10 ns
 =======  ======  ================================  =============
+
+The speed grade is ``clk`` at 800 ps (1.25 GHz) at SS, 0.63 V, 100 C for
+setup, with hold at FF. ``clk`` has 25 ps of setup and 10 ps of hold
+uncertainty, and every cell and net has 5% OCV derates (Timing budgets).
+``pclk`` and the scan shift clocks stay at 100 MHz. The port budgets stay in
+ps as in releases 1.0 to 1.6, because the delays of the DMA and of the warp
+engine outside the block do not shrink with the core clock. The bounds on the
+reset pins and on the crossings are one ``clk`` period, and follow it. The
+throughput is 1,536 cycles a block (Throughput).
+
+A layout closed at 800 ps also serves 1.15 GHz (869 ps). At the longer period
+every setup and recovery check gains 69 ps, and so do the port paths, whose
+budgets are fixed in ps. The one-period bounds on the resets and crossings
+grow by the same 69 ps, and no hold check depends on the period.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each pin
 clears a two-stage synchronizer with asynchronous reset in its own domain.
@@ -584,9 +599,9 @@ Window read path
 ~~~~~~~~~~~~~~~~
 
 The window read path starts at the macro clock and ends at a column's
-operand register. Of the 869 ps period, the macro access takes 218 ps, 240 ps
+operand register. Of the 800 ps period, the macro access takes 218 ps, 240 ps
 with the 10% derate, uncertainty 25 ps and the register's setup about 25 ps.
-That leaves about 580 ps for wire, the operand select and at most six gates
+That leaves about 510 ps for wire, the operand select and at most six gates
 of buffering. The macros are clocked 70 ps ahead of the registers, which
 starts the read path earlier. The advance is sized by the macros' inputs.
 Their 50 ps hold then needs almost no buffers, and the registers that drive
