@@ -7,7 +7,7 @@ FLOW_INPUTS := flow/config.mk $(wildcard flow/*.tcl) constraints/func.sdc
 
 include tools/tools.mk
 
-.PHONY: platform synth floorplan place cts route final check-floorplan feed-points signoff-early ci
+.PHONY: platform synth floorplan place cts global-route route final check-floorplan feed-points signoff-early ci
 
 platform: $(PLATFORM_DIR)/config.mk
 
@@ -37,6 +37,10 @@ place: $(RESULTS)/1_2_yosys.v
 
 cts: $(RESULTS)/1_2_yosys.v
 	$(FLOW) cts
+
+# ideas are judged here, before detailed routing
+global-route: $(RESULTS)/1_2_yosys.v
+	$(FLOW) grt
 
 route: $(RESULTS)/1_2_yosys.v
 	$(FLOW) route

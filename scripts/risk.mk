@@ -45,3 +45,19 @@ $(RISK_CORNERS:%=risk-report-%): risk-report-%: $(call sequential_views,%)
 
 check-window-depth:
 	python3 scripts/window_depth.py --netlist $(WINDOW_NETLIST) --max-cells $(WINDOW_MAX_CELLS) $(window_views)
+
+# setup at SS by path class on a database of the flow, with the wires of its global routing or an extraction
+TRIAL ?= $(BUILD_DIR)/checks/trial
+TRIAL_DB ?= $(RESULTS)/5_1_grt.odb
+TRIAL_PARASITICS ?= global_route
+TRIAL_NAME ?= $(basename $(notdir $(TRIAL_DB)))
+
+.PHONY: trial-report
+
+trial-report: $(call sequential_views,SS)
+	mkdir -p $(TRIAL)
+	ODB_FILE=$(TRIAL_DB) SDC_FILE=constraints/func.sdc PARASITICS=$(TRIAL_PARASITICS) \
+	RC_FILE=$(PLATFORM_DIR)/setRC.tcl LIBERTY_FILES="$(filter-out %_SEQ_RVT_SS_nldm_220123.lib %_SEQ_LVT_SS_nldm_220123.lib,$(window_views)) $(call sequential_views,SS)" \
+	$(LAYOUT_SCRIPT) scripts/trial_paths.tcl >$(TRIAL)/$(TRIAL_NAME).log 2>&1; \
+	status=$$?; grep '^trial: ' $(TRIAL)/$(TRIAL_NAME).log; \
+	test $$status -eq 0 && grep -q '^trial: complete' $(TRIAL)/$(TRIAL_NAME).log
