@@ -170,9 +170,9 @@ check-spares-faults:
 	$(call spare_fault,cell,spare_x2y2_xor0,no_x2y2_xor0,every island holds the mix)
 
 # standard-cell power of the sign-off run at TT by clock network, sequential and combinational cells, with the
-# spares named apart, below release 1.2's 44.85 mW
+# spares named apart. The bound is release 1.6's 43.23 mW scaled by 1.25/1.15 for the clock, plus 5%
 POWER_SIGNOFF ?= $(BUILD_DIR)/signoff/lme
-POWER_LIMIT_MW ?= 44.85
+POWER_LIMIT_MW ?= 49.3
 
 .PHONY: power-split
 
@@ -181,3 +181,17 @@ power-split:
 	$(PYTHON_EXE) scripts/power_split.py --report $(POWER_SIGNOFF)/report.json \
 	--instances $(POWER_SIGNOFF)/power/instances.tsv --limit-mw $(POWER_LIMIT_MW) >$(CHECKS)/power_split.txt; \
 	status=$$?; cat $(CHECKS)/power_split.txt; exit $$status
+
+# die, rows, macros and pins of a routed layout, the start of the freeze. Release 1.6's layout is built from commit
+# edc494c and not from this checkout, so its final DEF must be given by path.
+OUTLINE_SOURCE ?=
+OUTLINE_LAYOUT ?= release 1.6, commit edc494c
+OUTLINE_DEF ?= signoff/lme_1_6_outline.def
+OUTLINE_MACROS ?= fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 fakeram_256x128
+
+.PHONY: outline-def
+
+outline-def:
+	@test -n "$(OUTLINE_SOURCE)" || { echo "outline-def: give the final DEF of $(OUTLINE_LAYOUT) as OUTLINE_SOURCE"; exit 1; }
+	$(PYTHON_EXE) scripts/outline_def.py $(OUTLINE_SOURCE) --layout "$(OUTLINE_LAYOUT)" \
+	$(addprefix --macro ,$(OUTLINE_MACROS)) --out $(OUTLINE_DEF)
