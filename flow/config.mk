@@ -61,9 +61,10 @@ export PLACED_DEF = $(LME_BUILD)/placed.def
 
 # repair and clock tree
 export HOLD_SLACK_MARGIN = 15
-# hold buffers from the hold repair took the cross-column minimum to +10.6 ps at sign-off when setup was repaired
-# to zero, so setup is repaired, and protected from hold repair, with 20 ps to spare
-export SETUP_SLACK_MARGIN = 20
+# setup is repaired, and protected from hold repair, with ps to spare. At 800 ps the flow lost 5.4 ps of its
+# global-route slack in detailed routing with 20 to spare, and 30 gave +38.4 ps at sign-off against +22.9 for
+# no more cell area or power (runs record Trial at 800 ps)
+export SETUP_SLACK_MARGIN = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # the memories are clocked this many ps ahead of the registers, so that their 50 ps input hold needs few
