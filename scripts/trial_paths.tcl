@@ -27,24 +27,30 @@ if {[catch {
     foreach library $libraries {
         read_liberty $library
     }
-    set ::clock_tree_built 1
+    # ahead of the tree the clocks stay ideal, as the flow's placement sees them
+    set ::clock_tree_built [expr {$parasitics ne "placement"}]
     source $sdc
-    set_propagated_clock [all_clocks]
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_operating_conditions -analysis_type on_chip_variation
 } message]} {
     fail "cannot read $database: $message"
 }
 
-# wires from global routing, or the extraction of the routed layout
+# wires from placement or global routing, or the extraction of the routed layout
 if {$parasitics eq "global_route"} {
     source [setting RC_FILE]
     if {[catch {estimate_parasitics -global_routing} message]} {
         fail "no global routing in $database: $message"
     }
+} elseif {$parasitics in {placement clock_tree}} {
+    source [setting RC_FILE]
+    estimate_parasitics -placement
 } elseif {[file isfile $parasitics]} {
     read_spef $parasitics
 } else {
-    fail "PARASITICS is neither global_route nor a file: $parasitics"
+    fail "PARASITICS is neither placement, clock_tree, global_route nor a file: $parasitics"
 }
 
 # classes by start and end, the first that matches
