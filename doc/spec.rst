@@ -935,11 +935,11 @@ ch6     channel  148.527        119.745
 ch7     channel  173.367        2.025
 ch8     channel  173.367        119.745
 ch9     channel  215.001        2.025
-apb     unit     72.765         117.855
-search  unit     72.441         34.155
-best    unit     94.203         89.775
-solver  unit     198.153        71.415
-vtx     unit     231.903        98.955
+apb     unit     71.901         118.665
+search  unit     79.515         38.205
+best    unit     88.263         90.045
+solver  unit     196.209        70.335
+vtx     unit     234.495        91.935
 ======  =======  =============  =============
 
 .. spare islands end
