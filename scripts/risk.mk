@@ -61,3 +61,20 @@ trial-report: $(call sequential_views,SS)
 	$(LAYOUT_SCRIPT) scripts/trial_paths.tcl >$(TRIAL)/$(TRIAL_NAME).log 2>&1; \
 	status=$$?; grep '^trial: ' $(TRIAL)/$(TRIAL_NAME).log; \
 	test $$status -eq 0 && grep -q '^trial: complete' $(TRIAL)/$(TRIAL_NAME).log
+
+# the flow's setup slack at SS against the sign-off's, endpoint by endpoint, on the final layout: the Vt stage's
+# guard covers the flow's most optimistic endpoint under 200 ps at sign-off
+GAP ?= $(BUILD_DIR)/checks/gap
+GAP_SIGNOFF ?= $(BUILD_DIR)/signoff/lme
+GAP_LIMIT_PS ?= 200
+
+.PHONY: timing-gap
+
+timing-gap:
+	mkdir -p $(GAP)
+	test -s $(GAP_SIGNOFF)/timing/func/SS/sta.tsv || { echo "gap: FAIL, no sign-off table in $(GAP_SIGNOFF)"; exit 1; }
+	$(FLOW) run RUN_SCRIPT=$(abspath scripts/timing_gap.tcl) GAP_DIR=$(abspath $(GAP)) \
+	SIGNOFF_SPEF=$(abspath $(GAP_SIGNOFF))/parasitics/SS.spef >$(GAP)/flow.log 2>&1 \
+	|| { tail -20 $(GAP)/flow.log; exit 1; }
+	python3 scripts/timing_gap.py $(GAP)/setup_ss_flow.txt $(GAP_SIGNOFF)/timing/func/SS/sta.tsv $(GAP_LIMIT_PS) \
+	| tee $(GAP)/gap.txt
