@@ -81,10 +81,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # final
-# LVT cells go back to RVT where setup at SS keeps 36 ps in the flow's timing, the guard of releases 1.1 and
-# 1.2. On the layout of release 1.3 a guard of 22 ps saved 0.030 mW of the standard cells' 42.63 mW at TT and
-# gave up 13.8 ps of register-path and 19.9 ps of input-port setup margin (Vt guard of release 1.3), so the
-# margin is worth more than the power
+# LVT cells go back to RVT where setup at SS keeps 36 ps in the flow's timing. On the 800 ps layout the flow is at
+# most 2.15 ps optimistic under 200 ps at sign-off (make timing-gap), so 23 ps would keep the 20 ps target. The
+# 36 ps of releases 1.1 to 1.6 stay, because on the layout of 1.3 the lower guard gave up 14 to 20 ps of margin
+# for 0.030 mW (Vt guard of release 1.3)
 export POST_DENSITY_FILL_TCL = $(flow_dir)/vt_recovery.tcl
 export VT_SETUP_GUARD ?= 36
 export VT_HOLD_FLOOR = $(HOLD_SLACK_MARGIN)
