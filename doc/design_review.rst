@@ -261,3 +261,31 @@ PM-2   A rule that cut at 4,095 would clear a block of best  minor     The thres
        mean difference is just under 16.                               five vertex beats of each frame on a copy whose register        netlists
                                                                        loads ``best_sad >= 4095``.
 =====  ====================================================  ========  ==============================================================  ============================
+
+Speed grade of 1.25 GHz
+-----------------------
+
+Release 1.7 closes the block at 800 ps on the outline and pins of release
+1.6 (specification, Clocks, resets and crossings). The plan was reviewed
+again for the risks of the shorter period. Each row gives the case that
+would fail and the run that settles it: the trial at 800 ps (runs record
+Trial at 800 ps) and the record run of 1.7, sign-off run 26.
+
+=====  ====================================================  ========  ==============================================================  ============================
+ID     Failing case                                          Severity  Fix                                                             Covered by
+=====  ====================================================  ========  ==============================================================  ============================
+SG-1   The port budgets stay in ps, so at 800 ps a pixel     major     The budgets stay, because the DMA's and the warp engine's       sign-off slack and clocks
+       input keeps 350 ps outside and loses all 69 ps of               delays do not shrink with the clock. The flow repairs the       (inputs +44.7 ps, outputs
+       the shorter period inside the block, where it had               port paths with the others, and the capture registers keep      +77.5 ps, port skew)
+       +43.1 ps at 869 ps in release 1.5.                              their 10 ps advance.
+SG-2   A path that the layout cannot close needs an RTL      major     The trial closed every class at global routing with at least    ``make trial-report``,
+       change, and the changes together may add only about             +33.5 ps, so the RTL has no change beyond the poor-match        ``make check-floorplan``
+       150 um2, or utilization after the floorplan leaves              rule. Utilization after the floorplan is 66.24%, of which       (66.24%)
+       66% +/- 0.5 on the fixed die (65.96% in 1.6).                   synthesis at 800 ps gave about 78 um2 of larger cells.
+SG-3   A new floorplan run moves a pin or changes the die    critical  ``[frozen]`` compares ports, pins, pin order and outline with   sign-off frozen (4 of 4)
+       or core, and the block no longer drops into the                 a DEF of 1.6's die, rows, macros and pins, written from 1.6's
+       ISP top.                                                        final DEF by ``scripts/outline_def.py``.
+SG-4   A register retimed by hand, or merged by synthesis,   major     No register was retimed, synthesis keeps every register under   ``make equiv``, sign-off
+       leaves the routed netlist unequal to the RTL or                 its name, and the routed netlist is proven against the RTL.     equiv and rtl
+       unpaired in the proof.
+=====  ====================================================  ========  ==============================================================  ============================

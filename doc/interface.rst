@@ -13,7 +13,7 @@ Ports
 ==========================  ===  =====  ======  =====  ============================================
 Port                        Dir  Width  Clock   Edge   Function
 ==========================  ===  =====  ======  =====  ============================================
-``clk``                     in   1              south  core clock, 869 ps
+``clk``                     in   1              south  core clock, 800 ps
 ``rst_n``                   in   1              south  core reset, asserted low, asynchronous
 ``s_axis_pix_tdata``        in   128    clk     west   16 pixels, pixel n in bits 8n+7:8n
 ``s_axis_pix_tvalid``       in   1      clk     west   beat valid

@@ -608,6 +608,15 @@ Their 50 ps hold then needs almost no buffers, and the registers that drive
 their address, enable and data pins, the pixel capture registers among them,
 still reach them with at least 20 ps of setup at SS.
 
+At 800 ps the advance stays 70 ps. The paths into the macros' inputs lose
+the 69 ps of the shorter period, and on the 800 ps layout they keep +43.6 ps
+of setup at SS, so the advance could grow by about 20 ps before they reach
+the 20 ps target. A smaller advance would give back hold at the macros'
+inputs, which the 70 ps leave with one hold buffer (into the data-term
+memory), and the window read path does not need more. The tree places each
+macro's clock pin 60 to 75 ps ahead of the mean arrival at the registers
+that read it (``make check-clocks``).
+
 Solver loop
 ~~~~~~~~~~~
 
@@ -733,7 +742,13 @@ comes on top and is the parent's share of the limit.
 The sign-off drop analysis adds each macro's power from the list above to the
 power that its Liberty view already gives, so it draws more macro current than
 this specification states (8.5 mW instead of 2.0 mW per 128x64 in sign-off
-run 6). The measured drop is therefore conservative.
+run 6). The measured drop is therefore conservative. The figures above name
+no clock, and the sign-off adds them unchanged to the macros' own Liberty
+power at the constraints' period, while the standard cells run the workload
+at that period. Figures that scale with the clock would be 1.25/1.15 times
+larger at 800 ps. Static drop is linear in the currents, and scaling every
+current by that factor bounds scaling the macro figures alone, so the drop
+with scaled figures is at most the sign-off's drop times 1.087.
 
 The technology is built at run time from the
 installed ASAP7 kit with every SLVT library, LEF and GDS left out. RVT and LVT

@@ -31,7 +31,8 @@ packet rules on short, long and cut packets. A failure there fails the run.
 Testbench
 ---------
 
-``clk`` takes its period from ``+period_ns`` (0.869 ns by default) and
+``clk`` takes its period from ``+period_ns`` (0.869 ns by default, and the
+sign-off passes the 0.800 ns of the speed grade) and
 ``pclk`` runs at 10 ns with a phase of 3.217 ns, so the two drift against each
 other. Outputs are sampled at the falling edge of their clock, where they are
 settled, and inputs change just after the rising edge.
