@@ -117,6 +117,17 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        (lme and lme_eco), PASS
 59     release 1.6, sign-off 24     edc494c  +38.6,   0       +11.7   0         0    57,453  10,006
        (lme and lme_eco), PASS               +37.4
+60     routed at 800 ps (trial,     6b726f1  +22.9    0       +11.5   0         n/a  58,009  n/a
+       20 ps of setup in hand),
+       slack, power, size only
+61     routed at 800 ps (30 ps in   fdc99ea  +38.4    0       +8.3    0         n/a  57,769  n/a
+       hand), slack, power, size
+62     run 61 with a Vt guard of    fdc99ea  +25.0    0       +8.4    0         n/a  57,769  n/a
+       23 ps, slack, power, size             + guard
+63     routed (1.7), sign-off 25,   16f67ee  +38.4    0       +8.3    0         0    57,769  10,035
+       failed the record only
+64     routed (1.7), sign-off 26    8b55e42  +38.4    0       +8.3    0         0    57,769  10,035
+       with record, PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 Runs 47 to 54 were laid out without the Vt recovery stage, whose hook line
@@ -199,11 +210,16 @@ Records
 - ``equiv_eco.rst``: the equivalence of the ECO's routed netlist with the
   patched RTL, the pairing of the spare flop, and the swapped select.
 - ``signoff_run23_lme_excerpt.txt`` and ``signoff_run23_lme_eco_excerpt.txt``:
-  the record run of 1.6 (run 58), whose figures ``signoff.csv`` holds for
-  both configurations.
+  the record run of 1.6 (run 58).
 - ``signoff_release_1_6_lme_excerpt.txt`` and
   ``signoff_release_1_6_lme_eco_excerpt.txt``: the release run of 1.6 (run
   59), recorded in ``release_runs.rst``.
 - ``reset_check_1_3.rst``: the core reset check on a 256x208 frame and the
   memory port check of its four-state runs, with their failures on bad
   inputs and what they leave out.
+- ``trial_1_7.rst``: the trial at 800 ps (runs 60 to 62), the worst setup by
+  path class at placement, after the clock tree and at global routing, the
+  setting that release 1.7 takes, the RTL frozen without a change and the Vt
+  guard measured on the new layout.
+- ``signoff_run26_excerpt.txt``: the record run of 1.7 (run 64), whose
+  figures ``signoff.csv`` holds.

@@ -22,7 +22,7 @@ Runs
 
 Both runs are ``make final`` at eight threads from the same synthesized
 netlist. Run 60 is the trial with the flow settings of 1.6, which repair
-setup with 20 ps in hand. Run 61 repairs with 30 ps in hand (16f67ee). A run
+setup with 20 ps in hand. Run 61 repairs with 30 ps in hand (fdc99ea). A run
 of the second setting at four threads gave the same layout and the same
 sign-off figures.
 
@@ -91,7 +91,7 @@ With 20 ps in hand the flow lost 5.4 ps of its global-route slack in
 detailed routing (+23.4 to +18.05), and sign-off's register paths kept only
 2.9 ps above the target. With 30 ps in hand every class met +33 ps at global
 routing, sign-off gave +38.4 ps, and the layout took fewer LVT cells and less
-power. Release 1.7 takes the 30 ps (16f67ee).
+power. Release 1.7 takes the 30 ps (fdc99ea).
 
 RTL changes
 -----------

@@ -258,6 +258,29 @@ The hand-off port slacks lie within 1.86 ps of the committed constraints'
 and the models within 0.87 ps of flat timing, as on 1.5's layout, against
 the limit of 5 ps.
 
+Release 1.7
+-----------
+
+The ECO's views retired with the ECO, and ``make views`` writes the views of
+the 800 ps layout as before. The record run of 1.7, sign-off run 26 at
+8b55e42, gave:
+
+.. code-block:: text
+
+   views: ss model against flat timing, 610 port arcs (8 untimed in both), worst error -0.56 ps at m_axis_vtx_tvalid max
+   views: tt model against flat timing, 610 port arcs (8 untimed in both), worst error -0.46 ps at m_axis_vtx_tdata[55] max
+   views: ff model against flat timing, 610 port arcs (8 untimed in both), worst error -0.37 ps at scan_out[9] max
+   views: ss func hand-off against committed constraints, 610 port arcs (8 untimed in both), worst error +2.38 ps at apb_prdata[28] max
+   views: ss func worst setup slack 38.35 ps, +0.00 ps from the committed constraints
+   views: ff func worst hold slack 8.51 ps, +0.25 ps from the committed constraints
+   views: PASS, 3 corners
+
+The models are written at the grade: ``lme_func.sdc`` creates ``clk`` with
+a period of 800 ps, and ``lme_ss.lib`` gives ``clk`` a minimum period of
+767.7 ps. The hand-off port slacks lie within 2.38 ps of the committed
+constraints' and the models within 0.56 ps of flat timing, against the limit
+of 5 ps.
+
 Not checked
 -----------
 

@@ -188,6 +188,46 @@ the mix of 1.5 exactly:
    gds: SLVT     0 cells,       0 placements
    gds: PASS, no SLVT cell in build/eco/final.gds (top lme)
 
+Release 1.7
+-----------
+
+The record run of 1.7 (sign-off run 26, commit 8b55e42) counted the routed
+database and the GDS of the 800 ps layout with ``make check-vt`` and ``make
+check-gds-vt``:
+
+.. code-block:: text
+
+   vt: RVT          114293      15254.8   58.6%
+   vt: LVT            6739       1022.1    3.9%
+   vt: SLVT              0          0.0    0.0%
+   vt: macro            19       9737.7   37.4%
+   vt: total        121051      26014.6
+   vt: every LVT cell outside fill and taps is one of the 6739 that the Vt recovery kept
+   gds: RVT     94 cells,  114293 placements
+   gds: LVT     74 cells,    6739 placements
+   gds: SLVT     0 cells,       0 placements
+   gds: PASS, no SLVT cell in build/lme/final.gds (top lme)
+
+Beside 1.6, with the leakage and power of each flavour summed from the
+sign-off's instance table at TT on its workload (1.6 from its release run,
+sign-off run 24):
+
+=============================  ============  ============
+Figure                         1.6           1.7
+=============================  ============  ============
+LVT cells                      4,996         6,739
+LVT area                       648.0 um2     1,022.1 um2
+LVT leakage at TT              0.0034 mW     0.0049 mW
+LVT power at TT                2.33 mW       3.73 mW
+RVT cells                      115,455       114,293
+RVT leakage at TT              0.0073 mW     0.0072 mW
+SLVT cells, database and GDS   0             0
+=============================  ============  ============
+
+The LVT cells are those that the Vt stage kept at its guard of 36 ps. Most
+stand in the matching columns (4,930, 770.1 um2), the solver (782) and the
+best tracker (653), where the 800 ps paths are.
+
 Not checked
 -----------
 
