@@ -3,16 +3,85 @@ Latur-LME integration
 
 Latur-LME is delivered as the hard block ``lme``, 244.62 x 122.31 um on ASAP7
 without SLVT cells, with 19 memory macros inside it. It has a core clock
-``clk`` at 1.15 GHz and an asynchronous APB clock ``pclk`` at 100 MHz. Its
-signals stay below M8, and it takes its supplies from an M8 and M9 mesh whose
-M9 straps are its supply pins. These notes describe release 1.6, commit
-edc494c, a metal-only ECO on the routed layout of release 1.5 (commit
-d6184f3), whose RTL is frozen at commit 4445d0b on the outline of release 1.3
-(see Changes in release 1.6 and Changes in release 1.5). Every figure below is
-from sign-off run 23, the record run of 1.6, which signed off 1.5's layout
-(``lme``) and the ECO on it (``lme_eco``), unless another source is named, and
+``clk`` at 1.25 GHz (800 ps at SS) and an asynchronous APB clock ``pclk`` at
+100 MHz. Its signals stay below M8, and it takes its supplies from an M8 and
+M9 mesh whose M9 straps are its supply pins. These notes describe release
+1.7 (Latur-LME release notes, Release 1.7), a new layout in every layer of the block with the
+function of release 1.6. Its RTL carries the poor-match rule and is frozen at
+commit a807ff1, and its outline, pins and supply straps are those of 1.6 (see
+Changes in release 1.7). Every figure below is from sign-off run 26, the
+record run of 1.7 at commit 8b55e42, unless another source is named, and
 positions of pins and straps are those of its routed DEF. As since release
 1.3, the datapath registers have no reset (see State after a core reset).
+
+Changes in release 1.7
+----------------------
+
+Release 1.7 closes the block at a faster speed grade, ``clk`` at 800 ps
+(1.25 GHz) at SS instead of 869 ps (1.15 GHz). At 1,536 cycles a block the
+frame rate at 1920x1080 rises from 91.8 to 99.7 frames/s (Latur-LME
+specification, Throughput, and Clocks, resets and crossings). The function is
+that of 1.6. The poor-match rule, which 1.6 added as a metal-only ECO, is now
+in the RTL. Its flag ``u_best.poor_match`` is loaded behind the clock gate of
+the block result like every other pipeline enable, and the RTL has no other
+change. Placement, clock tree and routing are new. These are unchanged for the
+chip:
+
+- the ports, pins, pin order and outline. The sign-off compares them with a
+  DEF of 1.6's die, rows, macros and pins and finds no change (4 of 4
+  items),
+- the supply straps and the feed points of the drop analysis,
+- the port budgets in ps, the modes ``func`` and ``shift`` and their
+  constraints, apart from the ``clk`` period and the bounds that follow it,
+- ``pclk`` and the scan shift clocks at 100 MHz, and the 12 scan chains of
+  1,188 or 1,189 flops each.
+
+These are new:
+
+- ``clk`` is 800 ps in ``func``, and the resets and the crossings between
+  ``clk`` and ``pclk`` are bounded to one period of 800 ps (see Clocks and
+  resets),
+- no spare cell is taken. Every spare is unused and tied, and
+  ``spare_x3y4_flop0``, which held the poor-match flag in 1.6, is a plain
+  spare again (see Spare cells),
+- ``u_best.poor_match`` is a register of the RTL and of the routed netlist
+  under its own name, so an equivalence check pairs it like any other,
+- the chains are stitched in the order of the new placement, so test patterns
+  for 1.7 must be generated from its routed netlist,
+- the hand-off netlists, parasitics, timing models and GDS are new, and
+  ``make views`` writes them from the routed layout with the same files as in
+  1.5. ``lme_func.sdc`` creates ``clk`` at 800 ps.
+
+The ECO configuration of 1.6 (``lme_eco`` with ``make eco``, ``make
+eco-views`` and ``make equiv-eco``) retired with the change, and release 1.6
+stays buildable from its commit edc494c. These view figures moved, those of
+1.6 from its record run, sign-off run 23, on the ECO's layout:
+
+==========================================  ==================  ==================
+Figure                                      1.6                 1.7
+==========================================  ==================  ==================
+``clk`` period in ``func``                  869 ps              800 ps
+Register paths, setup at SS                 +37.4 ps            +38.4 ps
+Input ports, setup at SS                    +43.3 ps            +44.7 ps
+Output ports, setup at SS                   +98.9 ps            +77.5 ps
+Into the memories, setup at SS              +39.8 ps            +43.6 ps
+Hold at FF, ``func`` and ``shift``          +11.7 ps, +11.7 ps  +8.3 ps, +8.4 ps
+Port skew at SS, and its limit              18.3 ps, 43.45 ps   18.2 ps, 40 ps
+Hand-off port slacks against the committed  1.86 ps             2.38 ps
+constraints, worst difference
+Timing models against flat timing, worst    0.87 ps             0.56 ps
+Standard cells at TT                        43.23 mW            46.51 mW
+Block at TT                                 170.40 mW           181.72 mW
+Static drop, VDD                            2.13%               2.28%
+Static drop, VSS                            2.26%               2.42%
+Cells in the routed netlist, RVT and LVT    115,455, 4,996      114,293, 6,739
+(with taps and fill)
+Cell area with the spares                   10,005.6 um2        10,034.5 um2
+Spare cells taken                           8 of 1,140          none
+==========================================  ==================  ==================
+
+Scan shift keeps +4.39 ns of setup at SS. No cell of the layout is SLVT, in
+the database or in the GDS.
 
 Changes in release 1.6
 ----------------------
@@ -23,7 +92,7 @@ other blocks alone (Latur-LME specification, Ranking and confidence).
 Placeholder results, the edge rule, the register map, the port budgets,
 throughput and the outline are those of 1.5. The change was made as after
 tape-out, in the metal layers alone, on 1.5's routed and filled layout
-(specification, Poor-match ECO). For the chip:
+(the specification of release 1.6, Poor-match ECO). For the chip:
 
 - every cell of 1.5, fill included, keeps its master and place, and the
   ports, pins, pin order, outline, supply straps, feed points and clock tree
@@ -31,14 +100,15 @@ tape-out, in the metal layers alone, on 1.5's routed and filled layout
 - six masks differ from 1.5's: V1, M2, V2, M3, V3 and M4, inside a box of
   9.1 x 17.0 um from (91.39, 92.79) to (100.48, 109.76) um. The base layers,
   M1 and V4 to M9 are unchanged in the GDS,
-- eight spare cells of island x3y4 are taken, and the spare flop
-  ``spare_x3y4_flop0`` is now the best tracker's ``poor_match`` register,
-  held inverted at its QN (see Spare cells),
+- eight spare cells of island x3y4 were taken, and the spare flop
+  ``spare_x3y4_flop0`` became the best tracker's ``poor_match`` register,
+  held inverted at its QN (runs record Poor-match ECO of release 1.6:
+  layout),
 - the scan chains keep their length and order, and the flag's flop shifts in
   its old place in chain 7,
-- the hand-off netlists, parasitics, timing models and GDS are new, and
-  ``make eco-views`` writes them from the ECO's layout with the same files as
-  before.
+- the hand-off netlists, parasitics, timing models and GDS were new, written
+  from the ECO's layout by ``make eco-views`` of commit edc494c with the same
+  files as before.
 
 These view figures of 1.6 moved or were measured again:
 
@@ -145,6 +215,11 @@ TT       0.70 V, 25 C    typical, 10% derate                   power and IR drop
 FF       0.77 V, 0 C     typical, 10% derate                   hold
 =======  ==============  ====================================  ==================
 
+The views of 1.7 are written at the speed grade. ``lme_func.sdc`` creates
+``clk`` with a period of 800 ps, and ``lme_ss.lib`` gives ``clk`` a minimum
+period of 767.7 ps. The models rest on the memories' typical views and are
+estimates (see Open items).
+
 The record run timed both modes at all three corners. The cell libraries are
 the kit's RVT and LVT libraries. The kit has a single extraction rule set, so
 the parasitics do not change with the corner. The parent's own drivers apply
@@ -206,9 +281,10 @@ would not follow the chip team's own corners.
 The sign-off times each corner in a session of its own, where the helper
 picks the register nearest the mean at that corner alone. Port slacks under
 the hand-off files therefore differ from the sign-off's, in either direction,
-by up to 1.86 ps in the record run, on the maximum delay of ``apb_pwrite``
-at SS in ``func`` (3.9 ps at SS in release 1.1, 0.7 ps in release 1.2,
-1.29 ps in release 1.3 and 1.39 ps in 1.4). The view check times each mode at
+by up to 2.38 ps in the record run, on the maximum delay of
+``apb_prdata[28]`` at SS in ``func`` (3.9 ps at SS in release 1.1, 0.7 ps in
+release 1.2, 1.29 ps in release 1.3, 1.39 ps in 1.4 and 1.86 ps in 1.5 and
+1.6). The view check times each mode at
 each corner under both and fails on a difference above 5 ps (Hand-off views,
 section Hand-off constraints).
 
@@ -300,48 +376,90 @@ VSS    27.81, 69.81, 111.81, 153.81,   21.08 to 33.08, 63.08 to 75.08,     the s
                                        to 243.08
 =====  ==============================  ==================================  ==================  ======
 
-The westmost VDD bump lies over two straps only. With this feed the block's
-own static drop in the record run was:
+The westmost VDD bump lies over two straps only.
+
+The sign-off's power run is the workload (``test=workload``, seed 1) in mode
+``func`` at TT with ``clk`` at 800 ps. ``make power-split`` divides the
+standard cells' share of the record run:
+
+==============================  ==========
+Part                            Power
+==============================  ==========
+Clock network                   9.50 mW
+Sequential cells                23.91 mW
+Combinational cells             13.10 mW
+Standard cells                  46.51 mW
+Memories                        135.21 mW
+Block                           181.72 mW
+==============================  ==========
+
+The standard cells stay within the release's bound of 49.3 mW, 1.6's
+43.23 mW scaled by 1.25/1.15 with 5% added. The memories' power comes from
+their typical Liberty views, so it and the block's total are estimates.
+
+With this feed and this power the block's own static drop in the record run
+was:
 
 =====  ================  =====  ================================================
 Rail   Drop              Limit  Worst point
 =====  ================  =====  ================================================
-VDD    2.13% (14.9 mV)   3%     ``u_block_mem.u_bank1.u_macro`` at (30.1, 16.08)
-VSS    2.26% (15.8 mV)   3%     the same
+VDD    2.28% (16.0 mV)   3%     ``u_block_mem.u_bank1.u_macro`` at (30.1, 16.08)
+VSS    2.42% (16.9 mV)   3%     the same
 =====  ================  =====  ================================================
 
-The drops are given in percent of 0.7 V and in mV, with the power of the TT
-workload run (170.4 mW, of which the standard cells take 43.2 mW and the
-memories the rest). The parent's bumps
-and grid must keep their own drop to the feed points within what the block
-leaves of the 3%. A parent that feeds the block elsewhere, or more sparsely,
-must repeat the analysis with its own feed. The analysis adds each memory's
-specified power to its Liberty power, so the window and block memories draw
-about four times their specified power and the figures are conservative.
+The drops are given in percent of 0.7 V and in mV. The parent's bumps and grid
+must keep their own drop to the feed points within what the block leaves of
+the 3%. A parent that feeds the block elsewhere, or more sparsely, must repeat
+the analysis with its own feed. The analysis adds each memory's specified
+power to its Liberty power, so the window and block memories draw about four
+times their specified power and the figures are conservative estimates.
+
+The specified memory figures name no clock and are added unchanged at
+800 ps. Figures that scale with the clock would be 1.25/1.15 times larger.
+Static drop is linear in the currents, so with scaled figures the drop is at
+most the sign-off's drop times 1.087, 2.48% on VDD and 2.63% on VSS (Latur-LME
+specification, Power, clock tree and test).
 
 Clocks and resets
 -----------------
 
 ``clk`` and ``pclk`` are asynchronous in function, and the parent needs no
 relation between them. Every crossing lands on a two-stage synchronizer or on
-data that a handshake holds, and is bounded to one core period. In shift both
-clocks come from the tester at 10 ns, in phase.
+data that a handshake holds, and is bounded to one core period (800 ps). In
+shift both clocks come from the tester at 10 ns, in phase.
 
 =======  =====  ==============  ==============
 Clock    Pin    ``func``        ``shift``
 =======  =====  ==============  ==============
-clk      south  869 ps          10 ns
+clk      south  800 ps          10 ns
 pclk     north  10 ns           10 ns
 =======  =====  ==============  ==============
 
+A parent that runs ``clk`` at 1.15 GHz (869 ps), the speed of releases 1.0
+to 1.6, can use the block as it stands. Every setup check and the port paths,
+whose budgets are fixed in ps, then gain 69 ps, the one-period bounds grow by
+the same amount, and no hold check depends on the period (Latur-LME
+specification, Clocks, resets and crossings).
+
 The port budgets count from the mean clock arrival at the registers at the
-ports. In the record run the sign-off gives that mean as 333.2 ps at SS over
-the 246 ``clk`` port registers, with a port skew of 18.3 ps (limit
-43.45 ps). The ``clk`` tree starts at its pin and branches at the clock
-gates. It clocks the memories 70 ps ahead of the registers and the 131 pixel
-capture registers 10 ps ahead of the mean, and the spare flops from the same
-tree as the other registers. The ``pclk`` tree serves the register block
-only.
+ports. In the record run the sign-off gives that mean as 341.3 ps at SS over
+the 245 ``clk`` port registers, with a port skew of 18.2 ps (limit 40 ps).
+The ``clk`` tree starts at its pin and branches at the clock gates. ``make
+check-clocks`` gives its arrivals at SS on the record run's layout:
+
+=======  ===========================  ==========  ==========
+Clock    Arrival at the registers     Mean        Skew
+=======  ===========================  ==========  ==========
+clk      335.5 to 370.9 ps            360.0 ps    35.4 ps
+pclk                                  157.6 ps    8.1 ps
+=======  ===========================  ==========  ==========
+
+The memories are clocked 70 ps ahead of the registers (Latur-LME
+specification, Window read path), and the tree places each macro's clock pin
+60 to 75 ps ahead of the mean arrival at the registers that read it. The 131
+pixel capture registers are clocked 10 ps ahead of the mean, and the spare
+flops from the same tree as the other registers. The ``pclk`` tree serves the
+register block only.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 asserted low and can be asserted and released at any time, because each pin
@@ -373,8 +491,8 @@ access to a core register during a core reset ends at once with
 ``apb_pslverr`` (Latur-LME interface, section Where requests meet). Either
 reset can be asserted alone. No minimum reset length is specified. The bench's
 core reset run asserts ``rst_n`` for 10 to 30 ``clk`` cycles (Latur-LME
-verification, section Runs). The reset pins are bounded to one core period
-from the pin to the synchronizers and have no hold check.
+verification, section Runs). The reset pins are bounded to one core period,
+800 ps, from the pin to the synchronizers and have no hold check.
 
 State after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,17 +500,18 @@ State after a core reset
 The datapath registers have no reset since release 1.3, and neither have the
 memories. Both come up unknown at power-on, and a core reset alone leaves
 them as they were, holding the data of the interrupted work or, where nothing
-has written them since power-on, unknown values. The 14,160 flops of the RTL
-divide as follows (Latur-LME verification, section Core reset check), and the
-120 spare flops of the layout load 0 from their tied D input at every ``clk``
-edge in function:
+has written them since power-on, unknown values. The 120 spare flops of the
+layout load 0 from their tied D input at every ``clk`` edge in function. The
+14,161 flops of the RTL, the poor-match flag of 1.7 among the registers
+without reset, divide as follows (Latur-LME verification, section Core reset
+check):
 
 ======================================  ====================  ==========================================
 State                                   Flops                 After a core reset alone
 ======================================  ====================  ==========================================
 Core registers that keep their reset    1,731 (160            their reset values
                                         registers)
-Core registers without reset            12,285 (359           unchanged
+Core registers without reset            12,286 (360           unchanged
                                         registers)
 APB registers                           124 (14 registers)    unchanged
 Synchronizers                           20                    the core's reset synchronizer and the
@@ -404,9 +523,9 @@ Memory contents                         19 macros             unchanged
 The registers without reset are those of the specification's table
 (Clocks, resets and crossings): the pixel capture and job registers, the
 matching columns' operand, difference and partial-sum stages, the block-row
-copies, the best tracker's merge tree and candidates, the queued vectors, the
-median's and divider's working registers, the vertex FIFO entries and most of
-the solver's pipeline (8,633 of the 12,285 flops are in the matching array).
+copies, the best tracker's merge tree, candidates and poor-match flag, the
+queued vectors, the median's and divider's working registers, the vertex FIFO
+entries and most of the solver's pipeline (8,633 of the 12,286 flops are in the matching array).
 The specification allows a register without reset only where every read of
 it after a core reset is qualified by registers that keep their reset and
 imply a write since the reset. Valid flags, counters, state
@@ -465,7 +584,7 @@ An integrator sees the following:
   of the flops that keep their reset. Test patterns must load the chains
   before they compare an unload, or mask the flops without reset, which
   ``scan_chains.txt`` names by their ``$_DFF_P_`` and ``$_DFFE_PP_`` cells
-  (12,294 flops, nine bits of ``apb_prdata`` among them, whose reset synthesis
+  (12,295 flops, nine bits of ``apb_prdata`` among them, whose reset synthesis
   merged into their logic).
 - ``make equiv`` compares the routed netlist with the RTL from free register
   states, with the registers paired, so the missing resets do not affect it. A sequential equivalence or
@@ -477,7 +596,7 @@ An integrator sees the following:
 Scan
 ----
 
-Full scan has 12 chains with 14,260 scan flops in all, the 120 spare flops
+Full scan has 12 chains with 14,261 scan flops in all, the 120 spare flops
 among them. Each chain runs from ``scan_in[k]`` through a buffer
 of its own beside the pin (``scan_in_buffer_k``), which repair leaves in
 place, to a buffer beside ``scan_out[k]`` (``scan_out_buffer_k``). Each flop
@@ -524,18 +643,23 @@ Spare cells
 -----------
 
 The layout holds 60 islands of 19 spare cells each, 1,140 cells and
-137.3 um2 in all, 1.392% of the 9,868.3 um2 of logic cells. An island holds
+137.3 um2 in all, 1.387% of the 9,897.2 um2 of logic cells. An island holds
 15 gates, two scan flops and two tie cells, all RVT. The islands stand on a
 9 x 5 grid over the core, at the far ends of ten channels between macros and
 at five control units, so that every logic cell lies within 30 um (Manhattan)
-of an island. The specification (Spare cells) gives the mix and the place of
-every island, and ``make check-spares`` holds the layout to it.
+of an island. In the record run's layout the farthest logic cell lies
+28.566 um from an island. The specification (Spare cells) gives the mix and
+the place of every island, written from this layout, and ``make
+check-spares`` holds the layout to it. The grid and channel islands stand
+where they stood in 1.6, and the unit islands moved with the registers of
+their units.
 
 The spares are layout cells outside the RTL. They are not in the synthesized
 netlist and are counted apart from the logic in every cell figure of these
 notes. The routed netlists ``lme.v`` and ``lme_physical.v`` hold them, named
 by island and cell (``spare_x3y1_nand0``), with their tie nets
-``spare_x3y1_hi`` and ``spare_x3y1_lo``:
+``spare_x3y1_hi`` and ``spare_x3y1_lo``. No spare is taken in 1.7, so every
+spare is connected as follows:
 
 ============  ================================================================
 Spare         Connections in the hand-off netlists
@@ -546,16 +670,15 @@ Scan flops    D on the island's low tie, the clock on the ``clk`` tree, SE on
               ``scan_en``, SI and QN in a scan chain
 ============  ================================================================
 
-In function the unused spare gates hold constant outputs and the unused
-spare flops hold 0 from the first ``clk`` edge, so the block's function does
-not see them. An equivalence check at the chip level must leave the unused
-spare flops unpaired, since the RTL has no register for them, pair
-``spare_x3y4_flop0`` with ``u_best.poor_match`` inverted (its QN carries the
-flag's inverse), and take ``scan_en`` as 0. ``make equiv-eco`` proves the
-ECO's routed netlist equal to the patched RTL. In shift the spare flops are
-bits of the chains like any other, so test patterns for 1.6 must be generated
-from its routed netlist. The spare flops draw 0.168 mW at TT, the power of
-their clock pins, and the spare gates and tie cells under 0.001 mW.
+In function the spare gates hold constant outputs and the spare flops hold 0
+from the first ``clk`` edge, so the block's function does not see them. An
+equivalence check at the chip level must leave the 120 spare flops unpaired,
+since the RTL has no register for them, and take ``scan_en`` as 0.
+``spare_x3y4_flop0``, which held the poor-match flag inverted in 1.6, is one
+of them again, and ``u_best.poor_match`` pairs with the flop of that name.
+In shift the spare flops are bits of the chains like any other. The spare
+flops draw 0.182 mW at TT, the power of their clock pins, and the spare gates
+and tie cells under 0.001 mW.
 
 A later fix is made in the metal layers alone. It reconnects a spare's inputs
 from the tie net to the logic that the fix needs and routes its output to the
@@ -564,21 +687,8 @@ V1, so that the base layers and M1 keep their masks. A spare flop used as an
 added register keeps its clock, scan enable and scan links, so the clock tree
 and the chains stay as they are and the new register is scanned. Such a fix
 changes the hand-off netlists, parasitics and GDS of the block, and is
-released with views of its own. Release 1.6 is such a fix. Its eight cells
-are listed in ``eco/spares_taken.txt``:
-
-=============  =================================================================
-Taken spare    Connections in the hand-off netlists of 1.6
-=============  =================================================================
-nand0, nand1   QN of ``best_sad[15]`` and ``[14]``, of ``[13]`` and ``[12]``
-or0            the two NAND2 outputs, high for a best SAD of 4,096 or more
-inv1           QN of ``block_done``, giving ``block_done``
-ao0            the new value while ``block_done``, else the held flag
-flop0          D from ao0, clock, scan enable and scan links as in 1.5
-inv0           the flop's QN, giving the flag to ao0
-and0           the keep term ``_021392_`` and the flop's QN, driving the eight
-               confidence gates
-=============  =================================================================
+released with views of its own. Release 1.6 was such a fix on the layout of
+1.5, with eight cells of island x3y4 (see Changes in release 1.6).
 
 Port budgets
 ------------
@@ -592,20 +702,26 @@ setup uncertainty (25 ps on ``clk``, 300 ps on ``pclk``).
 =================  =========================================  =====  ===========  ============  ======  =============
 Interface          Ports                                      Clock  Input delay  Output delay  Share   Left to block
 =================  =========================================  =====  ===========  ============  ======  =============
-Pixel stream       ``s_axis_pix_tdata``, ``tvalid``,          clk    350 ps                     40.3%   494 ps
+Pixel stream       ``s_axis_pix_tdata``, ``tvalid``,          clk    350 ps                     43.8%   425 ps
                    ``tlast``, ``tuser``
-Pixel stream       ``s_axis_pix_tready``                      clk                 390 ps        44.9%   454 ps
-Vertex stream      ``m_axis_vtx_tready``                      clk    390 ps                     44.9%   454 ps
-Vertex stream      ``m_axis_vtx_tdata``, ``tvalid``,          clk                 430 ps        49.5%   414 ps
+Pixel stream       ``s_axis_pix_tready``                      clk                 390 ps        48.8%   385 ps
+Vertex stream      ``m_axis_vtx_tready``                      clk    390 ps                     48.8%   385 ps
+Vertex stream      ``m_axis_vtx_tdata``, ``tvalid``,          clk                 430 ps        53.8%   345 ps
                    ``tlast``, ``tuser``
-Interrupt          ``irq``                                    clk                 430 ps        49.5%   414 ps
+Interrupt          ``irq``                                    clk                 430 ps        53.8%   345 ps
 APB                ``apb_paddr``, ``psel``, ``penable``,      pclk   4,500 ps                   45%     5,200 ps
                    ``pwrite``, ``pwdata``
 APB                ``apb_prdata``, ``pready``, ``pslverr``    pclk                4,500 ps      45%     5,200 ps
-Scan               ``scan_in``, ``scan_out``                  clk    430 ps       430 ps        49.5%   414 ps
+Scan               ``scan_in``, ``scan_out``                  clk    430 ps       430 ps        53.8%   345 ps
 =================  =========================================  =====  ===========  ============  ======  =============
 
-The reset pins have an input delay of 0 and are bounded to 869 ps from the
+The budgets are those of releases 1.0 to 1.6 in ps, because the delays of
+the DMA and of the warp engine outside the block do not shrink with the core
+clock. The 69 ps of the shorter period therefore come out of the time left
+to the block on every ``clk`` port path (Latur-LME specification, Clocks,
+resets and crossings).
+
+The reset pins have an input delay of 0 and are bounded to 800 ps from the
 pin. In shift every port has 4,500 ps of the 10 ns period, and the reset pins
 are bounded to 5 ns. ``s_axis_pix_tready`` and ``m_axis_vtx_tvalid`` come from
 registers and depend on no input in the same cycle.
@@ -622,8 +738,9 @@ first layouts, section First full layout). The build therefore uses a copy,
 made by ``scripts/platform.sh``, in which every bar runs from x 0.096 to 8.264
 um, as in the kit's ``fakeregfile_64x64``. The pins, the bars' heights and the
 obstructions are unchanged. Routing, DRC, LVS and sign-off all read this copy.
-In the 1.3 layout, whose grid and macro places 1.4 and 1.5 keep, the block's
-M5 straps meet the bars no nearer than 0.56 um to the pin edge.
+In the 1.3 layout, whose grid and macro places every later layout keeps, that
+of 1.7 among them, the block's M5 straps meet the bars no nearer than 0.56 um
+to the pin edge.
 
 The memories have no layout of their own, and ``lme.gds`` holds their cells
 empty. The memory layout that the chip merges in, and any memory abstract the
@@ -636,8 +753,8 @@ Open items
 ----------
 
 - The memories have typical timing views only, derated by 10% at every corner,
-  so the block's timing models and the figures that rest on the memories are
-  estimates.
+  so the block's timing models, the memories' power and the figures that rest
+  on them are estimates.
 - The DRC of the record run saw no memory layout, because ``lme.gds`` holds
   the memories as empty cells. The block has not been checked with real memory
   layouts merged in.
@@ -652,14 +769,17 @@ Open items
 - Writing the timing models leaves out the exceptions with ``-through`` or
   ``-to``. The reset pins and the crossing bounds (``set_max_delay
   -ignore_clock_latency``) cannot be carried by a model, so the parent must
-  keep its own bound on ``rst_n`` and ``presetn``. The view check compares the
-  models with flat timing on every timed port arc and found them within
-  0.87 ps at each corner in the record run, at SS on ``scan_out[1]`` (0.99 ps
-  in releases 1.3 and 1.4).
+  keep its own bound of one ``clk`` period on ``rst_n`` and ``presetn``. The
+  view check compares the models with flat timing on every timed port arc and
+  found them within 0.56 ps at each corner in the record run, at SS on
+  ``m_axis_vtx_tvalid`` (0.87 ps in releases 1.5 and 1.6, 0.99 ps in 1.3 and
+  1.4).
 - No halo outside the outline and no minimum reset length are specified.
 - ``make check-spares`` reads the spares' connections and places but does not
-  time the spare flops or check that the tie nets are routed. The ECO's
-  timing through its spares comes from ``make eco-timing`` and the sign-off.
-- The sign-off's DRC deck checks 65 of 325 windows of the ECO's layout. Its
-  default windows miss part of the changed area, which two further draws of
-  the deck, outside ``make signoff``, covered and passed.
+  time the spare flops or check that the tie nets are routed.
+- The sign-off's freeze of 1.6's ports takes their directions from a Verilog
+  netlist, where a bus has one direction, so a single bus bit turned to the
+  other direction would not be seen.
+- The freeze's cell and net figures are counted against its start, which
+  holds only 1.6's die, rows, macros and pins, so they compare nothing. The
+  freeze holds the ports, pins, pin order and outline alone.

@@ -18,6 +18,8 @@ specification's uncertainty.
 =======  ======================  ==========  ===================================  ===============================
 Release  Commit                  RTL frozen  Release run                          Record run
 =======  ======================  ==========  ===================================  ===============================
+1.7      (this release, see      a807ff1     recorded after the release commit    sign-off 26, row 64, 8b55e42
+         Release 1.7)
 1.6      edc494c                 4445d0b     sign-off 24, row 59, 51 min          sign-off 23, row 58, aaf123e
          (ECO on 1.5's layout)
 1.5      d6184f3                 4445d0b     sign-off 22, row 56, 22 min          sign-off 21, row 55, a3d9079
@@ -36,7 +38,7 @@ specification's limits, and each release commit carries those limits:
 Releases     Rows   Die                 Die-area goal        Die area
 ===========  =====  ==================  ===================  ============
 1.0 to 1.2   457    246.78 x 123.39 um  at most 30,451 um2   30,450.2 um2
-1.3 to 1.6   453    244.62 x 122.31 um  at most 29,920 um2   29,919.5 um2
+1.3 to 1.7   453    244.62 x 122.31 um  at most 29,920 um2   29,919.5 um2
 ===========  =====  ==================  ===================  ============
 
 Tags
@@ -58,15 +60,163 @@ commit. These commands, run in a clone, tag every release:
 An older release commit carries the limits that it was signed off under, so
 it fails the lock and die-area checks of the present limits.
 
+Release 1.7
+-----------
+
+Release 1.7 is a new all-layer layout of the block at a faster speed grade,
+``clk`` at 800 ps (1.25 GHz) at SS with hold at FF, 25 ps of setup and 10 ps
+of hold uncertainty and 5% OCV (specification, Clocks, resets and
+crossings). One instance gives 99.7 frames/s at 1920x1080, where 1.15 GHz
+gave 91.8. The function is that of release 1.6: the poor-match rule is in
+the RTL, its flag loaded behind the block result's clock gate like every
+other pipeline enable, and the RTL is frozen at a807ff1 with no other
+change. The layout is a drop-in for the ISP top: the outline, pins, pin
+order, supply straps, feed points, the port budgets in ps, the modes and the
+scan chains are those of 1.6. ``pclk`` and scan shift stay at 100 MHz.
+
+The specification's locked files now hold the bench and model of 1.6 with
+the poor-match frames, taken into ``tb/`` and ``model/`` in a807ff1, and no
+longer hold the ECO's limits. The ECO configuration of 1.6 (``lme_eco``,
+``eco/``, its make rules and CI test) retired, and 1.6 stays buildable from
+edc494c. The sign-off's ``[frozen]`` table compares ports, pins, pin order
+and outline with ``signoff/lme_1_6_outline.def``, the header, die, rows, 19
+macros and 313 pins of 1.6's final DEF written by ``scripts/outline_def.py``
+(``make outline-def``). The macros are in it because the freeze refuses a
+start without cells.
+
+Runs
+~~~~
+
+===================================  =================  ====================  ==================================================
+Sign-off run                         Runs row           Commit                Outcome
+===================================  =================  ====================  ==================================================
+26 (record)                          64                 8b55e42               ``SIGNOFF PASS lme: 29 passed``, freeze 4 of 4,
+                                                                              goals 6 of 6, lock 3 of 3, 15 figures written to
+                                                                              ``runs/signoff.csv``, every own check passing,
+                                                                              17 min
+25                                   63                 16f67ee               every check passing but the record, which held
+                                                                              1.6's figures
+partial runs (slack, power, size)    60 to 62           6b726f1, fdc99ea      the trial at 800 ps, the 30 ps setting and a Vt
+                                                                              guard of 23 ps (runs record Trial at 800 ps)
+===================================  =================  ====================  ==================================================
+
+The release run is recorded after the release commit
+(``runs/release_runs.rst``).
+
+Closure at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The trial took 1.6's RTL with the rule through synthesis, placement, the
+clock tree and global routing at full size and timed each stage at SS by path
+class with ``make trial-report``. With the flow settings of 1.6 every class
+met +23 ps at global routing, and sign-off gave +22.9 ps on the register
+paths. The flow lost 5.4 ps of its global-route slack in detailed routing,
+so setup is now repaired with 30 ps in hand instead of 20. Every class then
+met +33.5 ps at global routing, sign-off gave +38.4 ps, and the layout took
+fewer LVT cells (6,739 against 7,108) and less power. No path needed an RTL
+change, so the list of RTL changes is empty and the 150 um2 allowed for them
+is unused. Utilization after the floorplan rose from 65.96% to 66.24%,
+within half a point of 66%, because synthesis at 800 ps chose larger cells
+(about 78 um2).
+
+The memory clock advance stays 70 ps: the paths into the macros' inputs keep
++43.6 ps at SS, and hold there needs one buffer (specification, Window read
+path). The clock tree reaches the registers in 335.5 to 370.9 ps (mean 360.0
+ps, skew 35.4 ps) and the macros 60 to 75 ps ahead of their readers (``make
+check-clocks``). The Vt stage's guard was measured again with ``make
+timing-gap``: the flow is at most 2.15 ps optimistic under 200 ps at
+sign-off, so 23 ps would keep the target. A finish stage at 23 ps saved
+0.03 mW of standard-cell power for 13 to 16 ps of margin, so the stage keeps
+36 ps. Hold is repaired where it arises, as since 1.5: the memories'
+advance, the capture registers' 10 ps advance and repair of the ends that
+miss alone. The 942 hold buffers (1,012 in 1.6) serve mostly the pixel
+inputs (471 buffers on 130 ends).
+
+The sign-off's power check runs the workload at the constraints' period,
+and its static drop adds the specification's macro figures, which name no
+clock, to the macros' own Liberty power at that period. Drop is linear in
+the currents, so with the macro figures scaled by 1.25/1.15 it is at most
+the sign-off's drop times 1.087: 2.48% on VDD and 2.63% on VSS, under the
+limit of 3% (specification, Power, clock tree and test).
+
+Figures
+~~~~~~~
+
+From the record runs, sign-off run 26 for 1.7 and run 23 for 1.6:
+
+====================================  ======================  ======================
+Figure                                1.6, at 869 ps          1.7, at 800 ps
+====================================  ======================  ======================
+Setup at SS, register paths           +37.4 ps                +38.4 ps
+Setup at SS, input ports              +43.3 ps                +44.7 ps
+Setup at SS, output ports             +98.9 ps                +77.5 ps
+Setup at SS, into the memories        +39.8 ps                +43.6 ps
+Hold at FF, func and shift            +11.7 ps                +8.3 ps and +8.4 ps
+Scan shift setup at SS                +4.39 ns                +4.39 ns
+Window bus                            +461.1 ps, one cell     +389.4 ps, one cell
+Column adder tree                     +39.6 ps                +38.8 ps
+Cross-column minimum                  +42.3 ps                +40.2 ps
+Solver loop, 10 cycles                +41.0 ps                +39.8 ps
+Standard cells at TT                  43.23 mW                46.51 mW
+Block at TT                           170.40 mW               181.72 mW
+Static drop, VDD and VSS              2.13% and 2.26%         2.28% and 2.42%
+Cells, RVT, LVT and SLVT              115,455, 4,996, 0       114,293, 6,739, 0
+LVT area and leakage at TT            648.0 um2, 0.0034 mW    1,022.1 um2, 0.0049 mW
+Cell area with the spares             10,005.6 um2            10,034.5 um2
+Hold buffers                          1,012                   942
+Synthesized cells                     50,753 (patched RTL)    51,124
+Hand-off views, error against flat    1.86 ps, models 0.87    2.38 ps, models 0.56
+====================================  ======================  ======================
+
+Changes
+~~~~~~~
+
+=================================================  ==============================================
+Change                                             Gain and cost
+=================================================  ==============================================
+Bench and model of 1.6 taken from the locked       the rule and its frames without a patch; the
+files, the rule in the RTL, the ECO retired        lock check compares 11 files
+``clk`` at 800 ps from one constraints variable    the grade; the reset and crossing bounds
+that the one-period bounds follow                  follow it
+Setup repaired with 30 ps in hand                  +38.4 ps at sign-off against +22.9, 0.57 mW
+                                                   less, 369 fewer LVT cells
+Freeze of 1.6's ports, pins, pin order and         the drop-in checked by the sign-off
+outline
+``make global-route``, ``make trial-report``,      stage timing by path class and the Vt guard
+``make timing-gap``                                on each layout
+``.ci/run`` stops when ``FLOW_HOME`` is unset      a message that names it, instead of a failed
+                                                   platform set-up
+=================================================  ==============================================
+
+``.ci/run`` with ``FLOW_HOME`` unset printed ``ci: FLOW_HOME is not set; it
+must name the folder of the layout flow's Makefile`` and exited with 1. CI on
+113c421, the commit that retired the ECO, passed its seven tests in 12 min
+3 s. A first CI run of that change failed ``make check-spares``, because the
+specification's island table still held 1.5's unit islands (up to 6.7 um
+off), and the table written again from that layout went into the change.
+
+Open items
+~~~~~~~~~~
+
+Release 1.7 has no ``signoff/pending``. The items of 1.6 that were about the
+ECO (M1 outside the freeze, the flop renames of ``make equiv-eco`` and the
+DRC windows of the changed area) went with it. New in 1.7: the freeze takes
+port directions from a Verilog netlist, where a bus has one direction, so
+one bus bit of the other direction would not be seen, and its cell and net
+figures are counted against the partial start and compare nothing. The
+other open items of 1.6 stay (README, Open items).
+
 Release 1.6
 -----------
 
-Release 1.6 is commit edc494c. It adds the poor-match rule to the routed and
-filled layout of release 1.5 as a metal-only ECO: a block whose best SAD is
-4,096 or more gets confidence 0 and keeps its vector (specification, Ranking
-and confidence, and Poor-match ECO). The checkout's RTL stays that of 1.5,
-frozen at 4445d0b, and ``make final`` rebuilds 1.5's ``synth.v``,
-``final.def``, ``final.v`` and final database byte for byte. The change to the
+The files and make rules of the ECO named in this section are those of commit
+edc494c, and release 1.7 retired them. Release 1.6 is commit edc494c. It adds
+the poor-match rule to the routed and filled layout of release 1.5 as a
+metal-only ECO: a block whose best SAD is 4,096 or more gets confidence 0 and
+keeps its vector (specification of release 1.6, Ranking and confidence, and
+Poor-match ECO). The checkout's RTL stays that of 1.5, frozen at 4445d0b, and
+``make final`` rebuilds 1.5's ``synth.v``, ``final.def``, ``final.v`` and
+final database byte for byte. The change to the
 RTL, the model, the bench and the reset list is ``eco/poor_match.patch``,
 applied to a copy under the build folder, from which the ECO's configuration
 ``signoff/lme_eco.toml`` takes its design and synthesized netlist. The

@@ -659,8 +659,8 @@ name that the RTL does not hold stops the check.
 List                                   Registers
 =====================================  =============================================================
 ``tests/reset/unreset_registers.txt``  every register without reset, as the specification's table
-                                       gives them (359 registers, 12,285 flops in synthesis), the
-                                       default
+                                       gives them (360 registers with ``poor_match``, 12,286 flops in
+                                       synthesis), the default
 ``tests/reset/read_before_write.txt``  ``sort_x`` and ``sort_y`` (16 elements each) and
                                        ``confidence_sum`` of the median (33 registers), which are
                                        read before they are written
@@ -889,6 +889,10 @@ run. Verilator 5.046 as the two-state simulator gave the same 333,218 cycles
 and the same verdicts there, but its build took 4 minutes, and 7 with 153
 registers (see Tools, section Core reset check). It was not run with the
 final list.
+
+On the RTL of release 1.7 (a807ff1), with the 360 registers of the default
+list, every run passes with seed 1 in the record run of 1.7 (sign-off run
+26), and the x run reads 0 unknown memory pins.
 
 With both lists every run fails at the first vertex of the first frame after
 the power-on reset, and the zeros, ones, random and x runs count 40, 49, 52
