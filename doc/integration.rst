@@ -6,7 +6,7 @@ without SLVT cells, with 19 memory macros inside it. It has a core clock
 ``clk`` at 1.25 GHz (800 ps at SS) and an asynchronous APB clock ``pclk`` at
 100 MHz. Its signals stay below M8, and it takes its supplies from an M8 and
 M9 mesh whose M9 straps are its supply pins. These notes describe release
-1.7 (Latur-LME release notes, Release 1.7), a new layout in every layer of the block with the
+1.7, commit f0dc606, a new layout in every layer of the block with the
 function of release 1.6. Its RTL carries the poor-match rule and is frozen at
 commit a807ff1, and its outline, pins and supply straps are those of 1.6 (see
 Changes in release 1.7). Every figure below is from sign-off run 26, the

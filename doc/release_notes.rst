@@ -18,8 +18,7 @@ specification's uncertainty.
 =======  ======================  ==========  ===================================  ===============================
 Release  Commit                  RTL frozen  Release run                          Record run
 =======  ======================  ==========  ===================================  ===============================
-1.7      (this release, see      a807ff1     recorded after the release commit    sign-off 26, row 64, 8b55e42
-         Release 1.7)
+1.7      f0dc606                 a807ff1     sign-off 27, row 65, 20 min          sign-off 26, row 64, 8b55e42
 1.6      edc494c                 4445d0b     sign-off 24, row 59, 51 min          sign-off 23, row 58, aaf123e
          (ECO on 1.5's layout)
 1.5      d6184f3                 4445d0b     sign-off 22, row 56, 22 min          sign-off 21, row 55, a3d9079
@@ -56,6 +55,7 @@ commit. These commands, run in a clone, tag every release:
    git tag v1.4 4af4f41
    git tag v1.5 d6184f3
    git tag v1.6 edc494c
+   git tag v1.7 f0dc606
 
 An older release commit carries the limits that it was signed off under, so
 it fails the lock and die-area checks of the present limits.
@@ -63,16 +63,16 @@ it fails the lock and die-area checks of the present limits.
 Release 1.7
 -----------
 
-Release 1.7 is a new all-layer layout of the block at a faster speed grade,
-``clk`` at 800 ps (1.25 GHz) at SS with hold at FF, 25 ps of setup and 10 ps
-of hold uncertainty and 5% OCV (specification, Clocks, resets and
-crossings). One instance gives 99.7 frames/s at 1920x1080, where 1.15 GHz
-gave 91.8. The function is that of release 1.6: the poor-match rule is in
-the RTL, its flag loaded behind the block result's clock gate like every
-other pipeline enable, and the RTL is frozen at a807ff1 with no other
-change. The layout is a drop-in for the ISP top: the outline, pins, pin
-order, supply straps, feed points, the port budgets in ps, the modes and the
-scan chains are those of 1.6. ``pclk`` and scan shift stay at 100 MHz.
+Release 1.7 is commit f0dc606, a new all-layer layout of the block at a faster
+speed grade, ``clk`` at 800 ps (1.25 GHz) at SS with hold at FF, 25 ps of
+setup and 10 ps of hold uncertainty and 5% OCV (specification, Clocks, resets
+and crossings). One instance gives 99.7 frames/s at 1920x1080, where 1.15 GHz
+gave 91.8. The function is that of release 1.6: the poor-match rule is in the
+RTL, its flag loaded behind the block result's clock gate like every other
+pipeline enable, and the RTL is frozen at a807ff1 with no other change. The
+layout is a drop-in for the ISP top: the outline, pins, pin order, supply
+straps, feed points, the port budgets in ps, the modes and the scan chains are
+those of 1.6. ``pclk`` and scan shift stay at 100 MHz.
 
 The specification's locked files now hold the bench and model of 1.6 with
 the poor-match frames, taken into ``tb/`` and ``model/`` in a807ff1, and no
@@ -90,6 +90,9 @@ Runs
 ===================================  =================  ====================  ==================================================
 Sign-off run                         Runs row           Commit                Outcome
 ===================================  =================  ====================  ==================================================
+27 (release)                         65                 f0dc606               ``SIGNOFF PASS lme: 30 passed`` at the release
+                                                                              bars, freeze 4 of 4, lock 3 of 3, record 17 of 17,
+                                                                              every own check passing, 20 min
 26 (record)                          64                 8b55e42               ``SIGNOFF PASS lme: 29 passed``, freeze 4 of 4,
                                                                               goals 6 of 6, lock 3 of 3, 15 figures written to
                                                                               ``runs/signoff.csv``, every own check passing,
@@ -100,8 +103,13 @@ partial runs (slack, power, size)    60 to 62           6b726f1, fdc99ea      th
                                                                               guard of 23 ps (runs record Trial at 800 ps)
 ===================================  =================  ====================  ==================================================
 
-The release run is recorded after the release commit
-(``runs/release_runs.rst``).
+The release run is one ``make signoff SIGNOFF_FLAGS=--release`` from a new
+clone of the release commit beside the specification's locked files into an
+empty build folder (``runs/release_runs.rst``). It rebuilt the layout of the
+record run byte for byte. On a checkout of 1.6 (edc494c) beside the same
+locked files, ``signoff lock`` fails on the three files that 1.6 patched
+(``3 of 11 locked files are missing or changed: model/lme_model_pkg.sv,
+tb/lme_tb.sv, tb/lme_tb_pkg.sv``).
 
 Closure at 800 ps
 ~~~~~~~~~~~~~~~~~

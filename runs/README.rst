@@ -128,6 +128,8 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        failed the record only
 64     routed (1.7), sign-off 26    8b55e42  +38.4    0       +8.3    0         0    57,769  10,035
        with record, PASS
+65     release 1.7, sign-off 27,    f0dc606  +38.4    0       +8.3    0         0    57,769  10,035
+       PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 Runs 47 to 54 were laid out without the Vt recovery stage, whose hook line
@@ -223,3 +225,5 @@ Records
   guard measured on the new layout.
 - ``signoff_run26_excerpt.txt``: the record run of 1.7 (run 64), whose
   figures ``signoff.csv`` holds.
+- ``signoff_release_1_7_excerpt.txt``: the release run of 1.7 (run 65),
+  recorded in ``release_runs.rst``.

@@ -477,3 +477,60 @@ The checks of 1.5's layout passed as in the release run of 1.5, with
 and ``signoff_release_1_6_lme_eco_excerpt.txt`` hold the verdict lines and
 selected items of the run, written by the excerpt script from the run's log
 with no line edited.
+
+Release 1.7: release run (sign-off run 27, run 65)
+--------------------------------------------------
+
+The release run of 1.7 is one ``make signoff SIGNOFF_FLAGS=--release`` from a
+new clone of commit f0dc606, beside the specification's locked files, into an
+empty build folder linked from the clone's ``build``. It took 20 minutes 29
+seconds. It built the 800 ps layout from the RTL, ran the project's checks
+and the hand-off views on it, the command (sign-off run 27), the known-risk
+reports and the power split. ``synth.v``, ``final.def`` and ``final.v`` equal
+those of the working build of the record run (sign-off run 26, run 64) byte
+for byte. The command gave:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 76 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lme: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The report gives ``release: true``, and the lock check compared the locked
+limits, testbench and model (11 files). The goals are ``period_ns`` 0.8 (at
+most 0.800), ``setup_slack_ns`` 0.03835 (at least 0.020), ``hold_slack_ns``
+0.008255 (at least 0), ``cell_area_um2`` 10,035 (at most 10,505),
+``bench_block_cycles`` 1,536 and ``die_area_um2`` 29,919. The freeze found no
+change of ports, pins, pin order or outline against release 1.6's. Every
+figure lies within the record of run 64.
+
+======================  ====================================================================
+Own check               Result
+======================  ====================================================================
+views                   PASS, 3 corners; hand-off error 2.38 ps, model error 0.56 ps
+check-floorplan         all passed, 66.24% after the floorplan
+check-xprop             control outputs known after reset
+check-memory            12 runs with the probes pass
+check-reset             4 runs on a 64x48 frame pass, 360 registers loaded
+check-reset-wide        3 runs on a 256x208 frame pass
+check-netlist-bench     12 runs pass on ``synth.v``, the extremes run with its poor-match
+                        frames among them
+check-scan              12 chains shifted 256 bits each
+check-vt, check-gds-vt  no SLVT instance among 121,051, none in the GDS; the 6,739 LVT cells
+                        are those that the Vt stage kept
+check-clocks            14,283 register clock pins on a tree
+check-window-depth      at most 1 cell (limit 6)
+check-spares            60 islands as specified, none taken, farthest logic cell 28.566 um
+check-spares-faults     the copies without ch0 and without ``spare_x2y2_xor0`` fail
+equiv                   equivalent, ``final.v`` to the RTL
+risk-report             adder tree +38.8 ps, minimum +40.2 ps, solver loop +39.8 ps, window
+                        bus +389.4 ps; 942 hold buffers
+power-split             46.514 mW of standard cells, below 49.3 mW
+======================  ====================================================================
+
+The GDS differs from the record run's in its header, which holds the time it
+was written. ``signoff_release_1_7_excerpt.txt`` holds the verdict lines and
+selected items of the run, written by the excerpt script from the run's log
+with no line edited.
