@@ -199,7 +199,8 @@ outline
 ``.ci/run`` with ``FLOW_HOME`` unset printed ``ci: FLOW_HOME is not set; it
 must name the folder of the layout flow's Makefile`` and exited with 1. CI on
 113c421, the commit that retired the ECO, passed its seven tests in 12 min
-3 s. A first CI run of that change failed ``make check-spares``, because the
+3 s, and CI on the release commit f0dc606, a clean clone with an empty
+``HOME`` beside the locked files, passed them in 12 min 40 s. A first CI run of that change failed ``make check-spares``, because the
 specification's island table still held 1.5's unit islands (up to 6.7 um
 off), and the table written again from that layout went into the change.
 
