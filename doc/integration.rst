@@ -423,10 +423,15 @@ specification, Power, clock tree and test).
 Clocks and resets
 -----------------
 
-``clk`` and ``pclk`` are asynchronous in function, and the parent needs no
-relation between them. Every crossing lands on a two-stage synchronizer or on
-data that a handshake holds, and is bounded to one core period (800 ps). In
-shift both clocks come from the tester at 10 ns, in phase.
+``clk`` and ``pclk`` are asynchronous in function, and ``clk`` must run more
+than four times as fast as ``pclk``. An APB reset clears the payload registers
+of both handshakes on the third ``pclk`` edge after ``presetn`` falls, which
+can be one ``pclk`` period after a request rose, and the core captures the
+payload by the fourth ``clk`` edge after the request rises. With a slower
+``clk`` a capture can meet the clear and take a mix of old and cleared bits.
+Every crossing lands on a two-stage synchronizer or on data that a handshake
+holds, and is bounded to one core period (800 ps). In shift both clocks come
+from the tester at 10 ns, in phase.
 
 =======  =====  ==============  ==============
 Clock    Pin    ``func``        ``shift``
@@ -440,6 +445,13 @@ to 1.6, can use the block as it stands. Every setup check and the port paths,
 whose budgets are fixed in ps, then gain 69 ps, the one-period bounds grow by
 the same amount, and no hold check depends on the period (Latur-LME
 specification, Clocks, resets and crossings).
+
+The wait states and cycle counts of the Latur-LME interface (three or four
+wait states, 12 ``pclk`` cycles, six-cycle snapshot rounds) are those of the
+rated clocks, ``clk`` at 800 to 869 ps and ``pclk`` at 10 ns. ``pclk`` may
+stop while ``presetn`` is high and the APB is idle. The core then keeps its
+last configuration, and after a core reset ``s_axis_pix_tready`` waits until
+``pclk`` has delivered a snapshot.
 
 The port budgets count from the mean clock arrival at the registers at the
 ports. In the record run the sign-off gives that mean as 341.3 ps at SS over

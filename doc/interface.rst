@@ -93,7 +93,8 @@ The APB slave decodes ``apb_paddr[11:2]``. Registers at 0x000 to 0x01C live
 in the ``pclk`` domain. An access to them completes in its first access cycle
 (no wait states). Registers at 0x020 to 0x030 live in the ``clk`` domain, and
 an access to them completes when the core has answered, with three or four
-wait states. Other addresses read 0 and ignore writes, without error.
+wait states. Other addresses read 0 and ignore writes, without error or wait
+states.
 Reserved bits read 0.
 
 =======  ===============  ======  ==========  ====================================================
@@ -111,16 +112,25 @@ Offset   Name             Access  Reset       Fields
 0x028    ``ERROR_COUNT``  RO      0x0         bits 15:0, error events, saturating
 0x02C    ``FRAME_COUNT``  RO      0x0         bits 15:0, meshes sent, wrapping
 0x030    ``STATUS``       RO      0x0         bit 0 configuration valid in the core, bit 1 frame
-                                              open at the input, bit 2 search busy, bit 3 solver
-                                              busy
+                                              open at the input, bit 2 search busy (a good
+                                              block's window is being read), bit 3 solver busy
+                                              (from the solver's start of a frame until it
+                                              releases the grids)
 =======  ===============  ======  ==========  ====================================================
 
-A write to ``WIDTH`` stores the whole 32-bit write value clamped to 64 to 1920
-and rounded down to a multiple of 16, so 0x1000 stores 1920. A write to
-``HEIGHT`` stores it clamped to 48 to 1080, and one to ``ITERATIONS`` clamped
-to 1 to 64. Reads return the stored value.
+A write to ``WIDTH`` stores the whole 32-bit write value, unsigned, clamped to
+64 to 1920 and rounded down to a multiple of 16, so 0x1000 stores 1920. A
+write to ``HEIGHT`` stores it clamped to 48 to 1080, and one to
+``ITERATIONS`` clamped to 1 to 64. Reads return the stored value.
 ``irq`` is the registered OR of the bits of ``IRQ_STATUS`` AND ``IRQ_ENABLE``. The core
 registers are cleared by a core reset only.
+
+An error event sets ``IRQ_STATUS.ERROR`` and counts in ``ERROR_COUNT`` on the
+second ``clk`` edge after its beat transfers. The error of a closing ``tuser``
+beat's own packet comes later, when that beat opens the next frame
+(specification, Pixel input). The transfer of a frame's last vertex sets
+``FRAME_DONE`` and counts in ``FRAME_COUNT`` on the next ``clk`` edge.
+``irq`` follows one edge after ``IRQ_STATUS``.
 
 ``CONF_SHIFT`` scales the confidence of each block, and a vertex's weight in
 the solver is the mean confidence of its 16 blocks, rounded down
@@ -138,8 +148,10 @@ Where requests meet
 Case                                                Outcome
 ==================================================  ==========================================================
 Configuration write against a frame start           The frame uses the core copy at its ``tuser`` beat. A
-                                                    write reaches the copy about six ``pclk`` cycles later,
-                                                    so a frame opened before then uses the old value. A
+                                                    write reaches the copy at most six ``pclk`` cycles, the
+                                                    length of a snapshot round, and three ``clk`` cycles
+                                                    after it completes, so a frame opened before then uses
+                                                    the old value. A
                                                     ``tuser`` beat that closes an open frame takes the copy
                                                     when it is accepted, although its frame opens only after
                                                     the closed frame's placeholder jobs.

@@ -55,8 +55,11 @@ array makes ``PASSES`` passes of 16 cycles, one block row per cycle, so a
 block takes 48 x ``PASSES`` x 16 cycles: 1,536 at 24 columns, 2,304 at 16 and
 3,072 at 12. The window and block memories are double buffered and the
 minimum search runs behind the array, so blocks follow each other without
-idle cycles while the input keeps up. A 272-beat packet takes 272 cycles, far
-less than a block's search.
+idle cycles while the input keeps up. The beats of a packet take 272 cycles,
+and those of a frame's first packet 273, because its ``tuser`` beat is taken
+alone. The input is not ready for at least two cycles after each ``tlast``
+beat, so the next packet starts three cycles after it at the earliest. A
+packet therefore takes far less than a block's search.
 
 A 1920x1080 frame has 120 x 68 = 8,160 blocks, so the frame rate at 1.25 GHz
 is 1.25e9 / (8,160 x 1,536) = 99.7 frames/s at 24 columns, 66.5 at 16 and
@@ -93,10 +96,17 @@ results. The rules are:
 #. A packet with no ``tlast`` on beat 271 is long. One error event is raised
    on its 273rd beat, its beats are dropped up to and including ``tlast``, and
    it then yields a placeholder job. The next beat starts the next packet.
-#. A ``tuser`` beat while a frame is open closes that frame. One error event
-   is raised, and the partial packet, if any, and every block still missing
-   become placeholder jobs. The ``tuser`` beat itself then opens the next
-   frame under rule 1 (if ``enable`` is clear it is dropped).
+#. A ``tuser`` beat while a frame is open closes that frame and raises one
+   error event. On a long packet's 273rd beat it raises only this rule's
+   event. The partial packet, if any, and every block still missing become
+   placeholder jobs. The ``tuser`` beat itself then opens the next frame
+   under rule 1 (if ``enable`` is clear it is dropped).
+
+An error event is raised as the input handles the beat that causes it, one
+``clk`` cycle after the beat transfers. A ``tuser`` beat that closes a frame
+is handled again as the next frame's first beat only after the closed
+frame's placeholder jobs, so an error of its own packet (a ``tuser`` beat
+with ``tlast`` is a short packet) is raised then.
 
 A placeholder result has vector (0, 0) and confidence 0. Each error event
 increments ``ERROR_COUNT`` and sets ``IRQ_STATUS.ERROR``. While the input
@@ -565,7 +575,7 @@ flight with their own records.
 The configuration crosses to the core through a request and acknowledge
 handshake that runs continuously: the APB side holds a snapshot of the
 configuration stable while it requests, and starts the next request when the
-acknowledge has returned to 0. A round takes about six ``pclk`` cycles. The
+acknowledge has returned to 0. A round takes six ``pclk`` cycles. The
 core's copy is valid from the first snapshot after a core reset, and
 ``s_axis_pix_tready`` stays low until then. After an APB reset the defaults
 reach the core in the same way. Fields written in separate APB writes may
