@@ -4,6 +4,7 @@
     "rtl/lme_pkg.sv",
     "rtl/lme_clock_gate.sv",
     "rtl/lme_sync.sv",
+    "rtl/lme_state_sync.sv",
     "rtl/lme_reset_sync.sv",
     "rtl/lme_cdc_handshake.sv",
     "rtl/lme_apb_regs.sv",

@@ -71,7 +71,9 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$apb -max 0 [get_ports presetn]
 set_input_delay {*}$apb -min 0 [get_ports presetn]
 
-# rst_n is asserted asynchronously and reaches only reset pins of synchronizers, so one core period bounds it
+# rst_n is asserted asynchronously and reaches only the clear pins of the first two synchronizer stages: the core's
+# reset and request synchronizers and the pclk copy of the core state, which two more pclk stages follow. So one core
+# period bounds it
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizers take rst_n at any time, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]

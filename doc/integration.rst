@@ -475,10 +475,14 @@ register block only.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 asserted low and can be asserted and released at any time, because each pin
-only clears a two-stage synchronizer of its own domain. Two further stages
-without reset give the domain's synchronous reset and gate its handshake
-outputs. Every reset effect therefore comes on a clock edge, and each domain's
-clock must run while its reset is asserted:
+clears only the first two stages of synchronizers: those of its own domain's
+reset synchronizer and handshake synchronizers and, for ``rst_n``, those of
+the ``pclk`` copy of the core state. Two further stages without reset follow
+in each of these chains. In a reset synchronizer they give the domain's
+synchronous reset and gate its handshake outputs, and in the core-state copy
+they give the ``pclk`` registers one value at each edge. Every reset effect
+therefore comes on a clock edge, and each domain's clock must run while its
+reset is asserted:
 
 ========================  ========================================  ========================================
 Event                     Core (``rst_n``, ``clk``)                 APB (``presetn``, ``pclk``)
@@ -500,7 +504,9 @@ After release             ``s_axis_pix_tready`` waits for a         the defaults
 A beat can therefore still complete on the first and second edges after
 ``rst_n`` falls, and none from the third on (Design review, R2-4). An APB
 access to a core register during a core reset ends at once with
-``apb_pslverr`` (Latur-LME interface, section Where requests meet). Either
+``apb_pslverr`` from the second or third ``pclk`` edge after ``rst_n`` falls,
+once the ``pclk`` copy of the core state has fallen (Latur-LME interface,
+section Where requests meet). Either
 reset can be asserted alone. No minimum reset length is specified. The bench's
 core reset run asserts ``rst_n`` for 10 to 30 ``clk`` cycles (Latur-LME
 verification, section Runs). The reset pins are bounded to one core period,
@@ -514,19 +520,18 @@ memories. Both come up unknown at power-on, and a core reset alone leaves
 them as they were, holding the data of the interrupted work or, where nothing
 has written them since power-on, unknown values. The 120 spare flops of the
 layout load 0 from their tied D input at every ``clk`` edge in function. The
-14,161 flops of the RTL, the poor-match flag of 1.7 among the registers
-without reset, divide as follows (Latur-LME verification, section Core reset
+14,207 flops of the RTL divide as follows (Latur-LME verification, section Core reset
 check):
 
 ======================================  ====================  ==========================================
 State                                   Flops                 After a core reset alone
 ======================================  ====================  ==========================================
-Core registers that keep their reset    1,731 (160            their reset values
+Core registers that keep their reset    1,759 (161            their reset values
                                         registers)
-Core registers without reset            12,286 (360           unchanged
+Core registers without reset            12,302 (361           unchanged
                                         registers)
 APB registers                           124 (14 registers)    unchanged
-Synchronizers                           20                    the core's reset synchronizer and the
+Synchronizers                           22                    the core's reset synchronizer and the
                                                               ``pclk`` copy of the core state cleared
                                                               by ``rst_n``
 Memory contents                         19 macros             unchanged
@@ -536,8 +541,8 @@ The registers without reset are those of the specification's table
 (Clocks, resets and crossings): the pixel capture and job registers, the
 matching columns' operand, difference and partial-sum stages, the block-row
 copies, the best tracker's merge tree, candidates and poor-match flag, the
-queued vectors, the median's and divider's working registers, the vertex FIFO
-entries and most of the solver's pipeline (8,633 of the 12,286 flops are in the matching array).
+access crossing's response, the queued vectors, the median's and divider's working registers, the vertex FIFO
+entries and most of the solver's pipeline (8,633 of the 12,302 flops are in the matching array).
 The specification allows a register without reset only where every read of
 it after a core reset is qualified by registers that keep their reset and
 imply a write since the reset. Valid flags, counters, state
@@ -641,12 +646,13 @@ be held inactive. The shift clock is 100 MHz on both ``clk`` and ``pclk``
 (``lme_shift.sdc``), with every port budget at 4.5 ns. ``make check-scan``
 shifts a 256-bit pattern through every chain of the routed netlist.
 
-The 20 flops of the synchronizers stay outside the chains. They are the two
-stages with asynchronous reset of the two reset synchronizers and of the five
-two-stage synchronizers (14 ``DFFASRHQNx1_ASAP7_75t_R``, for which the kit has
-no scan twin), and the three flops without reset that follow in each reset
-synchronizer (``hold1``, ``hold2`` and ``port_hold`` of ``u_core_reset_sync``
-and ``u_apb_reset_sync``, six ``DFFHQNx1_ASAP7_75t_R``). They keep loading
+The 22 flops of the synchronizers stay outside the chains. They are the two
+stages with asynchronous reset of the two reset synchronizers, of the four
+handshake synchronizers and of the core-state copy (14
+``DFFASRHQNx1_ASAP7_75t_R``, for which the kit has no scan twin), and the
+flops without reset that follow them (``hold1``, ``hold2`` and ``port_hold``
+of ``u_core_reset_sync`` and ``u_apb_reset_sync``, and ``hold1`` and
+``hold2`` of ``u_core_state_sync``, eight ``DFFHQNx1_ASAP7_75t_R``). They keep loading
 while shifting, and the shift constraints bound the crossings into them to
 5 ns. In function the scan ports carry nothing but are timed with 430 ps
 budgets on ``clk``.

@@ -147,26 +147,32 @@ Where requests meet
 ==================================================  ==========================================================
 Case                                                Outcome
 ==================================================  ==========================================================
-Configuration write against a frame start           The frame uses the core copy at its ``tuser`` beat. A
-                                                    write reaches the copy at most six ``pclk`` cycles, the
-                                                    length of a snapshot round, and three ``clk`` cycles
-                                                    after it completes, so a frame opened before then uses
-                                                    the old value. A
-                                                    ``tuser`` beat that closes an open frame takes the copy
-                                                    when it is accepted, although its frame opens only after
-                                                    the closed frame's placeholder jobs.
+Configuration write against a frame start           The frame uses the core copy that set ``tready`` for its
+                                                    ``tuser`` beat, the copy of the ``clk`` cycle before the
+                                                    beat's transfer cycle. A beat that transfers while a
+                                                    write of ``ENABLE`` = 0 reaches the copy still opens its
+                                                    frame. A write reaches the copy at most six ``pclk``
+                                                    cycles, the length of a snapshot round, and three ``clk``
+                                                    cycles after it completes, so a frame opened before then
+                                                    uses the old value. A ``tuser`` beat that closes an open
+                                                    frame keeps that copy, although its frame opens only
+                                                    after the closed frame's placeholder jobs.
 Two fields written in separate writes               Each reaches the core in its own snapshot. A frame opened
                                                     between them sees the first change only.
 ``IRQ_STATUS`` clear against a new event            In the same ``clk`` cycle the event wins and the bit
                                                     stays set.
 Core register access during a core reset            Completes at once with ``apb_pslverr`` high and
-                                                    ``apb_prdata`` 0. A write is lost. This holds for two to
-                                                    three ``pclk`` cycles after the core has left reset,
-                                                    while its state passes the synchronizer. An access whose
-                                                    setup phase starts on the first rising ``pclk`` edge
-                                                    after ``rst_n`` rises always ends this way.
+                                                    ``apb_prdata`` 0. A write is lost. This holds from the
+                                                    second or third rising ``pclk`` edge after ``rst_n``
+                                                    falls, when the ``pclk`` copy of the core state falls,
+                                                    until four to five ``pclk`` cycles after the core has
+                                                    left reset, while its state passes the synchronizer. An
+                                                    access whose setup phase starts on the first rising
+                                                    ``pclk`` edge after ``rst_n`` rises always ends this way.
 Core register access when a core reset starts       Completes either with its result or with
-during it                                           ``apb_pslverr``. The order is free.
+during it                                           ``apb_pslverr``. The order is free. An access that starts
+                                                    after ``rst_n`` falls but before the ``pclk`` copy of the
+                                                    core state has fallen ends in the same way.
 Any APB access during an APB reset                  ``apb_pready`` stays low, so it completes after the reset
                                                     ends, as a new transfer.
 APB reset alone                                     Registers return to their reset values, and these reach

@@ -88,8 +88,10 @@ results. The rules are:
 #. Between frames (after a core reset, or after a frame's last packet) beats
    without ``tuser`` are accepted and dropped. A ``tuser`` beat opens a frame
    if ``enable`` is set, and the frame record is captured from the core's
-   configuration copy at that beat. With ``enable`` clear, ``tready`` stays low
-   between frames.
+   configuration copy at that beat. That is the copy that set ``tready`` for
+   the beat, of the ``clk`` cycle before its transfer, which the beat carries
+   in the input register. With ``enable`` clear, ``tready`` stays low between
+   frames.
 #. A packet whose ``tlast`` comes on beat 271 is good and yields a search job.
 #. A packet whose ``tlast`` comes earlier is short. It yields a placeholder
    job and one error event. The next beat starts the next packet.
@@ -475,8 +477,8 @@ the cycle that writes the register does not count as after the write, and a
 read that is masked only by another register without reset does not qualify.
 Valid flags, counters, state machines, pointers, credits, frame and
 configuration records with the copies of them that control logic reads in
-queues and result registers, status, the interrupt state, the crossings and
-every register that drives a port of ``lme`` keep their resets, so no output of
+queues and result registers, status, the interrupt state, the crossings (but for the access
+response) and every register that drives a port of ``lme`` keep their resets, so no output of
 the block is unknown after a reset. So does a register that another
 reset-keeping register loads from before it is written. A registered memory
 address that is loaded on every edge from reset-keeping counters is not a
@@ -493,6 +495,12 @@ Unit               Registers without reset                     Read only under
                    ``held_user``                               loads them
 ``u_pix_in``       ``job_placeholder``, ``job_buffer``,        ``job_valid``, set by the push that loads
                    ``job_first``, ``job_last``                 them
+access crossing    ``response_data``                           the ``pclk`` side's synchronized
+                                                               acknowledge, which rises only after the
+                                                               capture that loads it. It keeps its value
+                                                               through a core reset, so that an access
+                                                               whose acknowledge the ``pclk`` side has
+                                                               seen takes that access's response
 ``u_match_array``  ``stage_first``, ``stage_last``,            ``stage_valid`` of the same read, since
                    ``candidate_last``                          they shift on every edge
 ``u_match_array``  block-row copies (``copy``)                 ``stage_valid[2]``, one edge after
@@ -563,9 +571,13 @@ or state that the reset clears and only a later write sets. A beat waiting at
 the vertex port is withdrawn without a transfer, the rest of its frame is
 dropped without ``tlast``, and the next frame starts with ``tuser``. An APB
 access that needs the core domain during a core reset completes at once with
-``apb_pslverr``. The ``pclk`` side's copy of the core state is cleared
-asynchronously by ``rst_n``, so a pulse shorter than a ``pclk`` period is seen
-too, and it is released through two ``pclk`` flops after the core leaves reset.
+``apb_pslverr`` once the ``pclk`` side's copy of the core state has fallen.
+``rst_n`` clears the first two stages of that copy's synchronizer at once, so
+a pulse shorter than a ``pclk`` period is seen too. Two more ``pclk`` stages
+without the clear follow, so every ``pclk`` register sees one value of the
+copy at each edge. The copy falls on the second or third ``pclk`` edge after
+``rst_n`` falls, and rises on the fourth or fifth ``pclk`` edge after the
+core leaves reset.
 A core-register request that is outstanding when the core resets is dropped
 when the access ends with ``apb_pslverr``, and the core side ignores a request
 that is already up when it leaves reset. An APB reset alone restores the
@@ -582,8 +594,8 @@ reach the core in the same way. Fields written in separate APB writes may
 reach the core in different snapshots, so a frame that opens between two
 writes uses the first field with the old value of the second. Accesses to the
 core registers use a second handshake carrying address, write data and the
-read response. The core's reset state reaches ``pclk`` through a two-stage
-synchronizer.
+read response. The core's reset state reaches ``pclk`` through the four-stage
+synchronizer above.
 
 Timing budgets
 --------------

@@ -14,7 +14,7 @@ proc synchronizer_instances {} {
     set found {}
     set netlist [open $::env(RESULTS_DIR)/1_2_yosys.v]
     while {[gets $netlist line] >= 0} {
-        if {[regexp {^\s*(lme_reset_sync|lme_sync)\S*\s+\\?(\S+)\s*\(} $line -> module name]} {
+        if {[regexp {^\s*(lme_reset_sync|lme_state_sync|lme_sync)\S*\s+\\?(\S+)\s*\(} $line -> module name]} {
             lappend found $name
         }
     }

@@ -78,12 +78,15 @@ module lme
     .port_enable (apb_port_enable)
   );
 
-  // core reset state in pclk, cleared at once by the core reset pin
+  // core reset state in pclk. The core reset pin clears the synchronizer's
+  // first two stages at once, so that a short pulse is seen, and two more
+  // stages without the clear bring the state to the pclk registers on a pclk
+  // edge, two pclk edges after those stages fall
   logic core_running;
 
-  lme_sync u_core_state_sync (
+  lme_state_sync u_core_state_sync (
     .clk      (pclk),
-    .reset_n  (rst_n),
+    .clear_n  (rst_n),
     .async_in (core_port_enable),
     .sync_out (core_running)
   );
@@ -210,6 +213,7 @@ module lme
     .s_axis_pix_tuser  (s_axis_pix_tuser),
     .s_axis_pix_tready (s_axis_pix_tready),
     .config_valid      (config_valid),
+    .snapshot_valid    (snapshot_valid),
     .core_enable       (core_enable),
     .core_config       (core_config),
     .window_write      (window_write),

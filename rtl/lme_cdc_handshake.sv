@@ -112,24 +112,24 @@ module lme_cdc_handshake #(
     end
   end
 
-  // response, held while the acknowledge is up
+  // response, held while the acknowledge is up and after it. No reset: a
+  // destination reset during an access clears the acknowledge, while the
+  // source side may still take the response of an acknowledge that it has
+  // seen, so the response keeps its value until the next capture. That needs
+  // a new request, which the source raises only after this access ends
   if (RESPONSE_WIDTH > 0) begin : g_response
     logic response_gated_clk;
     logic [RESPONSE_WIDTH-1:0] response_data;
 
     lme_clock_gate u_response_gate (
       .clk         (destination_clk),
-      .enable      (destination_valid | destination_reset),
+      .enable      (destination_valid),
       .test_enable (test_enable),
       .gated_clk   (response_gated_clk)
     );
 
     always_ff @(posedge response_gated_clk) begin
-      if (destination_reset) begin
-        response_data <= '0;
-      end else begin
-        response_data <= destination_response;
-      end
+      response_data <= destination_response;
     end
 
     assign source_response = response_data;

@@ -13,6 +13,7 @@ module lme_pix_in
   output logic          s_axis_pix_tready,
 
   input  logic          config_valid,
+  input  logic          snapshot_valid,
   input  logic          core_enable,
   input  frame_config_t core_config,
 
@@ -59,8 +60,10 @@ module lme_pix_in
   logic          job_first;
   logic          job_last;
   frame_record_t record;
-  logic          pending_enable;
-  frame_config_t pending_config;
+  logic          admit_enable;
+  frame_config_t admit_config;
+  logic          held_enable;
+  frame_config_t held_config;
 
   logic          accept;
   logic          held_valid_next;
@@ -87,7 +90,8 @@ module lme_pix_in
   logic [1:0]    released;
   logic          data_gated_clk;
   logic          record_gated_clk;
-  logic          pending_gated_clk;
+  logic          admit_gated_clk;
+  logic          copy_gated_clk;
 
   // input register
   assign accept = s_axis_pix_tvalid & s_axis_pix_tready;
@@ -99,6 +103,26 @@ module lme_pix_in
     .gated_clk   (data_gated_clk)
   );
 
+  // the copy that sets ready. The ready of a cycle is registered from the
+  // copy of the cycle before, and this register holds that copy through the
+  // cycle, since the copy changes only on the edge before a snapshot_valid
+  lme_clock_gate u_admit_gate (
+    .clk         (clk),
+    .enable      (snapshot_valid | core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (admit_gated_clk)
+  );
+
+  always_ff @(posedge admit_gated_clk) begin
+    if (core_reset) begin
+      admit_enable <= 1'b0;
+      admit_config <= '0;
+    end else begin
+      admit_enable <= core_enable;
+      admit_config <= core_config;
+    end
+  end
+
   // no reset, because handle_beat qualifies every read and rises only after an accept
   always_ff @(posedge data_gated_clk) begin
     held_user <= s_axis_pix_tuser;
@@ -106,9 +130,29 @@ module lme_pix_in
     held_data <= s_axis_pix_tdata;
   end
 
+  // each beat carries the copy that admitted it, so that a tuser beat opens
+  // its frame, at once or after a closing frame, with the enable and
+  // configuration that set ready for it
+  lme_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (accept | core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (copy_gated_clk)
+  );
+
+  always_ff @(posedge copy_gated_clk) begin
+    if (core_reset) begin
+      held_enable <= 1'b0;
+      held_config <= '0;
+    end else begin
+      held_enable <= admit_enable;
+      held_config <= admit_config;
+    end
+  end
+
   // beat classification, from registers only
-  assign open_enable = replay ? pending_enable : core_enable;
-  assign open_config = replay ? pending_config : core_config;
+  assign open_enable = held_enable;
+  assign open_config = held_config;
   assign close_now = handle_beat & frame_open & held_user;
   assign open_now = handle_beat & ~frame_open & held_user & open_enable;
   assign packet_beat = open_now | (handle_beat & frame_open & ~held_user);
@@ -227,25 +271,6 @@ module lme_pix_in
       record <= '0;
     end else begin
       record <= {open_config, parity};
-    end
-  end
-
-  // an early tuser beat stays in the input register until the closing
-  // frame is done, and then opens the next frame with this configuration
-  lme_clock_gate u_pending_gate (
-    .clk         (clk),
-    .enable      (close_now | core_reset),
-    .test_enable (test_enable),
-    .gated_clk   (pending_gated_clk)
-  );
-
-  always_ff @(posedge pending_gated_clk) begin
-    if (core_reset) begin
-      pending_enable <= 1'b0;
-      pending_config <= '0;
-    end else begin
-      pending_enable <= core_enable;
-      pending_config <= core_config;
     end
   end
 

@@ -39,9 +39,25 @@ output_ns = [0.0, 0.430]
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_config_crossing.u_request_sync.stage1", "u_config_crossing.u_request_sync.stage2", "u_access_crossing.u_request_sync.stage1", "u_access_crossing.u_request_sync.stage2"]
 modes = ["func"]
-reason = "asynchronous reset pins, each cleared into the two-stage synchronizers of its own domain"
+reason = "the core reset pin, asserted at any time, clears the reset synchronizer and the request synchronizers of both handshakes, all clocked by clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_state_sync.stage1", "u_core_state_sync.stage2"]
+stages = 4
+modes = ["func"]
+reason = "the core reset pin clears the first two stages of the pclk copy of the core state, so that a short pulse is seen, and two further pclk stages without the clear give the copy that pclk registers read"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2", "u_config_crossing.u_acknowledge_sync.stage1", "u_config_crossing.u_acknowledge_sync.stage2", "u_access_crossing.u_acknowledge_sync.stage1", "u_access_crossing.u_acknowledge_sync.stage2"]
+modes = ["func"]
+reason = "the APB reset pin, asserted at any time, clears the reset synchronizer and the acknowledge synchronizers of both handshakes, all clocked by pclk"
 
 [[crossing]]
 scheme = "other"
@@ -59,7 +75,7 @@ reason = "single level signals into two-stage synchronizers of the receiving dom
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_crossing.request_data", "u_access_crossing.request_data", "u_access_crossing.g_response.response_data"]
-reason = "payload registers that do not change from the request's rise until the acknowledge has fallen; captured under the synchronized request or acknowledge"
+reason = "payload registers, captured under the synchronized request or acknowledge. The request data do not change from the request's rise until the acknowledge has fallen, but for an APB reset, which clears them no earlier than one pclk period after the request rises, when the core has captured them. The response does not change from its capture until the next request's capture, and that request rises only after the access has ended"
 
 [[inserted]]
 hold = { scan_en = 0 }
