@@ -32,7 +32,7 @@ set_register_policy keep
 set_keep_registers
 
 # synchronizers stay whole and keep their names, which scan insertion reads
-set_keep_hierarchy lme_sync lme_reset_sync
+set_keep_hierarchy lme_sync lme_reset_sync lme_state_sync
 
 set_thread_count 8
 read_rtl -top lme $sources
