@@ -96,9 +96,9 @@ W-2    At 41 x 23 an iteration boundary is held for two      minor     The held 
 W-3    The interface specification still said that an        minor     The row now gives the hold rules.                               memory probes
        iteration reads only after the previous one's
        writes have completed.
-W-4    The loop is 10 cycles only from the last read, and    minor     The specification says that the requirement's loop is taken     memory probes (every update,
-       the table left out the last vertex of an even row               from the last state read and why, and the table gives every     both figures)
-       and column 0.                                                   case with its earliest read.
+W-4    The loop is 10 cycles only from the last read, and    minor     The specification gives both figures, and the table every       memory probes (every update,
+       the table left out the last vertex of an even row               case with its earliest read. From the earliest read the loop    both figures)
+       and column 0.                                                   is not met, and the open items list it.
 W-5    At 41 columns 984 updates take 1,008 cycles, not one  minor     The rate is stated as one slot a cycle, with the padding        solve figure at 41 x 24
        update per cycle.                                               slot's cost.
 W-6    The 16 output entries were not shown to be enough     minor     An entry comes back 13 or 14 cycles after its pair starts, so   solve figure at 41 x 24

@@ -661,15 +661,20 @@ last vertex of an     side words, slot 2m    10               11 (word m)
 even row (odd)
 ====================  =====================  ===============  ======================
 
-The requirement's loop "from a vertex's state read" is taken as the loop
-from its last state read. A pair's updates need three words of their own
-row's single-port bank (m - 1, m and m + 1), which cannot all be read within
-one cycle of each other, so the earlier words wait in the window. The last
-read is the one that sets how closely an update can follow the updates that
-it depends on, and so how closely one iteration can follow the previous one.
-The earliest-read figure grows by the cycles of any hold after the pair's
-first middle word was read: at 41 x 23 it reaches 14. Release 1.0 took
-10 cycles from the last read and 14 from the earliest.
+A pair's updates need three words of their own row's single-port bank
+(m - 1, m and m + 1), which cannot all be read within one cycle of each other,
+so the earlier words wait in the window. The earliest-read figure grows by the
+cycles of any hold after the pair's first middle word was read. The memory
+probes (``make check-memory``) measure at most 10 cycles from the last read in
+every run of the bench, and at most 16 from the earliest read in the sustained
+workload run and 20 in the other runs. The last read sets how closely an
+update can follow the updates that it depends on, and so the iteration rate
+of 1,008 cycles at 41 x 24.
+
+The requirement's solver loop (Known risks) is at most 10 cycles from a
+vertex's state read. Counted from the earliest read it is not met, and the
+open items (``signoff/pending``, key ``check-memory``) list it with these
+figures.
 
 Floorplan
 ---------

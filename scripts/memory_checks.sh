@@ -67,4 +67,18 @@ done <"$bench_root/tb/runs.txt"
 
 [ "$runs" -gt 0 ] || fail "no run in tb/runs.txt"
 echo "memory: solver updates written at most $loop_largest cycles after their last state read, $earliest_largest after their earliest"
-echo "memory: PASS, $runs runs with the search read, solver schedule and solver loop probes"
+
+# the requirement's loop counts from a vertex's earliest state read. A miss passes only while the open items list
+# it under this check's name, with its figure and cause
+earliest_limit=${SOLVER_EARLIEST_LIMIT:-10}
+pending="${MEMORY_PENDING:-$root/signoff/pending}"
+listed=""
+if [ "$earliest_largest" -gt "$earliest_limit" ]; then
+    if [ -f "$pending" ] && grep -q '^check-memory[[:space:]]' "$pending"; then
+        echo "memory: pending, solver loop $earliest_largest cycles from the earliest state read, limit $earliest_limit (listed in $pending)"
+        listed=", with the listed solver loop miss"
+    else
+        fail "solver loop $earliest_largest cycles from the earliest state read, limit $earliest_limit, and $pending does not list check-memory"
+    fi
+fi
+echo "memory: PASS$listed, $runs runs with the search read, solver schedule and solver loop probes"
