@@ -12,7 +12,7 @@ if {[llength $memory_pins] != 29} {
 }
 set_clock_latency [expr {-$::env(MEMORY_CLOCK_ADVANCE)}] $memory_pins
 
-set capture_pins [get_pins -of_objects [get_cells {u_pix_in.held_*}] -filter "name == CLK"]
+set capture_pins [get_pins -of_objects [get_cells {u_pix_in.held_data* u_pix_in.held_user* u_pix_in.held_last* u_pix_in.held_valid*}] -filter "name == CLK"]
 if {[llength $capture_pins] != 131} {
     error "clock targets: [llength $capture_pins] pixel capture registers, 131 expected"
 }
