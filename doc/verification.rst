@@ -180,7 +180,10 @@ Solver loop (memory probes)      Every vertex update written back to a state gri
                                  ``+solver_loop_limit=N`` can lower the limit. Every run prints the
                                  largest value as ``FIGURE solver_loop_cycles`` and the largest
                                  value counted from the earliest read as
-                                 ``FIGURE solver_earliest_read_cycles``
+                                 ``FIGURE solver_earliest_read_cycles``. ``make check-memory``
+                                 holds the largest earliest-read figure to the requirement's 10
+                                 cycles and passes a miss only while ``signoff/pending`` lists
+                                 ``check-memory``
 State writes (memory probes)     Every mesh word is written once by each iteration but the last,
                                  no word outside the mesh is written, and grid B is not written
                                  before the fill slot
@@ -304,11 +307,12 @@ Run                          Frames  Content                                    
                                      cycles that start at swept points of the snapshot round,
                                      each with an ``IRQ_STATUS`` read from the first ``pclk``
                                      edge after release, and parity 0 after each reset
-``test=apb_reset +seed=8``   2       APB reset in mid-frame after register writes with a read held  DR-2, DR-5,
-                                     through it, a write in the first ``pclk`` cycle after a        R2-2, R2-4
-                                     second APB reset, register defaults, the frame in flight
-                                     finishing with its own record, and the next frame held until
-                                     ``ENABLE`` is set again
+``test=apb_reset +seed=8``   11      APB reset in mid-frame after register writes with a read held  DR-2, DR-5,
+                                     through it, a write in the first ``pclk`` cycle after a        R2-2, R2-4,
+                                     second APB reset, register defaults, the frame in flight       frame start
+                                     finishing with its own record, and the next frame held until   against reset
+                                     ``ENABLE`` is set again. Then the APB-reset sweep of nine
+                                     frames (Enable race)
 ``test=ties +seed=9``        2       An 80x48 frame of flat blocks and a 96x48 frame of planted     DR-7
                                      ties, with confidence shift 0
 ``test=extremes +seed=10``   14      Edge vectors at -24 and +23, which have confidence 0, so       DR-1, R2-1,
@@ -322,11 +326,12 @@ Run                          Frames  Content                                    
                                      A frame that puts an n = 3 neighbour sum on +16,384 and
                                      -16,384, where the mean rounds on an exact half. Two frames
                                      of poor matches (Poor-match frames)
-``test=registers +seed=11``  2       Reset values, read and write, clamping, ``ID``, read-only and  register map
-                                     unmapped addresses, address bits 1:0, ``STATUS`` with a frame
-                                     open, ``IRQ_STATUS`` write-one-to-clear under every
-                                     ``IRQ_ENABLE`` setting, beats between frames, and ``ENABLE``
-                                     clear holding a frame
+``test=registers +seed=11``  11      Reset values, read and write, clamping, ``ID``, read-only and  register map,
+                                     unmapped addresses, address bits 1:0, ``STATUS`` with a frame  frame start
+                                     open, ``IRQ_STATUS`` write-one-to-clear under every            against
+                                     ``IRQ_ENABLE`` setting, beats between frames, and ``ENABLE``   ``CTRL``
+                                     clear holding a frame. Then the ``CTRL``-write sweep of nine
+                                     frames (Enable race)
 ``test=schedule +seed=12``   5       Frames of one-beat packets with good blocks in the corners.    W-1, W-2,
                                      A 1920x1080 frame (41 x 24) runs 64 and then 3 iterations,     W-5, W-6
                                      each from an idle core with the output never held, and the
@@ -365,6 +370,47 @@ No other run holds a block that the rule changes. The enable of
 in the cycle after ``block_done``, before ``best_sad`` can change. A copy that
 loads the flag in every cycle passes the bench, so that shape is held by the
 equivalence of the routed netlist with the RTL alone.
+
+Enable race
+~~~~~~~~~~~
+
+The registers and apb_reset runs end with the two sweeps of the enable race,
+which check the rule of the Latur-LME interface (Pixel stream, Where requests
+meet) that a ``tuser`` beat that transfers between
+frames opens its frame with the core copy that set ``tready`` for it, also
+while a change of ``CTRL.ENABLE`` to 0 reaches that copy. With ``ENABLE`` set
+and the core idle, the first sweep clears it by a ``CTRL`` write of 0 and the
+second by an APB reset of 4 ``pclk`` cycles, whose defaults reach the core by
+the next snapshot, ``ENABLE`` 0 and the 1920x1080 fields together. Each change
+starts from the first ``pclk`` edge after ``tready`` rose for the ``ENABLE``
+set before it, so it meets the snapshot rounds at the same point every time.
+A calibration pass without a beat finds the last ``clk`` edge at which
+``tready`` is still high after the change, as a count of ``pclk`` edges from
+that rise and of ``clk`` edges after the last of them. The arrival edge E is
+the edge before it, since ``tready`` is registered from the copy of the cycle
+before. The bench does not reach into the design.
+
+Each sweep then sends nine 64x48 frames. The first beat of a frame, with
+``tuser``, is offered beside the queue on one edge from E - 4 to E + 4 and
+held until it transfers. A beat that transfers must open its frame, so
+``STATUS`` must read 0x3 before the rest of the frame is sent, and the model
+opens it with the configuration in force before the change. A beat that meets
+``tready`` low waits. The run then writes the next fields, which alternate
+between two settings of ``LAMBDA``, ``ITERATIONS`` and ``CONF_SHIFT``, waits
+400 ns, sets ``ENABLE`` again and sends the rest of the frame, so that a
+waiting beat opens its frame with the new fields. Every vertex beat is
+compared with the model, and ``IRQ_STATUS``, ``ERROR_COUNT`` (0),
+``FRAME_COUNT``, ``STATUS`` and ``irq`` are checked after each frame. A frame
+that yields no mesh 20,000 cycles after the last movement ends the run, with
+``FRAME_COUNT`` and ``ERROR_COUNT`` as read. The run also checks its own
+timing: a beat offered up to the predicted last edge with ``tready`` high must
+transfer on the edge offered, a waiting beat must see ``tready`` fall after
+that edge, and in each sweep the beats on E and E + 1 must have transferred
+and those from E + 2 on waited. ``+test=enable_race`` runs both sweeps alone,
+and ``+race_kind=ctrl`` or ``+race_kind=apb`` one of them.
+
+The sweeps fail on an input that opens a frame with the copy of the cycle in
+which it classifies the beat (runs record Release 1.8 faults).
 
 Throughput figure
 -----------------
