@@ -66,11 +66,55 @@ signoff-early: place
 	signoff run signoff/lme.toml --early $(LME)/placed.def
 
 include tools/equiv.mk
+include tools/routed_timing.mk
 include scripts/checks.mk
 include scripts/risk.mk
 
 ci:
 	BUILD_DIR=$(BUILD_DIR) bash scripts/ci.sh
+
+# the detail-routed database, extracted and timed at SS for setup and FF for hold in both modes, a session each.
+# A failed session's file is removed, so that none stands as done
+ROUTED_DB ?= $(RESULTS)/5_route.odb
+ROUTED_TIMING ?= $(LME)/routed_timing
+ROUTED_THREADS ?= 2
+ROUTED_SESSIONS := func_ss func_ff shift_ss shift_ff
+ROUTED_RESULTS := $(ROUTED_SESSIONS:%=$(ROUTED_TIMING)/%.json)
+ROUTED_TIMER = openroad -no_splash -no_init -exit
+routed_mode = $(firstword $(subst _, ,$*))
+routed_corner = $(lastword $(subst _, ,$*))
+
+.PHONY: routed-timing
+
+routed-timing: $(ROUTED_RESULTS)
+	grep -h '^routed: .* worst ' $(ROUTED_RESULTS:.json=.log)
+
+$(ROUTED_TIMING)/route.def: $(ROUTED_DB) scripts/routed_timing.tcl
+	mkdir -p $(ROUTED_TIMING)
+	$(ROUTED_DEF_WRITE)
+	grep '^routed: ' $(ROUTED_TIMING)/def.log
+
+$(ROUTED_TIMING)/route.spef: $(ROUTED_TIMING)/route.def scripts/routed_timing.tcl
+	ROUTED_STEP=extract DEF_FILE=$< SPEF_FILE=$@ NUM_CORES=$(ROUTED_THREADS) \
+	LEF_FILES="$(call flow_variable,TECH_LEF SC_LEF ADDITIONAL_LEFS)" LIB_FILE=$(firstword $(view_libraries_ss)) \
+	RCX_RULES=$(call flow_variable,RCX_RULES) SET_RC_TCL=$(call flow_variable,SET_RC_TCL) \
+	$(ROUTED_TIMER) scripts/routed_timing.tcl >$(ROUTED_TIMING)/extract.log 2>&1 \
+	|| { tail -20 $(ROUTED_TIMING)/extract.log; rm -f $@; exit 1; }
+	grep '^routed: ' $(ROUTED_TIMING)/extract.log
+
+$(ROUTED_RESULTS): $(ROUTED_TIMING)/%.json: $(ROUTED_TIMING)/route.spef scripts/routed_timing.tcl \
+	$(call sequential_views,SS) $(call sequential_views,FF)
+	rm -f $@
+	ROUTED_STEP=time ROUTED_MODE=$(routed_mode) ROUTED_CORNER=$(subst ss,SS,$(subst ff,FF,$(routed_corner))) \
+	SDC_FILE=constraints/$(routed_mode).sdc PROJECT_ROOT=$(CURDIR) DEF_FILE=$(ROUTED_TIMING)/route.def SPEF_FILE=$< \
+	RESULT_FILE=$@ NUM_CORES=$(ROUTED_THREADS) LEF_FILES="$(call flow_variable,TECH_LEF SC_LEF ADDITIONAL_LEFS)" \
+	LIB_FILES="$(strip $(call view_timing_libraries,$(routed_corner)))" \
+	$(ROUTED_TIMER) scripts/routed_timing.tcl >$(@:.json=.log) 2>&1 \
+	|| { tail -20 $(@:.json=.log); rm -f $@; exit 1; }
+	grep '^routed: ' $(@:.json=.log)
+
+$(ROUTED_TIMING)/func_ss.json $(ROUTED_TIMING)/func_ff.json: constraints/func.sdc
+$(ROUTED_TIMING)/shift_ss.json $(ROUTED_TIMING)/shift_ff.json: constraints/shift.sdc
 
 VIEWS := $(LME)/views
 VIEWS_WORK := $(LME)/views_work

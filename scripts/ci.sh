@@ -40,9 +40,17 @@ signoff_step() {
     ! printf '%s\n' "$output" | awk 'NF { line = $0 } END { print line }' | grep -Eq '^SIGNOFF (FAIL|ERROR)'
 }
 
+# the flow through detailed routing, then the routed database timed with its extracted parasitics: setup at SS and
+# hold at FF, in func and in shift, four sessions side by side at ROUTED_THREADS threads each (8 in all, as the
+# flow's). The gate runs even when the timing fails, so that the log shows every item; a missing result fails it.
+ROUTED_THREADS=${ROUTED_THREADS:-2}
 flow_step() {
-    make route BUILD_DIR="$BUILD_DIR" &&
-        python3 scripts/flow_gate.py "$BUILD_DIR/lme/flow/logs/asap7/lme/base"
+    local timing=0
+    make route BUILD_DIR="$BUILD_DIR" || return 1
+    make -j4 routed-timing BUILD_DIR="$BUILD_DIR" ROUTED_THREADS="$ROUTED_THREADS" || timing=1
+    python3 scripts/flow_gate.py "$BUILD_DIR/lme/flow/logs/asap7/lme/base" \
+        --routed-timing "$BUILD_DIR/lme/routed_timing" || return 1
+    return "$timing"
 }
 
 # the sign-off configuration names a macro abstract from the technology copy
