@@ -977,11 +977,11 @@ ch6     channel  148.527        119.745
 ch7     channel  173.367        2.025
 ch8     channel  173.367        119.745
 ch9     channel  215.001        2.025
-apb     unit     71.901         118.665
-search  unit     79.515         38.205
-best    unit     88.263         90.045
-solver  unit     196.209        70.335
-vtx     unit     234.495        91.935
+apb     unit     70.821         117.045
+search  unit     56.349         38.205
+best    unit     93.987         88.155
+solver  unit     196.155        71.145
+vtx     unit     232.929        97.065
 ======  =======  =============  =============
 
 .. spare islands end
