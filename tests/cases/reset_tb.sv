@@ -1040,7 +1040,8 @@ module reset_tb;
   end
 
   // a core register answers with its value, or at once with pslverr and 0 while the core is in reset.
-  // Local and unmapped addresses answer without wait states in any core state.
+  // Local and unmapped addresses answer without wait states in any core state. An access that a core reset
+  // meets may end with any value that the register held while it was in flight before the reset.
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, outcome_t outcome,
                             string when = "");
     logic [31:0] expected;
@@ -1049,6 +1050,8 @@ module reset_tb;
     int waits;
     bit core;
     bit took_error;
+    bit held_value;
+    logic [31:0] held[$];
     while (apb_busy) begin
       @(apb_idle);
     end
@@ -1059,8 +1062,21 @@ module reset_tb;
     apb_address = address;
     apb_data = data;
     apb_request = 1;
+    if (outcome == OUTCOME_EITHER && !write) begin
+      fork
+        forever begin
+          if (rst_n === 1'b1 && (held.size() == 0 || held[$] !== expected_register(address))) begin
+            held.push_back(expected_register(address));
+          end
+          @(posedge clk);
+        end
+      join_none
+    end
     while (apb_request) begin
       @(apb_done);
+    end
+    if (outcome == OUTCOME_EITHER && !write) begin
+      disable fork;
     end
     read_data = apb_read_data;
     slave_error = apb_error;
@@ -1088,9 +1104,15 @@ module reset_tb;
         fail($sformatf("%s %s: pslverr %b, prdata %h, %0d wait states, expected pslverr and 0 at once",
                        access_name(write, address), when, slave_error, read_data, waits));
       end
-    end else if (!took_error && (slave_error !== 1'b0 || (!write && read_data !== expected))) begin
-      fail($sformatf("%s %s: pslverr %b, prdata %h, expected %h or pslverr with 0", access_name(write, address),
-                     when, slave_error, read_data, expected));
+    end else begin
+      held_value = write || read_data === expected;
+      foreach (held[index]) begin
+        held_value |= read_data === held[index];
+      end
+      if (!took_error && (slave_error !== 1'b0 || !held_value)) begin
+        fail($sformatf("%s %s: pslverr %b, prdata %h, expected %h, a value held during the access or pslverr with 0",
+                       access_name(write, address), when, slave_error, read_data, expected));
+      end
     end
     accesses_compared++;
 
@@ -1274,6 +1296,10 @@ module reset_tb;
     end
     if (accesses) begin
       wait_bus_idle();
+      // the pclk copy of the core state falls on the second or third pclk edge after rst_n
+      repeat (3) begin
+        @(posedge pclk);
+      end
       apb_access(1'b0, IRQ_STATUS, 32'h0, OUTCOME_ERROR, when);
       apb_access(1'b1, IRQ_ENABLE, 32'h3, OUTCOME_ERROR, when);
       apb_access(1'b0, FRAME_COUNT, 32'h0, OUTCOME_ERROR, when);
