@@ -872,10 +872,13 @@ Reset end                    The core reset ends at the fourth rising edge after
 Configuration snapshot       ``s_axis_pix_tready`` is never high while the core's configuration is
                              not valid, and with ``CTRL.ENABLE`` set it rises within 12 ``pclk``
                              cycles after ``rst_n`` rises
-Core register during reset   An access that starts during the reset or on the first ``pclk`` edge
-                             after it ends without wait states, with ``apb_pslverr`` high and
-                             ``apb_prdata`` 0, and a write is lost
-Access met by a reset        Ends with its result or with ``apb_pslverr`` high and 0
+Core register during reset   An access that starts from the third ``pclk`` edge after ``rst_n``
+                             falls, or on the first ``pclk`` edge after it rises, ends without
+                             wait states, with ``apb_pslverr`` high and ``apb_prdata`` 0, and a
+                             write is lost
+Access met by a reset        Ends with its result, a value that its register held while it was
+                             in flight (for ``STATUS``, bit 0 set with any busy bits), or with
+                             ``apb_pslverr`` high and 0
 Core register                The model's value, without ``apb_pslverr``, after 3 or 4 wait states
 Local register               The value written, without ``apb_pslverr`` or wait states, in every
                              core state, and a field written during a reset reaches the next frame

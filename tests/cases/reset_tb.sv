@@ -1041,7 +1041,8 @@ module reset_tb;
 
   // a core register answers with its value, or at once with pslverr and 0 while the core is in reset.
   // Local and unmapped addresses answer without wait states in any core state. An access that a core reset
-  // meets may end with any value that the register held while it was in flight before the reset.
+  // meets may end with any value that the register held while it was in flight, up to the edge that resets
+  // the core.
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] data, outcome_t outcome,
                             string when = "");
     logic [31:0] expected;
@@ -1064,11 +1065,13 @@ module reset_tb;
     apb_request = 1;
     if (outcome == OUTCOME_EITHER && !write) begin
       fork
+        // sampled between edges, until the edge that resets the core
         forever begin
-          if (rst_n === 1'b1 && (held.size() == 0 || held[$] !== expected_register(address))) begin
+          if ((rst_n === 1'b1 || core_low_edges < 3) &&
+              (held.size() == 0 || held[$] !== expected_register(address))) begin
             held.push_back(expected_register(address));
           end
-          @(posedge clk);
+          @(negedge clk);
         end
       join_none
     end
@@ -1108,6 +1111,10 @@ module reset_tb;
       held_value = write || read_data === expected;
       foreach (held[index]) begin
         held_value |= read_data === held[index];
+      end
+      // the model gives only bit 0 of STATUS, and the busy bits of a frame in flight can be set
+      if ({address[11:2], 2'b00} == STATUS) begin
+        held_value |= read_data[31:4] === 28'h0 && read_data[0] === 1'b1;
       end
       if (!took_error && (slave_error !== 1'b0 || !held_value)) begin
         fail($sformatf("%s %s: pslverr %b, prdata %h, expected %h, a value held during the access or pslverr with 0",
