@@ -130,6 +130,11 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        with record, PASS
 65     release 1.7, sign-off 27,    f0dc606  +38.4    0       +8.3    0         0    57,769  10,035
        PASS
+66     clock tree stopped twice     c63bfe7  n/a      n/a     n/a     n/a       n/a  n/a     n/a
+       (1.8): 175, then 130
+       capture registers
+67     routed (1.8), sign-off 28    5df7aae  +37.6    0       +12.3   0         0    57,832  10,097
+       with record, PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 Runs 47 to 54 were laid out without the Vt recovery stage, whose hook line
@@ -227,3 +232,10 @@ Records
   figures ``signoff.csv`` holds.
 - ``signoff_release_1_7_excerpt.txt``: the release run of 1.7 (run 65),
   recorded in ``release_runs.rst``.
+- ``faults_1_8.rst``: the two faults of 1.7's RTL mended for 1.8, the enable
+  race that fails on the old RTL, the crossing check that fails on its
+  netlist, and the clock-tree stops of run 66.
+- ``ci_routed_timing.rst``: the flow gate's timing of the detail-routed
+  database, on a routed layout and on a copy made to fail.
+- ``signoff_run28_excerpt.txt``: the record run of 1.8 (run 67), whose
+  figures ``signoff.csv`` holds.
