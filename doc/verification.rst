@@ -291,7 +291,7 @@ Run                          Frames  Content                                    
                                      weight 0, lambda 3 and states at 20 pixels
 ``test=frames +seed=5``      4       Frames back to back with different size, lambda, iterations    DR-3
                                      and shift, each written while the previous frame streams
-``test=errors +seed=6``      10      Short packets (100 and 271 beats), long packets (273 and 300   DR-3, DR-4,
+``test=errors +seed=6``      12      Short packets (100 and 271 beats), long packets (273 and 300   DR-3, DR-4,
                                      beats), a one-beat first packet, a missing last packet, a      R2-3
                                      long packet cut by ``tuser``, a ``tuser`` in mid-packet and
                                      beats between frames, each followed by a good frame, with
@@ -299,7 +299,11 @@ Run                          Frames  Content                                    
                                      1920x320 frame is closed after three packets by the
                                      ``tuser`` of a 64x48 frame, and ``ITERATIONS`` is written
                                      while the 2,397 placeholders are emitted. The 64x48 frame
-                                     must run the iterations in force at its ``tuser`` beat
+                                     must run the iterations in force at its ``tuser`` beat. Last,
+                                     a 64x48 frame is closed after eight packets by the ``tuser``
+                                     of an 80x48 frame of another configuration, so that its last
+                                     placeholder waits for a credit behind the eighth search while
+                                     that ``tuser`` beat is held. Both meshes must match the model
 ``test=core_reset +seed=7``  5       Core reset in mid-frame with APB accesses during it, the next  DR-2, DR-5,
                                      frame offered from the first cycle after release, a 16-cycle   R2-2, R2-4
                                      core reset with ``m_axis_vtx_tready`` held low while a core
@@ -645,6 +649,27 @@ no fault in the edge logic. Twelve faults made there by hand each failed the
 extremes run (runs record Edge-confidence ECO of release 1.4: function). The
 draw on the RTL of release 1.5 caught 29 of 30 and 19 of 20 in control logic
 in sign-off run 21, and survivors 15 and 111 are those of 1.3 again.
+
+The RTL of release 1.8 draws again. Sign-off run 28 caught 28 of 30 and 19
+of 20 in control logic. Survivors 14 and 112 are the window read enable and
+the accumulate gate above. Survivor 30 inverts ``~handle_beat`` in
+``replay & ~handle_beat`` of the pixel input, so the replay flag falls one
+cycle after a closing ``tuser`` beat. Since 1.8 the flag no longer selects
+the configuration, so the fault shows only where the closed frame's last
+placeholder job still waits when the closing ends: the replayed beat then
+opens the next frame at once, and the waiting job takes the new frame's
+record. The errors run now ends with such a case, a 64x48 frame closed after
+eight good packets by the ``tuser`` of an 80x48 frame of another
+configuration, whose last placeholder waits behind the eighth search. On a
+copy of the RTL with the fault put in by hand the run fails in Verilator and
+in the four-state simulator:
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 229524 (183618800): watchdog: nothing moved for 40000 cycles (beats queued 0, model frame open 0 with 15 jobs, 6 vertices expected)
+
+The design passes it with seeds 6, 21, 22 and 23. The mutation check was not
+run again after this change before the release run.
 
 Core reset check
 ----------------
