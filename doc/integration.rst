@@ -6,13 +6,63 @@ without SLVT cells, with 19 memory macros inside it. It has a core clock
 ``clk`` at 1.25 GHz (800 ps at SS) and an asynchronous APB clock ``pclk`` at
 100 MHz. Its signals stay below M8, and it takes its supplies from an M8 and
 M9 mesh whose M9 straps are its supply pins. These notes describe release
-1.7, commit f0dc606, a new layout in every layer of the block with the
-function of release 1.6. Its RTL carries the poor-match rule and is frozen at
-commit a807ff1, and its outline, pins and supply straps are those of 1.6 (see
-Changes in release 1.7). Every figure below is from sign-off run 26, the
-record run of 1.7 at commit 8b55e42, unless another source is named, and
-positions of pins and straps are those of its routed DEF. As since release
+1.8, a new layout in every layer of the block with two faults of release
+1.7's RTL mended, at the speed grade of 1.7 and with the outline, pins and
+supply straps of 1.6 (see Changes in release 1.8). Every figure below is from
+sign-off run 28, the record run of 1.8 at commit 5df7aae, unless another
+source is named, and positions of pins and straps are those of its routed
+DEF. As since release
 1.3, the datapath registers have no reset (see State after a core reset).
+
+Changes in release 1.8
+----------------------
+
+Two faults of 1.7's RTL are mended, and the block is laid out again.
+
+- A ``tuser`` beat between frames that transferred as a change of
+  ``CTRL.ENABLE`` to 0 reached the core opened no frame, and the rest of its
+  frame was dropped. The pixel input now carries the configuration copy that
+  set ``tready`` with every beat, and the frame opens with it (Latur-LME
+  interface, Where requests meet).
+- The ``pclk`` copy of the core state was cleared by ``rst_n`` at once, so
+  ``pclk`` registers could take different values of it at one edge. It now
+  passes two more ``pclk`` stages without the clear, and falls on the second
+  or third ``pclk`` edge after ``rst_n`` falls. An access to a core register
+  in the first two ``pclk`` cycles of a core reset therefore ends like one
+  that the reset meets, and the ``apb_pslverr`` window after the reset is two
+  ``pclk`` cycles longer (Latur-LME interface, Where requests meet, and Clocks
+  and resets below).
+
+The ports, pins, pin order, outline, supply straps, feed points, modes,
+constraints and port budgets are those of 1.7, and the sign-off's freeze
+finds them unchanged against 1.6. The chains are stitched again, 12 chains of
+1,192 or 1,193 flops, so test patterns must be generated from the routed
+netlist of 1.8, and every hand-off view is new. The synchronizers outside the
+chains are 22 flops (see Clocks and resets).
+
+==========================================  ==================  ==================
+Figure                                      1.7                 1.8
+==========================================  ==================  ==================
+Register paths, setup at SS                 +38.4 ps            +37.6 ps
+Input ports, setup at SS                    +44.7 ps            +41.5 ps
+Output ports, setup at SS                   +77.5 ps            +84.3 ps
+Into the memories, setup at SS              +43.6 ps            +42.0 ps
+Hold at FF, ``func`` and ``shift``          +8.3 ps, +8.4 ps    +12.3 ps, +12.3 ps
+Port skew at SS, and its limit              18.2 ps, 40 ps      16.1 ps, 40 ps
+Hand-off port slacks against the committed  2.38 ps             3.60 ps
+constraints, worst difference
+Timing models against flat timing, worst    0.56 ps             0.95 ps
+Standard cells at TT                        46.51 mW            47.45 mW
+Block at TT                                 181.72 mW           182.52 mW
+Static drop, VDD                            2.28%               2.29%
+Static drop, VSS                            2.42%               2.42%
+Cells in the routed netlist, RVT and LVT    114,293, 6,739      114,653, 6,519
+(with taps and fill)
+Cell area with the spares                   10,034.5 um2        10,096.7 um2
+==========================================  ==================  ==================
+
+Scan shift keeps +4.37 ns of setup at SS. No cell of the layout is SLVT, in
+the database or in the GDS.
 
 Changes in release 1.7
 ----------------------
@@ -281,10 +331,10 @@ would not follow the chip team's own corners.
 The sign-off times each corner in a session of its own, where the helper
 picks the register nearest the mean at that corner alone. Port slacks under
 the hand-off files therefore differ from the sign-off's, in either direction,
-by up to 2.38 ps in the record run, on the maximum delay of
-``apb_prdata[28]`` at SS in ``func`` (3.9 ps at SS in release 1.1, 0.7 ps in
-release 1.2, 1.29 ps in release 1.3, 1.39 ps in 1.4 and 1.86 ps in 1.5 and
-1.6). The view check times each mode at
+by up to 3.60 ps in the record run, on the maximum delay of
+``apb_prdata[31]`` at SS in ``func`` (3.9 ps at SS in release 1.1, 0.7 ps in
+release 1.2, 1.29 ps in release 1.3, 1.39 ps in 1.4, 1.86 ps in 1.5 and 1.6,
+and 2.38 ps in 1.7). The view check times each mode at
 each corner under both and fails on a difference above 5 ps (Hand-off views,
 section Hand-off constraints).
 
@@ -385,12 +435,12 @@ standard cells' share of the record run:
 ==============================  ==========
 Part                            Power
 ==============================  ==========
-Clock network                   9.50 mW
-Sequential cells                23.91 mW
-Combinational cells             13.10 mW
-Standard cells                  46.51 mW
-Memories                        135.21 mW
-Block                           181.72 mW
+Clock network                   10.15 mW
+Sequential cells                23.73 mW
+Combinational cells             13.57 mW
+Standard cells                  47.45 mW
+Memories                        135.07 mW
+Block                           182.52 mW
 ==============================  ==========
 
 The standard cells stay within the release's bound of 49.3 mW, 1.6's
@@ -403,7 +453,7 @@ was:
 =====  ================  =====  ================================================
 Rail   Drop              Limit  Worst point
 =====  ================  =====  ================================================
-VDD    2.28% (16.0 mV)   3%     ``u_block_mem.u_bank1.u_macro`` at (30.1, 16.08)
+VDD    2.29% (16.0 mV)   3%     ``u_block_mem.u_bank1.u_macro`` at (30.1, 16.08)
 VSS    2.42% (16.9 mV)   3%     the same
 =====  ================  =====  ================================================
 
@@ -454,16 +504,16 @@ last configuration, and after a core reset ``s_axis_pix_tready`` waits until
 ``pclk`` has delivered a snapshot.
 
 The port budgets count from the mean clock arrival at the registers at the
-ports. In the record run the sign-off gives that mean as 341.3 ps at SS over
-the 245 ``clk`` port registers, with a port skew of 18.2 ps (limit 40 ps).
+ports. In the record run the sign-off gives that mean as 333.5 ps at SS over
+the 245 ``clk`` port registers, with a port skew of 16.1 ps (limit 40 ps).
 The ``clk`` tree starts at its pin and branches at the clock gates. ``make
 check-clocks`` gives its arrivals at SS on the record run's layout:
 
 =======  ===========================  ==========  ==========
 Clock    Arrival at the registers     Mean        Skew
 =======  ===========================  ==========  ==========
-clk      335.5 to 370.9 ps            360.0 ps    35.4 ps
-pclk                                  157.6 ps    8.1 ps
+clk      333.0 to 373.2 ps            353.6 ps    40.2 ps
+pclk                                  163.4 ps    8.6 ps
 =======  ===========================  ==========  ==========
 
 The memories are clocked 70 ps ahead of the registers (Latur-LME
@@ -625,7 +675,7 @@ The spare flops sit on the ``clk`` root and are stitched with its other
 flops. Where that order would end a chain on a register without reset, the
 stitching swaps the end with the nearest reset-keeping flop on the same clock.
 The stitching follows global placement, so the chains are ordered by the
-places where the flops end. Each chain holds 1,188 or 1,189 flops, and the
+places where the flops end. Each chain holds 1,192 or 1,193 flops, and the
 flow lists them in ``build/lme/scan_chains.txt`` and, with the chains whose
 ``scan_out`` is inverted, in ``scan_inversions.txt``.
 
@@ -661,12 +711,12 @@ Spare cells
 -----------
 
 The layout holds 60 islands of 19 spare cells each, 1,140 cells and
-137.3 um2 in all, 1.387% of the 9,897.2 um2 of logic cells. An island holds
+137.3 um2 in all, 1.379% of the 9,959.4 um2 of logic cells. An island holds
 15 gates, two scan flops and two tie cells, all RVT. The islands stand on a
 9 x 5 grid over the core, at the far ends of ten channels between macros and
 at five control units, so that every logic cell lies within 30 um (Manhattan)
 of an island. In the record run's layout the farthest logic cell lies
-28.566 um from an island. The specification (Spare cells) gives the mix and
+28.620 um from an island. The specification (Spare cells) gives the mix and
 the place of every island, written from this layout, and ``make
 check-spares`` holds the layout to it. The grid and channel islands stand
 where they stood in 1.6, and the unit islands moved with the registers of
@@ -676,7 +726,7 @@ The spares are layout cells outside the RTL. They are not in the synthesized
 netlist and are counted apart from the logic in every cell figure of these
 notes. The routed netlists ``lme.v`` and ``lme_physical.v`` hold them, named
 by island and cell (``spare_x3y1_nand0``), with their tie nets
-``spare_x3y1_hi`` and ``spare_x3y1_lo``. No spare is taken in 1.7, so every
+``spare_x3y1_hi`` and ``spare_x3y1_lo``. No spare is taken, so every
 spare is connected as follows:
 
 ============  ================================================================
@@ -789,9 +839,9 @@ Open items
   -ignore_clock_latency``) cannot be carried by a model, so the parent must
   keep its own bound of one ``clk`` period on ``rst_n`` and ``presetn``. The
   view check compares the models with flat timing on every timed port arc and
-  found them within 0.56 ps at each corner in the record run, at SS on
-  ``m_axis_vtx_tvalid`` (0.87 ps in releases 1.5 and 1.6, 0.99 ps in 1.3 and
-  1.4).
+  found them within 0.95 ps at each corner in the record run, at SS on
+  ``apb_pwdata[1]`` (0.56 ps in release 1.7, 0.87 ps in 1.5 and 1.6, 0.99 ps
+  in 1.3 and 1.4).
 - No halo outside the outline and no minimum reset length are specified.
 - ``make check-spares`` reads the spares' connections and places but does not
   time the spare flops or check that the tie nets are routed.

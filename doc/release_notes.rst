@@ -18,6 +18,8 @@ specification's uncertainty.
 =======  ======================  ==========  ===================================  ===============================
 Release  Commit                  RTL frozen  Release run                          Record run
 =======  ======================  ==========  ===================================  ===============================
+1.8      (this release, see      33a58c1     recorded after the release commit    sign-off 28, row 67, 5df7aae
+         Release 1.8)
 1.7      f0dc606                 a807ff1     sign-off 27, row 65, 20 min          sign-off 26, row 64, 8b55e42
 1.6      edc494c                 4445d0b     sign-off 24, row 59, 51 min          sign-off 23, row 58, aaf123e
          (ECO on 1.5's layout)
@@ -37,7 +39,7 @@ specification's limits, and each release commit carries those limits:
 Releases     Rows   Die                 Die-area goal        Die area
 ===========  =====  ==================  ===================  ============
 1.0 to 1.2   457    246.78 x 123.39 um  at most 30,451 um2   30,450.2 um2
-1.3 to 1.7   453    244.62 x 122.31 um  at most 29,920 um2   29,919.5 um2
+1.3 to 1.8   453    244.62 x 122.31 um  at most 29,920 um2   29,919.5 um2
 ===========  =====  ==================  ===================  ============
 
 Tags
@@ -59,6 +61,97 @@ commit. These commands, run in a clone, tag every release:
 
 An older release commit carries the limits that it was signed off under, so
 it fails the lock and die-area checks of the present limits.
+
+Release 1.8
+-----------
+
+Release 1.8 is a new all-layer layout of the block at the
+speed grade of 1.7 with two faults of 1.7's RTL mended. The RTL is frozen at
+33a58c1. The outline, pins, pin order, supply straps, feed points, port
+budgets, modes and constraints are those of 1.7, and the sign-off's freeze
+finds ports, pins, pin order and outline unchanged against 1.6. The
+specification's locked files now hold the limits of ``lme`` and of the
+16-column derivative ``lme_c16`` alone, so the bench and model are the
+project's own.
+
+- A ``tuser`` beat between frames that transferred on the edge on which a
+  change of ``CTRL.ENABLE`` to 0 reached the core copy, or on the edge after
+  it, opened no frame, and the rest of its frame was dropped. ``tready`` was
+  registered from the copy of the cycle before, while the beat was
+  classified with the copy of the cycle after its transfer. The pixel input
+  now keeps the copy that set ``tready`` and carries it with every beat, and
+  the frame opens with it, also after a closing frame. The bench's enable race
+  (Latur-LME verification, Enable race) fails on 1.7's RTL at E and passes.
+- ``rst_n`` cleared the ``pclk`` copy of the core state at once, and the copy
+  fed D and enable pins of the APB block and of both handshakes, so those
+  registers could take different values of it at one edge.
+  ``lme_state_sync`` adds two ``pclk`` stages without the clear, and the
+  access crossing's response register loses its reset, because the core
+  clears the acknowledge from the third ``clk`` edge while the ``pclk`` side
+  can still take the response of an acknowledge that it saw. The reset
+  crossing entries of the sign-off configuration name their targets, with
+  four stages for this copy, and the crossing check fails on 1.7's
+  synthesized netlist and passes (runs record Release 1.8 faults).
+- The requirements' solver loop, counted from a vertex's earliest state read,
+  is not met and stands in ``signoff/pending`` (README, Open items).
+- CI times the detail-routed database with extracted parasitics, setup at SS
+  and hold at FF in both modes (``make routed-timing``), in place of the
+  global-route estimate (runs record CI's flow test on the routed database).
+
+Runs
+~~~~
+
+===================================  =================  ====================  ==================================================
+Sign-off run                         Runs row           Commit                Outcome
+===================================  =================  ====================  ==================================================
+28 (record)                          67                 5df7aae               ``SIGNOFF PASS lme: 29 passed``, freeze 4 of 4,
+                                                                              goals 6 of 6, lock 3 of 3, 15 figures written to
+                                                                              ``runs/signoff.csv``, every own check passing
+none (make signoff stopped in its    67                 2bdfa33, ff660fa      ``make check-reset`` and ``check-reset-wide``
+own checks, twice)                                                            failed on the accesses that the new window moved;
+                                                                              the check was mended in ff660fa and 5df7aae
+flow stopped in the clock tree       66                 c63bfe7               the capture registers' pattern matched the new
+(twice)                                                                       carried copy
+===================================  =================  ====================  ==================================================
+
+Figures
+~~~~~~~
+
+From the record runs, sign-off run 28 for 1.8 and run 26 for 1.7:
+
+====================================  ======================  ======================
+Figure                                1.7                     1.8
+====================================  ======================  ======================
+Setup at SS, register paths           +38.4 ps                +37.6 ps
+Setup at SS, input ports              +44.7 ps                +41.5 ps
+Setup at SS, output ports             +77.5 ps                +84.3 ps
+Setup at SS, into the memories        +43.6 ps                +42.0 ps
+Hold at FF, func and shift            +8.3 ps and +8.4 ps     +12.3 ps and +12.3 ps
+Scan shift setup at SS                +4.39 ns                +4.37 ns
+Window bus                            +389.4 ps, one cell     +396.5 ps, one cell
+Column adder tree                     +38.8 ps                +39.1 ps
+Cross-column minimum                  +40.2 ps                +38.5 ps
+Solver loop stages                    +39.8 ps                +39.3 ps
+Standard cells at TT                  46.51 mW                47.45 mW
+Block at TT                           181.72 mW               182.52 mW
+Static drop, VDD and VSS              2.28% and 2.42%         2.29% and 2.42%
+Cells, RVT, LVT and SLVT              114,293, 6,739, 0       114,653, 6,519, 0
+Cell area with the spares             10,034.5 um2            10,096.7 um2
+Hold buffers                          942                     833
+Synthesized cells                     51,124                  51,069
+Registers of the RTL                  14,161                  14,207
+Hand-off views, error against flat    2.38 ps, models 0.56    3.60 ps, models 0.95
+====================================  ======================  ======================
+
+The carried copy adds 44 registers with reset to the pixel input and drops
+the 44 of the pending copy, and the core-state copy two flops. With the
+drop scaled as for 1.7, it is at most 2.49% on VDD and 2.63% on VSS.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds the solver loop under the project's own key
+``check-memory``. The other open items of 1.7 stay (README, Open items).
 
 Release 1.7
 -----------

@@ -7,9 +7,9 @@ synth = "build/lme/synth.v"
 def = "build/lme/final.def"
 gds = "build/lme/final.gds"
 
-# targets of release 1.7 beside the locked goals: clk at the speed grade's 800 ps, setup at SS keeps the 20 ps
-# target on every functional path group, hold is met, and the cell area with the spare cells stays within 5% of
-# release 1.6's 10,005.6 um2
+# targets of the 800 ps grade beside the locked goals: clk at the speed grade's 800 ps, setup at SS keeps the
+# 20 ps target on every functional path group, hold is met, and the cell area with the spare cells stays within
+# 5% of release 1.6's 10,005.6 um2
 [[goal]]
 figure = "period_ns"
 max = 0.800
