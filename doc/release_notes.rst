@@ -18,8 +18,7 @@ specification's uncertainty.
 =======  ======================  ==========  ===================================  ===============================
 Release  Commit                  RTL frozen  Release run                          Record run
 =======  ======================  ==========  ===================================  ===============================
-1.8      (this release, see      33a58c1     recorded after the release commit    sign-off 28, row 67, 5df7aae
-         Release 1.8)
+1.8      20be13f                 33a58c1     sign-off 29, row 68, 33 min          sign-off 28, row 67, 5df7aae
 1.7      f0dc606                 a807ff1     sign-off 27, row 65, 20 min          sign-off 26, row 64, 8b55e42
 1.6      edc494c                 4445d0b     sign-off 24, row 59, 51 min          sign-off 23, row 58, aaf123e
          (ECO on 1.5's layout)
@@ -58,6 +57,7 @@ commit. These commands, run in a clone, tag every release:
    git tag v1.5 d6184f3
    git tag v1.6 edc494c
    git tag v1.7 f0dc606
+   git tag v1.8 20be13f
 
 An older release commit carries the limits that it was signed off under, so
 it fails the lock and die-area checks of the present limits.
@@ -65,7 +65,7 @@ it fails the lock and die-area checks of the present limits.
 Release 1.8
 -----------
 
-Release 1.8 is a new all-layer layout of the block at the
+Release 1.8 is commit 20be13f, a new all-layer layout of the block at the
 speed grade of 1.7 with two faults of 1.7's RTL mended. The RTL is frozen at
 33a58c1. The outline, pins, pin order, supply straps, feed points, port
 budgets, modes and constraints are those of 1.7, and the sign-off's freeze
@@ -104,6 +104,9 @@ Runs
 ===================================  =================  ====================  ==================================================
 Sign-off run                         Runs row           Commit                Outcome
 ===================================  =================  ====================  ==================================================
+29 (release)                         68                 20be13f               ``SIGNOFF PASS lme: 30 passed`` at the release
+                                                                              bars, freeze 4 of 4, lock 2 of 2, record 17 of 17,
+                                                                              mutants 29 of 30, every own check passing, 33 min
 28 (record)                          67                 5df7aae               ``SIGNOFF PASS lme: 29 passed``, freeze 4 of 4,
                                                                               goals 6 of 6, lock 3 of 3, 15 figures written to
                                                                               ``runs/signoff.csv``, every own check passing

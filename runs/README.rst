@@ -135,6 +135,8 @@ Run    Stage reached                Commit   WNS      TNS     Hold    Overflow  
        capture registers
 67     routed (1.8), sign-off 28    5df7aae  +37.6    0       +12.3   0         0    57,832  10,097
        with record, PASS
+68     release 1.8, sign-off 29,    20be13f  +37.6    0       +12.3   0         0    57,832  10,097
+       PASS
 =====  ===========================  =======  =======  ======  ======  ========  ===  ======  ==========
 
 Runs 47 to 54 were laid out without the Vt recovery stage, whose hook line
@@ -230,6 +232,8 @@ Records
   guard measured on the new layout.
 - ``signoff_run26_excerpt.txt``: the record run of 1.7 (run 64), whose
   figures ``signoff.csv`` holds.
+- ``signoff_release_1_8_excerpt.txt``: the release run of 1.8 (run 68),
+  recorded in ``release_runs.rst``.
 - ``signoff_release_1_7_excerpt.txt``: the release run of 1.7 (run 65),
   recorded in ``release_runs.rst``.
 - ``faults_1_8.rst``: the two faults of 1.7's RTL mended for 1.8, the enable

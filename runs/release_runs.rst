@@ -534,3 +534,61 @@ The GDS differs from the record run's in its header, which holds the time it
 was written. ``signoff_release_1_7_excerpt.txt`` holds the verdict lines and
 selected items of the run, written by the excerpt script from the run's log
 with no line edited.
+
+Release 1.8: release run (sign-off run 29, run 68)
+--------------------------------------------------
+
+The release run of 1.8 is one ``make signoff SIGNOFF_FLAGS=--release`` from a
+new clone of commit 20be13f, beside the specification's locked files, into an
+empty build folder linked from the clone's ``build``. It took 32 minutes 56
+seconds. It built the layout from the RTL, ran the project's checks and the
+hand-off views on it, the command (sign-off run 29), the known-risk reports
+and the power split. ``synth.v``, ``final.def`` and ``final.v`` equal those of
+the working build of the record run (sign-off run 28, run 67) byte for byte.
+The command gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 127 s
+   PASS  mutants      2 of 2 items passed, 1147 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lme: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The report gives ``release: true``. The lock check compared the two locked
+limits files, ``lme`` and ``lme_c16``. The goals are ``period_ns`` 0.8 (at
+most 0.800), ``setup_slack_ns`` 0.037648 (at least 0.020), ``hold_slack_ns``
+0.012297 (at least 0), ``cell_area_um2`` 10,097 (at most 10,505),
+``bench_block_cycles`` 1,536 and ``die_area_um2`` 29,919. The freeze found no
+change of ports, pins, pin order or outline against release 1.6's. Every
+figure lies within the record of run 67. The mutation check caught 29 of 30
+and 19 of 20 in control logic, with survivors 14 and 112 (README, Open
+items). The record run's survivor 30 is caught since 7846e58.
+
+======================  ====================================================================
+Own check               Result
+======================  ====================================================================
+views                   PASS, 3 corners; hand-off error 3.60 ps, model error 0.95 ps
+check-floorplan         all passed, 66.23% after the floorplan
+check-xprop             control outputs known after reset
+check-memory            12 runs with the probes pass, with the listed solver loop miss
+                        (20 cycles from the earliest state read)
+check-reset             4 runs on a 64x48 frame pass, 361 registers loaded
+check-reset-wide        3 runs on a 256x208 frame pass
+check-netlist-bench     12 runs pass on ``synth.v``
+check-scan              12 chains shifted 256 bits each
+check-vt, check-gds-vt  no SLVT instance among 121,191, none in the GDS
+check-clocks            14,329 register clock pins on a tree
+check-window-depth      at most 1 cell (limit 6)
+check-spares            60 islands as specified, none taken, farthest logic cell 28.620 um
+check-spares-faults     the copies without ch0 and without ``spare_x2y2_xor0`` fail
+equiv                   equivalent, ``final.v`` to the RTL
+risk-report             adder tree +39.1 ps, minimum +38.5 ps, solver stages +39.3 ps, window
+                        bus +396.5 ps; 833 hold buffers
+power-split             47.450 mW of standard cells, below 49.3 mW
+======================  ====================================================================
+
+``signoff_release_1_8_excerpt.txt`` holds the verdict lines and selected
+items of the run, written by the excerpt script from the run's log with no
+line edited.
