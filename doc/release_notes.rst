@@ -150,6 +150,11 @@ The carried copy adds 44 registers with reset to the pixel input and drops
 the 44 of the pending copy, and the core-state copy two flops. With the
 drop scaled as for 1.7, it is at most 2.49% on VDD and 2.63% on VSS.
 
+CI on the release commit 20be13f, a clean clone with an empty ``HOME`` beside
+the locked files, passed its seven tests in 22 min 43 s, 13 min 37 s of it
+in the sign-off step, whose mutation check now runs the longer errors and
+registers runs.
+
 Open items
 ~~~~~~~~~~
 
