@@ -152,8 +152,8 @@ drop scaled as for 1.7, it is at most 2.49% on VDD and 2.63% on VSS.
 
 CI on the release commit 20be13f, a clean clone with an empty ``HOME`` beside
 the locked files, passed its seven tests in 22 min 43 s, 13 min 37 s of it
-in the sign-off step, whose mutation check now runs the longer errors and
-registers runs.
+in the sign-off step (7 min 8 s on 1.7's release commit). The cause of the
+longer sign-off step was not measured.
 
 Open items
 ~~~~~~~~~~
