@@ -597,7 +597,8 @@ The specification allows a register without reset only where every read of
 it after a core reset is qualified by registers that keep their reset and
 imply a write since the reset. Valid flags, counters, state
 machines, pointers, credits, frame records, status, the interrupt state, the
-crossings and every register that drives a port keep their resets. The vertex
+crossings (but for the access response) and every register that drives a port
+keep their resets. The vertex
 port is driven by ``out_beat`` and ``apb_prdata`` by an APB register, both
 with reset, and every scan chain ends on a register that keeps its reset. No
 output port, no APB read and no vertex beat can therefore carry an unknown

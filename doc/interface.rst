@@ -165,14 +165,19 @@ Core register access during a core reset            Completes at once with ``apb
                                                     ``apb_prdata`` 0. A write is lost. This holds from the
                                                     second or third rising ``pclk`` edge after ``rst_n``
                                                     falls, when the ``pclk`` copy of the core state falls,
-                                                    until four to five ``pclk`` cycles after the core has
-                                                    left reset, while its state passes the synchronizer. An
-                                                    access whose setup phase starts on the first rising
-                                                    ``pclk`` edge after ``rst_n`` rises always ends this way.
-Core register access when a core reset starts       Completes either with its result or with
-during it                                           ``apb_pslverr``. The order is free. An access that starts
-                                                    after ``rst_n`` falls but before the ``pclk`` copy of the
-                                                    core state has fallen ends in the same way.
+                                                    until four to five ``pclk`` cycles after the core has left
+                                                    reset, while its state passes the synchronizer. An access
+                                                    whose setup phase starts on the first rising ``pclk`` edge
+                                                    after ``rst_n`` rises always ends with ``apb_pslverr``, at
+                                                    once if ``rst_n`` was low for at least three ``pclk``
+                                                    cycles.
+Core register access when a core reset starts       Completes either with its result or with ``apb_pslverr``.
+during it                                           The order is free. An access that starts after ``rst_n``
+                                                    falls but before the ``pclk`` copy of the core state has
+                                                    fallen ends with ``apb_pslverr`` after at most two wait
+                                                    states. Its write still takes effect if the core has left
+                                                    reset when the request reaches it, which can happen when
+                                                    ``rst_n`` is low for less than three ``pclk`` cycles.
 Any APB access during an APB reset                  ``apb_pready`` stays low, so it completes after the reset
                                                     ends, as a new transfer.
 APB reset alone                                     Registers return to their reset values, and these reach

@@ -580,9 +580,10 @@ copy at each edge. The copy falls on the second or third ``pclk`` edge after
 core leaves reset.
 A core-register request that is outstanding when the core resets is dropped
 when the access ends with ``apb_pslverr``, and the core side ignores a request
-that is already up when it leaves reset. An APB reset alone restores the
-register defaults and holds ``apb_pready`` low. The core finishes the frames in
-flight with their own records.
+that is already up when it leaves reset and carries out one that rises after it
+has left reset, even if its access then ends with ``apb_pslverr``. An APB reset
+alone restores the register defaults and holds ``apb_pready`` low. The core
+finishes the frames in flight with their own records.
 
 The configuration crosses to the core through a request and acknowledge
 handshake that runs continuously: the APB side holds a snapshot of the
