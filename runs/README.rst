@@ -243,3 +243,7 @@ Records
   database, on a routed layout and on a copy made to fail.
 - ``signoff_run28_excerpt.txt``: the record run of 1.8 (run 67), whose
   figures ``signoff.csv`` holds.
+- ``first_access_probe.rst`` and ``first_access_probe.patch``: two probes
+  of the core reset check, which show that its rule for the access after a
+  core reset fails on a reset between two ``pclk`` edges that the interface
+  allows.
